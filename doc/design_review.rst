@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+engineers who had no part in it and who worked concrete cases through it. A
+second reading of the plan later added cases S1 to S5. Every finding below held
+for the plan as first written, and the specification and RTL carry the fix. The
+last column names the test or run that covers the case, and says so where that
+is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A toggle apply handshake, after a completed apply, sees a reset of
+       ``hresetn`` alone as a new request and copies the just-reset taps into
+       the stream. A ``clk``-only reset leaves the ``hclk`` side waiting.
+     - Serious
+     - Four-phase level handshake. Tap registers, ``SHIFT`` and the staged
+       copy have no reset. An ``hclk``-only reset cancels an apply not yet
+       taken, a ``clk``-only reset keeps the tap set and completes a pending
+       request.
+     - Bench runs ``reset_clk``, ``reset_hclk``, ``apply_resets``
+   * - R2
+     - A two-stage synchronizer on ``hresetn`` drops the first AHB transfer
+       after reset while answering OKAY.
+     - Serious
+     - ``hresetn`` is used directly as the AHB system reset. A transfer in the
+       first cycle after its release is served.
+     - Bench run ``reset_hclk`` (write and read in that cycle)
+   * - R3
+     - A ``sym_valid`` gap stepped as a zero sample shifts every survivor's
+       history against the channel.
+     - Serious
+     - A gap holds the trellis through clock gates and writes a null word, so
+       the latency stays constant.
+     - Bench runs ``gaps`` and ``gap_before``, bit-exact with latency checked
+       on every sample
+   * - R4
+     - Shifting a 0 into the reset synchronizer's last stage clears its
+       domain in mid-shift.
+     - Serious
+     - ``scan_mode`` holds every internal reset inactive, the synchronizer
+       stays off the chains, and no chain ends on a synchronizer's first
+       stage.
+     - Scan shift simulation of every chain (open until the chains are
+       stitched)
+   * - R5
+     - An SRAM clock pin tied low fails the constrained check, and the top
+       edge pins ``clk1`` and ``addr1[0]`` sit on the core edge.
+     - Serious
+     - ``clk1`` on the ``clk`` tree with ``csb1`` high, and a routing margin
+       under a placement blockage at each macro row's outer edge.
+     - Early sign-off on the placed database, then routing (open until
+       routing)
+   * - R6
+     - A one-step tail sum needs about 14.3 ns with OCV against 12.45 ns.
+     - Serious
+     - Two-step tail: carry-save vectors one step ahead, resolved by the
+       successor.
+     - Placed timing at ss, and the bench bit-exact against the model's
+       direct tail computation
+   * - R7
+     - A base closed exactly to its own limits leaves more ECO work than the
+       3% budget allows.
+     - Serious
+     - The ECO's work is forecast from the base database and base slew
+       margins are set to keep it under about 900 cells.
+     - ECO forecast on the base database (open until routing)
+   * - R8
+     - The SRAM address and mask pins carry a 0.04 ns transition limit that
+       no cell meets.
+     - Minor
+     - The pins are listed as macro pins held to the SDC limit, and repair
+       runs against a copy of the view without that limit.
+     - Sign-off electrical check
+   * - R9
+     - The outline left out the halos, giving 54.7% utilization.
+     - Minor
+     - The core is sized from the measured cell area, macros, halos and kept
+       gaps.
+     - Floorplan check script in CI
+   * - R10
+     - A merge pointer one cycle late asks a bank for a write and a read in
+       one cycle.
+     - Minor
+     - The first merge read and the first output read come exactly one cycle
+       after the last write, and an RTL assertion checks every bank in every
+       bench run.
+     - Assertion in ``rsse_traceback``, every bench run
+   * - S1
+     - After a gap the lookahead branch metrics belong to the wrong sample,
+       or the step waits and misses its slot.
+     - Serious
+     - Each lane keeps the tail of its selected survivor. In the cycle before
+       a step that follows a gap, every lane reloads its branch metrics from
+       its own history, that tail and the new sample, without a select.
+     - Bench run ``gap_before``, model case ``gap_before``
+   * - S2
+     - A symbol before a long gap leaves with magnitude 31 because the
+       competitor tracers age on null words, or because a pass has no
+       competitor at all.
+     - Serious
+     - Competitors age only on steps, and each pass is seeded with the
+       second-best end state and its metric difference.
+     - Bench run ``gap_before``, model case ``gap_before``
+   * - S3
+     - A tap change mixes old and new taps in one sample's metric, because
+       the tail is built over three steps.
+     - Serious
+     - Each tap group is loaded when it first serves sample *m* + 3, so that
+       sample is the first with the new set.
+     - Bench runs ``apply_frame`` and ``apply_once``
+   * - S4
+     - ``CTRL.SHIFT`` and ``ENABLE`` have no defined crossing, and a
+       multi-bit change can be seen torn.
+     - Serious
+     - ``SHIFT`` travels with the taps through the apply handshake, from a
+       register without reset. ``ENABLE`` is reset by ``hresetn`` and crosses
+       by a synchronizer, so an ``hclk``-only reset stops the stream.
+     - Bench runs ``apply_frame`` (``SHIFT`` change) and ``reset_hclk``
+   * - S5
+     - The result of a ``TAP`` write during a pending apply is open, and one
+       reading hangs the bus.
+     - Serious
+     - The write gets the two-cycle ERROR response and the tap keeps its
+       value. No wait state is ever inserted for the handshake.
+     - Bench run ``ahb``

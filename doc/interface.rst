@@ -1,0 +1,360 @@
+Interface
+=========
+
+Kinabalu-RSSE takes one faster-than-Nyquist QPSK sample per ``clk`` cycle from
+the prefilter and delivers one pair of 6-bit LLRs per cycle to the LDPC
+decoder, at a constant latency. Firmware sets the channel taps and reads status
+through a 32-bit AHB-Lite slave on ``hclk``. This page gives everything that is
+seen at the ports and registers. The bit-exact behaviour of the estimator is in
+:doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Symbol clock, 75 MHz (13.333 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``clk`` domain, active low, asserted asynchronously,
+       released through a two-stage synchronizer
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB fabric clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB system reset, active low, asserted asynchronously and released
+       synchronously to ``hclk`` by the system
+   * - ``sym_valid``
+     - in
+     - 1
+     - ``clk``
+     - A sample is present on ``sym_data`` in this cycle
+   * - ``sym_frame``
+     - in
+     - 1
+     - ``clk``
+     - The sample is the first of a frame (read only with ``sym_valid``)
+   * - ``sym_data``
+     - in
+     - 16
+     - ``clk``
+     - ``[7:0]`` in-phase, ``[15:8]`` quadrature, two's complement
+   * - ``llr_valid``
+     - out
+     - 1
+     - ``clk``
+     - An LLR pair is present on ``llr_data``
+   * - ``llr_frame``
+     - out
+     - 1
+     - ``clk``
+     - The pair belongs to a sample that carried ``sym_frame``
+   * - ``llr_data``
+     - out
+     - 12
+     - ``clk``
+     - ``[5:0]`` LLR of the in-phase bit, ``[11:6]`` LLR of the quadrature
+       bit, two's complement; 0 when ``llr_valid`` is low
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode; holds every internal reset inactive
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - ``clk``, ``hclk``
+     - Scan chain inputs and outputs; chain 7 is on ``hclk``, chains 0 to 6
+       on ``clk``
+
+In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In scan
+shift both are 1 and the tester drives ``clk`` and ``hclk`` at 25 MHz.
+
+Symbol stream
+-------------
+
+A sample is taken at a rising edge of ``clk`` at which ``sym_valid`` is high
+and the stream is active (``STATUS.STREAM_ACTIVE``). There is no backpressure:
+a sample offered while the stream is not active is dropped and gets no LLR.
+``sym_frame`` marks the first sample of a frame. It is read only together with
+``sym_valid``, and a taken sample that carries it is counted in
+``FRAME_COUNT`` and can trigger a tap apply (see `Tap apply`_).
+
+The in-phase sample is ``sym_data[7:0]`` and the quadrature sample
+``sym_data[15:8]``, both signed, in the same units as the taps.
+
+LLR stream
+----------
+
+Every sample that is taken leaves as one LLR pair exactly 266 cycles later: a
+sample taken at rising edge *n* of ``clk`` is on ``llr_data``, with
+``llr_valid`` high, at rising edge *n* + 266. ``llr_frame`` is high with the
+pair of a sample that carried ``sym_frame``. Cycles without a taken sample
+leave as cycles with ``llr_valid``, ``llr_frame`` and ``llr_data`` all low, so
+gaps in the input reappear unchanged in the output.
+
+Each LLR is a 6-bit two's complement value in the range -31 to +31, never 0.
+A positive value means that the decided bit is 0, that is, the symbol
+component is +1. The magnitude is odd, from 1 (least reliable) to 31.
+
+The stream is active from a defined cycle after reset, see `Resets`_, and
+while ``CTRL.ENABLE`` is set. Sustained throughput is one sample per cycle,
+75 Msym/s at 75 MHz.
+
+AHB-Lite slave
+--------------
+
+The slave is selected by ``hsel`` and decodes ``haddr[11:0]``. Transfers are
+taken in the address phase when ``hsel``, ``hready`` and ``htrans[1]`` are
+high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY response
+and change nothing.
+
+Every transfer that is taken completes with no wait state, except the
+two-cycle ERROR response below. ``hreadyout`` is high in every other cycle,
+and during ``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Transfer
+     - Response
+   * - Read or write of a mapped register, ``hsize`` of 0, 1 or 2
+     - OKAY, zero wait states
+   * - Read, any ``hsize`` up to 2
+     - The whole 32-bit register on ``hrdata``
+   * - Write with ``hsize`` of 0 (byte) or 1 (halfword)
+     - Only the byte lanes addressed by ``haddr[1:0]`` and ``hsize`` are
+       written; other bits keep their value
+   * - Write to a read-only register (``ID``, ``STATUS``, counters)
+     - OKAY, no effect
+   * - Address outside the register map (including ``TAP`` addresses above
+       ``TAIL_LEN`` + 1), or ``hsize`` above 2
+     - ERROR, no effect; reads return 0
+   * - Write to any ``TAP[n]`` while ``STATUS.APPLY_PENDING`` is set
+     - ERROR, the tap keeps its value
+
+An ERROR response takes two cycles: in the first ``hreadyout`` is low and
+``hresp`` is high, in the second both are high. ``hrdata`` is 0 during an
+ERROR response. Read data is driven in the data phase and is 0 outside a read
+data phase. A read returns the register value at the end of the address phase
+of the read, and a write in the preceding transfer is seen by it.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 58
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``0x5253`` in ``[31:16]``, version 1 in ``[15:8]``, ``TAIL_LEN`` in
+       ``[7:0]``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - See below
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - See below
+   * - 0x00C
+     - ``FRAME_COUNT``
+     - RO
+     - Frame markers taken since ``rst_n``, 32-bit, wraps
+   * - 0x010
+     - ``SYMBOL_COUNT``
+     - RO
+     - Samples taken since ``rst_n``, 32-bit, wraps
+   * - 0x040 + 4 *n*
+     - ``TAP[n]``
+     - RW
+     - Tap *n*, *n* = 0 .. ``TAIL_LEN`` + 1: real part in ``[7:0]``,
+       imaginary part in ``[15:8]``, both signed; ``[31:16]`` read 0
+
+``CTRL`` fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 62
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - ``ENABLE``
+     - 0 (``hresetn``)
+     - The stream runs while set
+   * - 1
+     - ``APPLY``
+     - 0 (``hresetn``)
+     - Writing 1 requests an apply of the tap registers and ``SHIFT``. It
+       reads 1 while the request is up. Writing 0 has no effect; a write of 1
+       while ``STATUS.APPLY_PENDING`` is set is ignored
+   * - 2
+     - ``AT_FRAME``
+     - 0 (``hresetn``)
+     - 1: the apply is taken at the next frame marker. 0: at the next taken
+       sample (at once)
+   * - 7:4
+     - ``SHIFT``
+     - none
+     - Right shift of metric differences before saturation to 4 bits
+   * - 31:8, 3
+     -
+     -
+     - Read 0
+
+While ``STATUS.APPLY_PENDING`` is set, a write to ``CTRL`` changes only
+``ENABLE``. ``AT_FRAME`` and ``SHIFT`` keep their values and the response is
+OKAY. ``SHIFT`` and the tap registers have no reset, so their value after
+power-up is unknown until firmware writes them.
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - ``APPLY_PENDING``
+     - An apply is requested or its handshake has not returned to idle
+   * - 1
+     - ``STREAM_ACTIVE``
+     - Samples are being taken (the ``clk`` side's run state, synchronized)
+   * - 2
+     - ``TAP_SET``
+     - Toggles each time an apply is taken by the ``clk`` side
+   * - 31:3
+     -
+     - Read 0
+
+``FRAME_COUNT``, ``SYMBOL_COUNT`` and ``STATUS.TAP_SET`` are copied from the
+``clk`` domain by a handshake that repeats continuously, so they lag the
+stream by up to about 12 ``hclk`` cycles. ``APPLY_PENDING`` and
+``STREAM_ACTIVE`` cross by their own synchronizers and lag by 2 to 3 cycles.
+
+Tap apply
+---------
+
+Firmware loads a new channel profile as follows:
+
+1. Poll ``STATUS.APPLY_PENDING`` until it is 0.
+2. Write ``TAP[0]`` to ``TAP[TAIL_LEN+1]`` and ``CTRL.SHIFT``.
+3. Write ``CTRL`` with ``APPLY`` = 1 and the chosen ``AT_FRAME``, keeping
+   ``ENABLE``.
+4. Poll ``STATUS.APPLY_PENDING`` until it is 0 before the next change.
+
+The request crosses to the ``clk`` domain, which takes the tap registers and
+``SHIFT`` as one set:
+
+- with ``AT_FRAME`` = 1, at the next taken sample that carries ``sym_frame``;
+- with ``AT_FRAME`` = 0, at the next taken sample;
+- while the stream is not active, at once, whatever ``AT_FRAME`` says.
+
+If the set is taken at sample *m* while the stream runs, samples up to *m* + 2
+are estimated with the old set, and sample *m* + 3 is the first estimated
+entirely with the new one. The ``clk`` side acknowledges once the whole set is
+in use, and ``APPLY_PENDING`` clears when the acknowledge has returned to
+idle. The request never stalls the bus, and an apply that waits for a frame
+marker waits for as long as the marker takes.
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one domain alone returns only
+that domain's half of each crossing to idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 3 ``clk`` cycles
+     - Clears the ``clk`` domain: the stream stops, samples in flight are
+       dropped (their slots leave with ``llr_valid`` low), the path metrics
+       and histories restart, the counters clear. The tap set in use and the
+       taken copy of the last apply are kept (no reset). An apply that is
+       still requested is taken again after the reset and completed.
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - Clears ``CTRL.ENABLE``, ``CTRL.APPLY`` and ``CTRL.AT_FRAME``, so the
+       stream stops. An apply that the ``clk`` side has not yet taken is
+       cancelled; one already taken completes. Tap registers and
+       ``CTRL.SHIFT`` keep their values.
+   * - both
+     - the longer of the two
+     - As both rows above
+   * - ``scan_mode`` high
+     -
+     - Holds both internal resets inactive, so scan shifting never clears a
+       domain
+
+Let *e0* be the first rising edge of ``clk`` at which ``rst_n`` is sampled
+high. The domain leaves reset one cycle later. With ``ENABLE`` already set,
+the first sample that can be taken is the one at edge *e0* + 9; samples
+offered earlier are dropped. A transfer on the AHB port in the first cycle
+after ``hresetn`` rises is served normally.
+
+When ``ENABLE`` is set, or an apply is taken while the stream is not active,
+the stream starts once the ``clk`` side has been idle for 6 cycles with a
+stable tap set. ``STATUS.STREAM_ACTIVE`` shows when it has started. Clearing
+``ENABLE`` stops the stream after the synchronizer's delay of 2 to 3 cycles;
+samples already taken still leave normally.
+
+Decision slots and windows
+--------------------------
+
+Counting from *e0*, the sample offered at edge *e0* + *s* belongs to decision
+slot *s*, whether or not it is taken. Slots are grouped into windows of 64,
+window *w* holding slots 64 *w* to 64 *w* + 63. Window boundaries decide where
+each traceback starts, so the LLR values, though not their timing, depend on
+where a stream falls against them. A test that checks values bit for bit must
+therefore know the slot of its first sample.
