@@ -1,0 +1,351 @@
+"""Kinabalu-RSSE model self-checks"""
+
+import filecmp
+import os
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+MODEL_DIR = Path(__file__).resolve().parent
+CASE_DIR = Path(os.environ.get("RSSE_CASES", MODEL_DIR.parent / "tests" / "cases"))
+sys.path.insert(0, str(MODEL_DIR))
+
+import gen_cases  # noqa: E402
+import rsse_model as model  # noqa: E402
+
+CLEAN_PROFILE = gen_cases.channel_profile(11, 36, 20, 7, 0.8, 0.35, 0.9, floor=1.5)
+CASE_NAMES = ["workload", "gaps", "apply_frame", "apply_once", "gap_before", "low_snr",
+              "high_snr", "saturation", "long_events"]
+
+
+def make_cycles(samples, valid_mask, frames=None):
+    """Place samples on the valid cycles of a mask."""
+    cycles = []
+    source = iter(samples)
+    for cycle, valid in enumerate(valid_mask):
+        if valid:
+            frame = frames[cycle] if frames else 0
+            cycles.append((1, frame, gen_cases.pack_sample(next(source))))
+        else:
+            cycles.append((0, 0, 0))
+    return cycles
+
+
+def random_mask(seed, length, gap_chance, longest):
+    rng = random.Random(seed)
+    mask = []
+    while len(mask) < length:
+        if rng.random() < gap_chance:
+            mask.extend([0] * (1 + int(rng.random() * longest)))
+        else:
+            mask.append(1)
+    return mask[:length]
+
+
+def noisy_stream(seed, count, snr_db, taps):
+    symbols = gen_cases.random_symbols(seed, count)
+    samples = gen_cases.received_samples(symbols, [taps, taps], None, snr_db, seed + 1)
+    return symbols, samples
+
+
+def steps(result):
+    """Slots that hold a step, in order."""
+    return [slot for slot, step in enumerate(result.step_of_slot) if step is not None]
+
+
+# Independent recomputation
+
+def direct_word(sample, metrics, histories, taps, shift):
+    """One trellis step from explicit survivor histories, written apart from the model."""
+    word = 0
+    new_metrics = []
+    for state in range(4):
+        candidates = []
+        for previous in range(4):
+            total = complex(sample[0], sample[1])
+            symbols = [state, previous] + histories[previous]
+            for j, tap in enumerate(taps):
+                code = symbols[j]
+                value = complex(1 - 2 * (code & 1), 1 - 2 * (code >> 1))
+                total -= complex(*tap) * value
+            branch = min(int(abs(total.real) + abs(total.imag)), 4095)
+            candidates.append((metrics[previous] + branch) % 65536)
+
+        def key(index):
+            relative = (candidates[index] - candidates[0]) % 65536
+            return (relative - 65536 if relative >= 32768 else relative, index)
+
+        winner, runner_up = sorted(range(4), key=key)[:2]
+        difference = min(((candidates[runner_up] - candidates[winner]) % 65536) >> shift, 15)
+        word |= (winner + 4 * runner_up + 16 * difference) << (8 * state)
+        new_metrics.append(candidates[winner])
+    return word, new_metrics
+
+
+def survivor_histories(result, step_slots, index, depth):
+    """Histories x(k-2) .. x(k-1-depth) of each survivor before step index."""
+    histories = []
+    for state in range(4):
+        history = []
+        current = state
+        for back in range(index - 1, -1, -1):
+            if len(history) == depth:
+                break
+            current = (result.words[step_slots[back]] >> (8 * current)) & 3
+            history.append(current)
+        history.extend([0] * (depth - len(history)))
+        histories.append(history)
+    return histories
+
+
+def reference_llrs(result):
+    """SOVA by explicit competitor paths: the 24 nearest later steps in the pass."""
+    llrs = {}
+    for window, (best, second, seed) in sorted(result.window_ends.items()):
+        if window == 0:
+            continue
+        decoded_window = window - 1
+        start = 64 * decoded_window + 127
+        pass_slots = [slot for slot in range(start, 64 * decoded_window - 1, -1)
+                      if result.step_of_slot[slot] is not None]
+
+        # decided state at each step slot, by the winners alone
+        decided = {}
+        state = best
+        for slot in pass_slots:
+            decided[slot] = state
+            state = result.words[slot] >> (8 * state) & 3
+
+        for position, slot in enumerate(pass_slots):
+            if slot // 64 != decoded_window:
+                continue
+            competitors = []
+            for later in pass_slots[max(0, position - 24):position]:
+                byte = result.words[later] >> (8 * decided[later]) & 0xFF
+                competitors.append((later, (byte >> 2) & 3, byte >> 4))
+            if position < 24:
+                competitors.append((None, second, seed))
+
+            paths = []
+            for origin, state, difference in competitors:
+                for earlier in pass_slots[:position]:
+                    if origin is None or earlier < origin:
+                        state = result.words[earlier] >> (8 * state) & 3
+                paths.append((state, difference))
+            own = decided[slot]
+            pair = []
+            for bit in range(2):
+                differing = [d for s, d in paths if (s ^ own) >> bit & 1]
+                magnitude = 2 * min(differing, default=15) + 1
+                pair.append(-magnitude if own >> bit & 1 else magnitude)
+            llrs[slot] = tuple(pair)
+    return llrs
+
+
+# Checks
+
+def test_null_word():
+    print("null word and its recognition")
+    assert model.NULL_WORD == 0xFFAA5500
+    symbols, samples = noisy_stream(10, 600, 8, gen_cases.PROFILE_A)
+    mask = random_mask(11, 600, 0.1, 6)
+    cycles = make_cycles(samples, mask)
+    result = model.simulate(cycles, 17, model.TapSet(gen_cases.PROFILE_A, 3))
+    nulls = [slot for slot, step in enumerate(result.step_of_slot) if step is None]
+    assert len(nulls) > 100
+    for slot in nulls:
+        assert result.words[slot] == 0xFFAA5500
+        assert model.is_null(result.words[slot])
+    for slot in steps(result):
+        word = result.words[slot]
+        assert not model.is_null(word)
+        for state in range(4):
+            winner, runner_up, _ = model.word_fields(word, state)
+            assert winner != runner_up
+
+
+def test_noiseless_decisions():
+    print("noiseless decisions equal the transmitted symbols")
+    peak = sum(abs(real) + abs(imag) for real, imag in CLEAN_PROFILE)
+    assert peak <= 127, "the clean profile must not saturate the sample"
+    symbols, samples = noisy_stream(20, 2200, None, CLEAN_PROFILE)
+    for phase, mask_seed in ((0, None), (33, 21), (63, 22)):
+        mask = [1] * 1500 if mask_seed is None else random_mask(mask_seed, 2200, 0.05, 9)
+        count = sum(mask)
+        cycles = make_cycles(samples[:count], mask)
+        result = model.simulate(cycles, phase, model.TapSet(CLEAN_PROFILE, 2))
+        decided = [sample["state"] for sample in result.samples]
+        assert decided == symbols[:count], f"phase {phase}: decisions differ"
+
+
+def test_llr_signs_follow_hard_traceback():
+    print("LLR signs against a traceback by winners alone")
+    symbols, samples = noisy_stream(30, 2000, 7, gen_cases.PROFILE_B)
+    mask = random_mask(31, 2000, 0.04, 8)
+    cycles = make_cycles(samples, mask)
+    result = model.simulate(cycles, 9, model.TapSet(gen_cases.PROFILE_B, 3))
+    checked = 0
+    for window, (best, _, _) in sorted(result.window_ends.items()):
+        if window == 0:
+            continue
+        state = best
+        for slot in range(64 * window + 63, 64 * (window - 1) - 1, -1):
+            if result.step_of_slot[slot] is None:
+                continue
+            if slot < 64 * window and slot in result.decoded:
+                llr0, llr1 = result.decoded[slot][1:]
+                assert (llr0 < 0) == bool(state & 1), f"slot {slot} bit 0"
+                assert (llr1 < 0) == bool(state & 2), f"slot {slot} bit 1"
+                checked += 1
+            state = result.words[slot] >> (8 * state) & 3
+    assert checked == len(result.samples)
+
+
+def test_llr_magnitudes_by_explicit_competitors():
+    print("LLR magnitudes against explicit competitor paths")
+    symbols, samples = noisy_stream(40, 900, 6, gen_cases.PROFILE_C)
+    mask = [1] * 200 + [0] * 150 + [1] * 40 + [0] * 30 + [1] + [0] * 50
+    mask = (mask + random_mask(41, 1200, 0.3, 3))[:1400]
+    assert sum(mask) <= len(samples)
+    cycles = make_cycles(samples, mask)
+    result = model.simulate(cycles, 50, model.TapSet(gen_cases.PROFILE_C, 3))
+    reference = reference_llrs(result)
+    assert len(result.samples) > 500
+    for sample in result.samples:
+        assert reference[sample["slot"]] == sample["llr"], f"slot {sample['slot']}"
+
+
+def test_gap_leaves_decision_words():
+    print("gaps of any length leave every decision word")
+    symbols, samples = noisy_stream(50, 300, 9, gen_cases.PROFILE_A)
+    tap_set = model.TapSet(gen_cases.PROFILE_A, 3)
+    plain = model.simulate(make_cycles(samples, [1] * 300), 0, tap_set)
+    plain_words = [plain.words[slot] for slot in steps(plain)]
+    plain_metrics = [plain.metrics[slot] for slot in steps(plain)]
+    for length in (1, 2, 5, 30, 63, 64, 129, 200):
+        mask = [1] * 150 + [0] * length + [1] * 150
+        gapped = model.simulate(make_cycles(samples, mask), 0, tap_set)
+        assert [gapped.words[slot] for slot in steps(gapped)] == plain_words, f"gap {length}"
+        assert [gapped.metrics[slot] for slot in steps(gapped)] == plain_metrics
+        assert all(gapped.words[slot] == model.NULL_WORD for slot in range(150, 150 + length))
+
+
+def check_direct_steps(result, cycles, tap_sets, switch):
+    """Recompute every step directly; steps before switch use tap_sets[0]."""
+    step_slots = steps(result)
+    metrics = [0] * 4
+    distinguished = 0
+    for index, slot in enumerate(step_slots):
+        data = cycles[slot - result.phase][2]
+        sample = (model.signed(data, 8), model.signed(data >> 8, 8))
+        histories = survivor_histories(result, step_slots, index, len(tap_sets[0].taps) - 2)
+        expected_set = tap_sets[1] if index >= switch else tap_sets[0]
+        other_set = tap_sets[0] if index >= switch else tap_sets[1]
+        word, new_metrics = direct_word(sample, metrics, histories, expected_set.taps,
+                                        expected_set.shift)
+        assert result.words[slot] == word, f"step {index}"
+        assert result.metrics[slot] == new_metrics, f"step {index}"
+        if abs(index - switch) <= 3:
+            other, _ = direct_word(sample, metrics, histories, other_set.taps, other_set.shift)
+            distinguished += other != word
+        metrics = new_metrics
+    return distinguished
+
+
+@pytest.mark.parametrize("mode", [model.APPLY_AT_FRAME, model.APPLY_AT_ONCE])
+def test_tap_switch_at_m_plus_3(mode):
+    print(f"tap switch at m + 3, apply mode {mode}")
+    set0 = model.TapSet(gen_cases.PROFILE_A, 3)
+    set1 = model.TapSet(gen_cases.PROFILE_B, 1)
+    symbols = gen_cases.random_symbols(60, 800)
+    mask = [1] * 300 + [0] * 48 + [1, 0, 1, 1, 0, 0, 1] + [1] * 400
+    frames = [0] * len(mask)
+    frames[100] = 1
+    frames[350] = 1
+    apply_cycle = 348
+    cycles = [(v, f, 0) for v, f in zip(mask, frames)]
+    apply_sample, _ = model.find_apply(cycles, mode, apply_cycle)
+    samples = gen_cases.received_samples(symbols, [set0.taps, set1.taps], apply_sample + 3,
+                                         10, 61)
+    cycles = make_cycles(samples, mask, frames)
+
+    # A frame bit without sym_valid must not take the apply.
+    cycles[349] = (0, 1, 0)
+    result = model.simulate(cycles, 40, set0, set1, mode, apply_cycle)
+    expected = 300 if mode == model.APPLY_AT_ONCE else 301
+    assert result.apply_sample == expected
+    distinguished = check_direct_steps(result, cycles, (set0, set1), expected + 3)
+    assert distinguished >= 5
+
+
+def test_latency_266():
+    print("latency of every sample")
+    for slot in range(0, 640):
+        assert model.output_slot(slot) - slot == 266
+    symbols, samples = noisy_stream(70, 900, 9, gen_cases.PROFILE_A)
+    mask = random_mask(71, 1100, 0.08, 12)
+    frames = [int(i % 97 == 3) for i in range(1100)]
+    cycles = make_cycles(samples, mask, frames)
+    for phase in (0, 1, 62, 63):
+        result = model.simulate(cycles, phase, model.TapSet(gen_cases.PROFILE_A, 2))
+        assert len(result.output) == len(cycles) + 266
+        for cycle, (valid, frame, data) in enumerate(result.output):
+            source = cycle - 266
+            if 0 <= source < len(cycles) and cycles[source][0]:
+                assert valid == 1 and frame == cycles[source][1], f"cycle {cycle}"
+                assert model.signed(data, 6) != 0 and model.signed(data >> 6, 6) != 0
+            else:
+                assert (valid, frame, data) == (0, 0, 0), f"cycle {cycle}"
+
+
+def test_seed_reaches_symbol_before_long_gap():
+    print("symbol before a gap longer than the merge window")
+    case = model.load_case(CASE_DIR / "gaps")
+    result = model.simulate_case(case)
+    cycles = case["cycles"]
+    sample_cycles = [cycle for cycle, (valid, _, _) in enumerate(cycles) if valid]
+    long_gaps = [(a, b) for a, b in zip(sample_cycles, sample_cycles[1:]) if b - a > 129]
+    assert long_gaps, "the gaps case needs a gap longer than 128 cycles"
+    cycle = long_gaps[0][0]
+    slot = case["phase"] + cycle
+    best, second, seed = result.window_ends[slot // 64 + 1]
+    assert seed < 15, "the stream must hold a near tie before the long gap"
+    llrs = result.decoded[slot][1:]
+    assert min(abs(llr) for llr in llrs) == 2 * seed + 1
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_matches_model(name):
+    print(f"case {name} against the model")
+    case = model.load_case(CASE_DIR / name)
+    result = model.simulate_case(case)
+    assert model.output_words(result) == case["expected"]
+    cycles = case["cycles"]
+    apply_cycle = case["apply_cycle"]
+    if case["apply_mode"] == model.APPLY_AT_FRAME:
+        quiet = cycles[apply_cycle - 48:apply_cycle]
+        assert not any(valid and frame for valid, frame, _ in quiet)
+        assert result.apply_sample is not None
+    if case["apply_mode"] == model.APPLY_AT_ONCE:
+        assert not any(valid for valid, _, _ in cycles[apply_cycle - 48:apply_cycle])
+        assert result.apply_sample is not None
+
+
+@pytest.mark.parametrize("depth", [23, 25])
+def test_cases_resolve_competitor_depth(depth, monkeypatch):
+    print(f"long_events case against a list of {depth} competitors")
+    case = model.load_case(CASE_DIR / "long_events")
+    monkeypatch.setattr(model, "COMPETITORS", depth)
+    produced = model.output_words(model.simulate_case(case))
+    assert sum(a != b for a, b in zip(produced, case["expected"])) > 0
+
+
+def test_generator_reproduces_cases(tmp_path):
+    print("generator output against the committed cases")
+    gen_cases.main(["--out", str(tmp_path)])
+    written = sorted(path.name for path in tmp_path.iterdir())
+    assert len(written) == 4 * len(CASE_NAMES)
+    for name in written:
+        assert filecmp.cmp(tmp_path / name, CASE_DIR / name, shallow=False), name
