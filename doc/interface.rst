@@ -275,8 +275,10 @@ power-up is unknown until firmware writes them.
 
 ``FRAME_COUNT``, ``SYMBOL_COUNT`` and ``STATUS.TAP_SET`` are copied from the
 ``clk`` domain by a handshake that repeats continuously, so they lag the
-stream by up to about 12 ``hclk`` cycles. ``APPLY_PENDING`` and
-``STREAM_ACTIVE`` cross by their own synchronizers and lag by 2 to 3 cycles.
+stream by up to 14 ``hclk`` cycles. ``hresetn`` clears the copies, so they
+read 0 until the next copy arrives. ``rst_n`` clears the counters and
+``TAP_SET`` at their source. ``APPLY_PENDING`` and ``STREAM_ACTIVE`` cross by
+their own synchronizers and lag by 2 to 3 cycles.
 
 Tap apply
 ---------
@@ -290,7 +292,7 @@ Firmware loads a new channel profile as follows:
 4. Poll ``STATUS.APPLY_PENDING`` until it is 0 before the next change.
 
 The request crosses to the ``clk`` domain, which takes the tap registers and
-``SHIFT`` as one set:
+``SHIFT`` as one set, at the earliest 3 ``clk`` edges after the request rises:
 
 - with ``AT_FRAME`` = 1, at the next taken sample that carries ``sym_frame``;
 - with ``AT_FRAME`` = 0, at the next taken sample;
@@ -327,7 +329,8 @@ that domain's half of each crossing to idle.
      - 2 ``hclk`` cycles
      - Clears ``CTRL.ENABLE``, ``CTRL.APPLY`` and ``CTRL.AT_FRAME``, so the
        stream stops. An apply that the ``clk`` side has not yet taken is
-       cancelled; one already taken completes. Tap registers and
+       cancelled. One already taken completes without an acknowledge, and
+       ``APPLY_PENDING`` reads 0 right after the reset. Tap registers and
        ``CTRL.SHIFT`` keep their values.
    * - both
      - the longer of the two
