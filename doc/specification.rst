@@ -175,8 +175,8 @@ window's best state *b*, the second its second state *b'*, and the seed
 difference is
 min(((*M*\ :sub:`b'` - *M*\ :sub:`b`) mod 2\ :sup:`16`) >> *S*, 15), with the
 ``SHIFT`` of the step that made those metrics (the last step at or before the
-slot; after a stream start with no step yet, metrics are all 0 and the shift
-is the one in use).
+slot). In a slot outside an active stream the path metrics are 0, so a window
+end there gives *b* = 0, *b'* = 1 and a seed difference of 0.
 
 Traceback
 ---------
@@ -294,8 +294,10 @@ without a select.
 
 Stream start. While the stream is not active, the lanes clear their histories
 and path metrics and compute the tail registers of the start state from the
-tap set in use, which takes 3 cycles. Hence the 6 idle cycles before a stream
-starts.
+tap set in use. Priming begins once the last sample of a stream has left the
+step stage, 3 cycles after the stop, and takes 4 more register stages (tap
+copy, carry-save vectors, *A*, kept *A*). A restart therefore needs at least 5
+idle cycles, and stream control keeps 6.
 
 Tap groups. The lanes use the tap set in groups, each at a different time
 before the step that it serves: *h(4)* upwards three steps ahead, *h(3)* two
