@@ -21,7 +21,8 @@ The received sample is taken as
 
    r(k) = \sum_{j=0}^{L+1} h(j)\, x(k-j)
 
-where *L* = ``TAIL_LEN`` (16; 10 to 20 are allowed) and every quantity is
+where *L* = ``TAIL_LEN`` (10, chosen by trial synthesis from the allowed 10
+to 20, see `Sizing`_) and every quantity is
 complex. The trellis carries *h(0)* and *h(1)*; *h(2)* to *h(L+1)* form the
 tail.
 
@@ -58,7 +59,7 @@ Number formats
      - -128 .. 127
    * - Error component (real or imaginary)
      - 14-bit signed
-     - at most 128 + 18 x 256 = 4736 in magnitude at *L* = 16 and 5760 at
+     - at most 128 + 12 x 256 = 3200 in magnitude at *L* = 10 and 5760 at
        *L* = 20, so it never wraps
    * - Branch metric
      - 12-bit unsigned
@@ -305,3 +306,40 @@ steps ahead, *h(0)* to *h(2)* and ``SHIFT`` with the sample itself. When a set
 is taken at sample *m*, each group is loaded when it first serves sample
 *m* + 3, so no step mixes two sets. While the stream is not active, all groups
 follow the taken set at once.
+
+Sizing
+------
+
+``TAIL_LEN`` sets the size of the lanes and nothing else: throughput and
+latency do not depend on it. The first synthesis ran at 16, and the value was
+then set, within 10 to 20, to the one whose cell count comes nearest the
+planned 37,000 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``TAIL_LEN``
+     - Cells
+     - Registers
+     - Note
+   * - 10
+     - 37,178
+     - 4,512
+     - chosen
+   * - 12
+     - 38,048
+     - 4,672
+     -
+   * - 14
+     - 38,798
+     - 4,832
+     -
+   * - 16
+     - 40,283
+     - 4,992
+     - planned
+
+The figures are those of synthesis at the slow corner with every register kept
+(run ``sizing`` in the run records). Scan, the clock tree and repair add to
+them later.

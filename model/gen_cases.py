@@ -12,7 +12,7 @@ import numpy
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import rsse_model as model  # noqa: E402
 
-TAIL_LEN = 16
+TAIL_LEN = 10
 TAP_COUNT = TAIL_LEN + 2
 
 

@@ -1,7 +1,7 @@
 // Kinabalu-RSSE top
 
 module rsse #(
-    parameter int TAIL_LEN = 16
+    parameter int TAIL_LEN = 10
 ) (
     input  logic clk,
     input  logic rst_n,

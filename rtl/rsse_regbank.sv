@@ -1,7 +1,7 @@
 // AHB-Lite register bank
 
 module rsse_regbank #(
-    parameter int TAIL_LEN = 16
+    parameter int TAIL_LEN = 10
 ) (
     input  logic hclk,
     input  logic hresetn,

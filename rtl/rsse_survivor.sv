@@ -1,7 +1,7 @@
 // Survivor lane
 
 module rsse_survivor #(
-    parameter int TAIL_LEN = 16,
+    parameter int TAIL_LEN = 10,
     parameter int INDEX = 0
 ) (
     input  logic clk,

@@ -1,7 +1,7 @@
 // Tap set staging
 
 module rsse_tap_set #(
-    parameter int TAIL_LEN = 16
+    parameter int TAIL_LEN = 10
 ) (
     input  logic clk,
     input  logic rst_n,

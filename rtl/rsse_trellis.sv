@@ -1,7 +1,7 @@
 // Trellis recursion
 
 module rsse_trellis #(
-    parameter int TAIL_LEN = 16
+    parameter int TAIL_LEN = 10
 ) (
     input  logic clk,
     input  logic rst_n,
