@@ -98,7 +98,7 @@ Ports
      - in, out
      - 8
      - ``clk``, ``hclk``
-     - Scan chain inputs and outputs; chain 7 is on ``hclk``, chains 0 to 6
+     - Scan chain inputs and outputs; chain 0 is on ``hclk``, chains 1 to 7
        on ``clk``
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In scan

@@ -1,0 +1,176 @@
+Project checks
+==============
+
+Sign-off judges timing, layout, the testbench and equivalence. Three short
+checks of the project's own cover what it does not: outputs that stay unknown
+after reset, the scan chains in shift, and the targets of the specification
+that sign-off does not measure. Each prints its progress, ends with a verdict
+line and exits non-zero on a miss or when it cannot run. The make include in
+``tools/`` gives the simulator's command to the two simulations through
+``SIMULATE``, a command template in which ``{files}`` and ``{top}`` stand for
+the file list and the bench.
+
+Reset check
+-----------
+
+``scripts/xcheck.py`` runs ``tests/xcheck_tb.sv`` on the RTL or on a netlist,
+in four states. A netlist runs with the PDK's functional cell models, which
+supply the clock gate, and the SRAM model from ``tb/models``. Every register
+starts unknown. Both clocks run at their functional periods with ``hclk``
+offset by 3.1 ns, ``scan_en`` and ``scan_mode`` are 0, and the bus and the
+symbol port are idle. ``rst_n`` is asserted from power-up across exactly 3
+rising edges of ``clk`` and ``hresetn`` across exactly 2 rising edges of
+``hclk``, their minimum lengths on the interface page.
+
+Both resets clear their flops as soon as they are asserted, so the outputs are
+judged from the first rising edge of their clock on, including the reset
+cycles. Each output is sampled at the falling edge before every rising edge of
+its clock, for 315 ``clk`` cycles after release, past the 266-cycle latency.
+``scan_out`` is sampled at both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Must be
+   * - ``llr_valid``
+     - 0, since no sample is offered
+   * - ``llr_frame``
+     - known
+   * - ``hreadyout``
+     - 1 on the idle bus, in reset too
+   * - ``hresp``
+     - 0 on the idle bus
+   * - ``scan_out[7:0]``
+     - known
+
+Run it as follows, with ``SIMULATE`` set as the make include sets it::
+
+    scripts/xcheck.py --rtl --out build/checks/xcheck_rtl
+    scripts/xcheck.py --netlist build/rsse/synth/rsse.v --out build/checks/xcheck_synth
+
+Scan shift check
+----------------
+
+``scripts/scan_check.py`` reads the stitched netlist and traces each chain from
+``scan_in[i]`` through the scan input (``SCD``) of each scan flop to
+``scan_out[i]``, through buffers and inverters, and finds the clock port of
+each chain through the tree and the clock gates. It stops if a chain branches,
+loops, ends elsewhere or mixes clocks. It also stops if a flop of
+``u_reset_sync`` is on a chain, or if a chain ends on the first stage of a
+synchronizer. The first stage is the flop of a synchronizer whose data input
+comes from outside it.
+
+The lengths, polarities and clocks go to ``tests/scan_tb.sv``, which holds
+``scan_mode`` and ``scan_en`` at 1 and runs both clocks at 40 ns, ``hclk`` 10 ns
+behind ``clk``. Each chain is shifted on its own clock with 0011 repeated over
+its length and then the complement, so every flop holds 0 and 1 and every
+neighbouring pair holds both orders. Each ``scan_out[i]`` must return exactly
+the bit that ``scan_in[i]`` got, a chain length later. The pattern runs twice,
+once with the resets released and once with both asserted, which test mode
+must hold off.
+
+::
+
+    scripts/scan_check.py --netlist build/rsse/5_scan_stitch.v --out build/checks/scan
+
+Targets outside sign-off
+------------------------
+
+``scripts/check_targets.tcl`` runs in OpenROAD on a placed or routed DEF with
+the project's LEFs. ``TARGETS_CHECKS`` selects the parts below, all four by
+default. A part that is selected and cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bound
+     - Inputs
+   * - ``outline``
+     - die aspect 1.60 +- 0.05, wider than high, and the start and placed
+       utilization of the floorplan check
+     - ``TARGETS_DEF``, ``TARGETS_FLOORPLAN_DEF``
+   * - ``clocks``
+     - at ss and ff, skew under 2.5% and insertion delay under 25% of the
+       clock's period (0.333 and 3.333 ns for ``clk``, 0.5 and 5.0 ns for
+       ``hclk``)
+     - a layout with a clock tree
+   * - ``hold_buffers``
+     - hold buffers under 8% of the standard cell area
+     - ``TARGETS_START_DEF``, the database before hold repair
+   * - ``eco_forecast``
+     - hold endpoints plus slow nets at most 900
+     - the base database
+
+The utilization is that of ``scripts/check_floorplan.tcl``, which the script
+runs and whose two utilization lines it keeps. The skew and insertion bounds
+come from the budget of 5% of the period between placed and routed timing.
+Half of it goes to skew, and half to the 5% derates, which act on the
+insertion delay on both the launch and the capture side. Skew and insertion
+are taken over every register and macro clock pin of the clock. Fill, decap
+and tap cells count in no area.
+
+A hold buffer is a buffer or delay cell that is absent from the start database
+and is named by the hold repair (``hold*``, or ``TARGETS_HOLD_PATTERN``). Other
+added buffers are counted and printed apart.
+
+The ECO forecast counts the endpoints whose hold slack at ff is below 0 once
+the hold uncertainty is raised from 40 to 60 ps, and the nets with a
+transition above 1.0 ns at ss. Each needs at least one added or resized cell.
+The ECO may add, resize or move 3% of the standard cells, and the forecast is
+held to about 900, well under that, because cells moved by legalization count
+too.
+
+Timing reads ``constraints/func.sdc``, the ss and ff cell Liberty and the SRAM's
+typical Liberty (``TARGETS_SRAM_LIB``, by default the PDK's). Parasitics are
+estimated from placement, or read from ``TARGETS_SPEF`` when it is set.
+Clocks are propagated when a tree is found, that is, when no clock port drives
+more than 16 clock pins directly. Reports go to ``TARGETS_OUT``
+(``build/checks/targets`` by default).
+
+::
+
+    TARGETS_DEF=build/rsse/7_place_detail.def TARGETS_FLOORPLAN_DEF=build/rsse/1_floorplan.def \
+    TARGETS_CHECKS="outline eco_forecast" openroad -exit scripts/check_targets.tcl
+
+Latest figures
+--------------
+
+These come from the development run in ``build/flow-dev``, placed but without
+a clock tree, routing or ECO. The SRAM timing rests on its typical view, so
+the timing figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - Reset check, RTL
+     - RTL
+     - pass
+   * - Reset check
+     - ``synth/rsse.v``
+     - pass
+   * - Reset check
+     - ``7_place_detail.v``
+     - fail: ``scan_out`` 1, 2, 5, 6 and 7 unknown in every sample, because
+       their chains end on flops without reset
+   * - Scan shift
+     - ``5_scan_stitch.v``
+     - pass: chain 0 on ``hclk`` with 318 flops, chains 1 to 7 on ``clk`` with
+       598 or 599
+   * - Outline
+     - ``7_place_detail.def``
+     - pass: 1908.5 x 1199.5 um, aspect 1.591, start utilization 45.00%,
+       placed 52.78%
+   * - Clock tree
+     - ``7_place_detail.def``
+     - not run, no tree yet
+   * - Hold buffers
+     - ``7_place_detail.def`` against ``5_scan_stitch.def``
+     - 0 (644 other buffers added by repair)
+   * - ECO forecast
+     - ``7_place_detail.def``, ideal clocks
+     - 17 cells: 0 hold endpoints (worst 4 ps), 17 nets over 1.0 ns

@@ -1,0 +1,229 @@
+# Targets outside sign-off
+
+source flow/settings.tcl
+set faults 0
+proc fail {text} { incr ::faults; puts "targets: FAIL: $text" }
+proc pass {text} { puts "targets: pass: $text" }
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set all_checks {outline clocks hold_buffers eco_forecast}
+set checks [setting TARGETS_CHECKS $all_checks]
+foreach check $checks {
+    if {$check ni $all_checks} { fail "unknown check $check, known: $all_checks" }
+}
+set design [setting TARGETS_DEF]
+set folder [setting TARGETS_OUT build/checks/targets]
+file mkdir $folder
+if {$design eq "" || ![file exists $design]} {
+    puts "targets: FAIL: no layout in TARGETS_DEF ('$design')"
+    exit 1
+}
+
+# Run a report into a file and read it back, since some reports bypass the Tcl channels
+proc report_text {name args} {
+    set file $::folder/$name.rpt
+    {*}$args > $file
+    set in [open $file]
+    set text [read $in]
+    close $in
+    return $text
+}
+
+# Load the layout
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc area {master} { return [expr {[um [$master getWidth]] * [um [$master getHeight]]}] }
+proc physical_only {master} {
+    return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP} ||
+                  [string match *__decap_* [$master getName]] || [string match *__fill_* [$master getName]]}]
+}
+set cell_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master]} continue
+    incr cell_count
+    set cell_area [expr {$cell_area + [area $master]}]
+}
+puts [format "targets: %s holds %d standard cells, %.0f um2" $design $cell_count $cell_area]
+
+# Outline: about 1.6 to 1, long west to east
+if {"outline" in $checks} {
+    set die [$block getDieArea]
+    set width [um [$die dx]]
+    set height [um [$die dy]]
+    set aspect [expr {$width / $height}]
+    set tolerance 0.05
+    set line [format "die %.1f x %.1f um, aspect %.3f, target %.2f +- %.2f" $width $height $aspect $core_aspect $tolerance]
+    if {abs($aspect - $core_aspect) > $tolerance} { fail $line } else { pass $line }
+
+    # Run the floorplan check and keep its two utilization lines. The floorplan DEF gives the synthesized
+    # cells, the layout the placed ones.
+    set floorplan [setting TARGETS_FLOORPLAN_DEF]
+    if {$floorplan eq "" || ![file exists $floorplan]} {
+        fail "no floorplan DEF in TARGETS_FLOORPLAN_DEF ('$floorplan') for the utilization"
+    } else {
+        set status [catch {exec env CHECK_FLOORPLAN_DEF=$floorplan CHECK_PLACED_DEF=$design \
+                               [info nameofexecutable] -exit scripts/check_floorplan.tcl 2>@1} output]
+        set found 0
+        foreach line [split $output "\n"] {
+            if {[regexp {^(pass|FAIL): ((start|placed) utilization.*)$} $line -> verdict text]} {
+                incr found
+                if {$verdict eq "pass"} { pass $text } else { fail $text }
+            }
+        }
+        if {$found != 2} { fail "the floorplan check gave $found of 2 utilization lines (exit status $status)" }
+    }
+}
+
+# Timing at ss and ff, from placement estimates or the given parasitics
+set timed [expr {"clocks" in $checks || "eco_forecast" in $checks}]
+if {$timed} {
+    define_corners {*}[dict keys $corners]
+    set sram_lib [setting TARGETS_SRAM_LIB $pdk/libs.ref/sky130_sram_macros/lib/$sram_lib_name]
+    dict for {corner spec} $corners {
+        read_liberty -corner $corner $cell_lib_dir/[lindex $spec 0]
+        read_liberty -corner $corner $sram_lib
+    }
+
+    # Count the register clock pins on each clock port's own net, to tell whether a tree is built
+    set tree_built 1
+    foreach clock {clk hclk} {
+        set direct 0
+        foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk0 clk1}} { incr direct }
+        }
+        if {$direct > 16} { set tree_built 0 }
+        puts "targets: $direct clock pins hang on the $clock port net"
+    }
+    set ::clock_tree_built $tree_built
+    read_sdc constraints/func.sdc
+    if {$tree_built} { set_propagated_clock [all_clocks] }
+
+    set spef [setting TARGETS_SPEF]
+    if {$spef ne ""} {
+        foreach corner [dict keys $corners] { read_spef -corner $corner $spef }
+        puts "targets: parasitics from $spef"
+    } else {
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
+        puts "targets: parasitics estimated from placement"
+    }
+}
+
+# Clock tree: skew and insertion delay of each clock at each corner. Half of the 5% of the period that the
+# budgets allow between placed and routed timing goes to skew, the other half to the 5% derates acting on
+# the insertion delay (10% of it between launch and capture), so skew stays under 2.5% of the period and
+# insertion under 25%.
+if {"clocks" in $checks} {
+    if {!$tree_built} {
+        fail "no clock tree in $design, so skew and insertion delay can't be judged"
+    } else {
+        foreach clock {clk hclk} {
+            set period [get_property [get_clocks $clock] period]
+            set skew_limit [expr {0.025 * $period}]
+            set insertion_limit [expr {0.25 * $period}]
+            foreach corner [dict keys $corners] {
+                set text [report_text latency_${clock}_$corner report_clock_latency -clocks $clock -scenes $corner -digits 3]
+                set rise [lindex [regexp -inline {rise -> rise.*?(?=fall -> fall|$)} $text] 0]
+                if {![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $rise -> earliest latest] ||
+                    ![regexp -line {^\s*([-0-9.]+)\s+skew$} $rise -> skew]} {
+                    fail "no latency report for $clock at $corner"
+                    continue
+                }
+                set line [format "%s at %s: insertion %.3f to %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" \
+                              $clock $corner $earliest $latest $insertion_limit $skew $skew_limit]
+                if {$latest > $insertion_limit || $skew > $skew_limit} { fail $line } else { pass $line }
+            }
+        }
+    }
+}
+
+# Hold buffers: cells that the hold repair added, by their name and by their absence from the start database
+if {"hold_buffers" in $checks} {
+    set start [setting TARGETS_START_DEF]
+    set pattern [setting TARGETS_HOLD_PATTERN hold*]
+    if {$start eq "" || ![file exists $start]} {
+        fail "no start DEF in TARGETS_START_DEF ('$start') to find the added cells"
+    } else {
+        set in [open $start]
+        set text [read $in]
+        close $in
+        set components [lindex [regexp -inline {COMPONENTS.*END COMPONENTS} $text] 0]
+        set before [dict create]
+        foreach {match name} [regexp -all -inline -line {^\s*- (\S+) \S+} $components] { dict set before $name 1 }
+        if {![dict size $before]} { fail "no components in $start" }
+        set hold_count 0
+        set hold_area 0.0
+        set other_count 0
+        set other_area 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [physical_only $master]} continue
+            if {[dict exists $before [$inst getName]]} continue
+            if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [$master getName]]} continue
+            if {[string match $pattern [$inst getName]]} {
+                incr hold_count
+                set hold_area [expr {$hold_area + [area $master]}]
+            } else {
+                incr other_count
+                set other_area [expr {$other_area + [area $master]}]
+            }
+        }
+        set share [expr {100.0 * $hold_area / $cell_area}]
+        puts [format "targets: %d added buffers not named %s, %.0f um2" $other_count $pattern $other_area]
+        set line [format "%d hold buffers (%s, not in %s), %.0f um2, %.2f %% of cell area (limit 8 %%)" \
+                      $hold_count $pattern [file tail $start] $hold_area $share]
+        if {$share >= 8.0} { fail $line } else { pass $line }
+    }
+}
+
+# ECO forecast on the base database: endpoints short of 60 ps of hold at ff, and nets over 1.0 ns at ss.
+# Each needs at least one added or resized cell. The plan keeps the forecast near 900 cells, which leaves
+# room under the 3% limit for cells that legalization moves.
+if {"eco_forecast" in $checks} {
+    set budget 900
+    set_clock_uncertainty -hold 0.060 [all_clocks]
+    set hold_ends 0
+    foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+        incr hold_ends
+    }
+    puts [format "targets: %d endpoints under 0 ps of hold slack at ff with 60 ps of hold uncertainty, worst %.3f ns" \
+              $hold_ends [worst_slack -min -scene ff]]
+
+    # Count nets whose driver or a load sees more than 1.0 ns at ss. Liberty's tighter pin limits also
+    # show in the report, so the slew itself is compared.
+    set_max_transition 1.0 [current_design]
+    set text [report_text slew_ss report_check_types -max_slew -violators -scenes ss -max_count 1000000 -digits 3 -no_line_splits]
+    set slow_nets [dict create]
+    set rows 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+        incr rows
+        if {$slew <= 1.0} continue
+        set pin [get_pins -quiet $name]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+        dict set slow_nets [expr {[llength $net] ? [get_full_name $net] : $name}] 1
+    }
+    if {[regexp -all {VIOLATED} $text] != $rows} { fail "[regexp -all {VIOLATED} $text] slew violations reported, $rows read" }
+    set net_count [dict size $slow_nets]
+    puts "targets: $net_count nets over 1.0 ns at ss"
+    set total [expr {$hold_ends + $net_count}]
+    set limit [expr {int(0.03 * $cell_count)}]
+    set line "ECO forecast $total cells ($hold_ends hold endpoints, $net_count slow nets), budget $budget (3 % of cells is $limit)"
+    if {$total > $budget} { fail $line } else { pass $line }
+}
+
+if {$faults} {
+    puts "targets: $faults faults"
+    exit 1
+}
+puts "targets: all checked targets met"
