@@ -292,7 +292,9 @@ Firmware loads a new channel profile as follows:
 4. Poll ``STATUS.APPLY_PENDING`` until it is 0 before the next change.
 
 The request crosses to the ``clk`` domain, which takes the tap registers and
-``SHIFT`` as one set, at the earliest 3 ``clk`` edges after the request rises:
+``SHIFT`` as one set, at the earliest at the third ``clk`` edge after the
+request rises (a sample taken at that edge can be the one that takes the set,
+and the copy is made one edge later):
 
 - with ``AT_FRAME`` = 1, at the next taken sample that carries ``sym_frame``;
 - with ``AT_FRAME`` = 0, at the next taken sample;

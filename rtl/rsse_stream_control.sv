@@ -5,8 +5,8 @@ module rsse_stream_control (
     input  logic rst_n,
 
     input  logic enable,
-    input  logic sym_valid,
-    input  logic sym_frame,
+    input  logic in_valid,
+    input  logic in_frame,
     input  logic take,
     input  logic tap_set,
     output logic stream_run,
@@ -24,8 +24,6 @@ module rsse_stream_control (
     logic ack_seen;
     logic [2:0] idle_count;
     logic idle_done;
-    logic sample_taken;
-    logic frame_taken;
     logic [31:0] symbol_count;
     logic [31:0] frame_count;
     logic snapshot_load;
@@ -66,18 +64,14 @@ module rsse_stream_control (
         end
     end
 
-    // Count taken samples and frame markers
+    // Count taken samples and frame markers in E0
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sample_taken <= 1'b0;
-            frame_taken <= 1'b0;
             symbol_count <= 32'd0;
             frame_count <= 32'd0;
         end else begin
-            sample_taken <= sym_valid && stream_run;
-            frame_taken <= sym_valid && sym_frame && stream_run;
-            symbol_count <= symbol_count + 32'(sample_taken);
-            frame_count <= frame_count + 32'(frame_taken);
+            symbol_count <= symbol_count + 32'(in_valid);
+            frame_count <= frame_count + 32'(in_frame);
         end
     end
 

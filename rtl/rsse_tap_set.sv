@@ -12,8 +12,8 @@ module rsse_tap_set #(
     input  logic [(TAIL_LEN+2)*16-1:0] taps,
     input  logic [3:0] shift,
 
-    input  logic sym_valid,
-    input  logic sym_frame,
+    input  logic in_valid,
+    input  logic in_frame,
     input  logic stream_run,
     input  logic apply_done,
 
@@ -52,8 +52,8 @@ module rsse_tap_set #(
         end
     end
 
-    // Take at the sample that starts the apply, or at once while stopped
-    assign take_sample = sym_valid && (!frame_mode || sym_frame);
+    // Take at the sample in E0 that starts the apply, or at once while stopped
+    assign take_sample = in_valid && (!frame_mode || in_frame);
     assign take = request_seen && request_armed && !apply_ack && !busy && (!stream_run || take_sample);
 
     // Acknowledge only a take whose request stayed up, so a request cancelled by hresetn and raised again is not answered by the old take.

@@ -6,8 +6,6 @@ module rsse_trellis #(
     input  logic clk,
     input  logic rst_n,
     input  logic scan_en,
-    input  logic sym_valid,
-    input  logic stream_run,
     input  logic in_valid,
     input  logic in_run,
     input  logic [64*22-1:0] hypothesis,
@@ -51,31 +49,20 @@ module rsse_trellis #(
     assign advance = step_valid || !step_run;
     assign idle = !in_run && !d_run && !step_run;
 
-    // Tag samples m to m + 3 of an apply taken in a running stream
+    // Tag samples m to m + 3 of an apply taken at the sample in E0
     logic tag_valid;
     logic [1:0] tag_position;
-    logic d_tag_valid;
-    logic [1:0] d_tag_position;
 
+    // Follow the last sample to leave E0. The tag then belongs to the sample in D, and the sample in E0 is the next one.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_valid <= 1'b0;
             tag_position <= 2'd0;
-        end else if (!stream_run) begin
-            tag_valid <= 1'b0;
-        end else if (sym_valid) begin
+        end else if (in_valid) begin
             tag_valid <= take || (tag_valid && tag_position != 2'd3);
             tag_position <= take ? 2'd0 : tag_position + 2'd1;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            d_tag_valid <= 1'b0;
-            d_tag_position <= 2'd0;
-        end else begin
-            d_tag_valid <= in_valid && tag_valid;
-            d_tag_position <= tag_position;
+        end else if (!in_run) begin
+            tag_valid <= 1'b0;
         end
     end
 
@@ -85,10 +72,10 @@ module rsse_trellis #(
     logic h3_load;
     logic shift_load;
 
-    assign near_load = idle || (in_valid && tag_valid && tag_position == 2'd2);
-    assign deep_load = idle || (d_tag_valid && d_tag_position == 2'd0);
-    assign h3_load = idle || (d_tag_valid && d_tag_position == 2'd1);
-    assign shift_load = idle || (d_tag_valid && d_tag_position == 2'd3);
+    assign near_load = idle || (in_valid && tag_valid && tag_position == 2'd1);
+    assign deep_load = idle || (d_valid && tag_valid && tag_position == 2'd0);
+    assign h3_load = idle || (d_valid && tag_valid && tag_position == 2'd1);
+    assign shift_load = idle || (d_valid && tag_valid && tag_position == 2'd3);
 
     // Count the apply done once every group holds the staged set
     logic near_pending;

@@ -40,6 +40,10 @@ module tb_regbank #(
 
     logic sym_valid = 1'b0;
     logic sym_frame = 1'b0;
+    logic in_valid;
+    logic in_frame;
+    logic [15:0] in_data;
+    logic in_run;
 
     logic enable;
     logic apply_request;
@@ -71,6 +75,20 @@ module tb_regbank #(
         .rst_n(rst_n),
         .scan_mode(scan_mode),
         .rst_n_sync(rst_int)
+    );
+
+    rsse_input u_input (
+        .clk(clk),
+        .rst_n(rst_int),
+        .scan_en(scan_en),
+        .sym_valid(sym_valid),
+        .sym_frame(sym_frame),
+        .sym_data(16'd0),
+        .stream_run(stream_run),
+        .in_valid(in_valid),
+        .in_frame(in_frame),
+        .in_data(in_data),
+        .in_run(in_run)
     );
 
     rsse_regbank #(.TAIL_LEN(TAIL_LEN)) u_regbank (
@@ -109,8 +127,8 @@ module tb_regbank #(
         .at_frame(at_frame),
         .taps(taps),
         .shift(shift),
-        .sym_valid(sym_valid),
-        .sym_frame(sym_frame),
+        .in_valid(in_valid),
+        .in_frame(in_frame),
         .stream_run(stream_run),
         .apply_done(apply_done),
         .take(take),
@@ -124,8 +142,8 @@ module tb_regbank #(
         .clk(clk),
         .rst_n(rst_int),
         .enable(enable),
-        .sym_valid(sym_valid),
-        .sym_frame(sym_frame),
+        .in_valid(in_valid),
+        .in_frame(in_frame),
         .take(take),
         .tap_set(tap_set),
         .stream_run(stream_run),
@@ -170,6 +188,11 @@ module tb_regbank #(
     int frames_taken = 0;
     logic expect_at_frame = 1'b0;
     logic take_before = 1'b0;
+    logic sample_before = 1'b0;
+    logic frame_before = 1'b0;
+    int request_edges = 0;
+    int earliest_take = 1000;
+    int earliest_sample = 1000;
 
     initial begin
         logic run_before;
@@ -177,6 +200,7 @@ module tb_regbank #(
         logic take_now;
         logic valid_now;
         logic frame_now;
+        logic request_now;
         forever begin
             @(posedge clk);
             run_before = stream_run;
@@ -184,7 +208,11 @@ module tb_regbank #(
             take_now = take;
             valid_now = sym_valid;
             frame_now = sym_frame;
+            request_now = apply_request;
             #1;
+
+            // Number the clk edges since the request rose, from 1 at the first edge that sees it
+            request_edges = request_now ? request_edges + 1 : 0;
 
             // Check that no control output is unknown out of reset
             if (rst_before) begin
@@ -203,19 +231,27 @@ module tb_regbank #(
                 end
             end
 
-            // Check the take pulse and the sample it marks
+            // Check the take pulse and the sample in E0 that it marks, taken at the edge before
             if (take_now) begin
                 takes++;
                 takes_since_reset++;
                 check(!take_before, "take lasts one cycle");
                 if (run_before) begin
-                    check(valid_now && (!expect_at_frame || frame_now), "take while running falls on a taken sample of the right kind");
+                    check(sample_before && (!expect_at_frame || frame_before), "take while running falls on a taken sample of the right kind");
+                    if (request_edges > 0 && request_edges - 1 < earliest_sample) begin
+                        earliest_sample = request_edges - 1;
+                    end
+                end
+                if (request_edges > 0 && request_edges < earliest_take) begin
+                    earliest_take = request_edges;
                 end
             end
             if (take_before) begin
                 check(staged_taps == taps && staged_shift == shift, "staged set equals the tap registers after the take");
             end
             take_before = take_now;
+            sample_before = rst_before && valid_now && run_before;
+            frame_before = sample_before && frame_now;
 
             // Check the idle rule at every rise of stream_run
             if (!rst_before) begin
@@ -613,6 +649,9 @@ module tb_regbank #(
         wait (sym_frame == 1'b1);
         @(posedge clk);
         #3;
+        check(takes == takes_before, "no take before the marker reaches E0");
+        @(posedge clk);
+        #3;
         check(takes == takes_before + 1, "take at the first marker");
         @(posedge hclk);
         #1;
@@ -918,6 +957,9 @@ module tb_regbank #(
         test_reset_sweep(1'b0, 1'b0);
         test_reset_sweep(1'b1, 1'b0);
         test_reset_sweep(1'b0, 1'b1);
+
+        $display("apply: earliest copy at clk edge %0d after the request rises, earliest sample taken at edge %0d", earliest_take, earliest_sample);
+        check(earliest_take >= 4 && earliest_sample >= 3, "no take before the request has crossed");
 
         $display("done: %0d checks, %0d failed, %0d takes", checks, errors, takes);
         if (errors != 0) begin

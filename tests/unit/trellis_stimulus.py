@@ -23,6 +23,7 @@ class Bench:
         self.in_use = None
         self.takes = 0
         self.compared = 0
+        self.deferred = None
 
     def tap_set(self, tap_set):
         for index, known in enumerate(self.sets):
@@ -32,11 +33,18 @@ class Bench:
         return len(self.sets) - 1
 
     def cycle(self, run=0, valid=0, frame=0, data=0, take=0, staged=0, word=None, end=None):
+        # Drive a take at a sample one cycle later, while that sample is in E0
+        if self.deferred is not None:
+            take, staged = 1, self.deferred
+            self.deferred = None
         self.cycles.append({"run": run, "valid": valid, "frame": frame, "data": data,
                             "take": take, "staged": staged})
         self.expect.append((word, end))
 
     def idle(self, count):
+        # Count the idle cycles from a take at the last sample, which falls in the first of them
+        if self.deferred is not None:
+            count += 1
         # Slots outside a stream hold null words and cleared path metrics
         for _ in range(count):
             self.cycle(word=model.NULL_WORD, end=(0, 1, 0))
@@ -65,9 +73,10 @@ class Bench:
             metrics = result.metrics[slot]
             order = model.metric_order(metrics)
             seed = model.metric_difference(metrics[order[0]], metrics[order[1]], shift)
-            self.cycle(run=1, valid=valid, frame=frame if valid else 0, data=data, take=take,
-                       staged=self.tap_set(set1) if take else 0, word=result.words[slot],
-                       end=(order[0], order[1], seed))
+            self.cycle(run=1, valid=valid, frame=frame if valid else 0, data=data,
+                       word=result.words[slot], end=(order[0], order[1], seed))
+            if take:
+                self.deferred = self.tap_set(set1)
             self.compared += 1
         if result.apply_cycle is not None:
             self.takes += 1
@@ -126,6 +135,9 @@ def case_scenario(bench):
     for name in ["gaps", "apply_once", "apply_frame", "gap_before", "saturation",
                  "low_snr", "high_snr"]:
         case = model.load_case(CASES / name)
+        if len(case["tap_set0"].taps) != bench.tail_len + 2:
+            raise SystemExit(f"trellis_stimulus: case {name} has {len(case['tap_set0'].taps)} taps,"
+                             f" TAIL_LEN {bench.tail_len} needs {bench.tail_len + 2}")
         print(f"  case {name}: {len(case['cycles'])} cycles, phase {case['phase']}")
         bench.segment(case["cycles"], case["phase"], case["tap_set0"], case["tap_set1"],
                       case["apply_mode"], case["apply_cycle"])

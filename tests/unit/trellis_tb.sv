@@ -63,8 +63,6 @@ module trellis_tb;
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(1'b0),
-        .sym_valid(sym_valid),
-        .stream_run(stream_run),
         .in_valid(in_valid),
         .in_run(in_run),
         .hypothesis(hypothesis),
@@ -179,6 +177,10 @@ module trellis_tb;
                 if (outstanding > 1) begin
                     done_errors++;
                     $display("cycle %0d: take while an apply is still in progress", cycle);
+                end
+                if (stream_run && !in_valid) begin
+                    done_errors++;
+                    $display("cycle %0d: take in a running stream without a sample in E0", cycle);
                 end
             end
             @(posedge clk);
