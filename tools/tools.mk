@@ -1,0 +1,49 @@
+# Tool commands of the build
+
+SYNTH := gatesyn
+PNR := laypnr
+EQCHECK := eqcheck
+OPENROAD := openroad
+SIGNOFF := signoff
+SYNTH_EFFORT ?= high
+
+# Synthesis: $(1) output folder
+synth_run = SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SRAM_LIB=$(SRAM_VIEW) SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
+	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+
+# Timing estimate that synthesis prints at its end: $(1) output folder
+synth_summary = grep "FLOW-040" $(1)/synth.log
+
+# Place and route step: $(1) script, $(2) log
+pnr_run = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SRAM_LIB=$(SRAM_VIEW) FLOW_HOOKS=tools/hooks THREADS=$(THREADS) \
+	$(PNR) -exit $(1) > $(2) 2>&1
+
+# Layout picture: $(1) DEF, $(2) image
+image_run = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_OUT=$(2) $(OPENROAD) -exit flow/image.tcl > $(2).log 2>&1
+
+# Equivalence of a netlist with the RTL: $(1) netlist, $(2) folder
+equivalence_run = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SRAM_LIB=$(SRAM_VIEW) \
+	STAGES=$(BUILD)/synth/stages THREADS=$(THREADS) tools/equivalence.sh $(1) $(2)
+
+# Sign-off's early run on a placed DEF: $(1) DEF, $(2) folder
+early_run = $(SIGNOFF) run signoff/$(TOP).toml --early $(1) --out $(2) -j $(THREADS) > $(2).log 2>&1
+
+# Floorplan and scan targets: $(1) floorplan DEF, $(2) placed DEF
+check_floorplan_run = CHECK_FLOORPLAN_DEF=$(1) CHECK_PLACED_DEF=$(2) $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# Simulator for the project's own netlist checks; {files} and {top} are filled in by the scripts
+SIMULATE := poppy sim -nospecify --seed 1 -f {files} --top {top}
+
+# Four-state reset check: $(1) --rtl or --netlist FILE, $(2) folder
+xcheck_run = SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py $(1) --out $(2)
+
+# Scan shift check: $(1) stitched netlist, $(2) folder
+scan_check_run = SIMULATE="$(SIMULATE)" python3 scripts/scan_check.py --netlist $(1) --out $(2)
+
+# Targets outside sign-off: $(1) layout DEF, $(2) parts, $(3) floorplan DEF, $(4) start DEF
+targets_run = TARGETS_DEF=$(1) TARGETS_CHECKS="$(2)" TARGETS_FLOORPLAN_DEF=$(3) TARGETS_START_DEF=$(4) \
+	TARGETS_SRAM_LIB=$(SRAM_VIEW) TARGETS_OUT=$(BUILD)/checks/targets $(OPENROAD) -exit scripts/check_targets.tcl
+
+# Sign-off groups: $(1) checks, $(2) folder
+signoff_run = $(SIGNOFF) run signoff/$(TOP).toml --only $(1) --out $(2)
