@@ -1,0 +1,154 @@
+# Kinabalu-RSSE build
+
+TOP := rsse
+BUILD ?= build/$(TOP)
+THREADS ?= 4
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEW := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+NETLIST := $(BUILD)/synth/$(TOP).v
+SDC := constraints/func.sdc constraints/shift.sdc constraints/rsse.sdc
+FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(SDC) tools/tools.mk $(wildcard tools/hooks/*.tcl)
+EARLY_DEF ?= $(BUILD)/5_scan_stitch.def
+EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place equivalence early check-floorplan image ci-flow ci cases model-test bench xcheck scan-check targets clean FORCE
+.DELETE_ON_ERROR:
+
+all: place equivalence early check-floorplan image
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/2_pdn.odb
+place: $(BUILD)/7_place_detail.odb $(BUILD)/reports/timing.rpt
+equivalence: $(BUILD)/equivalence.pass
+early: $(BUILD)/early.pass
+check-floorplan: $(BUILD)/check_floorplan.pass
+image: doc/images/placed.png
+
+# Run synthesis through global placement and scan stitching, then prove, judge and check that layout
+ci-flow: $(BUILD)/5_scan_stitch.odb
+	$(MAKE) equivalence early check-floorplan
+
+# Redo a step only when the content of its inputs or its command changes: each step depends on a
+# stamp that holds the sums of its inputs and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Memory view without the address and mask transition limit that no cell meets
+$(BUILD)/stamps/views.sum: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib FORCE
+	$(call stamp,views)
+$(SRAM_VIEW): $(BUILD)/stamps/views.sum
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib > $@
+
+# Synthesis
+$(BUILD)/stamps/synth.sum: design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC) tools/tools.mk $(SRAM_VIEW) FORCE
+	$(call stamp,$(synth_run))
+$(NETLIST): $(BUILD)/stamps/synth.sum
+	@mkdir -p $(@D)
+	$(call synth_run,$(@D))
+	$(call synth_summary,$(@D))
+
+# Layout steps, each from the database of the one before: $(1) step, $(2) script, $(3) step before
+define layout_step
+$(BUILD)/stamps/$(1).sum: flow/$(2).tcl $(FLOW_COMMON) $(if $(3),$(BUILD)/$(3).odb) FORCE
+	$$(call stamp,$$(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1).log))
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).sum
+	$$(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1).log) || { tail -20 $(BUILD)/$(1).log; exit 1; }
+	@cat $(BUILD)/reports/$(1).rpt
+endef
+$(eval $(call layout_step,1_floorplan,floorplan,))
+$(eval $(call layout_step,2_pdn,pdn,1_floorplan))
+$(eval $(call layout_step,3_scan_swap,scan_swap,2_pdn))
+$(eval $(call layout_step,4_place_global,place_global,3_scan_swap))
+$(eval $(call layout_step,5_scan_stitch,scan_stitch,4_place_global))
+$(eval $(call layout_step,6_repair,repair,5_scan_stitch))
+$(eval $(call layout_step,7_place_detail,place_detail,6_repair))
+$(BUILD)/stamps/1_floorplan.sum: $(NETLIST) $(SRAM_VIEW)
+
+# Timing at the slow and fast corners of the functional mode
+$(BUILD)/stamps/timing.sum: flow/timing.tcl $(FLOW_COMMON) $(BUILD)/7_place_detail.odb FORCE
+	$(call stamp,timing)
+$(BUILD)/reports/timing.rpt: $(BUILD)/stamps/timing.sum
+	$(call pnr_run,flow/timing.tcl,$(BUILD)/timing.log) || { tail -20 $(BUILD)/timing.log; exit 1; }
+	@head -40 $@
+
+# Equivalence of the stitched netlist with the RTL
+$(BUILD)/stamps/equivalence.sum: $(EQ_NETLIST) $(RTL_FILES) tools/equivalence.sh FORCE
+	$(call stamp,equivalence)
+$(BUILD)/equivalence.pass: $(BUILD)/stamps/equivalence.sum
+	$(call equivalence_run,$(EQ_NETLIST),$(BUILD)/equivalence)
+	touch $@
+
+# Sign-off's early checks of constraints and taps
+$(BUILD)/stamps/early.sum: $(EARLY_DEF) $(SDC) signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json FORCE
+	$(call stamp,early)
+$(BUILD)/early.pass: $(BUILD)/stamps/early.sum
+	$(call early_run,$(EARLY_DEF),$(BUILD)/early) || { tail -30 $(BUILD)/early.log; exit 1; }
+	tail -3 $(BUILD)/early.log
+	touch $@
+
+# Floorplan and scan targets
+$(BUILD)/stamps/check_floorplan.sum: scripts/check_floorplan.tcl flow/settings.tcl $(BUILD)/1_floorplan.def $(EARLY_DEF) FORCE
+	$(call stamp,check)
+$(BUILD)/check_floorplan.pass: $(BUILD)/stamps/check_floorplan.sum
+	$(call check_floorplan_run,$(BUILD)/1_floorplan.def,$(EARLY_DEF))
+	touch $@
+$(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb
+$(BUILD)/5_scan_stitch.def $(BUILD)/5_scan_stitch.v: $(BUILD)/5_scan_stitch.odb
+$(BUILD)/7_place_detail.def: $(BUILD)/7_place_detail.odb
+
+# Picture of the placed layout
+doc/images/placed.png: $(BUILD)/7_place_detail.def flow/image.tcl
+	@mkdir -p $(@D)
+	$(call image_run,$<,$(BUILD)/placed.png)
+	cp $(BUILD)/placed.png $@
+
+# Test cases from the reference model
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+# Self-checks of the reference model
+model-test:
+	python3 -m pytest -q model
+
+# Sign-off's function checks on the RTL: design.json, the bench and its mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+bench:
+	$(call signoff_run,$(SIGNOFF_CI_CHECKS),$(BUILD)/ci_signoff)
+
+# Four-state reset check on the RTL, the synthesized and the placed netlist
+xcheck: $(NETLIST) $(BUILD)/7_place_detail.odb
+	$(call xcheck_run,--rtl,$(BUILD)/checks/xcheck_rtl)
+	$(call xcheck_run,--netlist $(NETLIST),$(BUILD)/checks/xcheck_synth)
+	$(call xcheck_run,--netlist $(BUILD)/7_place_detail.v,$(BUILD)/checks/xcheck_placed)
+
+# Scan shift through every chain of the stitched netlist
+scan-check: $(BUILD)/5_scan_stitch.odb
+	$(call scan_check_run,$(BUILD)/5_scan_stitch.v,$(BUILD)/checks/scan)
+
+# Targets that sign-off does not measure, on the placed layout
+targets: $(BUILD)/7_place_detail.odb
+	$(call targets_run,$(BUILD)/7_place_detail.def,outline eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/5_scan_stitch.def)
+
+# Continuous integration: every step runs, and the last line counts them
+CI_STEPS := model-test bench ci-flow scan-check
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+		else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,7 @@
+# Kinabalu-RSSE scan shift mode
+
+set mode shift
+set clk_period 40.000
+set hclk_period 40.000
+
+source [file join [file dirname [file normalize [info script]]] rsse.sdc]

@@ -1,0 +1,82 @@
+# Kinabalu-RSSE flow settings
+
+# Kit
+set pdk $::env(PDK_ROOT)/sky130A
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $pdk/libs.ref/sky130_fd_sc_hd/lib
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_lef $pdk/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tie_cell sky130_fd_sc_hd__conb_1
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Timing corners and their cell Liberty; the memories have a typical view only, used at both
+set corners {
+    ss sky130_fd_sc_hd__ss_100C_1v60.lib
+    ff sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+
+# Cells kept out of synthesis and repair
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_*
+}
+
+# Synthesis. Scan and enable flops are barred, so that every flop has a scan twin for the swap. The extra
+# late derate leaves room for the longer setup of the scan flops and for the wires of placement.
+set synth_dont_use_cells [concat $dont_use_cells {
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+}]
+set synth_extra_derate 0.05
+
+# Floorplan
+set core_utilization 0.45
+set core_aspect 1.6
+set macro_halo 30.0
+set macro_column_gap 60.0
+set macro_outer_margin 20.0
+set channel_mouth_size 40.0
+set signal_layers met1-met4
+
+# Power grid
+set pdn_met4_pitch 27.2
+set pdn_met5_width 3.2
+set pdn_met5_pitch 54.4
+
+# Constraint checks: inputs bounded by set_max_delay instead of a budget
+set asynchronous_inputs {rst_n}
+
+# Scan. Chain 0 shifts on hclk, as the constraints time it; the reset synchronizer stays off the chains.
+set scan_chains 8
+set scan_hclk_chains {0}
+set scan_skip_patterns {u_reset_sync.*}
+set sync_pattern {*u_sync_*}
+set scan_band_height 40.0
+set scan_port_buffer sky130_fd_sc_hd__buf_2
+set scan_masters {
+    sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_2 sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfrtp_2 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__sdfstp_1 sky130_fd_sc_hd__sdfstp_2 sky130_fd_sc_hd__sdfstp_4
+    sky130_fd_sc_hd__sdfrbp_1 sky130_fd_sc_hd__sdfrbp_2 sky130_fd_sc_hd__sdfsbp_1 sky130_fd_sc_hd__sdfsbp_2
+    sky130_fd_sc_hd__sdfxbp_1 sky130_fd_sc_hd__sdfxbp_2 sky130_fd_sc_hd__sdfbbp_1
+    sky130_fd_sc_hd__sdfbbn_1 sky130_fd_sc_hd__sdfbbn_2 sky130_fd_sc_hd__sdfrtn_1
+}
+
+# Placement. The lane cells get a site of room on either side, which lowers the density of the crowded
+# lane region and leaves space there for the hold buffers of the ECO.
+set place_density 0.55
+set lane_cells {u_trellis.*}
+set lane_padding 1
+
+# Scan, timing repair and buffers raise the 45% start, and the clock tree adds a few points more. Placed
+# at 60% or less, the block should stay under the 68% that was seen to route clean on met1 to met4.
+set max_placed_utilization 0.60
+
+# Repair. A slew margin of 35% keeps nets under 0.98 ns against the 1.5 ns limit, and so under the ECO's
+# 1.0 ns, which leaves the ECO few slew repairs.
+set repair_slew_margin 35
+set repair_cap_margin 20
