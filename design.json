@@ -57,7 +57,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=2",
+      "+test=apply +seed=3",
+      "+test=gap_hazards +seed=4",
+      "+test=cases +seed=5",
+      "+test=first_cycle +seed=6",
+      "+test=ahb +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_ahb +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -302,7 +302,9 @@ and the copy is made one edge later):
 
 If the set is taken at sample *m* while the stream runs, samples up to *m* + 2
 are estimated with the old set, and sample *m* + 3 is the first estimated
-entirely with the new one. The ``clk`` side acknowledges once the whole set is
+entirely with the new one. The copy is made at the edge after the one that
+takes sample *m*. A ``clk``-domain reset before that edge cancels the take,
+and the request, if still up, is taken again after the reset. The ``clk`` side acknowledges once the whole set is
 in use, and ``APPLY_PENDING`` clears when the acknowledge has returned to
 idle. The request never stalls the bus, and an apply that waits for a frame
 marker waits for as long as the marker takes.
