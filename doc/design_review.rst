@@ -26,22 +26,24 @@ is still open.
        copy have no reset. An ``hclk``-only reset cancels an apply not yet
        taken, a ``clk``-only reset keeps the tap set and completes a pending
        request.
-     - Bench runs ``reset_clk``, ``reset_hclk``, ``apply_resets``
+     - Bench runs ``reset_clk``, ``reset_ahb`` and ``reset_both``, each with
+       a reset in every phase of an apply and the taps in use checked by a
+       bit-exact stream
    * - R2
      - A two-stage synchronizer on ``hresetn`` drops the first AHB transfer
        after reset while answering OKAY.
      - Serious
      - ``hresetn`` is used directly as the AHB system reset. A transfer in the
        first cycle after its release is served.
-     - Bench run ``reset_hclk`` (write and read in that cycle)
+     - Bench run ``first_cycle`` (a write and reads in that cycle)
    * - R3
      - A ``sym_valid`` gap stepped as a zero sample shifts every survivor's
        history against the channel.
      - Serious
      - A gap holds the trellis through clock gates and writes a null word, so
        the latency stays constant.
-     - Bench runs ``gaps`` and ``gap_before``, bit-exact with latency checked
-       on every sample
+     - Bench runs ``gaps`` and ``gap_hazards``, bit-exact with latency
+       checked on every sample
    * - R4
      - Shifting a 0 into the reset synchronizer's last stage clears its
        domain in mid-shift.
@@ -49,8 +51,8 @@ is still open.
      - ``scan_mode`` holds every internal reset inactive, the synchronizer
        stays off the chains, and no chain ends on a synchronizer's first
        stage.
-     - Scan shift simulation of every chain (open until the chains are
-       stitched)
+     - Scan shift simulation of every chain (``make scan-check``), with the
+       reset synchronizer checked off every chain
    * - R5
      - An SRAM clock pin tied low fails the constrained check, and the top
        edge pins ``clk1`` and ``addr1[0]`` sit on the core edge.
@@ -101,7 +103,7 @@ is still open.
      - Each lane keeps the tail of its selected survivor. In the cycle before
        a step that follows a gap, every lane reloads its branch metrics from
        its own history, that tail and the new sample, without a select.
-     - Bench run ``gap_before``, model case ``gap_before``
+     - Bench run ``gap_hazards`` (case ``gap_before``), trellis unit bench
    * - S2
      - A symbol before a long gap leaves with magnitude 31 because the
        competitor tracers age on null words, or because a pass has no
@@ -109,14 +111,15 @@ is still open.
      - Serious
      - Competitors age only on steps, and each pass is seeded with the
        second-best end state and its metric difference.
-     - Bench run ``gap_before``, model case ``gap_before``
+     - Bench run ``gap_hazards`` (case ``gap_before``), trellis unit bench
    * - S3
      - A tap change mixes old and new taps in one sample's metric, because
        the tail is built over three steps.
      - Serious
      - Each tap group is loaded when it first serves sample *m* + 3, so that
        sample is the first with the new set.
-     - Bench runs ``apply_frame`` and ``apply_once``
+     - Bench run ``apply`` (cases ``apply_frame`` and ``apply_once``),
+       trellis unit bench
    * - S4
      - ``CTRL.SHIFT`` and ``ENABLE`` have no defined crossing, and a
        multi-bit change can be seen torn.
@@ -124,7 +127,7 @@ is still open.
      - ``SHIFT`` travels with the taps through the apply handshake, from a
        register without reset. ``ENABLE`` is reset by ``hresetn`` and crosses
        by a synchronizer, so an ``hclk``-only reset stops the stream.
-     - Bench runs ``apply_frame`` (``SHIFT`` change) and ``reset_hclk``
+     - Bench runs ``apply`` (``SHIFT`` change) and ``reset_ahb``
    * - S5
      - The result of a ``TAP`` write during a pending apply is open, and one
        reading hangs the bus.
