@@ -11,6 +11,7 @@ module rsse_tb;
   localparam int STOP_CYCLES = 3;
   localparam int RST_N_CYCLES = 3;
   localparam int HRESETN_CYCLES = 2;
+  localparam int COPY_LAG_LIMIT = 14;
   localparam real HCLK_PERIOD_NS = 20.0;
 
   // Bench settings
@@ -19,6 +20,9 @@ module rsse_tb;
   localparam int POLL_LIMIT = 200;
   localparam int CASE_LINES = 16384;
   localparam int LOG_SIZE = 256;
+  localparam int SWEEP_POINTS = 24;
+  localparam int SWEEP_LEAD = 480;
+  localparam int SWEEP_READS = 30;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -1275,6 +1279,20 @@ module rsse_tb;
       $display("FIGURE msym_per_s %0.3f", rate);
     endtask
 
+    // Mark every sample up to a frame total
+    static task mark_every_sample(input longint total);
+      if (frames_since_reset >= total || stream_belief != STREAM_ON)
+        fail($sformatf("bench: cannot add frame markers up to %0d from %0d", total, frames_since_reset));
+      note($sformatf("frame marker on every sample from %0d to %0d frames", frames_since_reset, total));
+      traffic_valid_percent = 100;
+      traffic_frame_percent = 100;
+      random_traffic = 1'b1;
+      while (frames_since_reset < total)
+        @(clk_fell);
+      random_traffic = 1'b0;
+      check_counters($sformatf("%0d frame markers", total));
+    endtask
+
     static task test_gaps();
       run_case("gaps");
 
@@ -1300,6 +1318,10 @@ module rsse_tb;
       frame_edge = -1;
       note("check gaps and frame markers at window boundaries: latency, pairing and LLR format");
       random_traffic = 1'b0;
+
+      // Frames one sample long, up to 4095
+      mark_every_sample(1023);
+      mark_every_sample(4095);
       wait_drain("random gaps");
       stop_stream();
       check_counters("random gaps");
@@ -1487,6 +1509,115 @@ module rsse_tb;
         apply_idle(set_a, shift_a, "set A again");
     endtask
 
+    // Reset with the counters at rest and read their copies. The clk side of
+    // the copy handshake restarts at e0, and each point lands one cycle later
+    // after the previous e0, so the points span more than 14 hclk cycles, the
+    // longest copy period that the lag allows.
+    static task copy_reset_sweep(input int kind);
+      string what;
+      logic [31:0] value;
+      logic [31:0] counted [2];
+      bit cleared [2];
+      realtime read_time [$];
+      int read_counter [$];
+      logic [31:0] read_value [$];
+      realtime deadline;
+      realtime last_counted;
+      longint target;
+      int late_reads;
+
+      what = reset_name(kind);
+      note($sformatf("check SYMBOL_COUNT and FRAME_COUNT after %s at %0d points of the copy handshake",
+                     what, SWEEP_POINTS));
+      for (int point = 0; point < SWEEP_POINTS; point++) begin
+        target = (point == 0 ? clk_edge : e0_edge) + SWEEP_LEAD + point;
+
+        // Count samples and a frame marker, then let the copies settle
+        if (!enable_model)
+          start_stream();
+        traffic_valid_percent = 100;
+        traffic_frame_percent = 10;
+        frame_edge = clk_edge + 8;
+        random_traffic = 1'b1;
+        wait_clk(100);
+        random_traffic = 1'b0;
+        frame_edge = -1;
+        check_counters($sformatf("before %s, point %0d", what, point));
+        counted[0] = symbols_since_reset[31:0];
+        counted[1] = frames_since_reset[31:0];
+        if (clk_edge + 4 >= target)
+          fail($sformatf("bench: reset point %0d at clk edge %0d has passed", point, target));
+
+        // Read both counters in turn from the assertion, or from hresetn's release
+        start_reset(kind, STREAM_ON, target);
+        if (kind != RESET_CLK)
+          wait (!reset_pending);
+        read_time.delete();
+        read_counter.delete();
+        read_value.delete();
+        for (int i = 0; i < SWEEP_READS; i++) begin
+          ahb_read(i % 2 ? ADDR_FRAME_COUNT : ADDR_SYMBOL_COUNT, value);
+          read_time.push_back($realtime - HCLK_PERIOD_NS);
+          read_counter.push_back(i % 2);
+          read_value.push_back(value);
+        end
+        wait (!reset_pending);
+
+        // rst_n alone may leave the old copy until the lag has passed from
+        // the domain's release. After both resets no copy is left in flight.
+        deadline = clk_edge_time(e0_edge + 1) + COPY_LAG_LIMIT * HCLK_PERIOD_NS;
+        cleared = '{1'b0, 1'b0};
+        late_reads = 0;
+        last_counted = -1.0;
+        foreach (read_value[i]) begin
+          string name;
+          name = read_counter[i] ? "FRAME_COUNT" : "SYMBOL_COUNT";
+          if (read_value[i] === 32'd0)
+            cleared[read_counter[i]] = 1'b1;
+          else if (kind == RESET_BOTH)
+            fail($sformatf("%s, point %0d: %s reads %0d %0.1f ns after the assertion, expected 0 after both resets",
+                           what, point, name, read_value[i], read_time[i] - reset_time));
+          else if (read_value[i] !== counted[read_counter[i]] || cleared[read_counter[i]])
+            fail($sformatf("%s, point %0d: %s reads %0d %0.1f ns after the assertion, expected 0 or the value %0d from before%s",
+                           what, point, name, read_value[i], read_time[i] - reset_time,
+                           counted[read_counter[i]], pick(cleared[read_counter[i]], ", which it had already left", "")));
+          else
+            last_counted = read_time[i] - reset_time;
+          if (read_time[i] >= deadline) begin
+            late_reads++;
+            if (read_value[i] !== 32'd0)
+              fail($sformatf("%s, point %0d: %s reads %0d %0.1f ns after the assertion, more than %0d hclk cycles after the domain left reset",
+                             what, point, name, read_value[i], read_time[i] - reset_time, COPY_LAG_LIMIT));
+          end
+        end
+        if (kind == RESET_CLK && late_reads < 8)
+          fail($sformatf("bench: only %0d counter reads after the copy lag", late_reads));
+        note($sformatf("check %s, point %0d at %0.1f ns: %0d reads, the old value %s, then 0",
+                       what, point, reset_time, SWEEP_READS,
+                       last_counted < 0.0 ? "never seen" : $sformatf("last seen %0.1f ns after the assertion", last_counted)));
+      end
+      quiet_stream();
+    endtask
+
+    // Run SYMBOL_COUNT past 16 bits. hresetn leaves the counters running, so
+    // this run is already close.
+    static task count_past_16_bits();
+      longint total;
+      quiet_stream();
+      start_stream();
+      total = 65600;
+      note($sformatf("samples from %0d to %0d since rst_n", symbols_since_reset, total));
+      traffic_valid_percent = 100;
+      traffic_frame_percent = 1;
+      random_traffic = 1'b1;
+      while (symbols_since_reset < total)
+        @(clk_fell);
+      random_traffic = 1'b0;
+      wait_drain("samples past 16 bits");
+      stop_stream();
+      check_counters("SYMBOL_COUNT past 16 bits");
+    endtask
+
     static task test_reset(input int kind);
       int last_delay;
       load_sets();
@@ -1503,6 +1634,12 @@ module rsse_tb;
           continue;
         apply_with_reset(kind, 0, delay, handshake_low, handshake_idle);
       end
+
+      // Counter copies across the reset, or the counters past 16 bits
+      if (kind == RESET_AHB)
+        count_past_16_bits();
+      else
+        copy_reset_sweep(kind);
     endtask
 
     static task test_reset_random();
