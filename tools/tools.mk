@@ -16,11 +16,16 @@ synth_run = SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC
 synth_summary = grep "FLOW-040" $(1)/synth.log
 
 # Place and route step: $(1) script, $(2) log
-pnr_run = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SRAM_LIB=$(SRAM_VIEW) FLOW_HOOKS=tools/hooks THREADS=$(THREADS) \
-	$(PNR) -exit $(1) > $(2) 2>&1
+pnr_run = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SRAM_LIB=$(SRAM_VIEW) FLOW_SRAM_LEF=$(SRAM_LEF) \
+	FLOW_HOOKS=tools/hooks THREADS=$(THREADS) $(PNR) -exit $(1) > $(2) 2>&1
 
-# Layout picture: $(1) DEF, $(2) image
-image_run = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_OUT=$(2) $(OPENROAD) -exit flow/image.tcl > $(2).log 2>&1
+# Layout picture: $(1) DEF, $(2) image, $(3) placed or routed
+image_run = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_OUT=$(2) IMAGE_VIEW=$(or $(3),placed) FLOW_SRAM_LEF=$(SRAM_LEF) \
+	$(OPENROAD) -exit flow/image.tcl > $(2).log 2>&1
+
+# GDS merge of a routed DEF: $(1) DEF, $(2) GDS
+KLAYOUT := klayout
+gds_run = GDS_DEF=$(1) GDS_OUT=$(2) FLOW_SRAM_LEF=$(SRAM_LEF) $(KLAYOUT) -zz -r flow/gds.py > $(2).log 2>&1
 
 # Equivalence of a netlist with the RTL: $(1) netlist, $(2) folder
 equivalence_run = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SRAM_LIB=$(SRAM_VIEW) \
@@ -46,4 +51,7 @@ targets_run = TARGETS_DEF=$(1) TARGETS_CHECKS="$(2)" TARGETS_FLOORPLAN_DEF=$(3) 
 	TARGETS_SRAM_LIB=$(SRAM_VIEW) TARGETS_OUT=$(BUILD)/checks/targets $(OPENROAD) -exit scripts/check_targets.tcl
 
 # Sign-off groups: $(1) checks, $(2) folder
-signoff_run = $(SIGNOFF) run signoff/$(TOP).toml --only $(1) --out $(2)
+signoff_run = $(SIGNOFF) run signoff/$(TOP).toml --only $(1) --out $(2) -j $(THREADS)
+
+# Whole sign-off: $(1) folder, with the log beside it
+signoff_full = $(SIGNOFF) run signoff/$(TOP).toml --out $(1) -j $(THREADS) $(SIGNOFF_FLAGS) > $(1).log 2>&1
