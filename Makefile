@@ -6,6 +6,7 @@ THREADS ?= 4
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEW := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(BUILD)/views/$(SRAM).lef
 NETLIST := $(BUILD)/synth/$(TOP).v
 SDC := constraints/func.sdc constraints/shift.sdc constraints/rsse.sdc
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(SDC) tools/tools.mk $(wildcard tools/hooks/*.tcl)
@@ -14,7 +15,7 @@ EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence early check-floorplan image ci-flow ci cases model-test bench xcheck scan-check targets clean FORCE
+.PHONY: all synth floorplan place route gds equivalence early check-floorplan image layout-image ci-flow ci cases model-test bench xcheck scan-check targets targets-tree targets-final signoff signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
 all: place equivalence early check-floorplan image
@@ -22,14 +23,19 @@ all: place equivalence early check-floorplan image
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_pdn.odb
 place: $(BUILD)/7_place_detail.odb $(BUILD)/reports/timing.rpt
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 equivalence: $(BUILD)/equivalence.pass
 early: $(BUILD)/early.pass
 check-floorplan: $(BUILD)/check_floorplan.pass
 image: doc/images/placed.png
+layout-image: doc/images/layout.png
 
 # Run synthesis through global placement and scan stitching, then prove, judge and check that layout
 ci-flow: $(BUILD)/5_scan_stitch.odb
 	$(MAKE) equivalence early check-floorplan
+
+comma := ,
 
 # Redo a step only when the content of its inputs or its command changes: each step depends on a
 # stamp that holds the sums of its inputs and is rewritten only when these differ.
@@ -45,6 +51,13 @@ $(BUILD)/stamps/views.sum: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$
 $(SRAM_VIEW): $(BUILD)/stamps/views.sum
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib > $@
+
+# Memory LEF whose inputs have an antenna gate area, so that antenna repair protects the nets into them
+$(BUILD)/stamps/sram_lef.sum: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef FORCE
+	$(call stamp,sram_lef)
+$(SRAM_LEF): $(BUILD)/stamps/sram_lef.sum
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef > $@
 
 # Synthesis
 $(BUILD)/stamps/synth.sum: design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC) tools/tools.mk $(SRAM_VIEW) FORCE
@@ -69,7 +82,19 @@ $(eval $(call layout_step,4_place_global,place_global,3_scan_swap))
 $(eval $(call layout_step,5_scan_stitch,scan_stitch,4_place_global))
 $(eval $(call layout_step,6_repair,repair,5_scan_stitch))
 $(eval $(call layout_step,7_place_detail,place_detail,6_repair))
-$(BUILD)/stamps/1_floorplan.sum: $(NETLIST) $(SRAM_VIEW)
+$(eval $(call layout_step,8_clock_tree,clock_tree,7_place_detail))
+$(eval $(call layout_step,9_global_route,global_route,8_clock_tree))
+$(eval $(call layout_step,10_detail_route,detail_route,9_global_route))
+$(eval $(call layout_step,11_fill,fill,10_detail_route))
+$(BUILD)/stamps/1_floorplan.sum: $(NETLIST) $(SRAM_VIEW) $(SRAM_LEF)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/11_fill.odb
+
+# GDS: the routed DEF streamed with the cells' and memories' layouts
+$(BUILD)/stamps/gds.sum: flow/gds.py flow/settings.tcl $(BUILD)/final.def $(SRAM_LEF) tools/tools.mk FORCE
+	$(call stamp,$(call gds_run,$(BUILD)/final.def,$(BUILD)/final.gds))
+$(BUILD)/final.gds: $(BUILD)/stamps/gds.sum
+	$(call gds_run,$(BUILD)/final.def,$(BUILD)/final.gds) || { tail -20 $(BUILD)/final.gds.log; exit 1; }
+	@tail -4 $(BUILD)/final.gds.log
 
 # Timing at the slow and fast corners of the functional mode
 $(BUILD)/stamps/timing.sum: flow/timing.tcl $(FLOW_COMMON) $(BUILD)/7_place_detail.odb FORCE
@@ -102,12 +127,20 @@ $(BUILD)/check_floorplan.pass: $(BUILD)/stamps/check_floorplan.sum
 $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb
 $(BUILD)/5_scan_stitch.def $(BUILD)/5_scan_stitch.v: $(BUILD)/5_scan_stitch.odb
 $(BUILD)/7_place_detail.def: $(BUILD)/7_place_detail.odb
+$(BUILD)/8_clock_tree.def: $(BUILD)/8_clock_tree.odb
+$(BUILD)/10_detail_route.def: $(BUILD)/10_detail_route.odb
 
 # Picture of the placed layout
 doc/images/placed.png: $(BUILD)/7_place_detail.def flow/image.tcl
 	@mkdir -p $(@D)
 	$(call image_run,$<,$(BUILD)/placed.png)
 	cp $(BUILD)/placed.png $@
+
+# Picture of the routed layout, drawn before fill, which would cover the wires
+doc/images/layout.png: $(BUILD)/10_detail_route.def flow/image.tcl
+	@mkdir -p $(@D)
+	$(call image_run,$<,$(BUILD)/layout.png,routed)
+	cp $(BUILD)/layout.png $@
 
 # Test cases from the reference model
 cases:
@@ -135,6 +168,29 @@ scan-check: $(BUILD)/5_scan_stitch.odb
 # Targets that sign-off does not measure, on the placed layout
 targets: $(BUILD)/7_place_detail.odb
 	$(call targets_run,$(BUILD)/7_place_detail.def,outline eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/5_scan_stitch.def)
+
+# Clock tree and ECO forecast once the tree is built, and all targets on the routed layout
+targets-tree: $(BUILD)/8_clock_tree.odb
+	$(call targets_run,$(BUILD)/8_clock_tree.def,clocks eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def)
+targets-final: $(BUILD)/final.odb
+	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def)
+
+# Sign-off from a clean build: the whole run, then the project's own checks on the routed netlist. Every
+# part runs, and the make fails if any part failed.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
+signoff: $(BUILD)/final.gds doc/images/layout.png
+	@failed=0; \
+	$(call signoff_full,$(SIGNOFF_OUT)) || failed=1; tail -40 $(SIGNOFF_OUT).log; \
+	$(call xcheck_run,--netlist $(BUILD)/final.v,$(BUILD)/checks/xcheck_final) || failed=1; \
+	$(call scan_check_run,$(BUILD)/final.v,$(BUILD)/checks/scan_final) || failed=1; \
+	$(call targets_run,$(BUILD)/final.def,outline clocks eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def) || failed=1; \
+	test $$failed -eq 0
+
+# Sign-off's timing and electrical checks alone, between layouts
+signoff-quick: $(BUILD)/final.gds
+	@$(call signoff_run,slack$(comma)electrical,$(SIGNOFF_OUT)-quick) > $(SIGNOFF_OUT)-quick.log 2>&1; \
+	status=$$?; tail -30 $(SIGNOFF_OUT)-quick.log; exit $$status
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := model-test bench ci-flow scan-check

@@ -67,6 +67,35 @@ proc stitch_units {flops} {
     return $units
 }
 
+# Tell whether a flop has a set or reset pin on a live net, not on a tie cell
+proc stitch_has_reset {inst} {
+    global tie_cell
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set tied 0
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $tie_cell} { set tied 1 }
+        }
+        if {!$tied} { return 1 }
+    }
+    return 0
+}
+
+# Pick the last lone flop with a reset as the chain's tail. A tail without one leaves scan_out unknown in
+# functional mode until the data path has been clocked, and a synchronizer stage must never end a chain.
+proc stitch_reset_tail {units} {
+    global sync_pattern
+    for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+        set unit [lindex $units $index]
+        if {[llength $unit] != 1} continue
+        set inst [lindex $unit 0]
+        if {[string match $sync_pattern [$inst getName]]} continue
+        if {[stitch_has_reset $inst]} { return $index }
+    }
+    error "no flop with a reset to end a chain of [llength $units] units"
+}
+
 # Order units along a serpentine of horizontal bands and cut the sequence into chains of equal length.
 # Each chain then runs east through its lower half and back west through its upper half, so that both of
 # its ends lie at the west, near the scan pins on the north edge.
@@ -112,9 +141,11 @@ proc stitch_order {units chain_count} {
         foreach unit $piece {
             if {[lindex [unit_place $unit] 1] < $middle} { lappend lower $unit } else { lappend upper $unit }
         }
+        set ordered [concat [serpentine $lower $scan_band_height 1] [lreverse [serpentine $upper $scan_band_height 1]]]
+        set tail [stitch_reset_tail $ordered]
+        set ordered [concat [lreplace $ordered $tail $tail] [lrange $ordered $tail $tail]]
         set chain {}
-        foreach unit [serpentine $lower $scan_band_height 1] { lappend chain {*}$unit }
-        foreach unit [lreverse [serpentine $upper $scan_band_height 1]] { lappend chain {*}$unit }
+        foreach unit $ordered { lappend chain {*}$unit }
         lappend chains $chain
     }
     return $chains

@@ -8,6 +8,8 @@ set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib_dir $pdk/libs.ref/sky130_fd_sc_hd/lib
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_lef $pdk/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+# The layout reads a run-time copy of the memory LEF in which every input has an antenna gate area
+if {[info exists ::env(FLOW_SRAM_LEF)]} { set sram_lef $::env(FLOW_SRAM_LEF) }
 set site unithd
 set row_height 2.72
 set site_width 0.46
@@ -20,10 +22,11 @@ set corners {
     ff sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
 
-# Cells kept out of synthesis and repair
+# Cells kept out of synthesis and repair. bufinv is an inverter that the scan check does not trace, and
+# repair put three of them on chains.
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__bufinv_*
 }
 
 # Synthesis. Scan and enable flops are barred, so that every flop has a scan twin for the swap. The extra
@@ -80,3 +83,30 @@ set max_placed_utilization 0.60
 # 1.0 ns, which leaves the ECO few slew repairs.
 set repair_slew_margin 35
 set repair_cap_margin 20
+
+# Clock tree. The skew bound keeps each tree well inside 2.5% of the clk period (0.333 ns), the share that
+# the budgets leave to skew between placed and routed timing.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.15
+# Aim the leaves at 0.2 ns at ss, which keeps clock pins under the 150 ps that sign-off allows at tt.
+set cts_max_slew 0.20
+set cts_setup_margin 0.10
+
+# Hold repair, in both modes and at both corners. The ECO raises the hold uncertainty from 40 to 60 ps, and
+# extraction reads the fast corner a little worse than the placer's estimate, so hold is repaired to 100 ps.
+set hold_margin 0.10
+
+# Global routing. The capacity cuts go in only now, since the placer would read them as well and inflate the
+# cells. met1 is cut most, where the pins and rails take tracks. Cuts of 0.45 and 0.35 on met1 and met2 left
+# 3,085 tracks over the cut capacity between the lanes and at the macro corners, and these cuts leave under
+# ten, none of them over the real capacity.
+set clock_layers met3-met4
+set route_adjustments {met1 0.25 met2 0.10 met3 0.10 met4 0.10}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set route_setup_margin 0.05
+
+# Detailed routing and fill
+set route_threads 8
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

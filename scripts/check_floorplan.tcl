@@ -34,7 +34,7 @@ close $in
 foreach {match master} [regexp -all -inline -line {^\s*- \S+ (\S+)} [lindex [regexp -inline {COMPONENTS.*END COMPONENTS} $text] 0]] {
     set cell [$db findMaster $master]
     if {$cell eq "NULL"} { fail "unknown master $master in $floorplan_def" ; continue }
-    if {[$cell isBlock] || [$cell getType] eq "CORE_WELLTAP"} continue
+    if {[$cell isBlock] || [$cell getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set start_area [expr {$start_area + [area $cell]}]
 }
 set start [expr {100.0 * $start_area / $free}]
@@ -44,11 +44,11 @@ if {abs($start - 100.0 * $core_utilization) > 0.5} {
     pass [format "start utilization %.2f %% of %.0f um2 of free rows" $start $free]
 }
 
-# Placed utilization, scan flops and repair buffers included
+# Placed utilization, scan flops and repair buffers included, filler cells left out
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set placed_area [expr {$placed_area + [area $master]}]
 }
 set placed [expr {100.0 * $placed_area / $free}]

@@ -88,7 +88,7 @@ if {"outline" in $checks} {
 set timed [expr {"clocks" in $checks || "eco_forecast" in $checks}]
 if {$timed} {
     define_corners {*}[dict keys $corners]
-    set sram_lib [setting TARGETS_SRAM_LIB $pdk/libs.ref/sky130_sram_macros/lib/$sram_lib_name]
+    set sram_lib [setting TARGETS_SRAM_LIB $pdk/libs.ref/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib]
     dict for {corner spec} $corners {
         read_liberty -corner $corner $cell_lib_dir/[lindex $spec 0]
         read_liberty -corner $corner $sram_lib
