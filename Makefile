@@ -151,7 +151,7 @@ model-test:
 	python3 -m pytest -q model
 
 # Sign-off's function checks on the RTL: design.json, the bench and its mutants
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	$(call signoff_run,$(SIGNOFF_CI_CHECKS),$(BUILD)/ci_signoff)
 
