@@ -55,3 +55,7 @@ signoff_run = $(SIGNOFF) run signoff/$(TOP).toml --only $(1) --out $(2) -j $(THR
 
 # Whole sign-off: $(1) folder, with the log beside it
 signoff_full = $(SIGNOFF) run signoff/$(TOP).toml --out $(1) -j $(THREADS) $(SIGNOFF_FLAGS) > $(1).log 2>&1
+
+# Hand-off session on the routed database: $(1) script, $(2) output folder, $(3) corner or empty, $(4) log
+handoff_run = FLOW_BUILD=$(BUILD) FLOW_SRAM_LIB=$(SRAM_VIEW) FLOW_SRAM_LEF=$(SRAM_LEF) HANDOFF_OUT=$(2) \
+	HANDOFF_CORNER=$(3) THREADS=$(THREADS) $(PNR) -exit $(1) > $(4) 2>&1
