@@ -15,7 +15,7 @@ EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route gds equivalence early check-floorplan image layout-image ci-flow ci cases model-test bench xcheck scan-check targets targets-tree targets-final signoff signoff-quick clean FORCE
+.PHONY: all synth floorplan place route gds equivalence early check-floorplan image layout-image ci-flow ci cases model-test bench xcheck scan-check targets targets-tree targets-final signoff signoff-quick handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place equivalence early check-floorplan image
@@ -95,6 +95,29 @@ $(BUILD)/stamps/gds.sum: flow/gds.py flow/settings.tcl $(BUILD)/final.def $(SRAM
 $(BUILD)/final.gds: $(BUILD)/stamps/gds.sum
 	$(call gds_run,$(BUILD)/final.def,$(BUILD)/final.gds) || { tail -20 $(BUILD)/final.gds.log; exit 1; }
 	@tail -4 $(BUILD)/final.gds.log
+
+# Hand-off views of the routed database. Each corner's timing model and parasitics come from a session
+# of its own, and every make of the target checks the views again.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+$(BUILD)/stamps/handoff.sum: flow/handoff.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(FLOW_COMMON) \
+	$(BUILD)/final.odb $(BUILD)/final.gds FORCE
+	$(call stamp,$(call handoff_run,flow/handoff.tcl,$(HANDOFF),CORNER,$(HANDOFF)/work/CORNER.log))
+$(HANDOFF_VIEWS) &: $(BUILD)/stamps/handoff.sum
+	@mkdir -p $(HANDOFF)/work
+	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	tclsh flow/handoff_sdc.tcl $(HANDOFF)
+	tclsh flow/handoff_sdc.tcl $(HANDOFF)/work -without_driving_cells
+	$(call handoff_run,flow/abstract.tcl,$(HANDOFF),,$(HANDOFF)/work/abstract.log) || { tail -20 $(HANDOFF)/work/abstract.log; exit 1; }
+	@tail -1 $(HANDOFF)/work/abstract.log
+	@for corner in ss ff; do \
+		echo "Timing views at $$corner"; \
+		$(call handoff_run,flow/handoff.tcl,$(HANDOFF),$$corner,$(HANDOFF)/work/$$corner.log) || { tail -20 $(HANDOFF)/work/$$corner.log; exit 1; }; \
+	done
+handoff: $(HANDOFF_VIEWS)
+	tclsh flow/handoff_check.tcl $(HANDOFF) $(BUILD)/final.gds.log
 
 # Timing at the slow and fast corners of the functional mode
 $(BUILD)/stamps/timing.sum: flow/timing.tcl $(FLOW_COMMON) $(BUILD)/7_place_detail.odb FORCE

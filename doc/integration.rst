@@ -77,8 +77,58 @@ first LLR pair of each frame. Frame sync therefore sees a constant latency.
 Hand-off views
 --------------
 
-The build writes the views that chip integration reads from the routed
-database: GDS, LEF abstract, Liberty timing models for the slow and fast
-corners, the final netlist, SPEF and the SDC of each mode. The SRAM macros
-have a typical-only timing view, so every figure that rests on their timing
-is an estimate until slow and fast views of the macros exist.
+``make handoff`` writes the views that chip integration reads into
+``build/rsse/handoff/``. They all come from the routed and filled base
+database (``final.odb`` and its merged GDS). Note that each stage's stamp holds
+its command line, thread count included, so make the target with the
+``THREADS`` value that built the database, or make will rebuild the flow from
+synthesis first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``rsse.gds``
+     - merged layout with the cells and memories, pin shapes on datatypes 16
+       and 20
+   * - ``rsse.lef``
+     - abstract with every port as a pin, the supplies on the met5 strap ends
+       and each layer in use obstructed over the whole block
+   * - ``rsse.v``
+     - final netlist without supply pins, fill cells and taps
+   * - ``rsse_ss_100C_1v60.lib``
+     - timing model at the slow corner, functional mode
+   * - ``rsse_ff_n40C_1v95.lib``
+     - timing model at the fast corner, functional mode
+   * - ``rsse_ss_100C_1v60.spef``
+     - parasitics extracted with the sky130A maximum rules
+   * - ``rsse_ff_n40C_1v95.spef``
+     - parasitics extracted with the sky130A minimum rules
+   * - ``rsse_func.sdc``, ``rsse_shift.sdc``
+     - constraints of each mode, with the shared file inlined
+   * - ``sdc.tcl``
+     - clock arrival helper that both SDC files source from their own folder
+
+Each timing model is written in a session that has only its own corner
+loaded, with the parasitics of its SPEF. With both corners loaded, the fast
+model would take the slow clock-to-output delays and hide hold misses at the
+top. The models are written from the functional constraints without their
+``set_driving_cell`` line, because a driver on the clock ports would be counted
+into every arc, and the top adds its own drivers. The SDC files keep that line
+for the block's own timing.
+
+The port budgets count from the mean clock arrival at the block's registers
+only when ``clock_tree_built`` is set to 1 before the SDC is read. Without it
+they count from the clock edge, as in a flow before its clock tree.
+
+The target checks the views every time it is made and fails when one is
+missing or short. The LEF must have the die's size and every port as a pin,
+each Liberty file every signal port with a setup arc on ``sym_valid`` and a
+clock-to-output arc on ``llr_valid``, each SPEF one closed entry for every net
+of the database that carries a wire or reaches a port, and each SDC both
+clocks and its mode.
+
+The SRAM macros have a typical-only timing view, so every figure that rests
+on their timing is an estimate until slow and fast views of the macros exist.
