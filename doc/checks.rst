@@ -108,7 +108,10 @@ runs and whose two utilization lines it keeps. The skew and insertion bounds
 come from the budget of 5% of the period between placed and routed timing.
 Half of it goes to skew, and half to the 5% derates, which act on the
 insertion delay on both the launch and the capture side. Skew and insertion
-are taken over every register and macro clock pin of the clock. Fill, decap
+are taken over every register and macro clock pin of the clock, with the
+derates taken off. With them on, the early and late derates would add 5% of
+the insertion to the spread a second time, since the slack that sign-off
+judges already holds them. Fill, decap
 and tap cells count in no area.
 
 A hold buffer is a buffer or delay cell that is absent from the start database

@@ -127,6 +127,9 @@ if {"clocks" in $checks} {
     if {!$tree_built} {
         fail "no clock tree in $design, so skew and insertion delay can't be judged"
     } else {
+        # Take the derates off for this report. With them the early and late derates widen the spread by 5%
+        # of the insertion and count it twice, since the slack that sign-off judges already holds them.
+        unset_timing_derate
         foreach clock {clk hclk} {
             set period [get_property [get_clocks $clock] period]
             set skew_limit [expr {0.025 * $period}]
