@@ -15,3 +15,6 @@ quick-5,2026-12-23,1090315,sign-off slack and electrical,0.503,0.00,0.091,6,,412
 signoff-2,2026-12-23,1090315,sign-off (whole),0.503,0.00,0.091,6,0,412872,43282,"OPEN: 29 passed, rtl sync/hresetn pending on design.json; figures recorded; make signoff's clock targets miss at ss"
 rtl-1,2026-12-23,1090315,"sign-off rtl, crossings, design",,,,,,,,"rtl passes once design.json gives hresetn ""sync"": false; the pending row is removed"
 signoff-3,2026-12-23,1090315,sign-off (whole),0.503,0.00,0.091,6,0,412872,43282,"PASS: 31 passed, record within its bounds; design.json gives hresetn as asynchronous; make signoff's clock targets still miss at ss"
+cts-x1,2026-12-23,4297fa9,clock tree,0.320,,0.101,,,,,"clock gates cloned: ss insertion 4.72-5.56 ns, skew 0.844 ns with derates; worse"
+cts-x2,2026-12-23,4297fa9,detailed route,0.325,0.00,0.102,,0,,,"clock inverters in the tree: ss insertion 3.69-4.32 ns, skew 0.631 ns with derates; quick sign-off passes; not adopted"
+cts-x3,2026-12-23,4297fa9,clock tree,0.332,,0.107,,,,,"cts-x2 with a wide-wire rule: no change"
