@@ -18,3 +18,4 @@ signoff-3,2026-12-23,1090315,sign-off (whole),0.503,0.00,0.091,6,0,412872,43282,
 cts-x1,2026-12-23,4297fa9,clock tree,0.320,,0.101,,,,,"clock gates cloned: ss insertion 4.72-5.56 ns, skew 0.844 ns with derates; worse"
 cts-x2,2026-12-23,4297fa9,detailed route,0.325,0.00,0.102,,0,,,"clock inverters in the tree: ss insertion 3.69-4.32 ns, skew 0.631 ns with derates; quick sign-off passes; not adopted"
 cts-x3,2026-12-23,4297fa9,clock tree,0.332,,0.107,,,,,"cts-x2 with a wide-wire rule: no change"
+signoff-4,2026-12-23,43d0bbe,sign-off (whole),0.503,0.00,0.091,6,0,412872,43282,"PASS: 30 passed, from a full rebuild of the committed files; reset and scan checks pass; clk insertion at ss misses the project's bound"
