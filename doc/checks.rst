@@ -140,9 +140,10 @@ more than 16 clock pins directly. Reports go to ``TARGETS_OUT``
 Latest figures
 --------------
 
-These come from the development run in ``build/flow-dev``, placed but without
-a clock tree, routing or ECO. The SRAM timing rests on its typical view, so
-the timing figures are estimates.
+These come from ``make signoff`` on the routed base layout of run
+``signoff-4`` (commit ``43d0bbe``), except the clock figures, which the
+corrected check gave on that layout afterwards. Timing through the SRAMs rests
+on their typical view, so the timing figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -150,30 +151,26 @@ the timing figures are estimates.
    * - Check
      - Database
      - Result
-   * - Reset check, RTL
-     - RTL
-     - pass
    * - Reset check
-     - ``synth/rsse.v``
-     - pass
-   * - Reset check
-     - ``7_place_detail.v``
-     - fail: ``scan_out`` 1, 2, 5, 6 and 7 unknown in every sample, because
-       their chains end on flops without reset
+     - ``final.v``
+     - pass: no control output unknown from the first edge in reset on, over
+       318 ``clk`` and 212 ``hclk`` samples
    * - Scan shift
-     - ``5_scan_stitch.v``
-     - pass: chain 0 on ``hclk`` with 318 flops, chains 1 to 7 on ``clk`` with
-       598 or 599
+     - ``final.v``
+     - pass: chain 0 on ``hclk`` with 318 flops, chains 1 to 7 on ``clk``
+       with 598 or 599, every bit back after its chain's length, with the
+       resets released and asserted
    * - Outline
-     - ``7_place_detail.def``
-     - pass: 1908.5 x 1199.5 um, aspect 1.591, start utilization 45.00%,
-       placed 52.78%
-   * - Clock tree
-     - ``7_place_detail.def``
-     - not run, no tree yet
-   * - Hold buffers
-     - ``7_place_detail.def`` against ``5_scan_stitch.def``
-     - 0 (644 other buffers added by repair)
+     - ``final.def``
+     - pass: 1,904.9 x 1,202.2 um, aspect 1.584, start utilization 45.03%,
+       routed 54.14%
+   * - Clock tree, ``clk``
+     - ``10_detail_route.def``
+     - ss: insertion 4.350 to 4.573 ns (bound 3.333), **fail**, skew 0.224 ns;
+       ff: 1.682 to 1.788 ns, skew 0.106 ns, pass
+   * - Clock tree, ``hclk``
+     - ``10_detail_route.def``
+     - pass: ss 1.422 to 1.488 ns, skew 0.066 ns; ff 0.535 to 0.571 ns
    * - ECO forecast
-     - ``7_place_detail.def``, ideal clocks
-     - 17 cells: 0 hold endpoints (worst 4 ps), 17 nets over 1.0 ns
+     - ``final.def``
+     - pass: 0 cells against 900 (0 hold endpoints, 0 nets over 1.0 ns)

@@ -56,21 +56,21 @@ macros and their keep-outs leave free:
 
    * - Quantity
      - Value
-   * - Synthesized cell area (36,965 cells)
-     - 343,217 um2
+   * - Synthesized cell area (37,155 cells)
+     - 343,399 um2
    * - Macro halo, gap between macro columns, outer routing margin
      - 30 um, 60 um, 20 um
    * - Free row area (core less macros, halos, gaps and margins)
-     - 762,374 um2
+     - 762,554 um2
    * - Start utilization of the free rows
      - 45.0%
-   * - Core, 433 rows of 4,098 sites
-     - 1,885.08 x 1,177.76 um (2,220,172 um2), aspect 1.60
-   * - Die (core plus a 10 um ring for pins and strap ends)
-     - 1,905.32 x 1,199.52 um
+   * - Core, 434 rows of 4,097 sites
+     - 1,884.62 x 1,180.48 um (2,224,756 um2), aspect 1.60
+   * - Die (core plus a ring of about 10 um for pins and strap ends)
+     - 1,904.86 x 1,202.24 um
 
 The flow computes these figures from the netlist on every run, so they follow
-the RTL. Each macro row's top edge lies 0.8 um above a multiple of 6.9 um,
+the RTL. Those above are from run ``signoff-4``. Each macro row's top edge lies 0.8 um above a multiple of 6.9 um,
 where the macro's pins meet the routing grid cleanly. Between each row's outer
 edge and the core edge a 20 um margin stays under a placement blockage, so
 that ``clk1`` and ``addr1[0]`` on the macro top edges can be routed (design
@@ -172,8 +172,8 @@ Scan
 
 Every flop except the two of the reset synchronizer is a scan flop, in eight
 chains that never mix the two domains. The split follows the flop counts:
-chain 0 holds the ``hclk`` domain (414 flops) and chains 1 to 7 the ``clk``
-domain (643 to 654 flops each). Flops are swapped to their scan twins after
+chain 0 holds the ``hclk`` domain (318 flops) and chains 1 to 7 the ``clk``
+domain (598 or 599 flops each). Flops are swapped to their scan twins after
 the floorplan and stitched by location after a first global placement. Each
 chain runs out along one half of its band and back along the other, so both
 ends sit at the west, near the scan pins. No chain ends on a synchronizer's
