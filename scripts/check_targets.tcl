@@ -190,7 +190,7 @@ if {"hold_buffers" in $checks} {
 }
 
 # ECO forecast on the base database: endpoints short of 60 ps of hold at ff, and nets over 1.0 ns at ss.
-# Each needs at least one added or resized cell. The plan keeps the forecast near 900 cells, which leaves
+# Each needs at least one added or resized cell. The forecast is held under 900 cells, which leaves
 # room under the 3% limit for cells that legalization moves.
 if {"eco_forecast" in $checks} {
     set budget 900
