@@ -309,6 +309,38 @@ in use, and ``APPLY_PENDING`` clears when the acknowledge has returned to
 idle. The request never stalls the bus, and an apply that waits for a frame
 marker waits for as long as the marker takes.
 
+Requests that meet
+------------------
+
+Where two requests can meet on one register or resource, the outcome is
+fixed as follows, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests
+     - Outcome
+   * - A ``TAP`` write while ``APPLY_PENDING`` is set
+     - ERROR response, the tap keeps its value
+   * - A ``CTRL`` write while ``APPLY_PENDING`` is set
+     - Only ``ENABLE`` changes; a 1 in ``APPLY`` is ignored
+   * - ``ENABLE`` cleared while an apply waits for a frame marker
+     - The stream stops and the apply is taken at once
+   * - A write, then a read of the same register in the next transfer
+     - The read returns the written value
+   * - Reads of ``FRAME_COUNT`` and ``SYMBOL_COUNT`` one after the other
+     - The order is free: each read returns the latest copy, and the two
+       can come from different copies
+   * - ``sym_frame`` high in a cycle with ``sym_valid`` low
+     - Ignored, counted nowhere, takes no apply
+   * - ``hresetn`` during an apply
+     - See `Resets`_: cancelled if not yet taken, else completed without an
+       acknowledge
+   * - ``rst_n`` between the edge that takes sample *m* and the copy edge
+     - The take is cancelled, and a request that is still up is taken after
+       the reset
+
 Resets
 ------
 
