@@ -17,7 +17,6 @@ module rsse_branch_hypothesis (
     logic signed [10:0] pair_real [4][4];
     logic signed [10:0] pair_imag [4][4];
     logic [64*22-1:0] hypothesis_next;
-    logic hypothesis_clk;
 
     // Pick h(j) x for every symbol code from the recoded near taps
     for (genvar tap = 0; tap < 3; tap++) begin : g_near
@@ -53,16 +52,27 @@ module rsse_branch_hypothesis (
         end
     end
 
-    // Load only taken samples
-    clock_gate u_hypothesis_gate (
-        .clk(clk),
-        .enable(in_valid),
-        .test_enable(scan_en),
-        .gated_clk(hypothesis_clk)
-    );
+    // Load only taken samples, with one clock gate for the entries of each lane, which sit by that lane
+    for (genvar lane = 0; lane < 4; lane++) begin : g_group
+        logic group_clk;
+        logic [16*22-1:0] group_next;
+        logic [16*22-1:0] group_value;
 
-    always_ff @(posedge hypothesis_clk) begin
-        hypothesis <= hypothesis_next;
+        clock_gate u_hypothesis_gate (
+            .clk(clk),
+            .enable(in_valid),
+            .test_enable(scan_en),
+            .gated_clk(group_clk)
+        );
+
+        for (genvar index = 0; index < 16; index++) begin : g_entry
+            assign group_next[22*index +: 22] = hypothesis_next[22*(4*index+lane) +: 22];
+            assign hypothesis[22*(4*index+lane) +: 22] = group_value[22*index +: 22];
+        end
+
+        always_ff @(posedge group_clk) begin
+            group_value <= group_next;
+        end
     end
 
 endmodule
