@@ -8,7 +8,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -placement
 
 # Build one tree for each clock, with the skew bounded so that none is spent on timing
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -max_slew $cts_max_slew \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 set tree_lines [flow_check_clock_tree]
 
 # Read the constraints again, so that the port budgets count from the mean arrival of the tree, and time
@@ -23,7 +24,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 
 # Repair hold in both modes, with the test straps of the functional mode free as well
 flow_free_test_straps
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold
 
 # Legalize and check in the functional mode
 detailed_placement

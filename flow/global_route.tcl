@@ -32,7 +32,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 flow_read_sdc constraints/func.sdc
 repair_timing -setup -setup_margin $route_setup_margin
 flow_free_test_straps
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold
 flow_read_sdc constraints/func.sdc
 
 # Legalize and route the changes

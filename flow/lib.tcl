@@ -119,6 +119,19 @@ proc flow_free_test_straps {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 
+# Repair hold with the correlation margin added to the hold uncertainty of every mode. The repair's own
+# margin stays just under 0, because any margin above 0 also pads each endpoint that meets hold narrowly,
+# which is the flight ECO's work and not the base's. The caller reads the constraints again afterwards.
+proc flow_repair_hold {} {
+    set uncertainty [expr {$::hold_uncertainty + $::hold_margin}]
+    foreach mode [lmap mode [get_modes] {get_name $mode}] {
+        set_mode $mode
+        set_clock_uncertainty -hold $uncertainty [all_clocks]
+    }
+    set_mode func
+    repair_timing -hold -hold_margin -0.001
+}
+
 # Save the stage as database, DEF and report
 proc flow_save {{netlist 0}} {
     global build stage

@@ -79,9 +79,9 @@ set lane_padding 1
 # at 60% or less, the block should stay under the 68% that was seen to route clean on met1 to met4.
 set max_placed_utilization 0.60
 
-# Repair. A slew margin of 35% keeps nets under 0.98 ns against the 1.5 ns limit, and so under the ECO's
-# 1.0 ns, which leaves the ECO few slew repairs.
-set repair_slew_margin 35
+# Repair. The slew margin is set from the ECO forecast (see the run record of the base closure): it keeps the
+# nets that the flight ECO must bring under 1.0 ns to a few hundred, well inside its cell budget.
+set repair_slew_margin 5
 set repair_cap_margin 20
 
 # Clock tree. The skew bound keeps each tree well inside 2.5% of the clk period (0.333 ns), the share that
@@ -89,13 +89,19 @@ set repair_cap_margin 20
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.15
-# Aim the leaves at 0.2 ns at ss, which keeps clock pins under the 150 ps that sign-off allows at tt.
+# Aim the leaves at 0.2 ns at ss, which keeps clock pins under the 150 ps that sign-off allows at tt. A leaf
+# buffer drives 30 register clock pins over 100 um at most, which stays within that slew. Of the trials in
+# the clock tree study these clusters gave the shortest insertion delay.
 set cts_max_slew 0.20
+set cts_cluster_size 30
+set cts_cluster_diameter 100
 set cts_setup_margin 0.10
 
-# Hold repair, in both modes and at both corners. The ECO raises the hold uncertainty from 40 to 60 ps, and
-# extraction reads the fast corner a little worse than the placer's estimate, so hold is repaired to 100 ps.
-set hold_margin 0.10
+# Hold repair, in both modes and at both corners. Sign-off's extraction read the fast corner 27 ps worse
+# than the repair's last estimate on the same layout, so the repair works to 40 ps of hold uncertainty, as
+# the constraints give, and 30 ps more.
+set hold_uncertainty 0.04
+set hold_margin 0.03
 
 # Global routing. The capacity cuts go in only now, since the placer would read them as well and inflate the
 # cells. met1 is cut most, where the pins and rails take tracks. Cuts of 0.45 and 0.35 on met1 and met2 left
