@@ -196,7 +196,7 @@ targets: $(BUILD)/7_place_detail.odb
 targets-tree: $(BUILD)/8_clock_tree.odb
 	$(call targets_run,$(BUILD)/8_clock_tree.def,clocks eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def)
 targets-final: $(BUILD)/final.odb
-	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def)
+	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(TARGETS_PARASITICS))
 
 # Sign-off from a clean build: the whole run, then the project's own checks on the routed netlist. Every
 # part runs, and the make fails if any part failed.
@@ -207,7 +207,7 @@ signoff: $(BUILD)/final.gds doc/images/layout.png
 	$(call signoff_full,$(SIGNOFF_OUT)) || failed=1; tail -40 $(SIGNOFF_OUT).log; \
 	$(call xcheck_run,--netlist $(BUILD)/final.v,$(BUILD)/checks/xcheck_final) || failed=1; \
 	$(call scan_check_run,$(BUILD)/final.v,$(BUILD)/checks/scan_final) || failed=1; \
-	$(call targets_run,$(BUILD)/final.def,outline clocks eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def) || failed=1; \
+	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(SIGNOFF_OUT)/parasitics) || failed=1; \
 	test $$failed -eq 0
 
 # Sign-off's timing and electrical checks alone, between layouts

@@ -119,15 +119,22 @@ and is named by the hold repair (``hold*``, or ``TARGETS_HOLD_PATTERN``). Other
 added buffers are counted and printed apart.
 
 The ECO forecast counts the endpoints whose hold slack at ff is below 0 once
-the hold uncertainty is raised from 40 to 60 ps, and the nets with a
-transition above 1.0 ns at ss. Each needs at least one added or resized cell.
-The ECO may add, resize or move 3% of the standard cells, and the forecast is
-held to about 900, well under that, because cells moved by legalization count
-too.
+the hold uncertainty is raised from 40 to 60 ps, in the functional mode and,
+in a second session started by the script, in the shift mode. An endpoint
+short by up to 0.1 ns (about the least delay of a delay cell at ff) counts one
+buffer, and one more for each further 0.1 ns, so the count is an upper bound
+where a buffer serves several endpoints. Each net with a transition above
+1.0 ns at ss counts one added or resized cell. The ECO may add, resize or move
+3% of the standard cells, and the forecast is held to about 900, well under
+that, because cells moved by legalization count too.
 
-Timing reads ``constraints/func.sdc``, the ss and ff cell Liberty and the SRAM's
-typical Liberty (``TARGETS_SRAM_LIB``, by default the PDK's). Parasitics are
-estimated from placement, or read from ``TARGETS_SPEF`` when it is set.
+Timing reads ``constraints/func.sdc`` (and ``constraints/shift.sdc`` for the
+forecast's second session, or whichever ``TARGETS_MODE`` names), the ss and ff
+cell Liberty and the SRAM's typical Liberty (``TARGETS_SRAM_LIB``, by default
+the PDK's). Parasitics are estimated from placement, or read for each corner
+from the folder ``TARGETS_PARASITICS`` (``ss_100C_1v60.spef`` and
+``ff_n40C_1v95.spef``, as in sign-off's ``parasitics`` folder), which ``make
+signoff`` passes.
 Clocks are propagated when a tree is found, that is, when no clock port drives
 more than 16 clock pins directly. Reports go to ``TARGETS_OUT``
 (``build/checks/targets`` by default).

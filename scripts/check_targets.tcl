@@ -9,7 +9,7 @@ proc setting {name {default ""}} {
     return $default
 }
 
-set all_checks {outline clocks hold_buffers eco_forecast}
+set all_checks {outline clocks hold_buffers eco_forecast hold_ends}
 set checks [setting TARGETS_CHECKS $all_checks]
 foreach check $checks {
     if {$check ni $all_checks} { fail "unknown check $check, known: $all_checks" }
@@ -85,7 +85,8 @@ if {"outline" in $checks} {
 }
 
 # Timing at ss and ff, from placement estimates or the given parasitics
-set timed [expr {"clocks" in $checks || "eco_forecast" in $checks}]
+set timed [expr {"clocks" in $checks || "eco_forecast" in $checks || "hold_ends" in $checks}]
+set mode [setting TARGETS_MODE func]
 if {$timed} {
     define_corners {*}[dict keys $corners]
     set sram_lib [setting TARGETS_SRAM_LIB $pdk/libs.ref/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib]
@@ -105,13 +106,24 @@ if {$timed} {
         puts "targets: $direct clock pins hang on the $clock port net"
     }
     set ::clock_tree_built $tree_built
-    read_sdc constraints/func.sdc
+    read_sdc constraints/$mode.sdc
+    puts "targets: $mode mode"
     if {$tree_built} { set_propagated_clock [all_clocks] }
 
-    set spef [setting TARGETS_SPEF]
-    if {$spef ne ""} {
-        foreach corner [dict keys $corners] { read_spef -corner $corner $spef }
-        puts "targets: parasitics from $spef"
+    # Take each corner's parasitics from a folder of SPEF files named by their Liberty corner, such as
+    # sign-off's parasitics folder, or else estimate them from placement
+    set parasitics [setting TARGETS_PARASITICS]
+    if {$parasitics ne ""} {
+        dict for {corner spec} $corners {
+            regexp {__(\w+)\.lib$} [lindex $spec 0] -> view
+            set spef $parasitics/$view.spef
+            if {![file exists $spef]} {
+                puts "targets: FAIL: no parasitics for $corner in $spef"
+                exit 1
+            }
+            read_spef -corner $corner $spef
+            puts "targets: $corner parasitics from $spef"
+        }
     } else {
         source $platform/setRC.tcl
         estimate_parasitics -placement
@@ -189,18 +201,60 @@ if {"hold_buffers" in $checks} {
     }
 }
 
-# ECO forecast on the base database: endpoints short of 60 ps of hold at ff, and nets over 1.0 ns at ss.
-# Each needs at least one added or resized cell. The forecast is held under 900 cells, which leaves
-# room under the 3% limit for cells that legalization moves.
+# Hold endpoints of this mode short of 60 ps at ff, with their shortfall, written for the forecast
+proc write_hold_ends {file} {
+    set_clock_uncertainty -hold 0.060 [all_clocks]
+    set out [open $file w]
+    set count 0
+    foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+        puts $out "[get_full_name [get_property $path endpoint]]\t[expr {-[get_property $path slack]}]"
+        incr count
+    }
+    close $out
+    puts [format "targets: %s mode: %d endpoints under 0 ps of hold slack at ff with 60 ps of hold uncertainty, worst %.3f ns" \
+              $::mode $count [worst_slack -min -scene ff]]
+}
+if {"hold_ends" in $checks} { write_hold_ends $folder/hold_ends_$mode.tsv }
+
+# ECO forecast on the base database (design review R7): endpoints short of 60 ps of hold at ff in either
+# mode, and nets over 1.0 ns at ss. A shortfall up to 0.1 ns takes one buffer, which is about the least
+# delay of a delay cell at ff, and each further 0.1 ns another, so the count is an upper bound where one
+# buffer serves several endpoints. Each slow net takes one added or resized cell. The forecast is held
+# under 900 cells, which leaves room under the 3% limit for cells that legalization moves.
 if {"eco_forecast" in $checks} {
     set budget 900
-    set_clock_uncertainty -hold 0.060 [all_clocks]
-    set hold_ends 0
-    foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
-        incr hold_ends
+
+    # Count the hold endpoints of this mode here, and those of the shift mode in a session of its own
+    write_hold_ends $folder/hold_ends_func.tsv
+    file delete $folder/hold_ends_shift.tsv
+    set env(TARGETS_MODE) shift
+    set env(TARGETS_CHECKS) hold_ends
+    if {[catch {exec [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr} message]} {
+        fail "the shift mode's hold endpoints were not counted: $message"
     }
-    puts [format "targets: %d endpoints under 0 ps of hold slack at ff with 60 ps of hold uncertainty, worst %.3f ns" \
-              $hold_ends [worst_slack -min -scene ff]]
+    set shortfall [dict create]
+    foreach file [list $folder/hold_ends_func.tsv $folder/hold_ends_shift.tsv] {
+        if {![file exists $file]} {
+            fail "no hold endpoint list in $file"
+            continue
+        }
+        set in [open $file]
+        foreach line [split [string trim [read $in]] "\n"] {
+            if {$line eq ""} continue
+            lassign [split $line "\t"] pin short
+            if {![dict exists $shortfall $pin] || [dict get $shortfall $pin] < $short} { dict set shortfall $pin $short }
+        }
+        close $in
+    }
+    set hold_ends [dict size $shortfall]
+    set hold_buffers 0
+    set worst_short 0.0
+    dict for {pin short} $shortfall {
+        incr hold_buffers [expr {max(1, int(ceil($short / 0.1)))}]
+        set worst_short [expr {max($worst_short, $short)}]
+    }
+    puts [format "targets: %d endpoints in either mode need about %d hold buffers, largest shortfall %.3f ns" \
+              $hold_ends $hold_buffers $worst_short]
 
     # Count nets whose driver or a load sees more than 1.0 ns at ss. Liberty's tighter pin limits also
     # show in the report, so the slew itself is compared.
@@ -219,9 +273,9 @@ if {"eco_forecast" in $checks} {
     if {[regexp -all {VIOLATED} $text] != $rows} { fail "[regexp -all {VIOLATED} $text] slew violations reported, $rows read" }
     set net_count [dict size $slow_nets]
     puts "targets: $net_count nets over 1.0 ns at ss"
-    set total [expr {$hold_ends + $net_count}]
+    set total [expr {$hold_buffers + $net_count}]
     set limit [expr {int(0.03 * $cell_count)}]
-    set line "ECO forecast $total cells ($hold_ends hold endpoints, $net_count slow nets), budget $budget (3 % of cells is $limit)"
+    set line "ECO forecast $total cells ($hold_buffers hold buffers for $hold_ends endpoints, $net_count slow nets), budget $budget (3 % of cells is $limit)"
     if {$total > $budget} { fail $line } else { pass $line }
 }
 
