@@ -46,8 +46,9 @@ xcheck_run = SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py $(1) --out $(2)
 # Scan shift check: $(1) stitched netlist, $(2) folder
 scan_check_run = SIMULATE="$(SIMULATE)" python3 scripts/scan_check.py --netlist $(1) --out $(2)
 
-# Targets outside sign-off: $(1) layout DEF, $(2) parts, $(3) floorplan DEF, $(4) start DEF
-targets_run = TARGETS_DEF=$(1) TARGETS_CHECKS="$(2)" TARGETS_FLOORPLAN_DEF=$(3) TARGETS_START_DEF=$(4) \
+# Targets outside sign-off: $(1) layout DEF, $(2) parts, $(3) floorplan DEF, $(4) start DEF, $(5) folder of
+# extracted parasitics by corner (placement estimates if empty)
+targets_run = TARGETS_DEF=$(1) TARGETS_CHECKS="$(2)" TARGETS_FLOORPLAN_DEF=$(3) TARGETS_START_DEF=$(4) TARGETS_PARASITICS=$(5) \
 	TARGETS_SRAM_LIB=$(SRAM_VIEW) TARGETS_OUT=$(BUILD)/checks/targets $(OPENROAD) -exit scripts/check_targets.tcl
 
 # Sign-off groups: $(1) checks, $(2) folder
