@@ -1,12 +1,15 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-engineers who had no part in it and who worked concrete cases through it. A
-second reading of the plan later added cases S1 to S5. Every finding below held
-for the plan as first written, and the specification and RTL carry the fix. The
-last column names the test or run that covers the case, and says so where that
-is still open.
+Before any design work, concrete cases were worked through the plan against the
+requirements: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Cases S1 to S5 came from a second pass over the plan, and B1 and B2
+from the closure of the base layout, which changed the clock gating of the
+branch hypothesis register. Every finding below held for the plan or the layout
+as it stood, and the specification, RTL or flow carries the fix. The last
+column names the test or run that covers the case, and says so where that is
+still open.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +138,24 @@ is still open.
      - The write gets the two-cycle ERROR response and the tap keeps its
        value. No wait state is ever inserted for the handshake.
      - Bench run ``ahb``
+   * - B1
+     - The base was repaired to the flight stepping's figures (hold to 100 ps,
+       slew to 0.98 ns), so the flight ECO had nothing to do and the
+       commercial part carried its buffers.
+     - Serious
+     - Hold is repaired to the constraints' 40 ps plus the 30 ps by which
+       sign-off's extraction read the fast corner worse than the repair, with
+       the router's own padding of narrowly met endpoints left out. The slew
+       margin is set from the ECO forecast.
+     - Run record Base closure (forecast, before and after), whole sign-off
+       of the base
+   * - B2
+     - One clock gate drove the 1,408 hypothesis flops spread over the lane
+       region, so the ``clk`` tree ran 13 levels deep and reached its sinks
+       4.35 to 4.57 ns after the pin at ss.
+     - Serious
+     - One gate for each lane's share of the entries, and leaf clusters sized
+       from the leaf slew target. The bench, equivalence and coverage ran
+       again on the new RTL.
+     - Clock tree study (three attempts). The insertion bound is still
+       missed and stands in the pending list.

@@ -86,3 +86,8 @@ max = 290
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: 45% start utilization of the rows that macros and halos leave free
+[[goal]]
+figure = "die_area_um2"
+max = 2310000
