@@ -81,3 +81,74 @@ Moving the ``clk`` pin along the west part of the north edge gains little,
 since the root already sits at x = 230 to 260 um. Sign-off's own clock check
 (clock-pin slew at tt, port registers near the mean arrival) and all slack
 pass with the present tree.
+
+Closure attempts
+----------------
+
+Three attempts followed, each judged at the clock tree stage by the project's
+clock check with placement estimates, from the placed database of the split
+gate RTL (commit ``4edcb57``, hold repaired to the base's own figures). The
+tree stage took about a minute each.
+
+The first split the hypothesis gate into one gate for each lane's 352 entries
+(an RTL change). The second sized the leaf clusters from the leaf slew target:
+a leaf buffer driving 30 register clock pins spread over at most 100 um stays
+under 0.2 ns at ss, which keeps clock pins under sign-off's 150 ps at tt. A
+larger cluster (40 pins over 120 um) was tried beside it and added a level.
+The third planned the top of the tree by hand: a root buffer under the pin,
+one branch to the 20 clock gates and one to the 1,357 ungated sinks, and the
+tree builder run on those nets and on each gate's output. A variant of the
+second moved every gate to the middle of its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - ss insertion, skew (ns)
+     - ff insertion, skew (ns)
+     - Result
+   * - cts-a1
+     - hypothesis gate split by lane, stock tree
+     - 3.554 to 3.762, 0.208
+     - 1.359 to 1.476, 0.117
+     - 13 levels down to 11; routed 3.423 to 3.722
+   * - cts-a2
+     - cts-a1 with leaf clusters of 30 pins over 100 um
+     - 3.383 to 3.637, 0.254
+     - 1.328 to 1.437, 0.109
+     - best; 1,400 um2 less cell area than cts-a1
+   * - cts-a2b
+     - clusters of 40 pins over 120 um
+     - 4.279 to 4.458, 0.179
+     - 1.645 to 1.763, 0.118
+     - one level more
+   * - cts-a3a
+     - cts-a2 with each gate moved to the middle of its registers
+     - 3.737 to 4.031, 0.294
+     - 1.462 to 1.584, 0.122
+     - worse: the gates' own flops span up to 1,060 x 720 um
+   * - cts-a3b
+     - hand-built root, separate gate and ungated branches
+     - 3.450 to 5.085, 1.635
+     - 1.349 to 2.003, 0.655
+     - the branches are not balanced against each other
+
+cts-a2 was adopted and routed. On the routed base with sign-off's extracted
+parasitics it reads::
+
+   targets: FAIL: clk at ss: insertion 3.245 to 3.503 ns (limit 3.333), skew 0.258 ns (limit 0.333)
+   targets: pass: clk at ff: insertion 1.184 to 1.271 ns (limit 3.333), skew 0.087 ns (limit 0.333)
+
+The bound is still missed by 0.17 ns. The latest sink of cts-a1 was reached
+through 11 buffers, several with a fan-out of one that only pad the ungated
+branches to the depth of the gated ones. cts-a3b shows what is left without
+that padding: the ungated branch alone takes 2.5 to 2.75 ns from a driver at
+the pin, because the ``clk`` pin sits at x = 277 um on the north edge while the
+ungated sinks (traceback, SOVA, reorder, flag delay and the macros) gather
+around x = 1,436 um and reach the east edge 2,380 um away. The lane logic
+itself spreads along the channel up to x = 1,660 um, so the gated branches
+need 1.0 to 2.0 ns behind their gates. A ``clk`` pin near the middle of the
+north edge, in the gap between the first two macro columns, would take about
+540 um off the longest way. That moves a pin away from the plan's west part of
+the edge and is left for review with the chip's integration.
