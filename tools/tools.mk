@@ -4,6 +4,7 @@ SYNTH := gatesyn
 PNR := laypnr
 EQCHECK := eqcheck
 OPENROAD := openroad
+STA := sta
 SIGNOFF := signoff
 SYNTH_EFFORT ?= high
 
@@ -57,6 +58,10 @@ signoff_run = $(SIGNOFF) run signoff/$(TOP).toml --only $(1) --out $(2) -j $(THR
 # Whole sign-off: $(1) folder, with the log beside it
 signoff_full = $(SIGNOFF) run signoff/$(TOP).toml --out $(1) -j $(THREADS) $(SIGNOFF_FLAGS) > $(1).log 2>&1
 
-# Hand-off session on the routed database: $(1) script, $(2) output folder, $(3) corner or empty, $(4) log
-handoff_run = FLOW_BUILD=$(BUILD) FLOW_SRAM_LIB=$(SRAM_VIEW) FLOW_SRAM_LEF=$(SRAM_LEF) HANDOFF_OUT=$(2) \
-	HANDOFF_CORNER=$(3) THREADS=$(THREADS) $(PNR) -exit $(1) > $(4) 2>&1
+# Hand-off session on a routed database: $(1) script, $(2) settings, $(3) log
+handoff_run = $(2) FLOW_BUILD=$(BUILD) FLOW_SRAM_LIB=$(SRAM_VIEW) FLOW_SRAM_LEF=$(SRAM_LEF) THREADS=$(THREADS) \
+	$(PNR) -exit $(1) > $(3) 2>&1
+
+# Read-back of hand-off views in the chip-level timers: $(1) views, $(2) GDS log, $(3) functional SDC, $(4) shift SDC
+handoff_check_run = HANDOFF_MACRO_TIMER="$(OPENROAD) -no_splash -exit" HANDOFF_TIMER="$(STA) -no_splash -exit" \
+	HANDOFF_SRAM_LIB=$(SRAM_VIEW) THREADS=$(THREADS) tclsh flow/handoff_check.tcl $(1) $(2) $(3) $(4)
