@@ -9,13 +9,13 @@ SRAM_VIEW := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(BUILD)/views/$(SRAM).lef
 NETLIST := $(BUILD)/synth/$(TOP).v
 SDC := constraints/func.sdc constraints/shift.sdc constraints/rsse.sdc
-FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(SDC) tools/tools.mk $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(SDC) $(wildcard tools/hooks/*.tcl)
 EARLY_DEF ?= $(BUILD)/5_scan_stitch.def
 EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route gds equivalence early check-floorplan image layout-image ci-flow ci cases model-test bench xcheck scan-check targets targets-tree targets-final signoff signoff-quick handoff clean FORCE
+.PHONY: all synth floorplan place route gds equivalence early check-floorplan image layout-image ci-flow ci cases model-test bench xcheck scan-check targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco clean FORCE
 .DELETE_ON_ERROR:
 
 all: place equivalence early check-floorplan image
@@ -60,7 +60,7 @@ $(SRAM_LEF): $(BUILD)/stamps/sram_lef.sum
 	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef > $@
 
 # Synthesis
-$(BUILD)/stamps/synth.sum: design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC) tools/tools.mk $(SRAM_VIEW) FORCE
+$(BUILD)/stamps/synth.sum: design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC) $(SRAM_VIEW) FORCE
 	$(call stamp,$(synth_run))
 $(NETLIST): $(BUILD)/stamps/synth.sum
 	@mkdir -p $(@D)
@@ -90,34 +90,50 @@ $(BUILD)/stamps/1_floorplan.sum: $(NETLIST) $(SRAM_VIEW) $(SRAM_LEF)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/11_fill.odb
 
 # GDS: the routed DEF streamed with the cells' and memories' layouts
-$(BUILD)/stamps/gds.sum: flow/gds.py flow/settings.tcl $(BUILD)/final.def $(SRAM_LEF) tools/tools.mk FORCE
+$(BUILD)/stamps/gds.sum: flow/gds.py flow/settings.tcl $(BUILD)/final.def $(SRAM_LEF) FORCE
 	$(call stamp,$(call gds_run,$(BUILD)/final.def,$(BUILD)/final.gds))
 $(BUILD)/final.gds: $(BUILD)/stamps/gds.sum
 	$(call gds_run,$(BUILD)/final.def,$(BUILD)/final.gds) || { tail -20 $(BUILD)/final.gds.log; exit 1; }
 	@tail -4 $(BUILD)/final.gds.log
 
-# Hand-off views of the routed database. Each corner's timing model and parasitics come from a session
-# of its own, and every make of the target checks the views again.
+# Hand-off views of the routed databases, the base one and the ECO's, each in a folder of its own. Each
+# corner's timing model comes from a session of its own, and every make of a target reads the views back.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SCRIPTS := flow/handoff_settings.tcl flow/abstract.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff.tcl
+ECO_BUILD ?= $(BUILD)/eco
+ECO_FUNC_SDC ?= constraints/eco_func.sdc
+ECO_SHIFT_SDC ?= constraints/eco_shift.sdc
+
+# Hand-off session: $(1) views, $(2) database folder, $(3) script, $(4) log, $(5) more settings
+handoff_session = $(call handoff_run,flow/$(3).tcl,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) $(5),$(HANDOFF)/$(1)/work/$(4).log) \
+	|| { tail -20 $(HANDOFF)/$(1)/work/$(4).log; exit 1; }
+
+# Views of one database and their read-back: $(1) name, $(2) folder of final.odb and final.gds, $(3) functional
+# SDC, $(4) shift SDC
+define handoff_views
+HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
-$(BUILD)/stamps/handoff.sum: flow/handoff.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(FLOW_COMMON) \
-	$(BUILD)/final.odb $(BUILD)/final.gds FORCE
-	$(call stamp,$(call handoff_run,flow/handoff.tcl,$(HANDOFF),CORNER,$(HANDOFF)/work/CORNER.log))
-$(HANDOFF_VIEWS) &: $(BUILD)/stamps/handoff.sum
-	@mkdir -p $(HANDOFF)/work
-	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
-	tclsh flow/handoff_sdc.tcl $(HANDOFF)
-	tclsh flow/handoff_sdc.tcl $(HANDOFF)/work -without_driving_cells
-	$(call handoff_run,flow/abstract.tcl,$(HANDOFF),,$(HANDOFF)/work/abstract.log) || { tail -20 $(HANDOFF)/work/abstract.log; exit 1; }
-	@tail -1 $(HANDOFF)/work/abstract.log
-	@for corner in ss ff; do \
-		echo "Timing views at $$corner"; \
-		$(call handoff_run,flow/handoff.tcl,$(HANDOFF),$$corner,$(HANDOFF)/work/$$corner.log) || { tail -20 $(HANDOFF)/work/$$corner.log; exit 1; }; \
-	done
-handoff: $(HANDOFF_VIEWS)
-	tclsh flow/handoff_check.tcl $(HANDOFF) $(BUILD)/final.gds.log
+$(BUILD)/stamps/handoff_$(1).sum: $(HANDOFF_SCRIPTS) $(FLOW_COMMON) $(3) $(4) \
+	$(SRAM_VIEW) $(2)/final.odb $(2)/final.gds FORCE
+	$$(call stamp,$(call handoff_run,SCRIPT,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1),LOG))
+$$(HANDOFF_VIEWS_$(1)) &: $(BUILD)/stamps/handoff_$(1).sum
+	@mkdir -p $(HANDOFF)/$(1)/work
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(TOP).gds
+	$(call handoff_session,$(1),$(2),abstract,abstract)
+	@tail -1 $(HANDOFF)/$(1)/work/abstract.log
+	$(call handoff_session,$(1),$(2),handoff_spef,parasitics)
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_func,HANDOFF_MODE=func HANDOFF_SDC=$(3))
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_shift,HANDOFF_MODE=shift HANDOFF_SDC=$(4))
+	$(call handoff_session,$(1),$(2),handoff,ss,HANDOFF_CORNER=ss)
+	$(call handoff_session,$(1),$(2),handoff,tt,HANDOFF_CORNER=tt)
+	$(call handoff_session,$(1),$(2),handoff,ff,HANDOFF_CORNER=ff)
+handoff-$(1): $$(HANDOFF_VIEWS_$(1))
+	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4))
+endef
+$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc))
+$(eval $(call handoff_views,eco,$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC)))
+handoff: handoff-base handoff-eco
 
 # Timing at the slow and fast corners of the functional mode
 $(BUILD)/stamps/timing.sum: flow/timing.tcl $(FLOW_COMMON) $(BUILD)/7_place_detail.odb FORCE

@@ -77,12 +77,16 @@ first LLR pair of each frame. Frame sync therefore sees a constant latency.
 Hand-off views
 --------------
 
-``make handoff`` writes the views that chip integration reads into
-``build/rsse/handoff/``. They all come from the routed and filled base
-database (``final.odb`` and its merged GDS). Note that each stage's stamp holds
-its command line, thread count included, so make the target with the
-``THREADS`` value that built the database, or make will rebuild the flow from
-synthesis first.
+``make handoff`` writes two sets of views that chip integration reads. The
+base set in ``build/rsse/handoff/base/`` comes from the routed and filled base
+database (``final.odb`` and its merged GDS), and the ECO set in
+``build/rsse/handoff/eco/`` comes from the ECO's database in
+``build/rsse/eco/`` with the constraints ``constraints/eco_func.sdc`` and
+``constraints/eco_shift.sdc``. ``make handoff-base`` and ``make handoff-eco``
+make one set alone. Each set is remade only when its own database, constraints
+or scripts change. Note that each stage's stamp holds its command line, thread
+count included, so make the target with the ``THREADS`` value that built the
+database, or make will rebuild the flow from synthesis first.
 
 .. list-table::
    :header-rows: 1
@@ -98,37 +102,55 @@ synthesis first.
        and each layer in use obstructed over the whole block
    * - ``rsse.v``
      - final netlist without supply pins, fill cells and taps
-   * - ``rsse_ss_100C_1v60.lib``
-     - timing model at the slow corner, functional mode
-   * - ``rsse_ff_n40C_1v95.lib``
-     - timing model at the fast corner, functional mode
-   * - ``rsse_ss_100C_1v60.spef``
-     - parasitics extracted with the sky130A maximum rules
-   * - ``rsse_ff_n40C_1v95.spef``
-     - parasitics extracted with the sky130A minimum rules
+   * - ``rsse_ss_100C_1v60.lib``, ``rsse_tt_025C_1v80.lib``,
+       ``rsse_ff_n40C_1v95.lib``
+     - timing models at the slow, typical and fast corners, functional mode
+   * - ``rsse_ss_100C_1v60.spef``, ``rsse_tt_025C_1v80.spef``,
+       ``rsse_ff_n40C_1v95.spef``
+     - parasitics extracted with the sky130A maximum, nominal and minimum
+       rules
    * - ``rsse_func.sdc``, ``rsse_shift.sdc``
-     - constraints of each mode, with the shared file inlined
-   * - ``sdc.tcl``
-     - clock arrival helper that both SDC files source from their own folder
+     - constraints of each mode as plain SDC
 
 Each timing model is written in a session that has only its own corner
-loaded, with the parasitics of its SPEF. With both corners loaded, the fast
+loaded, with the parasitics of its SPEF. With several corners loaded, the fast
 model would take the slow clock-to-output delays and hide hold misses at the
 top. The models are written from the functional constraints without their
 ``set_driving_cell`` line, because a driver on the clock ports would be counted
 into every arc, and the top adds its own drivers. The SDC files keep that line
 for the block's own timing.
 
-The port budgets count from the mean clock arrival at the block's registers
-only when ``clock_tree_built`` is set to 1 before the SDC is read. Without it
-they count from the clock edge, as in a flow before its clock tree.
+The project's constraints count each port budget from the mean clock arrival
+at the block's registers, which sign-off's helper measures on the layout. The
+hand-off SDC files carry the result instead of the helper, so a timer reads
+them alone. They propagate both clocks, and every ``set_input_delay`` and
+``set_output_delay`` names as ``-reference_pin`` the clock pin of the register
+whose arrival lies nearest the mean at all three corners. Timed from the
+netlist and a SPEF, each budget then counts from that register's arrival at
+the corner in use. The timing models already contain the block's clock tree,
+so time a top that uses them with propagated clocks. With ideal clocks the
+timer takes the tree's delay off the arcs.
 
-The target checks the views every time it is made and fails when one is
-missing or short. The LEF must have the die's size and every port as a pin,
-each Liberty file every signal port with a setup arc on ``sym_valid`` and a
-clock-to-output arc on ``llr_valid``, each SPEF one closed entry for every net
-of the database that carries a wire or reaches a port, and each SDC both
-clocks and its mode.
+The target reads each set back every time it is made, and fails on a missing
+or short view, on an error, and on any warning of a reader, among them a name
+in the SDC that matches nothing. It reads the block twice:
+
+- as a macro, from the abstract and the three timing models under a top that
+  holds one instance of the block. It reports setup and hold at ``sym_valid``
+  and ``hsel`` and the clock-to-output delay of ``llr_valid`` and
+  ``hreadyout`` at each corner, and the clock-to-output delay must fall from
+  ss to tt to ff.
+- from its netlist, SPEF and SDC with the cells' and the memories' Liberty,
+  one corner a session for each mode. It reports the clock latency at the
+  registers and the worst path of ``sym_*``, of ``llr_*``, and of the AHB
+  inputs and outputs.
+
+Each netlist session is run a second time with the project's constraints as
+sign-off reads them. The two readings must give the same clock latency and the
+same constraints apart from the reference registers, and every reported slack
+must agree within 5 ps. Sign-off picks its reference register at each corner
+alone, so a small difference remains. The logs and results are in each set's
+``work/readback/``.
 
 The SRAM macros have a typical-only timing view, so every figure that rests
 on their timing is an estimate until slow and fast views of the macros exist.

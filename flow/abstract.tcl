@@ -2,7 +2,7 @@
 
 source flow/lib.tcl
 set out $::env(HANDOFF_OUT)
-read_db $build/final.odb
+read_db $::env(HANDOFF_DB)/final.odb
 set block [ord::get_db_block]
 
 # Obstruct each layer in use over the whole block

@@ -1,10 +1,10 @@
-# Timing views of one corner
+# Timing model of one corner
 
-set ::clock_tree_built 1
 source flow/lib.tcl
+source flow/handoff_settings.tcl
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_OUT)
-set cell_lib [dict get $corners $corner]
+set cell_lib [dict get $handoff_corners $corner]
 regexp {__(\w+)\.lib$} $cell_lib -> view
 set name rsse_$view
 puts "== $name"
@@ -13,14 +13,8 @@ puts "== $name"
 # delays, which would hide hold misses at the top.
 read_liberty $cell_lib_dir/$cell_lib
 read_liberty $::env(FLOW_SRAM_LIB)
-read_db $build/final.odb
-
-# Extract the routed wires with the kit's rules for this corner
-set rules [dict get {ss max ff min} $corner]
-extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-write_spef $out/$name.spef
+read_db $::env(HANDOFF_DB)/final.odb
 read_spef $out/$name.spef
-puts "Wrote $out/$name.spef with the $rules rules"
 
 # Read the functional constraints without their driving cells. A driving cell on the clock ports would be
 # counted into every arc of the model, and the top adds its own drivers.

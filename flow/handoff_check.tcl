@@ -1,11 +1,19 @@
 # Hand-off view checks
 
-if {[llength $argv] != 2} {
-    puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER GDS_LOG"
+if {[llength $argv] != 4} {
+    puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER GDS_LOG FUNC_SDC SHIFT_SDC"
     exit 2
 }
-lassign $argv folder gds_log
+lassign $argv folder gds_log func_sdc shift_sdc
+source flow/settings.tcl
+source flow/handoff_settings.tcl
+set modes [list func $func_sdc shift $shift_sdc]
+set views [dict map {corner lib} $handoff_corners { regexp {__(\w+)\.lib$} $lib -> view; set view }]
 set faults 0
+
+# Slack of a port path may differ between the two readings by this much (ns), because sign-off picks the
+# reference register at each corner alone and the hand-off SDC picks one register for all three.
+set slack_tolerance 0.005
 
 proc check {view ok text} {
     if {$ok} {
@@ -23,6 +31,32 @@ proc slurp {file {mode r}} {
     return $text
 }
 
+# Run timer sessions, as many at a time as there are threads, each with its output in its log. Returns the
+# names of those that failed.
+proc run_sessions {sessions} {
+    set ::running 0
+    set ::failed {}
+    foreach {name command log} $sessions {
+        while {$::running >= $::env(THREADS)} { vwait ::running }
+        set pipe [open "|$command 2>@1"]
+        fconfigure $pipe -blocking 0
+        fileevent $pipe readable [list session_output $pipe [open $log w] $name]
+        incr ::running
+    }
+    while {$::running} { vwait ::running }
+    return $::failed
+}
+
+proc session_output {pipe log name} {
+    puts -nonewline $log [read $pipe]
+    if {![eof $pipe]} return
+    close $log
+    fconfigure $pipe -blocking 1
+    if {[catch {close $pipe}]} { lappend ::failed $name }
+    puts "  ran   $name"
+    incr ::running -1
+}
+
 # Read the database's die, ports and extracted net count
 set facts [slurp $folder/work/database.txt]
 regexp -line {^die (\S+) (\S+)$} $facts -> die_width die_height
@@ -31,78 +65,224 @@ regexp -line {^nets (\d+)$} $facts -> nets
 set signals [lmap port $ports { expr {$port in {VDD VSS} ? [continue] : $port} }]
 puts "Database: die $die_width x $die_height um, [llength $ports] ports, $nets extracted nets"
 
-set views {
-    rsse.gds rsse.lef rsse.v rsse_func.sdc rsse_shift.sdc sdc.tcl
-    rsse_ss_100C_1v60.lib rsse_ff_n40C_1v95.lib rsse_ss_100C_1v60.spef rsse_ff_n40C_1v95.spef
-}
-foreach view $views {
+# Every view file, present and not cut short
+set files [list rsse.gds rsse.lef rsse.v rsse_func.sdc rsse_shift.sdc]
+foreach view [dict values $views] { lappend files rsse_$view.lib rsse_$view.spef }
+set present {}
+foreach view $files {
     set file $folder/$view
-    check $view [expr {[file exists $file] && [file size $file] > 1000}] \
-        "[expr {[file exists $file] ? [file size $file] : 0}] bytes"
+    set size [expr {[file exists $file] ? [file size $file] : 0}]
+    check $view [expr {$size > 1000}] "$size bytes"
+    if {$size > 1000} { lappend present $view }
 }
 
 # GDS: whole stream, and pin shapes copied to the drawing datatype
-set gds [slurp $folder/rsse.gds rb]
-binary scan [string range $gds 0 3] H8 head
-binary scan [string range $gds end-3 end] H8 tail
-check rsse.gds [expr {$head eq "00060002" && $tail eq "00040400"}] "stream opens with HEADER and closes with ENDLIB"
-set copied [regexp -all -line {^gds: [1-9][0-9]* pin shapes of met[1-5] copied to [0-9]+/20$} [slurp $gds_log]]
-check rsse.gds [expr {$copied > 0}] "pin shapes on datatype 20 for $copied metal layers"
+if {"rsse.gds" in $present} {
+    set gds [slurp $folder/rsse.gds rb]
+    binary scan [string range $gds 0 3] H8 head
+    binary scan [string range $gds end-3 end] H8 tail
+    check rsse.gds [expr {$head eq "00060002" && $tail eq "00040400"}] "stream opens with HEADER and closes with ENDLIB"
+    unset gds
+    set copied [expr {[file exists $gds_log] ? [regexp -all -line {^gds: [1-9][0-9]* pin shapes of met[1-5] copied to [0-9]+/20$} [slurp $gds_log]] : 0}]
+    check rsse.gds [expr {$copied > 0}] "pin shapes on datatype 20 for $copied metal layers, as $gds_log tells"
+}
 
 # LEF: outline of the die, every port a pin, supplies on met5
-set lef [slurp $folder/rsse.lef]
-set size [regexp -inline {MACRO rsse\s.*?SIZE (\S+) BY (\S+) ;} $lef]
-check rsse.lef [expr {[llength $size] == 3 && abs([lindex $size 1] - $die_width) < 0.001 && abs([lindex $size 2] - $die_height) < 0.001}] \
-    "macro size [lrange $size 1 2] against the die"
-set missing [lmap port $ports { expr {[string first "\n  PIN $port\n" $lef] >= 0 ? [continue] : $port} }]
-check rsse.lef [expr {![llength $missing]}] "[expr {[llength $ports] - [llength $missing]}] of [llength $ports] ports as PIN [lrange $missing 0 4]"
-check rsse.lef [regexp {PIN VDD\s+DIRECTION INOUT ;\s+USE POWER ;\s+PORT\s+LAYER met5} $lef] "VDD on met5"
-check rsse.lef [regexp {PIN VSS\s+DIRECTION INOUT ;\s+USE GROUND ;\s+PORT\s+LAYER met5} $lef] "VSS on met5"
-check rsse.lef [regexp {END rsse\s+END LIBRARY\s*$} $lef] "ends with the macro and the library"
+if {"rsse.lef" in $present} {
+    set lef [slurp $folder/rsse.lef]
+    set size [regexp -inline {MACRO rsse\s.*?SIZE (\S+) BY (\S+) ;} $lef]
+    check rsse.lef [expr {[llength $size] == 3 && abs([lindex $size 1] - $die_width) < 0.001 && abs([lindex $size 2] - $die_height) < 0.001}] \
+        "macro size [lrange $size 1 2] against the die"
+    set missing [lmap port $ports { expr {[string first "\n  PIN $port\n" $lef] >= 0 ? [continue] : $port} }]
+    check rsse.lef [expr {![llength $missing]}] "[expr {[llength $ports] - [llength $missing]}] of [llength $ports] ports as PIN [lrange $missing 0 4]"
+    check rsse.lef [regexp {PIN VDD\s+DIRECTION INOUT ;\s+USE POWER ;\s+PORT\s+LAYER met5} $lef] "VDD on met5"
+    check rsse.lef [regexp {PIN VSS\s+DIRECTION INOUT ;\s+USE GROUND ;\s+PORT\s+LAYER met5} $lef] "VSS on met5"
+    check rsse.lef [regexp {END rsse\s+END LIBRARY\s*$} $lef] "ends with the macro and the library"
+}
 
 # Liberty: ports and the arcs of the symbol and LLR streams, at each corner
-foreach view {rsse_ss_100C_1v60 rsse_ff_n40C_1v95} {
-    set lib [slurp $folder/$view.lib]
-    check $view.lib [expr {[info complete $lib] && [regexp -line "^library \\($view\\)" $lib]}] "library $view, braces balanced"
+foreach view [dict values $views] {
+    if {"rsse_$view.lib" ni $present} continue
+    set lib [slurp $folder/rsse_$view.lib]
+    check rsse_$view.lib [expr {[info complete $lib] && [regexp -line "^library \\(rsse_$view\\)" $lib]}] "library rsse_$view, braces balanced"
     set missing [lmap port $signals { expr {[string first "pin(\"$port\")" $lib] >= 0 ? [continue] : $port} }]
-    check $view.lib [expr {![llength $missing]}] "[expr {[llength $signals] - [llength $missing]}] of [llength $signals] signal ports [lrange $missing 0 4]"
+    check rsse_$view.lib [expr {![llength $missing]}] "[expr {[llength $signals] - [llength $missing]}] of [llength $signals] signal ports [lrange $missing 0 4]"
     foreach {pin type} {sym_valid setup_rising llr_valid rising_edge} {
         set start [string first "pin(\"$pin\")" $lib]
         set end [string first "    pin(" $lib [expr {$start + 1}]]
         set body [string range $lib $start [expr {$end < 0 ? "end" : $end}]]
-        check $view.lib [expr {$start >= 0 && [regexp "related_pin : \"clk\";\\s+timing_type : $type;" $body]}] "$type arc from clk on $pin"
+        check rsse_$view.lib [expr {$start >= 0 && [regexp "related_pin : \"clk\";\\s+timing_type : $type;" $body]}] "$type arc from clk on $pin"
     }
 }
 
 # Netlist: every port declared, module closed
-set netlist [slurp $folder/rsse.v]
-set names [lsort -unique [lmap port $signals { regsub {\[\d+\]$} $port {} }]]
-set missing [lmap name $names { expr {[regexp "\\n (input|output)( \\\[\\d+:\\d+\\\])? $name;" $netlist] ? [continue] : $name} }]
-check rsse.v [expr {[regexp {^module rsse \(} $netlist] && ![llength $missing]}] "module rsse declares [expr {[llength $names] - [llength $missing]}] of [llength $names] ports [lrange $missing 0 4]"
-check rsse.v [regexp {\nendmodule\s*$} $netlist] "ends with endmodule"
-
-# SPEF: one closed entry for each extracted net
-foreach view {rsse_ss_100C_1v60 rsse_ff_n40C_1v95} {
-    set spef [slurp $folder/$view.spef]
-    set entries [regexp -all -line {^\*D_NET } $spef]
-    set closed [regexp -all -line {^\*END\s*$} $spef]
-    check $view.spef [expr {[regexp -line {^\*DESIGN "rsse"$} $spef] && $entries == $nets && $closed == $nets}] \
-        "$entries nets, $closed closed, against $nets in the database"
+if {"rsse.v" in $present} {
+    set netlist [slurp $folder/rsse.v]
+    set names [lsort -unique [lmap port $signals { regsub {\[\d+\]$} $port {} }]]
+    set missing [lmap name $names { expr {[regexp "\\n (input|output)( \\\[\\d+:\\d+\\\])? $name;" $netlist] ? [continue] : $name} }]
+    check rsse.v [expr {[regexp {^module rsse \(} $netlist] && ![llength $missing]}] "module rsse declares [expr {[llength $names] - [llength $missing]}] of [llength $names] ports [lrange $missing 0 4]"
+    check rsse.v [regexp {\nendmodule\s*$} $netlist] "ends with endmodule"
+    unset netlist
 }
 
-# SDC: both clocks, the mode, and every sourced file beside it
-foreach mode {func shift} {
+# SPEF: one closed entry for each extracted net
+foreach view [dict values $views] {
+    if {"rsse_$view.spef" ni $present} continue
+    set spef [slurp $folder/rsse_$view.spef]
+    set entries [regexp -all -line {^\*D_NET } $spef]
+    set closed [regexp -all -line {^\*END\s*$} $spef]
+    check rsse_$view.spef [expr {[regexp -line {^\*DESIGN "rsse"$} $spef] && $entries == $nets && $closed == $nets}] \
+        "$entries nets, $closed closed, against $nets in the database"
+    unset spef
+}
+
+# SDC: plain commands on objects only, both clocks propagated, every port budget from a reference register,
+# and the mode's test straps. The copy for the timing models differs only by its driving cells.
+set commands {
+    create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
+    set_propagated_clock set_clock_groups set_clock_sense set_case_analysis set_load set_driving_cell
+    set_input_transition set_max_transition set_max_capacitance set_max_fanout set_timing_derate
+    set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
+    set_disable_timing group_path
+}
+foreach {mode strap} {func 0 shift 1} {
+    if {"rsse_$mode.sdc" ni $present} continue
     set sdc [slurp $folder/rsse_$mode.sdc]
-    set sourced [regexp -all -inline -line {^\s*source .*\] (\S+)\]\s*$} $sdc]
-    set beside [lmap {line name} $sourced { expr {[file exists $folder/$name] ? $name : [continue]} }]
-    check rsse_$mode.sdc [expr {[info complete $sdc] && [regexp -line "^set mode $mode$" $sdc]}] "mode $mode, braces balanced"
-    check rsse_$mode.sdc [expr {[regexp {create_clock -name clk } $sdc] && [regexp {create_clock -name hclk } $sdc]}] "clocks clk and hclk"
-    check rsse_$mode.sdc [expr {[llength $beside] == [llength $sourced] / 2 && ![regexp -line {^\s*source [^\[]} $sdc]}] \
-        "sources only files beside it ([join $beside {, }])"
+    set bad {}
+    foreach line [split $sdc "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set bare [regsub -all {\{[^{}]*\}} $line {}]
+        set queries [regexp -all -inline {\[([a-z_]+)} $bare]
+        set plain [lmap {match name} $queries { expr {[regexp {^(get_(ports|pins|cells|nets|clocks|lib_cells)|all_(inputs|outputs|clocks|registers)|current_design)$} $name] ? [continue] : $name} }]
+        if {![info complete $line] || [lindex [split $line] 0] ni $commands || [string first "\$" $bare] >= 0 || [llength $plain]} {
+            lappend bad $line
+        }
+    }
+    set budgets [regexp -all -line {^set_(input|output)_delay } $sdc]
+    set referenced [regexp -all -line {^set_(input|output)_delay -clock (clk|hclk) -reference_pin \[get_pins \{[^{}]+\}\] } $sdc]
+    check rsse_$mode.sdc [expr {![llength $bad]}] "plain SDC commands only [lrange $bad 0 1]"
+    check rsse_$mode.sdc [expr {[regexp {create_clock -name clk } $sdc] && [regexp {create_clock -name hclk } $sdc] && [regexp -line {^set_propagated_clock } $sdc]}] \
+        "clocks clk and hclk, propagated"
+    check rsse_$mode.sdc [expr {$budgets > 0 && $referenced == $budgets}] "$referenced of $budgets port budgets count from a reference register"
+    check rsse_$mode.sdc [regexp -line "^set_case_analysis $strap \\\[get_ports scan_en\\\]$" $sdc] "scan_en held at $strap"
+    set copy [expr {[file exists $folder/work/rsse_$mode.sdc] ? [slurp $folder/work/rsse_$mode.sdc] : ""}]
+    check work/rsse_$mode.sdc [expr {[regexp -line {^set_driving_cell } $sdc] && $copy eq [regsub -all -line {^set_driving_cell .*\n} $sdc {}]}] \
+        "the block's SDC without its driving cells"
+}
+
+# Read the views back in the chip-level timers: the block as a macro, and each mode and corner from the
+# netlist, once with the hand-off SDC and once with the project's constraints as sign-off reads them
+set readback $folder/work/readback
+file delete -force $readback
+file mkdir $readback
+set settings "env HANDOFF_VIEWS=$folder HANDOFF_SRAM_LIB=$::env(HANDOFF_SRAM_LIB)"
+set sessions [list macro "$settings HANDOFF_RESULT=$readback/macro.txt $::env(HANDOFF_MACRO_TIMER) flow/handoff_macro.tcl" $readback/macro.log]
+foreach {mode sdc} $modes {
+    foreach corner [dict keys $views] {
+        foreach {from file} [list handoff $folder/rsse_$mode.sdc project $sdc] {
+            set name ${mode}_${corner}_$from
+            lappend sessions $name "$settings HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_SDC=$file HANDOFF_FROM=$from \
+                HANDOFF_RESULT=$readback/$name.txt $::env(HANDOFF_TIMER) flow/handoff_timing.tcl" $readback/$name.log
+        }
+    }
+}
+puts "Read-back: [expr {[llength $sessions] / 3}] timer sessions, logs in $readback"
+set failed [run_sessions $sessions]
+foreach {name command log} $sessions {
+    set text [expr {[file exists $log] ? [slurp $log] : ""}]
+    set errors [regexp -all -inline -line {^(\[ERROR.*|Error.*)$} $text]
+    # Allow only the note that clk and hclk have no common period, which their crossings are bounded for.
+    set warnings [lsearch -all -inline -not [regexp -all -inline -line {^(\[WARNING.*|Warning.*)$} $text] {Warning 1010: No common period*}]
+    check $name [expr {$name ni $failed && ![llength $errors] && ![llength $warnings]}] \
+        "session ran, [llength $errors] errors, [llength $warnings] warnings [lindex $errors 0] [lindex $warnings 0]"
+}
+
+# Macro: every arc at every corner, clock-to-output slowest at ss and fastest at ff
+set arcs {}
+if {[file exists $readback/macro.txt]} {
+    foreach line [split [string trim [slurp $readback/macro.txt]] "\n"] {
+        lassign $line - corner port arc time
+        dict set arcs $port $arc $corner $time
+    }
+}
+puts "\nBlock as a macro: arcs of the timing models (ns)"
+puts [format "  %-10s %-20s %8s %8s %8s" port arc {*}[dict keys $views]]
+dict for {port times} $arcs {
+    dict for {arc at} $times {
+        puts [format "  %-10s %-20s %8.3f %8.3f %8.3f" $port $arc {*}[lmap corner [dict keys $views] { dict get $at $corner }]]
+    }
+}
+foreach port {llr_valid hreadyout} {
+    foreach arc {clock_to_output_max clock_to_output_min} {
+        set times [expr {[dict exists $arcs $port $arc] ? [dict get $arcs $port $arc] : {}}]
+        set ordered [expr {[dict size $times] == 3 && [dict get $times ss] > [dict get $times tt] && [dict get $times tt] > [dict get $times ff]}]
+        check macro [expr {$ordered}] "$arc of $port falls from ss to tt to ff"
+    }
+}
+foreach port {sym_valid hsel} {
+    check macro [expr {[dict exists $arcs $port setup] && [dict size [dict get $arcs $port setup]] == 3}] "setup arc of $port at every corner"
+}
+
+# Netlist: clock latency and the worst path of each interface, the hand-off SDC against the project's
+set readings {}
+foreach {mode sdc} $modes {
+    foreach corner [dict keys $views] {
+        foreach from {handoff project} {
+            set file $readback/${mode}_${corner}_$from.txt
+            if {![file exists $file]} continue
+            foreach line [split [string trim [slurp $file]] "\n"] {
+                if {[lindex $line 0] eq "latency"} {
+                    dict set readings $mode $corner $from latency [lindex $line 1] [lrange $line 2 3]
+                } else {
+                    dict set readings $mode $corner $from slack [lindex $line 1] [lindex $line 2] [lindex $line 3]
+                }
+            }
+        }
+    }
+}
+puts "\nBlock from its netlist: clock latency at the registers (ns, early and late)"
+puts [format "  %-6s %-6s %15s %15s" mode corner clk hclk]
+dict for {mode by_corner} $readings {
+    dict for {corner reading} $by_corner {
+        if {![dict exists $reading handoff latency]} continue
+        set latency [dict get $reading handoff latency]
+        puts [format "  %-6s %-6s %7.3f %7.3f %7.3f %7.3f" $mode $corner {*}[dict get $latency clk] {*}[dict get $latency hclk]]
+    }
+}
+puts "\nBlock from its netlist: worst port path of each interface (ns of slack)"
+puts [format "  %-6s %-6s %-8s %-5s %9s %9s %8s" mode corner path delay hand-off project diff]
+foreach {mode sdc} $modes {
+    foreach corner [dict keys $views] {
+        if {![dict exists $readings $mode $corner handoff] || ![dict exists $readings $mode $corner project]} {
+            check ${mode}_$corner 0 "results of both readings"
+            continue
+        }
+        set reading [dict get $readings $mode $corner]
+        set worst 0.0
+        dict for {interface delays} [dict get $reading handoff slack] {
+            dict for {delay slack} $delays {
+                set other [dict get $reading project slack $interface $delay]
+                set diff [expr {$slack - $other}]
+                set worst [expr {max($worst, abs($diff))}]
+                puts [format "  %-6s %-6s %-8s %-5s %9.3f %9.3f %8.3f" $mode $corner $interface $delay $slack $other $diff]
+            }
+        }
+        set constraints {}
+        foreach from {handoff project} {
+            set file $readback/${mode}_${corner}_$from.sdc
+            lappend constraints [regsub -all {\-reference_pin \[get_pins \{[^{}]*\}\]} [slurp $file] {-reference_pin REGISTER}]
+        }
+        check ${mode}_$corner [expr {[dict get $reading handoff latency] eq [dict get $reading project latency]}] \
+            "clock latency as with the project's constraints"
+        check ${mode}_$corner [expr {$worst <= $slack_tolerance}] \
+            [format "port path slack within %.3f ns of the project's constraints (%.4f)" $slack_tolerance $worst]
+        check ${mode}_$corner [expr {[lindex $constraints 0] eq [lindex $constraints 1]}] \
+            "constraints as the timer holds them equal the project's, but for the reference registers"
+    }
 }
 
 if {$faults} {
-    puts "Hand-off: $faults checks failed"
+    puts "Hand-off $folder: $faults checks failed"
     exit 1
 }
-puts "Hand-off: every check passed"
+puts "Hand-off $folder: every check passed"

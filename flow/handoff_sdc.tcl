@@ -1,41 +1,111 @@
-# Stand-alone constraints
+# Stand-alone constraints of one mode
 
-if {[llength $argv] ni {1 2}} {
-    puts stderr "usage: tclsh flow/handoff_sdc.tcl FOLDER ?-without_driving_cells?"
-    exit 2
+set ::clock_tree_built 1
+source flow/lib.tcl
+source flow/handoff_settings.tcl
+set out $::env(HANDOFF_OUT)
+set mode $::env(HANDOFF_MODE)
+set sdc $::env(HANDOFF_SDC)
+set helper /opt/signoff/sdc.tcl
+puts "== rsse_$mode from $sdc"
+
+# Load every hand-off corner with its parasitics, so that the reference registers suit all three
+define_corners {*}[dict keys $handoff_corners]
+dict for {corner lib} $handoff_corners {
+    read_liberty -corner $corner $cell_lib_dir/$lib
+    read_liberty -corner $corner $::env(FLOW_SRAM_LIB)
 }
-lassign $argv folder option
-set without_driving_cells [expr {$option eq "-without_driving_cells"}]
-file mkdir $folder
-set beside {[file join [file dirname [file normalize [info script]]] %s]}
+read_db $::env(HANDOFF_DB)/final.odb
+dict for {corner lib} $handoff_corners {
+    regexp {__(\w+)\.lib$} $lib -> view
+    read_spef -corner $corner $out/rsse_$view.spef
+}
 
-# Copy an SDC with the files that it sources from its own folder inlined. A file sourced by its full path
-# is copied beside the output and sourced from there, because it may return early, which would end the
-# whole SDC if it were inlined.
-proc expand {file} {
-    global folder beside without_driving_cells
-    set in [open $file]
-    set lines {}
-    foreach line [split [string trimright [read $in] "\n"] "\n"] {
-        if {$without_driving_cells && [regexp {^\s*set_driving_cell\s} $line]} continue
-        if {[regexp {^\s*source\s+\[file join \[file dirname \[file normalize \[info script\]\]\] (\S+)\]\s*$} $line -> name]} {
-            lappend lines "# Inlined from $name" {*}[expand [file join [file dirname $file] $name]]
-        } elseif {[regexp {^\s*source\s+(/\S+)\s*$} $line -> path]} {
-            file copy -force $path [file join $folder [file tail $path]]
-            lappend lines "source [format $beside [file tail $path]]"
-        } else {
-            lappend lines $line
+# Read the constraints as sign-off reads them behind the tree, which measures the clock arrivals
+flow_read_sdc $sdc
+
+# Resolve a clock's budget reference to plain words, once for each clock
+proc arrival_words {clock} {
+    global arrivals
+    if {![dict exists $arrivals $clock]} {
+        set words {}
+        foreach {option value} [at_mean_arrival $clock] {
+            if {$option eq "-reference_pin"} { set value [object get_pins [get_full_name $value]] }
+            lappend words $option $value
         }
+        if {"-reference_pin" ni $words} { error "$clock reaches no register through a built tree" }
+        dict set arrivals $clock $words
+        puts "Budgets of $clock count from [join [lrange $words 2 end]]"
     }
-    close $in
-    return $lines
+    return [dict get $arrivals $clock]
+}
+set arrivals {}
+
+# Text of an object query, kept apart so that it is written without quotes
+proc object {command args} {
+    set text "\[[render [list $command {*}$args]]\]"
+    dict set ::objects $text 1
+    return $text
+}
+set objects {}
+
+# Quote each word of a command, except the object queries
+proc render {words} {
+    join [lmap word $words {
+        if {[dict exists $::objects $word]} {
+            set word
+        } elseif {[regexp {\[(get_|all_|current_design)} $word]} {
+            error "the constraints combine object queries in a way that cannot be written out: $word"
+        } else {
+            list $word
+        }
+    }]
 }
 
-# Write each mode's constraints under the block's name
-foreach mode {func shift} {
-    set file [file join $folder rsse_$mode.sdc]
-    set out [open $file w]
-    puts $out [join [expand constraints/$mode.sdc] "\n"]
-    close $out
-    puts "Wrote $file"
+# Write a timing command as a line of the output, or answer an object query with its text
+proc record {command args} {
+    global lines
+    switch -glob -- $command {
+        get_* - all_* - current_design { return [object $command {*}$args] }
+        at_mean_arrival {
+            if {![dict size $::arrivals]} { lappend lines "set_propagated_clock [object all_clocks]" }
+            return [arrival_words {*}$args]
+        }
+        mean_clock_arrival { error "mean_clock_arrival gives one number a corner, which a single SDC cannot hold" }
+        default { lappend lines [render [list $command {*}$args]] }
+    }
+    return ""
 }
+set lines {}
+
+# Evaluate the constraints again in a reader of their own, where every timing command is written out with
+# its words resolved instead of run. The clock arrival helper is not sourced there, and its first use also
+# writes the propagated clocks that it sets.
+set reader [interp create]
+$reader alias unknown record
+$reader alias helper_skipped puts "Skipped $helper"
+$reader eval [list set helper $helper]
+$reader eval {
+    rename source source_file
+    proc source {file} {
+        if {[file normalize $file] eq $::helper} { helper_skipped; return }
+        uplevel 1 [list source_file $file]
+    }
+}
+$reader eval [list source $sdc]
+interp delete $reader
+
+# Write the mode's constraints, and a copy without driving cells for the timing models
+file mkdir $out/work
+set block_sdc [open $out/rsse_$mode.sdc w]
+set model_sdc [open $out/work/rsse_$mode.sdc w]
+foreach file [list $block_sdc $model_sdc] {
+    puts $file "# rsse $mode mode, from $sdc with the port budgets resolved on $::env(HANDOFF_DB)/final.odb"
+}
+foreach line $lines {
+    puts $block_sdc $line
+    if {![string match set_driving_cell* $line]} { puts $model_sdc $line }
+}
+close $block_sdc
+close $model_sdc
+puts "Wrote $out/rsse_$mode.sdc, [llength $lines] commands"

@@ -1,0 +1,69 @@
+# Read-back of the block's netlist, parasitics and constraints
+
+source flow/settings.tcl
+source flow/handoff_settings.tcl
+set folder $::env(HANDOFF_VIEWS)
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set sdc $::env(HANDOFF_SDC)
+set result $::env(HANDOFF_RESULT)
+regexp {__(\w+)\.lib$} [dict get $handoff_corners $corner] -> view
+puts "== $mode at $corner from $sdc"
+
+# Run a reader and stop on any warning that it gives, such as a name that matches nothing
+proc quietly {args} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $args} message]
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {$failed} { error $message }
+    if {[regexp -line {^Warning.*$} $log warning]} { error "[lindex $args 0] warned: $warning" }
+}
+
+# Load one corner, as the chip's timer does for each of its runs
+quietly read_liberty $cell_lib_dir/[dict get $handoff_corners $corner]
+quietly read_liberty $::env(HANDOFF_SRAM_LIB)
+quietly read_verilog $folder/rsse.v
+quietly link_design rsse
+quietly read_spef $folder/rsse_$view.spef
+
+# The project's own constraints count their budgets from the tree only when told that it is built
+if {$::env(HANDOFF_FROM) eq "project"} { set ::clock_tree_built 1 }
+quietly read_sdc $sdc
+
+# Report the clock latency and the worst path of each port interface
+sta::redirect_string_begin
+report_clock_latency -digits 3
+set latency [sta::redirect_string_end]
+puts -nonewline $latency
+set out [open $result w]
+foreach clock {clk hclk} {
+    if {![regexp "Clock $clock\nrise -> rise\n.*?\n\\s*(\[-0-9.\]+)\\s+(\[-0-9.\]+) latency\n" $latency -> early late]} {
+        error "no rising latency of $clock in the report"
+    }
+    puts $out "latency $clock $early $late"
+}
+set interfaces {
+    sym_in  -from {sym_valid sym_frame sym_data[*]}
+    llr_out -to   {llr_valid llr_frame llr_data[*]}
+    ahb_in  -from {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
+    ahb_out -to   {hreadyout hrdata[*] hresp}
+}
+foreach {interface side ports} $interfaces {
+    foreach delay {max min} {
+        set paths [find_timing_paths $side [get_ports $ports] -path_delay $delay -sort_by_slack]
+        if {![llength $paths]} { error "$interface has no $delay path" }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts $out [list slack $interface $delay $slack $start $end]
+        if {$delay eq "max"} { report_checks $side [get_ports $ports] -path_delay max -digits 3 -format full_clock }
+        puts [format "%-8s %s slack %8.3f ns  %s -> %s" $interface $delay $slack $start $end]
+    }
+}
+close $out
+
+# Write the constraints as the timer holds them, for comparison with the other reading
+write_sdc -no_timestamp -digits 6 [file rootname $result].sdc
+puts "Wrote $result"
