@@ -48,15 +48,20 @@ xcheck_run = SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py $(1) --out $(2)
 scan_check_run = SIMULATE="$(SIMULATE)" python3 scripts/scan_check.py --netlist $(1) --out $(2)
 
 # Targets outside sign-off: $(1) layout DEF, $(2) parts, $(3) floorplan DEF, $(4) start DEF, $(5) folder of
-# extracted parasitics by corner (placement estimates if empty)
+# extracted parasitics by corner (placement estimates if empty), $(6) report folder (checks/targets if
+# empty), $(7) prefix of the mode SDC files in constraints/ (none for the base, eco_ for the flight ECO)
 targets_run = TARGETS_DEF=$(1) TARGETS_CHECKS="$(2)" TARGETS_FLOORPLAN_DEF=$(3) TARGETS_START_DEF=$(4) TARGETS_PARASITICS=$(5) \
-	TARGETS_SRAM_LIB=$(SRAM_VIEW) TARGETS_OUT=$(BUILD)/checks/targets $(OPENROAD) -exit scripts/check_targets.tcl
+	TARGETS_SDC_PREFIX=$(7) TARGETS_SRAM_LIB=$(SRAM_VIEW) TARGETS_OUT=$(or $(6),$(BUILD)/checks/targets) \
+	$(OPENROAD) -exit scripts/check_targets.tcl
 
-# Sign-off groups: $(1) checks, $(2) folder
-signoff_run = $(SIGNOFF) run signoff/$(TOP).toml --only $(1) --out $(2) -j $(THREADS)
+# Sign-off groups: $(1) checks, $(2) folder, $(3) configuration (the base's if empty)
+signoff_run = $(SIGNOFF) run signoff/$(or $(3),$(TOP)).toml --only $(1) --out $(2) -j $(THREADS)
 
-# Whole sign-off: $(1) folder, with the log beside it
-signoff_full = $(SIGNOFF) run signoff/$(TOP).toml --out $(1) -j $(THREADS) $(SIGNOFF_FLAGS) > $(1).log 2>&1
+# Whole sign-off: $(1) folder, with the log beside it, $(2) configuration (the base's if empty)
+signoff_full = $(SIGNOFF) run signoff/$(or $(2),$(TOP)).toml --out $(1) -j $(THREADS) $(SIGNOFF_FLAGS) > $(1).log 2>&1
+
+# Check of a sign-off configuration's keys and files without running it: $(1) configuration
+signoff_validate = $(SIGNOFF) validate signoff/$(1).toml
 
 # Hand-off session on a routed database: $(1) script, $(2) settings, $(3) log
 handoff_run = $(2) FLOW_BUILD=$(BUILD) FLOW_SRAM_LIB=$(SRAM_VIEW) FLOW_SRAM_LEF=$(SRAM_LEF) THREADS=$(THREADS) \
