@@ -15,7 +15,7 @@ EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route gds equivalence early check-floorplan image layout-image ci-flow ci cases model-test bench xcheck scan-check targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco clean FORCE
+.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan image layout-image eco-image ci-flow ci cases model-test validate bench xcheck scan-check targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco clean FORCE
 .DELETE_ON_ERROR:
 
 all: place equivalence early check-floorplan image
@@ -25,11 +25,13 @@ floorplan: $(BUILD)/2_pdn.odb
 place: $(BUILD)/7_place_detail.odb $(BUILD)/reports/timing.rpt
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
+eco: $(BUILD)/eco/final.gds
 equivalence: $(BUILD)/equivalence.pass
 early: $(BUILD)/early.pass
 check-floorplan: $(BUILD)/check_floorplan.pass
 image: doc/images/placed.png
 layout-image: doc/images/layout.png
+eco-image: doc/images/eco.png
 
 # Run synthesis through global placement and scan stitching, then prove, judge and check that layout
 ci-flow: $(BUILD)/5_scan_stitch.odb
@@ -95,6 +97,22 @@ $(BUILD)/stamps/gds.sum: flow/gds.py flow/settings.tcl $(BUILD)/final.def $(SRAM
 $(BUILD)/final.gds: $(BUILD)/stamps/gds.sum
 	$(call gds_run,$(BUILD)/final.def,$(BUILD)/final.gds) || { tail -20 $(BUILD)/final.gds.log; exit 1; }
 	@tail -4 $(BUILD)/final.gds.log
+
+# Flight ECO on the routed base: the tighter hold uncertainty and transition limit of the flight parts,
+# repaired with new and resized cells and an incremental route, then streamed like the base
+ECO_SDC := constraints/eco_func.sdc constraints/eco_shift.sdc
+$(BUILD)/stamps/eco.sum: flow/eco.tcl $(FLOW_COMMON) $(ECO_SDC) $(SRAM_VIEW) $(BUILD)/final.odb FORCE
+	$(call stamp,$(call pnr_run,flow/eco.tcl,$(BUILD)/eco/eco.log))
+$(BUILD)/eco/final.odb: $(BUILD)/stamps/eco.sum
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/eco.tcl,$(BUILD)/eco/eco.log) || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	@cat $(BUILD)/eco/reports/eco.rpt
+$(BUILD)/eco/final.def $(BUILD)/eco/final.v $(BUILD)/eco/reports/changed_cells.txt: $(BUILD)/eco/final.odb
+$(BUILD)/stamps/eco_gds.sum: flow/gds.py flow/settings.tcl $(BUILD)/eco/final.def $(SRAM_LEF) FORCE
+	$(call stamp,$(call gds_run,$(BUILD)/eco/final.def,$(BUILD)/eco/final.gds))
+$(BUILD)/eco/final.gds: $(BUILD)/stamps/eco_gds.sum
+	$(call gds_run,$(BUILD)/eco/final.def,$(BUILD)/eco/final.gds) || { tail -20 $(BUILD)/eco/final.gds.log; exit 1; }
+	@tail -4 $(BUILD)/eco/final.gds.log
 
 # Hand-off views of the routed databases, the base one and the ECO's, each in a folder of its own. Each
 # corner's timing model comes from a session of its own, and every make of a target reads the views back.
@@ -181,6 +199,12 @@ doc/images/layout.png: $(BUILD)/10_detail_route.def flow/image.tcl
 	$(call image_run,$<,$(BUILD)/layout.png,routed)
 	cp $(BUILD)/layout.png $@
 
+# Picture of the ECO's added and resized cells over the routed ECO layout
+doc/images/eco.png: $(BUILD)/eco/final.def $(BUILD)/eco/reports/changed_cells.txt flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_CELLS=$(BUILD)/eco/reports/changed_cells.txt $(call image_run,$<,$(BUILD)/eco/eco.png,routed)
+	cp $(BUILD)/eco/eco.png $@
+
 # Test cases from the reference model
 cases:
 	python3 model/gen_cases.py --out tests/cases
@@ -188,6 +212,11 @@ cases:
 # Self-checks of the reference model
 model-test:
 	python3 -m pytest -q model
+
+# Both sign-off configurations read and checked, without running a check
+validate:
+	$(call signoff_validate,$(TOP))
+	$(call signoff_validate,$(TOP)_eco)
 
 # Sign-off's function checks on the RTL: design.json, the bench and its mutants
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -214,16 +243,26 @@ targets-tree: $(BUILD)/8_clock_tree.odb
 targets-final: $(BUILD)/final.odb
 	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(TARGETS_PARASITICS))
 
-# Sign-off from a clean build: the whole run, then the project's own checks on the routed netlist. Every
-# part runs, and the make fails if any part failed.
+# Sign-off from a clean build: the whole run on the base, then the project's own checks on its routed netlist;
+# the same on the flight ECO's database; then the hand-off views of both. Every part runs, and the make
+# fails if any part failed.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff_eco
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds doc/images/layout.png
+signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/images/eco.png
 	@failed=0; \
+	echo "== sign-off of the base"; \
 	$(call signoff_full,$(SIGNOFF_OUT)) || failed=1; tail -40 $(SIGNOFF_OUT).log; \
 	$(call xcheck_run,--netlist $(BUILD)/final.v,$(BUILD)/checks/xcheck_final) || failed=1; \
 	$(call scan_check_run,$(BUILD)/final.v,$(BUILD)/checks/scan_final) || failed=1; \
 	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(SIGNOFF_OUT)/parasitics) || failed=1; \
+	echo "== sign-off of the flight ECO"; \
+	$(call signoff_full,$(ECO_SIGNOFF_OUT),$(TOP)_eco) || failed=1; tail -40 $(ECO_SIGNOFF_OUT).log; \
+	$(call xcheck_run,--netlist $(BUILD)/eco/final.v,$(BUILD)/checks/xcheck_eco) || failed=1; \
+	$(call scan_check_run,$(BUILD)/eco/final.v,$(BUILD)/checks/scan_eco) || failed=1; \
+	$(call targets_run,$(BUILD)/eco/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(ECO_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_eco,eco_) || failed=1; \
+	echo "== hand-off views"; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
 	test $$failed -eq 0
 
 # Sign-off's timing and electrical checks alone, between layouts
@@ -232,7 +271,7 @@ signoff-quick: $(BUILD)/final.gds
 	status=$$?; tail -30 $(SIGNOFF_OUT)-quick.log; exit $$status
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test bench ci-flow scan-check
+CI_STEPS := model-test validate bench ci-flow scan-check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

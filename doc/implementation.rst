@@ -211,3 +211,64 @@ them.
 The SRAMs' address and mask pins carry a 0.04 ns transition limit that no
 cell meets (design review R8). The flow repairs against a run-time copy of the
 memory's view without that limit, and the pins are held to the SDC's limit.
+
+Flight ECO
+----------
+
+The flight stepping is made from the signed-off, routed base by an ECO. The
+RTL, floorplan, macros, pins, power grid and clock tree stay as they are. The
+constraints ``constraints/eco_func.sdc`` and ``constraints/eco_shift.sdc``
+read the base modes and then raise the hold uncertainty on both clocks to
+60 ps and lower the transition limit on every net to 1.0 ns.
+
+Run ``make eco`` to build the flight database from ``build/rsse/final.odb``.
+The stage ``flow/eco.tcl`` writes ``build/rsse/eco/final.odb``, ``.def`` and
+``.v``, and the GDS follows as for the base. Its log is
+``build/rsse/eco/eco.log``, and its reports in ``build/rsse/eco/reports`` are
+the summary ``eco.rpt``, the list of changed cells, the worst setup paths
+through the lane region at ss before and after the ECO, and the route's DRC
+and antenna reports. ``make eco-image`` draws the added cells in green and the
+resized ones in yellow into ``doc/images/eco.png``. The flight database is
+signed off with ``signoff/rsse_eco.toml``, whose own limits in
+``signoff/rsse_eco.limits.toml`` bind the 60 ps ahead of the locked 40 ps.
+
+The stage times both modes at both corners on wires that it extracts with the
+kit's rules, max RC at ss and min RC at ff, and works in two rounds:
+
+1. Slew and load are repaired against 1.0 ns, with a 12% margin. With 5%, a
+   new buffer's input that the repair had put at 0.95 ns read 1.03 ns once
+   routed, extracted and filled (run ``eco-1``).
+2. Hold is repaired in both modes to 20 ps above zero, without breaking a
+   setup check. An endpoint that the repair leaves gets a ``dlygate4sd1_1``
+   in front of it if its setup slack exceeds 1 ns.
+
+Each round is legalized with every other cell locked, so that only the new
+and resized cells move, and these take the gaps that the lane padding left.
+The wires of each net whose pins changed or moved are then torn up, routed
+again on the incremental global route, and extracted, and setup at ss is
+checked. Antennas are cured with metal bridges. A net that still fails gets a
+diode or a load gate from a second route. Filler cells and metal fill are
+taken out before the first round and put back at the end.
+
+The stage stops without a database if setup at ss fails after a round, or if
+at the end hold fails, a pin exceeds its transition limit, the router's check
+or the antenna check finds a fault, hold buffers take 8% of the cell area, or
+the changes exceed the budget.
+
+The stage's timing reads setup at ss lower than sign-off does. On the base of
+``signoff-4`` the worst lane paths read 0.25 to 0.36 ns lower, mostly because
+its extraction gives the wires 8% more capacitance at ss (523 against
+485 pF). Port paths read up to 0.4 ns lower, because with both corners loaded
+the register nearest the mean clock arrival is not the one that sign-off takes
+at each corner alone. Hold at ff reads 3 ps higher than in sign-off, which the
+20 ps margin covers.
+
+Change budget
+~~~~~~~~~~~~~
+
+The ECO may add, resize or move 3% of the base's standard cells. Fill, tap,
+decap and antenna diode cells are not counted, and a cell that is both resized
+and moved counts twice, as in sign-off's frozen figures. The base of
+the base freeze holds 43,164 standard cells, which gives a budget of 1,294. The
+stage prints the count as ``base_cells`` in ``eco.rpt``, and the goal in
+``signoff/rsse_eco.toml`` must be set from it again whenever the base changes.

@@ -106,8 +106,9 @@ if {$timed} {
         puts "targets: $direct clock pins hang on the $clock port net"
     }
     set ::clock_tree_built $tree_built
-    read_sdc constraints/$mode.sdc
-    puts "targets: $mode mode"
+    set sdc constraints/[setting TARGETS_SDC_PREFIX]$mode.sdc
+    read_sdc $sdc
+    puts "targets: $mode mode from $sdc"
     if {$tree_built} { set_propagated_clock [all_clocks] }
 
     # Take each corner's parasitics from a folder of SPEF files named by their Liberty corner, such as

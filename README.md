@@ -78,6 +78,7 @@ content of its inputs changes.
 | `make ci` | the test command: model checks, sign-off's function checks on the RTL (bench, coverage, mutants), the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off, then the reset check, the scan check and the targets |
 | `make route`, `make gds` | the layout through detailed routing, and the GDS |
+| `make eco`, `make eco-image` | the flight database, an ECO on the routed base, and the picture of its changed cells (see `doc/implementation.rst`) |
 | `make handoff` | the hand-off views of the base and the ECO database (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode), read back in the chip-level timer; `make handoff-base` and `make handoff-eco` make one set (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck`, `make scan-check`, `make targets` | the project's own checks (see `doc/checks.rst`) |
