@@ -43,11 +43,16 @@ flow_read_sdc constraints/eco_func.sdc
 flow_read_sdc constraints/eco_shift.sdc -mode shift
 puts "Modes: [lmap mode [get_modes] {get_name $mode}], scenes: [lmap scene [get_scenes] {get_name $scene}]"
 
-# Count the pins over their transition limit at any scene
+# Count the pins over their transition limit at any scene. The scan enable and test mode are freed for the
+# count, since both modes hold them constant and the timer then checks no transition on their nets, while
+# sign-off checks every net; the constraints are read again afterwards.
 proc eco_slew_violations {} {
+    set_mode func
+    flow_free_test_straps
     utl::teeStringBegin
     report_check_types -max_slew -violators
     set log [utl::teeStringEnd]
+    flow_read_sdc constraints/eco_func.sdc
     set pins {}
     foreach line [split $log "\n"] {
         if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} { dict set pins $pin 1 }
@@ -277,14 +282,18 @@ set torn 0
 set diodes_before [eco_diodes]
 
 # Repair slew and load against the ECO's 1.0 ns, then route the repair, so that hold is repaired on the
-# wires that the slew buffers bring. The margin covers the difference between the timer's view of a new
+# wires that the slew buffers bring. The scan enable and test mode are free during the repair, so that it
+# also reaches their nets, which both modes hold constant and sign-off checks all the same (run eco-1 left
+# the scan enable's inverter rebuffer10040 at 1.003 ns in sign-off). The margin covers the difference between the timer's view of a new
 # net and its routed wire with the metal fill beside it: with 5%, the input of a new buffer that the
 # repair had put under 0.95 ns read 1.01 ns once routed and extracted and 1.03 ns with the fill, 8% above
 # the repair's view, so the margin is 12%.
 set eco_slew_margin 12
 set round [eco_snapshot]
 global_route -start_incremental
+flow_free_test_straps
 repair_design -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin
+flow_read_sdc constraints/eco_func.sdc
 eco_count slew
 eco_route slew $round
 

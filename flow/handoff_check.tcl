@@ -11,9 +11,10 @@ set modes [list func $func_sdc shift $shift_sdc]
 set views [dict map {corner lib} $handoff_corners { regexp {__(\w+)\.lib$} $lib -> view; set view }]
 set faults 0
 
-# Slack of a port path may differ between the two readings by this much (ns), because sign-off picks the
-# reference register at each corner alone and the hand-off SDC picks one register for all three.
-set slack_tolerance 0.005
+# Slack of a port path may differ between the two readings by as much as the clock arrivals at their
+# reference registers differ, because sign-off picks the reference register at each corner alone and the
+# hand-off SDC picks one register for all three, and by this much more (ns) for rounding.
+set slack_tolerance 0.001
 
 proc check {view ok text} {
     if {$ok} {
@@ -233,6 +234,8 @@ foreach {mode sdc} $modes {
             foreach line [split [string trim [slurp $file]] "\n"] {
                 if {[lindex $line 0] eq "latency"} {
                     dict set readings $mode $corner $from latency [lindex $line 1] [lrange $line 2 3]
+                } elseif {[lindex $line 0] eq "reference"} {
+                    dict set readings $mode $corner $from reference [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
                 } else {
                     dict set readings $mode $corner $from slack [lindex $line 1] [lindex $line 2] [lindex $line 3]
                 }
@@ -274,8 +277,24 @@ foreach {mode sdc} $modes {
         }
         check ${mode}_$corner [expr {[dict get $reading handoff latency] eq [dict get $reading project latency]}] \
             "clock latency as with the project's constraints"
-        check ${mode}_$corner [expr {$worst <= $slack_tolerance}] \
-            [format "port path slack within %.3f ns of the project's constraints (%.4f)" $slack_tolerance $worst]
+        # How far apart the references of the two readings lie: for each clock, the largest difference of
+        # late or early arrival between any reference register of one reading and any of the other
+        set apart 0.0
+        set references 0
+        foreach clock {clk hclk} {
+            if {![dict exists $reading handoff reference $clock] || ![dict exists $reading project reference $clock]} continue
+            incr references
+            dict for {pin arrivals} [dict get $reading handoff reference $clock] {
+                dict for {other others} [dict get $reading project reference $clock] {
+                    foreach a $arrivals b $others { set apart [expr {max($apart, abs($a - $b))}] }
+                }
+            }
+        }
+        check ${mode}_$corner [expr {$references == 2}] "reference registers of clk and hclk in both readings"
+        set allowed [expr {$apart + $slack_tolerance}]
+        check ${mode}_$corner [expr {$worst <= $allowed}] \
+            [format "port path slack within %.4f ns of the project's constraints, the references' %.4f ns apart and %.3f ns (%.4f)" \
+                 $allowed $apart $slack_tolerance $worst]
         check ${mode}_$corner [expr {[lindex $constraints 0] eq [lindex $constraints 1]}] \
             "constraints as the timer holds them equal the project's, but for the reference registers"
     }

@@ -66,4 +66,39 @@ close $out
 
 # Write the constraints as the timer holds them, for comparison with the other reading
 write_sdc -no_timestamp -digits 6 [file rootname $result].sdc
+
+# Clock arrival at each reference register of the port budgets, late from its latest launch and early from
+# its earliest, so that the check can tell how far apart the two readings' references lie
+set in [open [file rootname $result].sdc]
+set written [read $in]
+close $in
+set references {}
+foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\w+)\}\][^\n]*? -reference_pin \[get_pins \{([^{}]+)\}\]} $written] {
+    dict set references $clock $pin 1
+}
+set out [open $result a]
+dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+        set arrival {}
+        foreach delay {max min} {
+            sta::redirect_string_begin
+            report_checks -from [get_pins $pin] -path_delay $delay -unconstrained -format full_clock -digits 4
+            set text [sta::redirect_string_end]
+            # Take the time at the register's clock pin from the first report whose launch follows the clock
+            set latency ""
+            foreach report [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+                if {[string first "clock $clock (rise edge)" $report] < 0} continue
+                foreach line [split $report "\n"] {
+                    if {[lindex $line end-1] eq $pin && [regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s} $line -> latency]} break
+                }
+                if {$latency ne ""} break
+            }
+            if {$latency eq ""} { error "no launch by $clock from the reference register $pin" }
+            lappend arrival $latency
+        }
+        puts $out [list reference $clock $pin {*}$arrival]
+        puts [format "reference %s %s late %.4f early %.4f" $clock $pin {*}$arrival]
+    }
+}
+close $out
 puts "Wrote $result"

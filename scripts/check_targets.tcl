@@ -84,7 +84,9 @@ if {"outline" in $checks} {
     }
 }
 
-# Timing at ss and ff, from placement estimates or the given parasitics
+# Timing at ss and ff, from placement estimates or the given parasitics. The clock check reports the
+# typical corner as well, for the integration notes.
+if {"clocks" in $checks} { dict set corners tt sky130_fd_sc_hd__tt_025C_1v80.lib }
 set timed [expr {"clocks" in $checks || "eco_forecast" in $checks || "hold_ends" in $checks}]
 set mode [setting TARGETS_MODE func]
 if {$timed} {
