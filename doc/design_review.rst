@@ -4,9 +4,9 @@ Design review
 Before any design work, concrete cases were worked through the plan against the
 requirements: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. Cases S1 to S5 came from a second pass over the plan, and B1 and B2
+hazards. Cases S1 to S5 came from a second pass over the plan, B1 and B2
 from the closure of the base layout, which changed the clock gating of the
-branch hypothesis register. Every finding below held for the plan or the layout
+branch hypothesis register, and E1 and E2 from the flight ECO. Every finding below held for the plan or the layout
 as it stood, and the specification, RTL or flow carries the fix. The last
 column names the test or run that covers the case, and says so where that is
 still open.
@@ -77,7 +77,9 @@ still open.
      - Serious
      - The ECO's work is forecast from the base database and base slew
        margins are set to keep it under about 900 cells.
-     - ECO forecast on the base database (open until routing)
+     - ECO forecast on the routed base at the base freeze (run
+       ``signoff-6``): 17 cells of the 900, and the ECO itself changed 184
+       (run ``eco-3``)
    * - R8
      - The SRAM address and mask pins carry a 0.04 ns transition limit that
        no cell meets.
@@ -159,3 +161,26 @@ still open.
        again on the new RTL.
      - Clock tree study (three attempts). The insertion bound is still
        missed and stands in the pending list.
+   * - E1
+     - Both modes hold ``scan_en`` constant, so the ECO's timer neither
+       repaired nor counted the transition on the scan enable's buffer tree,
+       which sign-off checks in both modes: five pins read 1.003 ns at ss
+       against the flight's 1.0 ns.
+     - Serious
+     - The ECO frees ``scan_en`` and ``scan_mode`` for its slew repair and
+       its count of pins over the limit, as the base flow does for its
+       repairs.
+     - Runs ``signoff-eco-1`` (failed), ``eco-3`` and the whole sign-off of
+       the flight database
+   * - E2
+     - The plan expected the flight's 60 ps of hold to fall on the short
+       history-exchange paths of the survivor lanes. On the routed base these
+       paths keep 0.197 ns of hold at ff with 60 ps, since each crosses an
+       AND-OR selection of two cells after a 0.25 ns clock-to-output, and no
+       endpoint of either mode is short of 60 ps.
+     - Minor
+     - None needed: the ECO's hold round runs and finds nothing to fix. It was
+       exercised on a scratch constraint with 0.22 ns of hold uncertainty on
+       an earlier base.
+     - Hold probe on the base (run record Flight ECO), ECO forecast at the
+       base freeze

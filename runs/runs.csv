@@ -19,3 +19,19 @@ cts-x1,2026-12-23,4297fa9,clock tree,0.320,,0.101,,,,,"clock gates cloned: ss in
 cts-x2,2026-12-23,4297fa9,detailed route,0.325,0.00,0.102,,0,,,"clock inverters in the tree: ss insertion 3.69-4.32 ns, skew 0.631 ns with derates; quick sign-off passes; not adopted"
 cts-x3,2026-12-23,4297fa9,clock tree,0.332,,0.107,,,,,"cts-x2 with a wide-wire rule: no change"
 signoff-4,2026-12-23,43d0bbe,sign-off (whole),0.503,0.00,0.091,6,0,412872,43282,"PASS: 30 passed, from a full rebuild of the committed files; reset and scan checks pass; clk insertion at ss misses the project's bound"
+quick-6,2026-12-23,4edcb57,sign-off slack and electrical,0.431,0.00,0.068,,,411278,43278,"split hypothesis gate; hold repaired to 30 ps with the router's padding of narrowly met endpoints still on (255 hold buffers); ECO forecast 8 cells; routed clk insertion at ss 3.423-3.722 ns"
+quick-7,2026-12-23,4edcb57,sign-off slack and electrical,0.445,0.00,0.069,,,,,"padding off, 30 ps correlation margin as hold uncertainty; 20 hold buffers inserted by the tree stage and none at global routing"
+cts-a1,2026-12-23,4edcb57,clock tree,0.406,,0.076,,,410756,42914,"hypothesis gate split by lane, stock tree: ss insertion 3.554-3.762 ns, skew 0.208 ns (placement estimates)"
+cts-a2,2026-12-23,4edcb57,clock tree,0.353,,0.071,,,409351,43009,"leaf clusters of 30 pins over 100 um: ss insertion 3.383-3.637 ns, skew 0.254 ns; adopted"
+cts-a2b,2026-12-23,4edcb57,clock tree,0.347,,0.048,,,414436,43229,"clusters of 40 pins over 120 um: ss insertion 4.279-4.458 ns, one level more"
+cts-a3a,2026-12-23,4edcb57,clock tree,0.309,,0.092,,,415415,44265,"gates moved to the middle of their registers: ss insertion 3.737-4.031 ns"
+cts-a3b,2026-12-23,4edcb57,clock tree,0.204,,0.074,,,,,"hand-built root with separate gate and ungated branches: ss insertion 3.450-5.085 ns, skew 1.635 ns"
+signoff-5,2026-12-23,13a817c,sign-off (whole),0.413,0.00,0.068,0,0,410410,43228,"FAIL: 30 passed, rebuilt failed (feed points of the 2.8 um wider die); reset and scan checks pass; ECO forecast 17 cells; clk insertion at ss 3.245-3.503 ns"
+signoff-6,2026-12-23,d1757e2,sign-off (whole),0.413,0.00,0.068,0,0,410410,43228,"PASS: 31 passed, full rebuild of the base on a new machine (final.def as before); reset, scan, outline, hold-buffer and forecast checks pass; clk insertion at ss 3.245-3.503 ns; ECO forecast 17 cells"
+eco-1,2026-12-23,d1757e2,flight ECO,0.311,,0.044,,,,,"slew margin 5%: stage stopped, a new buffer's input read 1.03 ns after routing and fill"
+eco-2,2026-12-23,d1757e2,flight ECO,0.197,,0.046,,,,,"slew margin 12%: 151 cells changed (91 added, 54 resized, 6 moved), no hold endpoint under 60 ps"
+signoff-eco-1,2026-12-23,d1757e2,sign-off rsse_eco (whole),0.412,0.00,0.049,0,0,410860,,"FAIL: 29 passed; electrical: 5 pins of the scan enable tree at 1.003 ns (ss); record had no row"
+eco-3,2026-12-23,d191ea4,flight ECO,0.194,,0.046,,,,,"test straps free for slew repair and count: 146 pins over 1.0 ns before, 0 after; 184 cells changed (100 added, 74 resized, 10 moved)"
+quick-eco-1,2026-12-23,d191ea4,sign-off rsse_eco slack and electrical,0.414,,0.049,,,,,"both pass on eco-3"
+signoff-7,2026-12-23,d191ea4,sign-off (whole),0.413,0.00,0.068,0,0,410410,43228,"PASS rsse: 30 passed, --record; project scripts pass but clk insertion at ss (3.245-3.503 ns, pending); hand-off views of both databases built and read back"
+signoff-eco-2,2026-12-23,d191ea4,sign-off rsse_eco (whole),0.414,0.00,0.049,0,0,410950,,"PASS rsse_eco: 30 passed, --record; 184 of 1,294 cells changed; reset and scan checks pass; 20 hold buffers 0.02%; clk insertion at ss 3.240-3.489 ns"
