@@ -22,6 +22,84 @@ limit of 3% per rail covers the block alone. In a hierarchy the drops of the
 levels add, so the chip's own grid must keep its share within what is left
 of the chip-level budget.
 
+Steppings and databases
+-----------------------
+
+The block comes in two steppings from one RTL, floorplan, power grid and
+clock tree. Use the database and views of the stepping that the chip is built
+for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Stepping
+     - Timing margins
+     - Database
+     - Views and sign-off
+   * - Commercial (base)
+     - 40 ps of hold uncertainty, 1.5 ns transition on data nets
+     - ``build/rsse/final.odb`` and ``final.gds``, made by ``make gds``
+     - ``build/rsse/handoff/base/``; ``signoff/rsse.toml`` (level ``rsse``)
+   * - Flight (ECO)
+     - 60 ps of hold uncertainty, 1.0 ns transition on every net
+     - ``build/rsse/eco/final.odb`` and ``final.gds``, made by ``make eco``
+       from the routed base
+     - ``build/rsse/handoff/eco/``; ``signoff/rsse_eco.toml`` (level
+       ``rsse_eco``)
+
+The flight database differs from the base only by 100 added buffers, 74
+resized cells and 10 moved cells (run ``eco-3``): ports, pins, outline, clock
+tree and logic are the same, which sign-off's frozen check confirms (run
+``signoff-eco-2``). The pin positions and the abstract are therefore the same
+for both, and a chip floorplan made with one fits the other.
+
+Clock insertion
+---------------
+
+Insertion delay from the clock port to the register clock pins, without the
+on-chip-variation derates, and the spread between the earliest and latest
+pin (skew), from the targets check with sign-off's extracted parasitics (runs
+``signoff-7`` for the base and ``signoff-eco-2`` for the flight database,
+commit ``d191ea4``). Figures in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Database
+     - Clock
+     - ss (100 C, 1.60 V)
+     - tt (25 C, 1.80 V)
+     - ff (-40 C, 1.95 V)
+   * - Base
+     - ``clk``
+     - 3.245 to 3.503, skew 0.258
+     - 1.794 to 1.936, skew 0.143
+     - 1.184 to 1.271, skew 0.087
+   * - Base
+     - ``hclk``
+     - 1.767 to 1.876, skew 0.110
+     - 0.981 to 1.029, skew 0.048
+     - 0.648 to 0.689, skew 0.040
+   * - Flight ECO
+     - ``clk``
+     - 3.240 to 3.489, skew 0.249
+     - 1.790 to 1.927, skew 0.136
+     - 1.182 to 1.267, skew 0.086
+   * - Flight ECO
+     - ``hclk``
+     - 1.767 to 1.876, skew 0.110
+     - 0.981 to 1.029, skew 0.048
+     - 0.648 to 0.689, skew 0.040
+
+The ``clk`` insertion at ss exceeds the project's own bound of 3.33 ns (25% of
+the period), which stays open. The chip's tree must balance the block's
+``clk`` against the prefilter and the decoder at each corner: the insertion
+moves by 2.2 ns between ss and ff, so balance with a tree whose delay tracks
+the corners, or check the crossing paths at each corner. The hand-off views
+carry the same latency: their read-back prints it at each corner.
+
 Clocks and resets
 -----------------
 
@@ -52,8 +130,18 @@ the chip's own timing allows. The budgets are 5.3 ns of input delay on
 ``sym_*``, 6.0 ns of output delay on ``llr_*`` and 10 ns each way on the AHB
 port.
 
+Reset lengths are counted on running clocks: ``rst_n`` enters a two-stage
+synchronizer, so keep ``clk`` running while it is low, and ``hresetn`` is
+sampled by ``hclk``. The project's reset check (``scripts/xcheck.py``)
+asserts both resets at time 0, releases ``rst_n`` after 3 ``clk`` edges and
+``hresetn`` after 2 ``hclk`` edges, and found no unknown control output on
+either routed netlist (runs ``signoff-7`` and ``signoff-eco-2``).
+
 In scan shift, hold ``scan_mode`` and ``scan_en`` at 1 and drive both clocks
-at 25 MHz. Chain 0 shifts on ``hclk`` and chains 1 to 7 on ``clk``.
+at 25 MHz. Chain 0 shifts on ``hclk`` and chains 1 to 7 on ``clk``. Chain 0
+holds 318 flops, chain 4 599 and the others 598, in both databases; the
+project's scan check shifted a pattern through every chain of both routed
+netlists, with the resets released and asserted.
 
 Bringing the block up
 ---------------------
@@ -147,10 +235,29 @@ in the SDC that matches nothing. It reads the block twice:
 
 Each netlist session is run a second time with the project's constraints as
 sign-off reads them. The two readings must give the same clock latency and the
-same constraints apart from the reference registers, and every reported slack
-must agree within 5 ps. Sign-off picks its reference register at each corner
-alone, so a small difference remains. The logs and results are in each set's
+same constraints apart from the reference registers. Sign-off picks its
+reference register at each corner alone, so a small difference remains: each
+session also reports the clock arrival at its reference registers, and every
+reported slack must agree within the two readings' reference arrivals apart
+plus 1 ps. In ``signoff-7`` the slacks differed by exactly that separation at
+every corner (5.2 ps at ss, 2.5 ps at tt, 1.4 ps at ff on the base). A fixed
+5 ps bound, used before, failed on the rebuilt base by 0.2 ps, and the check
+failed while the reference arrivals could not be read. The logs and results are in each set's
 ``work/readback/``.
 
-The SRAM macros have a typical-only timing view, so every figure that rests
-on their timing is an estimate until slow and fast views of the macros exist.
+What was not checked
+--------------------
+
+- The SRAM macros have a typical-only timing view, so every figure that
+  rests on their timing is an estimate until slow and fast views of the
+  macros exist. Sign-off derates the memories by 10% at every corner.
+- Inside the SRAMs, LVS treats the kit's macros as black boxes.
+- Density rules: sign-off's density deck is off, and the GDS carries metal
+  fill on met3 to met5 that no density check has read.
+- Timing with the block inside a chip: no flat timing of a top was run. The
+  views were read back under a one-instance top only.
+- Netlist simulation is zero-delay (sign-off's gate-level runs); no run with
+  back-annotated delays was made.
+- IR drop is static, with the grid fed at the met5 strap ends; dynamic drop
+  was not analysed.
+- The ``clk`` insertion bound at ss (above) is missed.

@@ -11,43 +11,60 @@ no hierarchy and no flat-timing step.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: base database passes the sign-off command; the block is not yet
-signed off.** The whole sign-off run `signoff-4`, on a full rebuild of commit
-`43d0bbe`, gave `SIGNOFF PASS rsse: 30 passed`, and the project's reset and
-scan checks pass on the routed netlist. One of the project's own targets, the
-`clk` tree's insertion delay at the slow corner, still misses its bound and
-stands in `signoff/pending`. The ECO for the flight stepping has not been
-started. Open items are listed at the end.
+**Status: both databases pass the sign-off command; the block is not signed
+off for release while one of the project's own targets stays open.** The
+commercial (base) database gave `SIGNOFF PASS rsse` and the flight database,
+an ECO on it, `SIGNOFF PASS rsse_eco`, in runs `signoff-7` and
+`signoff-eco-2` at commit `d191ea4`. The project's reset, scan, outline,
+hold-buffer and ECO-forecast checks pass on both. The `clk` tree's insertion
+delay at the slow corner misses the project's bound of 3.33 ns by 0.17 ns and
+stands in `signoff/pending`. Open items are listed at the end.
+
+## Steppings
+
+| Stepping | Margins | Database | Sign-off |
+|---|---|---|---|
+| Commercial (base) | 40 ps hold uncertainty, 1.5 ns transition | `build/rsse/final.*` (`make gds`) | `signoff/rsse.toml` |
+| Flight | 60 ps hold uncertainty, 1.0 ns transition | `build/rsse/eco/final.*` (`make eco`, an ECO on the routed base) | `signoff/rsse_eco.toml` |
+
+`doc/integration.rst` gives the views of each, the clock insertion per corner,
+resets, scan and what was not checked.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff-4` on the layout rebuilt
-from commit `43d0bbe`, unless the source column says otherwise. Runs are
-listed in `runs/runs.csv`, with a record of each that decided something.
+Base figures come from the whole sign-off run `signoff-7`, flight figures from
+`signoff-eco-2`, both at commit `d191ea4` on a layout rebuilt from an empty
+build folder, unless the source column says otherwise. Runs are listed in
+`runs/runs.csv`, with a record of each that decided something
+(`runs/base-closure.rst`, `runs/flight-eco.rst`).
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Symbol clock, setup at ss, ff (func) | 13.333 ns, slack at least 0 | +0.503 ns, +2.090 ns | `signoff-4` |
-| AHB clock and scan shift | 20 ns; 40 ns | met; shift setup +10.65 ns at ss | `signoff-4` |
-| Hold, both modes, ss to ff | at least 0 with 40 ps uncertainty | +0.091 ns (ff) | `signoff-4` |
-| Transition | 1.5 ns data, 1.0 ns clocks | met (electrical check) | `signoff-4` |
-| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns | met; port registers within 70 ps of the mean clock | `signoff-4` |
-| Latency | at most 290 cycles, constant | 266 on every sample of every run | `signoff-4` bench |
-| Throughput | 75 Msym/s | 75.002 Msym/s over 3,584 back-to-back samples | `signoff-4` bench |
-| LLR stream | bit-exact with the reference model | every case, every sample | `signoff-4` bench |
-| Cells | about 37,000 | 37,155 synthesized at `TAIL_LEN` 10, 43,282 placed | `signoff-4` |
-| Outline | about 1.6:1, long west to east | 1,904.9 x 1,202.2 um die, 1.58 | `signoff-4` |
-| Start utilization | 45% without macros and halos | 45.0%, 54.1% after routing | `signoff-4` targets |
-| Pin edges | symbols west, LLRs east, rest north | met | floorplan check |
-| Routing layers | signals met1 to met4, power met4 and met5 | met | `signoff-4` routing |
-| IR drop | 3% per rail, 6 mW per SRAM | 0.35% (6.4 mV) at 105 mW | `signoff-4` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | `signoff-4` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | `signoff-4` |
-| `clk` tree at ss | insertion under 25% and skew under 2.5% of the period | insertion 4.35 to 4.57 ns: **missed**; skew 0.224 ns | targets check, `runs/clock-tree-study.rst` |
-| Hold buffers after ECO | under 8% of cell area | ECO not run; forecast 0 cells of the 900 budget | `signoff-4` targets |
+| Target | Limit | Base | Flight ECO | Source |
+|---|---|---|---|---|
+| Setup, func, ss / tt / ff | 13.333 ns, slack at least 0 | +0.413 / +1.629 / +2.096 ns | +0.414 / +1.580 / +2.058 ns | sign-off |
+| Setup, shift, ss / tt / ff | 40 ns | +11.398 / +12.410 / +12.764 ns | +11.398 / +12.410 / +12.764 ns | sign-off |
+| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (base), 60 ps (flight) | +0.330 / +0.137 / +0.068 ns | +0.308 / +0.117 / +0.049 ns | sign-off |
+| Worst transition (ss) | 1.5 ns base, 1.0 ns flight; clocks 1.0 ns | 1.222 ns (SRAM address pin) | 0.975 ns (SRAM address pin) | sign-off electrical |
+| Clock transition (tt) | 150 ps | 118.8 ps | 118.8 ps | sign-off clocks |
+| ECO changes | at most 3% of 43,164 base cells (1,294) | | 100 added, 74 resized, 10 moved: 184 | `eco-3`, sign-off goal |
+| Hold buffers | under 8% of cell area | 20, 89 um2, 0.02% | 20, 89 um2, 0.02% (none added) | targets check |
+| ECO forecast at the base freeze | under 900 cells | 17 cells (0 hold endpoints, 17 nets) | | targets check, `signoff-7` |
+| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns | met | met | sign-off |
+| Latency | at most 290 cycles, constant | 266 | 266 on the ECO netlist too | sign-off bench, gate-level runs |
+| Throughput | 75 Msym/s | 75.002 Msym/s | 75.002 Msym/s | sign-off bench |
+| LLR stream | bit-exact with the reference model | every case, RTL and both netlists | every case | sign-off bench and gatesim |
+| Cells | about 37,000 (ceiling 74,000) | 37,241 synthesized, 43,164 placed standard cells | 43,264 | sign-off, targets check |
+| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,907.6 x 1,199.5 um (2,288,228 um2), core 1,887.4 x 1,177.8 um, 1.59 | same | sign-off, targets check |
+| Utilization | 45% at start | 45.03% at start, 53.64% placed | 53.71% | targets check |
+| `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.245 to 3.503 ns: **missed**; skew 0.258 ns | 3.240 to 3.489 ns: **missed**; skew 0.249 ns | targets check, `runs/clock-tree-study.rst` |
+| IR drop | 3% per rail | 0.362% (6.5 mV) at 106.7 mW | 0.362% at 106.7 mW | sign-off |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; all but the control survivor | same | sign-off |
+| Hand-off views | built and read back | every check passed | every check passed | `make handoff` in `signoff-7` |
 
-Timing through the SRAMs rests on their typical-only view with a 10% derate,
-and the SRAM power on their Liberty, so those figures are estimates.
+The synthesized count stays well under the specification's ceiling of 74,000
+and within 1% of the planned 37,000. Timing through the SRAMs rests on their
+typical-only view with a 10% derate, and the SRAM power on their Liberty, so
+those figures are estimates.
 
 ## Layout of the repository
 
@@ -75,28 +92,41 @@ content of its inputs changes.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off's function checks on the RTL (bench, coverage, mutants), the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off, then the reset check, the scan check and the targets |
+| `make ci` | the test command: model checks, `signoff validate` of both configurations, sign-off's function checks on the RTL (bench, coverage, mutants), the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
+| `make signoff` | rebuilds the base and the flight ECO to GDS, runs the whole sign-off of each (`signoff/rsse.toml`, `signoff/rsse_eco.toml`) with the reset check, the scan check and the targets on each routed database, then builds and reads back the hand-off views of both |
 | `make route`, `make gds` | the layout through detailed routing, and the GDS |
 | `make eco`, `make eco-image` | the flight database, an ECO on the routed base, and the picture of its changed cells (see `doc/implementation.rst`) |
 | `make handoff` | the hand-off views of the base and the ECO database (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode), read back in the chip-level timer; `make handoff-base` and `make handoff-eco` make one set (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck`, `make scan-check`, `make targets` | the project's own checks (see `doc/checks.rst`) |
 
+## Base freeze
+
+The base is frozen at commit `d191ea4`: the RTL, the base constraints
+(`constraints/func.sdc`, `shift.sdc`, `rsse.sdc`) and the base flow scripts
+stay as they are, so that `make` rebuilds exactly the database that
+`signoff-7` signed off (its `final.def` was rebuilt bit for bit on a new
+machine). The flight ECO starts from it. The ECO forecast at the freeze is in
+`runs/base-closure.rst`.
+
 ## RTL freeze
 
-The RTL is frozen at commit `43d0bbe`; its last change was commit `5a69c18`.
-A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `43d0bbe`; its last change was commit `4edcb57`,
+which split the hypothesis register's clock gate by lane for the clock tree.
 
 ## Open work
 
-- The `clk` tree's insertion delay at ss (4.35 to 4.57 ns) misses the
-  project's bound of 3.33 ns. One clock gate drives the 1,408 flops of the
-  hypothesis register across the lane region, so the tree is 13 levels deep
-  (`runs/clock-tree-study.rst`). Splitting that gate by region is an RTL
-  change. Sign-off's own clock check and all slack pass.
-- The ECO for the flight stepping (60 ps hold uncertainty, 1.0 ns transition)
-  with its own sign-off configuration and database.
+- The `clk` tree's insertion delay at ss (3.245 to 3.503 ns on the base) misses
+  the project's bound of 3.33 ns. The clk pin sits at x = 277 um on the north
+  edge and the ungated sinks reach the east edge 2,380 um away; three tree
+  attempts are in `runs/clock-tree-study.rst`. Sign-off's own clock checks and
+  all slack pass. Because of it `make signoff` ends with an error although both
+  sign-offs pass.
 - The last surviving mutant, `u_trellis.d_valid` without reset, differs only
   before the first clock edge inside a reset and is read only while stepping,
   so no port shows it.
+- The ECO's hold round has had nothing to fix on this base (no endpoint under
+  60 ps at ff); the forecast of the base does not see the scan enable's nets
+  (design review E1 and E2).
+- SRAM timing is typical-only; density rules, flat chip timing and
+  back-annotated simulation were not run (`doc/integration.rst`).
