@@ -35,3 +35,4 @@ eco-3,2026-12-23,d191ea4,flight ECO,0.194,,0.046,,,,,"test straps free for slew 
 quick-eco-1,2026-12-23,d191ea4,sign-off rsse_eco slack and electrical,0.414,,0.049,,,,,"both pass on eco-3"
 signoff-7,2026-12-23,d191ea4,sign-off (whole),0.413,0.00,0.068,0,0,410410,43228,"PASS rsse: 30 passed, --record; project scripts pass but clk insertion at ss (3.245-3.503 ns, pending); hand-off views of both databases built and read back"
 signoff-eco-2,2026-12-23,d191ea4,sign-off rsse_eco (whole),0.414,0.00,0.049,0,0,410950,,"PASS rsse_eco: 30 passed, --record; 184 of 1,294 cells changed; reset and scan checks pass; 20 hold buffers 0.02%; clk insertion at ss 3.240-3.489 ns"
+release-1.0,2026-12-23,79be97c,make signoff (clean checkout),0.413,0.00,0.068,0,0,410410,43228,"PASS rsse and PASS rsse_eco, 30 passed each; reset, scan, hand-off pass on both; make exits 2 on clk insertion at ss (pending); CI on the same commit: 5 passed, 0 failed"

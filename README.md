@@ -20,6 +20,15 @@ hold-buffer and ECO-forecast checks pass on both. The `clk` tree's insertion
 delay at the slow corner misses the project's bound of 3.33 ns by 0.17 ns and
 stands in `signoff/pending`. Open items are listed at the end.
 
+## Release 1.0
+
+Release 1.0 stands at commit `79be97c` and is **not signed off**. From a clean
+checkout, one `make signoff` rebuilt both databases bit for bit, gave
+`SIGNOFF PASS rsse` and `SIGNOFF PASS rsse_eco`, passed the reset, scan and
+hand-off checks on both, and ended with an error only because the `clk`
+insertion at ss (best 3.240 to 3.489 ns, bound 3.333 ns) stays open. See
+`runs/release-1.0.rst` for the run and the release bars.
+
 ## Steppings
 
 | Stepping | Margins | Database | Sign-off |
