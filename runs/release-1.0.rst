@@ -41,15 +41,24 @@ project's own checkout it passed in ``signoff-7`` and ``signoff-eco-2``.
 Release bars
 ------------
 
-``signoff run --release`` was started on each configuration in the same
-folder after ``make signoff``. Its verdicts are added here when they are
-known; until then the release bars are not met.
+``signoff run --release`` ran on each configuration in the same folder after
+``make signoff`` (runs ``release-rsse`` and ``release-rsse-eco``, 14 cores),
+one after the other::
+
+   SIGNOFF PASS rsse: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS rsse_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Both reports give verdict PASS with the release bars applied. The sign-off
+command judges its own checks only; the ``clk`` insertion bound is the
+project's target, in ``scripts/check_targets.tcl``, and its pending row has a
+key of the project's own, so it does not show in these verdicts.
 
 Verdict
 -------
 
-Release 1.0 is **not signed off**. Both databases pass the sign-off command,
-but one item stays open:
+Release 1.0 is **not signed off** as the project's release, although both
+databases pass the sign-off command with its release bars: one of the
+project's own targets stays open:
 
 - ``clk`` insertion at ss: best figure 3.240 to 3.489 ns (flight) and 3.245 to
   3.503 ns (base) against the project's bound of 3.333 ns. Cause: the clk pin

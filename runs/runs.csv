@@ -36,3 +36,5 @@ quick-eco-1,2026-12-23,d191ea4,sign-off rsse_eco slack and electrical,0.414,,0.0
 signoff-7,2026-12-23,d191ea4,sign-off (whole),0.413,0.00,0.068,0,0,410410,43228,"PASS rsse: 30 passed, --record; project scripts pass but clk insertion at ss (3.245-3.503 ns, pending); hand-off views of both databases built and read back"
 signoff-eco-2,2026-12-23,d191ea4,sign-off rsse_eco (whole),0.414,0.00,0.049,0,0,410950,,"PASS rsse_eco: 30 passed, --record; 184 of 1,294 cells changed; reset and scan checks pass; 20 hold buffers 0.02%; clk insertion at ss 3.240-3.489 ns"
 release-1.0,2026-12-23,79be97c,make signoff (clean checkout),0.413,0.00,0.068,0,0,410410,43228,"PASS rsse and PASS rsse_eco, 30 passed each; reset, scan, hand-off pass on both; make exits 2 on clk insertion at ss (pending); CI on the same commit: 5 passed, 0 failed"
+release-rsse,2026-12-23,79be97c,sign-off --release (whole),0.413,0.00,0.068,0,0,410410,43228,"SIGNOFF PASS rsse: 30 passed, release bars applied, clean checkout"
+release-rsse-eco,2026-12-23,79be97c,sign-off rsse_eco --release (whole),0.414,0.00,0.049,0,0,410950,,"SIGNOFF PASS rsse_eco: 30 passed, release bars applied, clean checkout"

@@ -26,8 +26,9 @@ Release 1.0 stands at commit `79be97c` and is **not signed off**. From a clean
 checkout, one `make signoff` rebuilt both databases bit for bit, gave
 `SIGNOFF PASS rsse` and `SIGNOFF PASS rsse_eco`, passed the reset, scan and
 hand-off checks on both, and ended with an error only because the `clk`
-insertion at ss (best 3.240 to 3.489 ns, bound 3.333 ns) stays open. See
-`runs/release-1.0.rst` for the run and the release bars.
+insertion at ss (best 3.240 to 3.489 ns, bound 3.333 ns) stays open.
+`signoff run --release` then gave `SIGNOFF PASS rsse` and `SIGNOFF PASS
+rsse_eco` on the same build. See `runs/release-1.0.rst`.
 
 ## Steppings
 
