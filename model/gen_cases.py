@@ -506,10 +506,77 @@ def case_r2_once_stopped():
                       restart_cycle, snr_db=8, seed=1400, version=2)
 
 
+# Stop cases
+
+STOP_DELAYS = [0, 1, 63, 64, 65, 127, 128, 129]
+
+
+def stop_case(name, last_position, delay, apply_cycle=None, llr_sm=None, seed=1500):
+    """A stream stopped delay empty cycles after its last sample, which falls on this
+    position of a window. The last symbol is (-1, -1), so a pair decided from a
+    state that the samples do not support shows as a sign change."""
+    stream = Stream(phase=(seed // 100) % model.WINDOW, seed=seed)
+    while stream.cycle < 200:
+        if stream.rng.random() < 0.03:
+            if stream.rng.random() < 0.3:
+                stream.stray_frames.add(stream.cycle)
+            stream.gap(1 + int(stream.rng.random() * 4))
+        elif apply_cycle is not None and stream.cycle >= apply_cycle - 48:
+            stream.take()
+        else:
+            stream.take(frame_every=60)
+    stream.until_slot(last_position)
+    stream.take()
+    stream.gap(delay)
+    symbols = random_symbols(seed + 1, stream.samples)
+    symbols[-1] = 3
+    version = 1 if llr_sm is None else 2
+    tap_set0 = model.TapSet(PROFILE_A, 3, llr_sm or 0)
+    tap_set1 = model.TapSet(PROFILE_B, 1, llr_sm or 0)
+    if apply_cycle is None:
+        return build_case(name, stream, tap_set0, snr_db=10, seed=seed, symbols=symbols,
+                          garbage=True, version=version)
+    return build_case(name, stream, tap_set0, tap_set1, model.APPLY_AT_FRAME, apply_cycle,
+                      snr_db=10, seed=seed, symbols=symbols, garbage=True, version=version)
+
+
+def stop_at_window_end(delay):
+    def make():
+        return stop_case(f"stop_{delay}", 63, delay, seed=1500 + 7 * delay)
+    make.__name__ = f"case_stop_{delay}"
+    return make
+
+
+def case_stop_front_62():
+    return stop_case("stop_front_62", 0, 62, seed=1600)
+
+
+def case_stop_front_63():
+    return stop_case("stop_front_63", 0, 63, seed=1700)
+
+
+def case_stop_apply():
+    # The apply waits for a marker that never comes, so the stop takes it.
+    return stop_case("stop_apply", 40, 2, apply_cycle=120, seed=1800)
+
+
+def case_r2_stop_0():
+    return stop_case("r2_stop_0", 63, 0, llr_sm=1, seed=1900)
+
+
+def case_r2_stop_63():
+    return stop_case("r2_stop_63", 63, 63, llr_sm=1, seed=2000)
+
+
+STOP_CASES = ([stop_at_window_end(delay) for delay in STOP_DELAYS] +
+              [case_stop_front_62, case_stop_front_63, case_stop_apply, case_r2_stop_0,
+               case_r2_stop_63])
+
+
 CASES = [case_workload, case_gaps, case_apply_frame, case_apply_once, case_gap_before,
          case_low_snr, case_high_snr, case_saturation, case_long_events,
          case_r2_sign_magnitude, case_r2_high_snr_sm, case_r2_frame_running,
-         case_r2_once_running, case_r2_frame_stopped, case_r2_once_stopped]
+         case_r2_once_running, case_r2_frame_stopped, case_r2_once_stopped] + STOP_CASES
 
 
 def symbol_errors(case):
@@ -530,6 +597,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the Kinabalu-RSSE test cases")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parents[1] / "tests" / "cases"))
     parser.add_argument("--only", nargs="*", help="case names to write")
+    parser.add_argument("--primed-stop", action="store_true",
+                        help="write the pairs of revision 1's stop instead (stop cases only)")
     arguments = parser.parse_args(argv)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -543,8 +612,14 @@ def main(argv=None):
         name = make.__name__[len("case_"):]
         if arguments.only and name not in arguments.only:
             continue
+        if arguments.primed_stop and not name.startswith(model.STOP_PREFIXES):
+            continue
         case = make()
         result = case["result"]
+        if arguments.primed_stop:
+            result = model.simulate(case["cycles"], case["phase"], case["tap_set0"],
+                                    case["tap_set1"], case["apply_mode"], case["apply_cycle"],
+                                    case["version"], prime_cycle=len(case["cycles"]))
         model.write_case(out / name, case["cycles"], case["phase"], case["tap_set0"],
                          case["tap_set1"], case["apply_mode"], case["apply_cycle"], result,
                          case["version"])

@@ -22,6 +22,7 @@ APPLY_STOPPED_ONCE = 4
 STOPPED_APPLIES = (APPLY_STOPPED_FRAME, APPLY_STOPPED_ONCE)
 
 VERSIONS = (1, 2)
+STOP_PREFIXES = ("stop_", "r2_stop_")
 ID_CODE = 0x5253
 
 # Pipeline edges around the decision and output banks
@@ -232,8 +233,12 @@ def output_slot(slot):
 
 
 def simulate(cycles, phase, tap_set0, tap_set1=None, apply_mode=APPLY_NONE,
-             apply_cycle=0, version=1):
-    """Run a stream; cycles is a list of (valid, frame, data) from stream cycle 0."""
+             apply_cycle=0, version=1, prime_cycle=None):
+    """Run a stream; cycles is a list of (valid, frame, data) from stream cycle 0.
+
+    With prime_cycle, the trellis is primed from that stream cycle on, as revision 1
+    does after a stop: the path metrics clear and every later word is null.
+    """
     if not 0 <= phase < WINDOW:
         raise ValueError("the slot phase must be 0 .. 63")
     if version not in VERSIONS:
@@ -266,7 +271,16 @@ def simulate(cycles, phase, tap_set0, tap_set1=None, apply_mode=APPLY_NONE,
     for slot in range(slot_count):
         cycle = slot - phase
         valid, frame, data = cycles[cycle] if 0 <= cycle < len(cycles) else (0, 0, 0)
-        if valid:
+        primed = prime_cycle is not None and cycle >= prime_cycle
+        if primed and valid:
+            raise ValueError(f"stream cycle {cycle} is valid after the stop at {prime_cycle}")
+        if primed:
+            trellis = Trellis(tap_set0.tail_len)
+            words.append(NULL_WORD)
+            branches.append(None)
+            step_of_slot.append(None)
+            set_of_slot.append(None)
+        elif valid:
             new_set = apply_sample is not None and sample_index >= apply_sample + 3
             tap_set = tap_set1 if new_set else tap_set0
             sample = (signed(data, 8), signed(data >> 8, 8))
@@ -392,7 +406,9 @@ def load_case(prefix):
     if len(expected) != llr_count:
         raise ValueError(f"{prefix}.out.hex has {len(expected)} pairs, head says {llr_count}")
     return {
+        "name": Path(prefix).name,
         "cycles": cycles,
+        "stop_cycle": stop_cycle(Path(prefix).name, len(cycles)),
         "phase": phase,
         "tap_set0": TapSet(taps[:tap_count], shift0, llr_sm0),
         "tap_set1": TapSet(taps[tap_count:], shift1, llr_sm1),
@@ -404,13 +420,21 @@ def load_case(prefix):
     }
 
 
-def simulate_case(case):
+def stop_cycle(name, count):
+    """Stream cycle of the stop in a stop case: the first after its last line."""
+    return count if name.startswith(STOP_PREFIXES) else None
+
+
+def simulate_case(case, primed_stop=False):
+    """Pairs of a case. A stop leaves every pair as the stream continued with empty
+    slots would; primed_stop gives revision 1's pairs, which a stop changes."""
     if case["apply_mode"] in STOPPED_APPLIES:
         return simulate_stopped(case["cycles"], case["phase"], case["tap_set0"],
                                 case["tap_set1"], case["apply_cycle"], case["version"])
+    prime_cycle = case.get("stop_cycle") if primed_stop else None
     return simulate(case["cycles"], case["phase"], case["tap_set0"],
                     case["tap_set1"], case["apply_mode"], case["apply_cycle"],
-                    case["version"])
+                    case["version"], prime_cycle)
 
 
 def output_words(result):

@@ -20,7 +20,10 @@ R1_CASE_NAMES = ["workload", "gaps", "apply_frame", "apply_once", "gap_before", 
                  "high_snr", "saturation", "long_events"]
 R2_CASE_NAMES = ["r2_sign_magnitude", "r2_high_snr_sm", "r2_frame_running", "r2_once_running",
                  "r2_frame_stopped", "r2_once_stopped"]
-CASE_NAMES = R1_CASE_NAMES + R2_CASE_NAMES
+STOP_CASE_NAMES = ["stop_0", "stop_1", "stop_63", "stop_64", "stop_65", "stop_127", "stop_128",
+                   "stop_129", "stop_front_62", "stop_front_63", "stop_apply"]
+R2_STOP_CASE_NAMES = ["r2_stop_0", "r2_stop_63"]
+CASE_NAMES = R1_CASE_NAMES + R2_CASE_NAMES + STOP_CASE_NAMES + R2_STOP_CASE_NAMES
 FORMAT_BITS = 0b011110 << 6 | 0b011110
 
 
@@ -343,7 +346,7 @@ def test_case_matches_model(name):
     if case["apply_mode"] == model.APPLY_AT_FRAME:
         quiet = cycles[apply_cycle - 48:apply_cycle]
         assert not any(valid and frame for valid, frame, _ in quiet)
-        assert result.apply_sample is not None
+        assert (result.apply_sample is None) == (case["stop_cycle"] is not None)
     if case["apply_mode"] == model.APPLY_AT_ONCE:
         assert not any(valid for valid, _, _ in cycles[apply_cycle - 48:apply_cycle])
         assert result.apply_sample is not None
@@ -496,7 +499,7 @@ def test_r2_case_heads():
             assert case["tap_set0"].llr_sm == case["tap_set1"].llr_sm
         else:
             assert case["tap_set0"].llr_sm != case["tap_set1"].llr_sm, f"{name} changes no format"
-    for name in R1_CASE_NAMES:
+    for name in R1_CASE_NAMES + STOP_CASE_NAMES:
         assert len((CASE_DIR / f"{name}.head.hex").read_text().split()) == 8, name
 
 
@@ -530,6 +533,80 @@ def test_r2_running_cases_switch_among_valid_pairs(name):
                      if sample["cycle"] <= result.apply_cycle + 2 and sample["out_cycle"] >= switch]
     assert len(estimated_old) > 200
     assert all(sample["sign_magnitude"] == case["tap_set1"].llr_sm for sample in estimated_old)
+
+
+# Stream stop
+
+def last_valid_cycle(cycles):
+    return max(cycle for cycle, (valid, _, _) in enumerate(cycles) if valid)
+
+
+@pytest.mark.parametrize("name", STOP_CASE_NAMES + R2_STOP_CASE_NAMES)
+def test_stop_case_shape(name):
+    print(f"{name}: stop after the last line, last sample decided other than state 0")
+    case = model.load_case(CASE_DIR / name)
+    cycles = case["cycles"]
+    assert case["stop_cycle"] == len(cycles)
+    last = last_valid_cycle(cycles)
+    delay = len(cycles) - 1 - last
+    if name.startswith("stop_front"):
+        assert (case["phase"] + last) % model.WINDOW == 0
+        assert delay == int(name.rsplit("_", 1)[1])
+    elif name != "stop_apply":
+        assert (case["phase"] + last) % model.WINDOW == model.WINDOW - 1
+        assert delay == int(name.rsplit("_", 1)[1])
+    result = model.simulate_case(case)
+    assert result.samples[-1]["state"] != 0
+
+
+def primed_difference(case):
+    """Pairs that revision 1's stop changes, by index."""
+    kept = model.output_words(model.simulate_case(case))
+    primed = model.output_words(model.simulate_case(case, primed_stop=True))
+    assert len(kept) == len(primed)
+    return [index for index, (a, b) in enumerate(zip(kept, primed)) if a != b]
+
+
+@pytest.mark.parametrize("name", STOP_CASE_NAMES)
+def test_primed_stop_changes_pairs_only_up_to_two_windows(name):
+    print(f"{name}: revision 1's stop against the rule")
+    case = model.load_case(CASE_DIR / name)
+    cycles = case["cycles"]
+    last_slot = case["phase"] + last_valid_cycle(cycles)
+    stop_slot = case["phase"] + case["stop_cycle"]
+    changed = primed_difference(case)
+    reaches_last = stop_slot <= model.WINDOW * (last_slot // model.WINDOW) + 2 * model.WINDOW - 1
+    assert bool(changed) == reaches_last
+    if reaches_last:
+        result = model.simulate_case(case, primed_stop=True)
+        assert result.samples[-1]["llr"] == (1, 31)
+        assert result.samples[-1]["state"] == 0
+
+
+def test_primed_stop_decides_the_last_sample_as_state_0():
+    print("revision 1's stop: the last pair is +1, +31 whatever the samples say")
+    tap_set = model.TapSet(CLEAN_PROFILE, 2)
+    symbols, samples = noisy_stream(91, 400, 12, tap_set.taps)
+    cycles = make_cycles(samples, [1] * 400)
+    forced = 0
+    for cut in range(150, 400, 9):
+        stopped = cycles[:cut]
+        kept = model.simulate(stopped, 5, tap_set)
+        primed = model.simulate(stopped, 5, tap_set, prime_cycle=cut)
+        assert primed.samples[-1]["llr"] == (1, 31)
+        assert len(primed.samples) == len(kept.samples) == cut
+        forced += kept.samples[-1]["state"] != 0
+        far = model.simulate(cycles[:cut] + [(0, 0, 0)] * 128, 5, tap_set, prime_cycle=cut + 128)
+        assert model.output_words(far) == model.output_words(kept)
+    assert forced > 10
+
+
+def test_prime_rejects_samples_after_the_stop():
+    print("a valid cycle after the stop is an error")
+    tap_set = model.TapSet(CLEAN_PROFILE, 2)
+    _, samples = noisy_stream(92, 10, None, tap_set.taps)
+    with pytest.raises(ValueError):
+        model.simulate(make_cycles(samples, [1] * 10), 0, tap_set, prime_cycle=5)
 
 
 def test_generator_reproduces_cases(tmp_path):
