@@ -67,7 +67,8 @@
       "+test=reset_clk +seed=8",
       "+test=reset_ahb +seed=9",
       "+test=reset_both +seed=10",
-      "+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=stop +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

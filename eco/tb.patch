@@ -41,7 +41,7 @@
  
  Runs
  ----
-@@ -82,31 +93,42 @@
+@@ -82,34 +93,48 @@
     * - ``+test=cases``
       - Cases ``low_snr``, ``high_snr``, ``saturation`` and ``long_events``,
         bit for bit.
@@ -84,6 +84,11 @@
 +       +llr_sm_a=1``
       - The power-on reset from a random state of every register and memory,
         the reset values, a case bit for bit, and both resets in mid-stream.
+    * - ``+test=stop``
+      - The ``stop_`` cases, each from a fresh stream start and stopped at the
+-       edge after its last line. See `Stop runs`_.
++       edge after its last line, then ``r2_stop_0`` and ``r2_stop_63`` in sign
++       and magnitude. See `Stop runs`_.
 +   * - ``+test=format``
 +     - The ``r2_`` cases, bit for bit. The format changes with the stream
 +       stopped in both directions, each with ``AT_FRAME`` 0 and 1, and the
@@ -92,10 +97,12 @@
 +       is made after the stop while about 110 pairs are still to leave. They
 +       must switch once, to the new format from the time ``APPLY_PENDING``
 +       clears, and either format is accepted between the request and then.
++       The run ends with the cases of ``+test=stop``, because sign-off takes
++       twelve runs at most.
  
  Reset runs
  ~~~~~~~~~~
-@@ -117,7 +139,9 @@
+@@ -120,7 +145,9 @@
  without a new apply, so the tap set in use must have survived the reset.
  
  The run then applies set B (the taps of ``high_snr``) over set A (those of
@@ -106,7 +113,7 @@
  comes at a known edge *f*, and the reset is asserted at one point in each of
  these phases of the apply:
  
-@@ -128,7 +152,7 @@
+@@ -131,7 +158,7 @@
  
  After each reset the bench waits for ``APPLY_PENDING`` to clear, checks the
  registers and counters, and streams the case of the set that must be in use,
@@ -115,7 +122,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -143,10 +167,20 @@
+@@ -146,10 +173,20 @@
         act on the request during the synchronizer delay, and ``TAP_SET``
         tells which set to expect.
     * - Both
@@ -134,10 +141,10 @@
 +each bit of the set keep its old value or take the new one, is therefore not
 +simulated.
 +
- Counter copies
- ~~~~~~~~~~~~~~
+ Stop runs
+ ~~~~~~~~~
  
-@@ -192,6 +226,10 @@
+@@ -210,6 +247,10 @@
         -DFUNCTIONAL -DUNIT_DELAY= -v $SC/primitives.v -v $SC/sky130_fd_sc_hd.v -v $SR
     build/tb/vl/Vtb +test=reset_ahb +period_ns=13.333
  
@@ -148,7 +155,7 @@
  The team's simulator runs the same bench, see ``tools/README.rst``.
  
  Options
-@@ -210,6 +248,8 @@
+@@ -228,6 +269,8 @@
     * - ``+case_a=NAME``, ``+case_b=NAME``
       - Cases whose set 0 serves as set A and set B in the reset runs; both
         must have no apply
@@ -558,7 +565,7 @@
        read_check(ADDR_STATUS, 32'd0, 32'hfffffffb, "STATUS after reset");
        check_counters("counters after reset");
      endtask
-@@ -1343,6 +1439,112 @@
+@@ -1343,6 +1439,113 @@
        run_case("gap_before");
      endtask
  
@@ -666,12 +673,13 @@
 +      run_case("r2_once_stopped");
 +      format_without_apply("r2_high_snr_sm");
 +      format_while_draining("r2_sign_magnitude");
++      test_stop();
 +    endtask
 +
      static task load_sets();
        load_case(case_b);
        if (case_apply_mode != 0)
-@@ -1357,13 +1559,13 @@
+@@ -1357,13 +1560,13 @@
      endtask
  
      // Check the set in use by streaming its case without a new apply
@@ -689,7 +697,7 @@
        finish_case();
        stop_stream();
        check_counters(what);
-@@ -1373,10 +1575,10 @@
+@@ -1373,10 +1576,10 @@
        string what;
        logic [31:0] value;
        what = reset_name(kind);
@@ -702,7 +710,7 @@
        wait_edge(offer_start_edge + case_cycles / 2);
        note($sformatf("%s in mid-stream, %0d pairs in flight", what, in_flight.size()));
        pulse_reset(kind, kind == RESET_CLK ? STREAM_ON : STREAM_OFF);
-@@ -1394,7 +1596,7 @@
+@@ -1394,7 +1597,7 @@
        end
        check_counters({"counters after ", what});
        check_taps({"tap registers kept through ", what});
@@ -711,7 +719,7 @@
      endtask
  
      // Apply of set B at a frame marker, with a reset at a chosen time
-@@ -1418,7 +1620,7 @@
+@@ -1418,7 +1621,7 @@
        traffic_frame_percent = 0;
        frame_edge = -1;
        random_traffic = 1'b1;
@@ -720,7 +728,7 @@
  
        // Reset while the request crosses
        if (mode == 1) begin
-@@ -1499,14 +1701,22 @@
+@@ -1499,14 +1702,22 @@
        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, {"CTRL after ", what}, 1'b1);
        check_taps({"tap registers after ", what});
        check_counters({"counters after ", what});
@@ -746,7 +754,34 @@
      endtask
  
      // Reset with the counters at rest and read their copies. The clk side of
-@@ -1621,7 +1831,7 @@
+@@ -1675,7 +1886,7 @@
+ 
+       load_case(name);
+       quiet_stream();
+-      apply_idle(case_taps[0], case_shift[0], {name, " set 0"});
++      apply_idle(case_taps[0], case_shift[0], case_llr_sm[0], {name, " set 0"});
+       if (case_apply_mode != 0)
+         write_taps(case_taps[1], tap_count);
+       start_stream();
+@@ -1686,7 +1897,7 @@
+       empty = 0;
+       while (empty < case_cycles && !case_in[case_cycles - 1 - empty][16])
+         empty++;
+-      queue_case(start_edge);
++      queue_case(start_edge, case_llr_sm[0]);
+       note($sformatf("check stop of case %s: ENABLE cleared at %0.3f ns, first sample dropped at edge %0d, %0d empty cycles after the last sample",
+                      name, write_end, stop_edge, empty));
+       if (case_apply_mode != 0)
+@@ -1729,6 +1940,8 @@
+       run_stop_case("stop_front_62");
+       run_stop_case("stop_front_63");
+       run_stop_case("stop_apply");
++      run_stop_case("r2_stop_0");
++      run_stop_case("r2_stop_63");
+     endtask
+ 
+     // Run SYMBOL_COUNT past 16 bits. hresetn leaves the counters running, so
+@@ -1753,7 +1966,7 @@
      static task test_reset(input int kind);
        int last_delay;
        load_sets();
@@ -755,7 +790,7 @@
        mid_stream_reset(kind);
  
        // Dry run for the phase names, then one reset per point
-@@ -1644,8 +1854,8 @@
+@@ -1776,8 +1989,8 @@
  
      static task test_reset_random();
        load_sets();
@@ -766,7 +801,7 @@
        mid_stream_reset(RESET_BOTH);
      endtask
  
-@@ -1654,7 +1864,7 @@
+@@ -1786,7 +1999,7 @@
        ahb_op_t op;
        logic [15:0] taps [0:31];
        load_case(case_a);
@@ -775,7 +810,7 @@
        check_taps("taps before the resets");
  
        // Write in the first cycle after hresetn, with a write offered during reset
-@@ -1693,6 +1903,7 @@
+@@ -1825,6 +2038,7 @@
        if (value !== {16'd0, tap_model[3]})
          fail($sformatf("read of TAP[3] in the second cycle after hresetn gave 0x%08h", value));
        note("check read of ID in the first cycle after hresetn, and of TAP[3] after it");
@@ -783,7 +818,7 @@
  
        // Restore the taps of set A
        taps = case_taps[0];
-@@ -1719,7 +1930,7 @@
+@@ -1851,7 +2065,7 @@
        random_traffic = 1'b1;
        wait_clk(100);
        pulse_reset(RESET_CLK, STREAM_ON);
@@ -792,7 +827,7 @@
        wait_edge(e0_edge + FIRST_TAKE - 2);
        random_traffic = 1'b0;
        finish_case();
-@@ -1780,6 +1991,7 @@
+@@ -1912,6 +2126,7 @@
        value = random_next();
        ahb_write(ADDR_CTRL, lane_data(ADDR_CTRL, 3'd0, {24'd0, value[7:3], 3'b000}), 3'd0);
        shift_model = value[7:4];
@@ -800,7 +835,7 @@
        at_frame_model = 1'b0;
        shift_known = 1'b1;
        for (int lane = 1; lane < 4; lane++)
-@@ -1818,7 +2030,7 @@
+@@ -1950,7 +2165,7 @@
        for (int s = 3; s < 8; s++) begin
          ahb_read(ADDR_ID, value, 3'(s), 1'b1);
          ahb_read(tap_addr(0), value, 3'(s), 1'b1);
@@ -809,7 +844,7 @@
          ahb_write(tap_addr(s), random_next(), 3'(s), 1'b1);
        end
        note("check hsize 3 to 7: ERROR on mapped registers");
-@@ -1918,39 +2130,41 @@
+@@ -2050,39 +2265,41 @@
        end
        check_taps("transfers held behind another slave's wait states");
  
@@ -861,7 +896,7 @@
        random_traffic = 1'b0;
        poll_status(0, 1'b0, POLL_LIMIT, "apply taken once ENABLE stopped the stream");
        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL after ENABLE cleared while pending");
-@@ -1963,7 +2177,7 @@
+@@ -2095,7 +2312,7 @@
        check_counters("counters with random traffic");
  
        // The taps taken then are the registers, so the case runs without a new apply
@@ -870,7 +905,7 @@
      endtask
  
    endclass
-@@ -1985,6 +2199,10 @@
+@@ -2117,6 +2334,10 @@
        case_a = text;
      if ($value$plusargs("case_b=%s", text))
        case_b = text;
@@ -881,7 +916,7 @@
      if ($value$plusargs("seed=%d", seed))
        random_state = random_state ^ (seed * 32'h9e3779b9);
      if ($value$plusargs("period_ns=%s", text))
-@@ -2013,6 +2231,7 @@
+@@ -2145,6 +2366,7 @@
        "gaps": steps::test_gaps();
        "apply": steps::test_apply();
        "gap_hazards": steps::test_gap_hazards();

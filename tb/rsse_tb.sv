@@ -1599,6 +1599,138 @@ module rsse_tb;
       quiet_stream();
     endtask
 
+    //--------------------------------------------------------------------------
+    // Stream stop
+    //--------------------------------------------------------------------------
+
+    // First rising edge of hclk after a moment
+    static function realtime hclk_rise_after(input realtime moment);
+      realtime rise;
+      rise = hclk_phase_ns + HCLK_PERIOD_NS * $rtoi((moment - hclk_phase_ns) / HCLK_PERIOD_NS);
+      while (rise <= moment)
+        rise = rise + HCLK_PERIOD_NS;
+      return rise;
+    endfunction
+
+    // Find a start edge for the loaded case whose stop edge T, one edge after its last
+    // line, has an hclk edge more than 1 ns clear of clk edges T - 4 and T - 3 between them
+    static task plan_stop(input longint earliest, output longint start_edge, output realtime write_end);
+      realtime low;
+      realtime high;
+      start_edge = aligned_edge(earliest, case_phase);
+      for (int attempt = 0; attempt < 4 * WINDOW; attempt++) begin
+        low = clk_edge_time(start_edge + case_cycles - 4) + 1.0;
+        high = clk_edge_time(start_edge + case_cycles - 3) - 1.0;
+        write_end = hclk_rise_after(low);
+        if (write_end < high)
+          return;
+        start_edge = start_edge + WINDOW;
+      end
+      fail($sformatf("bench: no hclk edge fits the stop of case %s", case_label));
+    endtask
+
+    // Clear ENABLE by a write whose data phase ends at write_end. The bus is idle, so a
+    // transfer submitted just after a falling hclk edge ends 2.5 hclk periods later.
+    static task write_stop(input realtime write_end);
+      ahb_op_t op;
+      while ($realtime < write_end - 2.5 * HCLK_PERIOD_NS - 0.001)
+        @(hclk_fell);
+      if (ahb_queue.size() != 0)
+        fail("bench: AHB queue not empty at the stop");
+      op = make_op(1'b1, ADDR_CTRL, ctrl_model() & 32'hfffffffe, 3'd2, 1'b0);
+      ahb_submit(op);
+      ahb_wait(op.id);
+      if (ahb_time_log[op.id % LOG_SIZE] < write_end - 0.001 || ahb_time_log[op.id % LOG_SIZE] > write_end + 0.001)
+        fail($sformatf("bench: stop write ended at %0.3f ns, planned %0.3f ns", ahb_time_log[op.id % LOG_SIZE],
+                       write_end));
+      enable_model = 1'b0;
+    endtask
+
+    // Request the apply of set 1 at frame, to be taken by the stop, so the marker never comes
+    static task request_pending_apply(input longint start_edge);
+      ahb_op_t op;
+      logic [31:0] value;
+      wait_edge(start_edge + case_apply_cycle - REQUEST_LEAD - 1);
+      shift_model = case_shift[1];
+      at_frame_model = 1'b1;
+      op = make_op(1'b1, ADDR_CTRL, ctrl_model() | 32'h2, 3'd2, 1'b0);
+      ahb_submit(op);
+      ahb_wait(op.id);
+      wait_hclk(4);
+      read_status(value);
+      if (value[0] !== 1'b1)
+        fail("APPLY_PENDING not set while an apply waits for the stop");
+      note("check APPLY_PENDING reads 1 while the apply waits for a marker");
+    endtask
+
+    // Stream a stop case and stop the stream at the edge after its last line
+    static task run_stop_case(input string name);
+      longint start_edge;
+      longint stop_edge;
+      realtime write_end;
+      logic [31:0] status;
+      bit toggle_before;
+      bit toggle_after;
+      int empty;
+
+      load_case(name);
+      quiet_stream();
+      apply_idle(case_taps[0], case_shift[0], {name, " set 0"});
+      if (case_apply_mode != 0)
+        write_taps(case_taps[1], tap_count);
+      start_stream();
+      if (case_apply_mode != 0)
+        tap_set_bit(toggle_before);
+      plan_stop(clk_edge + 16 + (case_apply_mode != 0 ? case_apply_cycle : 0), start_edge, write_end);
+      stop_edge = start_edge + case_cycles;
+      empty = 0;
+      while (empty < case_cycles && !case_in[case_cycles - 1 - empty][16])
+        empty++;
+      queue_case(start_edge);
+      note($sformatf("check stop of case %s: ENABLE cleared at %0.3f ns, first sample dropped at edge %0d, %0d empty cycles after the last sample",
+                     name, write_end, stop_edge, empty));
+      if (case_apply_mode != 0)
+        request_pending_apply(start_edge);
+      write_stop(write_end);
+
+      // Offer samples from the stop edge on, none of which may be taken
+      wait_edge(stop_edge - 2);
+      if (offer_queue.size() != 0)
+        fail("bench: case lines left at the stop");
+      stream_belief = STREAM_OFF;
+      traffic_valid_percent = 100;
+      traffic_frame_percent = 50;
+      random_traffic = 1'b1;
+      wait_clk(8);
+      random_traffic = 1'b0;
+      finish_case();
+      read_status(status);
+      if (status[1] !== 1'b0)
+        fail("STREAM_ACTIVE still set after the stop");
+      if (case_apply_mode != 0) begin
+        poll_status(0, 1'b0, POLL_LIMIT, "apply taken by the stop");
+        tap_set_bit(toggle_after);
+        if (toggle_after === toggle_before)
+          fail("STATUS.TAP_SET did not toggle when the stop took the pending apply");
+        note($sformatf("check the stop took the pending apply, TAP_SET now %0d", toggle_after));
+      end
+      check_counters(name);
+    endtask
+
+    static task test_stop();
+      run_stop_case("stop_0");
+      run_stop_case("stop_1");
+      run_stop_case("stop_63");
+      run_stop_case("stop_64");
+      run_stop_case("stop_65");
+      run_stop_case("stop_127");
+      run_stop_case("stop_128");
+      run_stop_case("stop_129");
+      run_stop_case("stop_front_62");
+      run_stop_case("stop_front_63");
+      run_stop_case("stop_apply");
+    endtask
+
     // Run SYMBOL_COUNT past 16 bits. hresetn leaves the counters running, so
     // this run is already close.
     static task count_past_16_bits();
@@ -2020,6 +2152,7 @@ module rsse_tb;
       "reset_ahb": steps::test_reset(RESET_AHB);
       "reset_both": steps::test_reset(RESET_BOTH);
       "reset_random": steps::test_reset_random();
+      "stop": steps::test_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
