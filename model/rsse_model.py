@@ -236,7 +236,7 @@ def simulate(cycles, phase, tap_set0, tap_set1=None, apply_mode=APPLY_NONE,
              apply_cycle=0, version=1, prime_cycle=None):
     """Run a stream; cycles is a list of (valid, frame, data) from stream cycle 0.
 
-    With prime_cycle, the trellis is primed from that stream cycle on, as revision 1
+    With prime_cycle, the trellis is primed from that stream cycle on, as the RTL
     does after a stop: the path metrics clear and every later word is null.
     """
     if not 0 <= phase < WINDOW:
