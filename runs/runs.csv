@@ -65,3 +65,4 @@ release-2.0-rsse,2026-12-24,ffee985,sign-off rsse --release (whole),0.606,0.00,0
 release-2.0-rsse-eco,2026-12-24,ffee985,sign-off rsse_eco --release (whole),0.576,0.00,0.050,0,0,425130,,"SIGNOFF PASS rsse_eco: 31 passed, release true; 228 of 1,286 ECO cells; frozen 0 changes"
 release-2.0-rsse-r2,2026-12-24,ffee985,sign-off rsse_r2 --release (whole),0.617,0.00,0.070,0,0,424501,,"SIGNOFF PASS rsse_r2: 31 passed, release true; frozen base layers, clock tree, ports, pins, outline, met4, via3, met5: 0 changes"
 release-2.0-rsse-eco-r2,2026-12-24,ffee985,sign-off rsse_eco_r2 --release (whole),0.576,0.00,0.049,0,0,425130,,"SIGNOFF PASS rsse_eco_r2: 31 passed, release true; frozen 0 changes as for rsse_r2"
+stop-1,2026-12-24,28e33eb,RTL bench,,,,,,,,"stop run fails on the RTL of both revisions (stop_0 pair 228: I -31 Q 17 expected, I -21 Q 31 got); the last pair after a stop within 126 - p empty cycles is I +1 Q +31; model of the present stop matches RTL and both revision-1 netlists bit for bit; proposed one-flop change in rsse_trellis passes all 12 runs of both revisions on scratch copies"
