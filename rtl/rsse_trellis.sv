@@ -306,12 +306,23 @@ module rsse_trellis #(
     end
     assign gap_shifted = gap >> shift_last;
 
+    // Keep the ordering of the last step while the stream is stopped, so a stop primes no traceback
+    logic ordering_live;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ordering_live <= 1'b0;
+        end else begin
+            ordering_live <= step_run;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             end_best <= 2'd0;
             end_second <= 2'd1;
             end_seed <= 4'd0;
-        end else begin
+        end else if (ordering_live) begin
             end_best <= {best[3] || best[2], best[3] || best[1]};
             end_second <= {second[3] || second[2], second[3] || second[1]};
             end_seed <= (gap_shifted[15:4] != 12'd0) ? 4'hf : gap_shifted[3:0];
