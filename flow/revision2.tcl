@@ -38,12 +38,22 @@ proc master_name {inst} {
     return [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]
 }
 
-# Net that a port drives, behind its input buffer if it has one
+# Net that a port drives, behind its input buffer if it has one. An antenna diode on the port net is no load.
 proc port_net {name} {
     set net [[$::block findBTerm $name] getNet]
-    set loads [$net getITerms]
+    set loads [lmap iterm [$net getITerms] { expr {[regexp {^diode_} [master_name [$iterm getInst]]] ? [continue] : $iterm} }]
     if {[llength $loads] == 1 && [regexp {^(buf|clkbuf)_} [master_name [[lindex $loads 0] getInst]]]} {
         return [pin_net [[lindex $loads 0] getInst] X]
+    }
+    return $net
+}
+
+# Net that a net's signal starts on, traced back through the buffers that repair inserted
+proc origin {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set source [[driver $net] getInst]
+        if {![regexp {^(buf|clkbuf)_} [master_name $source]]} break
+        set net [pin_net $source A]
     }
     return $net
 }
@@ -100,20 +110,20 @@ set take [pin_net $tap_gate GATE]
 # SHIFT register: its write enable is the select that gives the hwdata bit to the register
 set shift_flop [instance {u_regbank.shift\\\[0\\\]*}]
 set shift_driver [[driver [pin_net $shift_flop D]] getInst]
-set shift_data [port_net hwdata\[4\]]
+set shift_data [origin [port_net hwdata\[4\]]]
 set shift_q [pin_net $shift_flop Q]
 set write_enable ""
 dict for {pin net} [input_pins $shift_driver] {
-    if {$net eq $shift_data || $net eq $shift_q} continue
+    if {[origin $net] in [list $shift_data $shift_q]} continue
     set hold ""
     dict for {other other_net} [input_pins $shift_driver] {
-        if {$other ne $pin && $other_net ne $shift_data && $other_net ne $shift_q} { set hold $other }
+        if {$other ne $pin && [origin $other_net] ni [list $shift_data $shift_q]} { set hold $other }
     }
     set works 1
     foreach {enable q data expected} {1 0 1 1  1 1 0 0  0 1 0 1  0 0 1 0} {
         set values [dict create]
         dict for {name net} [input_pins $shift_driver] {
-            if {$net eq $shift_data} { dict set values $name $data } elseif {$net eq $shift_q} { dict set values $name $q }
+            if {[origin $net] eq $shift_data} { dict set values $name $data } elseif {[origin $net] eq $shift_q} { dict set values $name $q }
         }
         dict set values $pin $enable
         if {$hold ne ""} { dict set values $hold [expr {!$enable}] }
@@ -124,18 +134,29 @@ dict for {pin net} [input_pins $shift_driver] {
 if {$write_enable eq ""} { error "no write enable found at [$shift_driver getName]" }
 set hwdata_bit [port_net hwdata\[3\]]
 
-# Read response: the inverse of the read enable is the net that, when high, clears the most hrdata D pins
+# Read response: the inverse of the read enable is the net that, when high, clears the most hrdata D pins,
+# bit 3 among them. Repair may have split it into buffered copies, so the pins are counted by the net that
+# the copies start on, and the patch takes the copy at bit 3.
 proc hrdata_flop {bit} { return [instance [format {u_regbank.hrdata\\\[%d\\\]*} $bit]] }
 set gates {}
+set at_bit_3 {}
 for {set bit 0} {$bit < 16} {incr bit} {
     set inst [[driver [pin_net [hrdata_flop $bit] D]] getInst]
     dict for {pin net} [input_pins $inst] {
-        if {[forced $inst $pin 1] eq "0"} { dict incr gates [$net getName] }
+        if {[forced $inst $pin 1] ne "0"} continue
+        dict incr gates [[origin $net] getName]
+        if {$bit == 3} { dict set at_bit_3 [[origin $net] getName] $net }
     }
 }
-lassign [lsort -stride 2 -index 1 -integer -decreasing $gates] name count
-if {$count < 4} { error "no read enable found at the hrdata registers" }
-set read_n [$block findNet $name]
+set count 0
+foreach {name hits} [lsort -stride 2 -index 1 -integer -decreasing $gates] {
+    if {[dict exists $at_bit_3 $name]} {
+        set count $hits
+        break
+    }
+}
+if {$count < 3} { error "no read enable found at the hrdata registers" }
+set read_n [dict get $at_bit_3 $name]
 
 # CTRL word select: the gate that puts AT_FRAME's next value on its hrdata bit
 set at_frame_next [pin_net [instance "u_regbank.at_frame*"] D]
@@ -154,7 +175,7 @@ foreach iterm [$ctrl_select getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(inv|clkinv)_} [master_name $inst]]} { set ctrl_select_n [pin_net $inst Y] }
 }
-if {$ctrl_select_n eq ""} { error "no inverter on the CTRL select [$ctrl_select getName]" }
+if {$ctrl_select_n eq ""} { puts "Nets: no inverter on the CTRL select [$ctrl_select getName], so a mux2 forms the read term" }
 
 # ID read select: the term that alone sets the hrdata bits where ID holds a one (16 and 17)
 set id_read ""
@@ -167,7 +188,7 @@ dict for {pin net} [input_pins $first] {
 if {$id_read eq ""} { error "no ID read select found at hrdata 16 and 17" }
 
 puts "Nets: take [$take getName], SHIFT write enable [$write_enable getName], hwdata\[3\] [$hwdata_bit getName]"
-puts "Nets: read enable inverted [$read_n getName] (at $count hrdata bits), CTRL select [$ctrl_select getName] and its inverse [$ctrl_select_n getName], ID read [$id_read getName]"
+puts "Nets: read enable inverted [$read_n getName] (at $count hrdata bits), CTRL select [$ctrl_select getName] and its inverse [expr {$ctrl_select_n eq "" ? "none" : [$ctrl_select_n getName]}], ID read [$id_read getName]"
 
 # Spares
 
@@ -329,7 +350,34 @@ set mode_next [drive $mode_mux X $mode_flop D llr_sm_next]
 set copy_mux [take_spare $revision2_muxes [place_of [[driver $take] getInst] $tap_gate] $revision2_gate_cap]
 set copy_flop [take_spare $revision2_flops [center $copy_mux] $revision2_flop_cap clk]
 connect $copy_mux S $take
-connect $copy_mux A1 $mode_q
+
+# The hclk copy reaches the clk side through repeaters where the way is longer than a new net may run: the
+# first beside the flop, then each within the span of the one before and nearer the mux
+set mode_feed $mode_q
+set source $mode_flop
+puts "Patch: LLR_SM runs [expr {[distance [center $mode_flop] [center $copy_mux]] / $dbu}] um from [$mode_flop getName] to [$copy_mux getName]"
+while {[distance [center $source] [center $copy_mux]] > $revision2_repeat_length * $dbu} {
+    set best ""
+    foreach inst $spares {
+        if {[master_name $inst] ni $revision2_repeaters || [dict exists $used [$inst getName]]} continue
+        set step [distance [center $inst] [center $source]]
+        set left [distance [center $inst] [center $copy_mux]]
+        if {$source eq $mode_flop} {
+            if {$step <= $revision2_gate_cap * $dbu && ($best eq "" || $left < [lindex $best 0])} { set best [list $left $inst] }
+            continue
+        }
+        if {$step > $revision2_repeat_span * $dbu || $left >= [distance [center $source] [center $copy_mux]]} continue
+        if {$best eq "" || $left < [lindex $best 0]} { set best [list $left $inst] }
+    }
+    if {$best eq ""} { error "no repeater on the way from [$source getName] to [$copy_mux getName]" }
+    set repeater [lindex $best 1]
+    dict set used [$repeater getName] [list [master_name $repeater] [expr {[distance [center $repeater] [center $source]] / double($dbu)}]]
+    connect $repeater A $mode_feed
+    set mode_feed [new_net "llr_sm_feed_[$repeater getName]"]
+    connect $repeater X $mode_feed
+    set source $repeater
+}
+connect $copy_mux A1 $mode_feed
 drive $copy_mux X $copy_flop D llr_sm_copy_next
 set copy [pin_net $copy_flop Q]
 
@@ -409,23 +457,10 @@ foreach sign $sign_bits lane $lanes {
     }
 }
 
-# CTRL[3] reads LLR_SM's next value: D = old | (read & CTRL & LLR_SM next), from the inverses of the read
-# enable and the CTRL select. Every cell stands by the register, so that the long wires hang on the existing
-# drivers, which are stronger than a nor2.
-set flop [hrdata_flop 3]
-set old_d [pin_net $flop D]
-set nor [take_spare $revision2_nors [center $flop] $revision2_gate_cap]
-connect $nor A $ctrl_select_n
-connect $nor B $read_n
-set term [take_spare $revision2_and_or_inverts [center $flop] $revision2_gate_cap]
-drive $nor Y $term A1 hrdata_ctrl_3
-connect $term A2 $mode_next
-connect $term B1 $old_d
-set inverter [take_spare $revision2_inverters [center $flop] $revision2_gate_cap]
-drive $term Y $inverter A hrdata_term_3
-drive $inverter Y $flop D hrdata_d_3
-
-# ID[15:8] reads 2: while ID is read, bit 8 takes the cluster's low tie and bit 9 its high tie
+# CTRL[3] reads LLR_SM's next value: D = old | (read & CTRL & LLR_SM next). The read term is a nor2 of the
+# inverses of the read enable and the CTRL select, or, where the select has no inverter, a mux2 that passes
+# the select while the read enable's inverse is low. Every cell stands by the register, so that the long
+# wires hang on the existing drivers.
 proc tie_net {inst level} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -434,6 +469,29 @@ proc tie_net {inst level} {
     }
     error "[$inst getName] has no tie cell"
 }
+set flop [hrdata_flop 3]
+set old_d [pin_net $flop D]
+if {$ctrl_select_n ne ""} {
+    set read_term [take_spare $revision2_nors [center $flop] $revision2_gate_cap]
+    connect $read_term A $ctrl_select_n
+    connect $read_term B $read_n
+    set read_output Y
+} else {
+    set read_term [take_spare $revision2_muxes [center $flop] $revision2_gate_cap]
+    connect $read_term S $read_n
+    connect $read_term A0 $ctrl_select
+    connect $read_term A1 [tie_net $read_term LO]
+    set read_output X
+}
+set term [take_spare $revision2_and_or_inverts [center $flop] $revision2_gate_cap]
+drive $read_term $read_output $term A1 hrdata_ctrl_3
+connect $term A2 $mode_next
+connect $term B1 $old_d
+set inverter [take_spare $revision2_inverters [center $flop] $revision2_gate_cap]
+drive $term Y $inverter A hrdata_term_3
+drive $inverter Y $flop D hrdata_d_3
+
+# ID[15:8] reads 2: while ID is read, bit 8 takes the cluster's low tie and bit 9 its high tie
 foreach bit {8 9} level {LO HI} {
     set flop [hrdata_flop $bit]
     set old_d [pin_net $flop D]
