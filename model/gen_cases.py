@@ -573,10 +573,87 @@ STOP_CASES = ([stop_at_window_end(delay) for delay in STOP_DELAYS] +
                case_r2_stop_63])
 
 
+# Restart cases
+
+def restart_case(name, last_position, delay, distance, seed):
+    """A stream stopped delay empty cycles after its last sample, on this position of
+    a window, and restarted distance cycles after the stop with a sample at once.
+    Each stream has a channel of its own, which starts afresh like the trellis."""
+    stream = Stream(phase=(seed // 100) % model.WINDOW, seed=seed)
+    while stream.cycle < 200:
+        if stream.rng.random() < 0.03:
+            stream.gap(1 + int(stream.rng.random() * 4))
+        else:
+            stream.take(frame_every=60)
+    stream.until_slot(last_position)
+    stream.take()
+    stream.gap(delay)
+    stop = stream.cycle
+    stream.gap(distance)
+    restart = stream.cycle
+    first_count = stream.samples
+    stream.take()
+    while stream.cycle < restart + 200:
+        if stream.rng.random() < 0.03:
+            stream.gap(1 + int(stream.rng.random() * 4))
+        else:
+            stream.take(frame_every=60)
+
+    symbols = random_symbols(seed + 1, stream.samples)
+    symbols[first_count - 1] = 3
+    tap_set = model.TapSet(PROFILE_A, 3)
+    samples = (received_samples(symbols[:first_count], [tap_set.taps] * 2, None, 10, seed + 2) +
+               received_samples(symbols[first_count:], [tap_set.taps] * 2, None, 10, seed + 4))
+    junk = random.Random(seed + 3)
+    sample_iter = iter(samples)
+    cycles = []
+    for valid, frame in zip(stream.valid, stream.frame):
+        if valid:
+            cycles.append((1, frame, pack_sample(next(sample_iter))))
+        else:
+            cycles.append((0, 0, int(junk.random() * 65536)))
+    result = model.simulate(cycles, stream.phase, tap_set, stopped=(stop, restart))
+    return {
+        "name": name,
+        "version": 1,
+        "cycles": cycles,
+        "phase": stream.phase,
+        "tap_set0": tap_set,
+        "tap_set1": None,
+        "apply_mode": model.APPLY_NONE,
+        "apply_cycle": 0,
+        "symbols": symbols,
+        "samples": samples,
+        "stopped": (stop, restart),
+        "result": result,
+    }
+
+
+def case_restart_front_127():
+    return restart_case("restart_front_127", 0, 0, 127, seed=2100)
+
+
+def case_restart_front_126():
+    return restart_case("restart_front_126", 0, 0, 126, seed=2200)
+
+
+def case_restart_64():
+    return restart_case("restart_64", 63, 0, 64, seed=2300)
+
+
+def case_restart_63():
+    return restart_case("restart_63", 63, 0, 63, seed=2400)
+
+
+RESTART_CASES = [case_restart_front_127, case_restart_front_126, case_restart_64,
+                 case_restart_63]
+
+
 CASES = [case_workload, case_gaps, case_apply_frame, case_apply_once, case_gap_before,
          case_low_snr, case_high_snr, case_saturation, case_long_events,
          case_r2_sign_magnitude, case_r2_high_snr_sm, case_r2_frame_running,
-         case_r2_once_running, case_r2_frame_stopped, case_r2_once_stopped] + STOP_CASES
+         case_r2_once_running, case_r2_frame_stopped, case_r2_once_stopped] + STOP_CASES + \
+    RESTART_CASES
 
 
 def symbol_errors(case):
@@ -622,7 +699,7 @@ def main(argv=None):
                                     case["version"], prime_cycle=len(case["cycles"]))
         model.write_case(out / name, case["cycles"], case["phase"], case["tap_set0"],
                          case["tap_set1"], case["apply_mode"], case["apply_cycle"], result,
-                         case["version"])
+                         case["version"], case.get("stopped"))
         histogram = magnitude_histogram(result)
         print(f"{name}: {len(case['cycles'])} cycles, {len(result.samples)} samples,"
               f" phase {case['phase']}, symbol errors {symbol_errors(case)},"

@@ -233,11 +233,17 @@ def output_slot(slot):
 
 
 def simulate(cycles, phase, tap_set0, tap_set1=None, apply_mode=APPLY_NONE,
-             apply_cycle=0, version=1, prime_cycle=None):
+             apply_cycle=0, version=1, prime_cycle=None, stopped=None):
     """Run a stream; cycles is a list of (valid, frame, data) from stream cycle 0.
 
-    With prime_cycle, the trellis is primed from that stream cycle on, as the RTL
-    does after a stop: the path metrics clear and every later word is null.
+    With stopped = (first, end), the stream is stopped from cycle first and
+    restarted at cycle end. Slots in between are primed, so the path metrics
+    clear and their words are null, while the window ends keep the order of the
+    last slot before the stop, as the RTL does.
+
+    With prime_cycle, the trellis is primed from that stream cycle on and the
+    window ends follow the cleared metrics, as revision 1 did before the
+    window-end order was kept through a stop.
     """
     if not 0 <= phase < WINDOW:
         raise ValueError("the slot phase must be 0 .. 63")
@@ -245,6 +251,11 @@ def simulate(cycles, phase, tap_set0, tap_set1=None, apply_mode=APPLY_NONE,
         raise ValueError(f"version {version} is not one of {VERSIONS}")
     if apply_mode in STOPPED_APPLIES:
         raise ValueError("an apply with the stream stopped makes two streams, see simulate_stopped")
+    if stopped is not None:
+        if not 0 < stopped[0] < stopped[1]:
+            raise ValueError(f"stop {stopped} does not end after it starts")
+        if apply_mode != APPLY_NONE or prime_cycle is not None:
+            raise ValueError("a stop and restart takes no apply and no prime")
     if apply_mode != APPLY_NONE and tap_set1 is None:
         raise ValueError("an apply needs tap set 1")
     if tap_set1 is not None and tap_set1.tail_len != tap_set0.tail_len:
@@ -266,14 +277,16 @@ def simulate(cycles, phase, tap_set0, tap_set1=None, apply_mode=APPLY_NONE,
     window_ends = {}
     shift_in_use = tap_set0.shift
     sample_index = 0
+    live_end = (0, 1, 0)
 
     # trellis steps, one slot per cycle
     for slot in range(slot_count):
         cycle = slot - phase
         valid, frame, data = cycles[cycle] if 0 <= cycle < len(cycles) else (0, 0, 0)
-        primed = prime_cycle is not None and cycle >= prime_cycle
+        halted = stopped is not None and stopped[0] <= cycle < stopped[1]
+        primed = halted or (prime_cycle is not None and cycle >= prime_cycle)
         if primed and valid:
-            raise ValueError(f"stream cycle {cycle} is valid after the stop at {prime_cycle}")
+            raise ValueError(f"stream cycle {cycle} is valid while the stream is stopped")
         if primed:
             trellis = Trellis(tap_set0.tail_len)
             words.append(NULL_WORD)
@@ -297,12 +310,15 @@ def simulate(cycles, phase, tap_set0, tap_set1=None, apply_mode=APPLY_NONE,
             set_of_slot.append(None)
         metrics.append(list(trellis.metrics))
 
-        if slot % WINDOW == WINDOW - 1:
+        # order the metrics of every running slot, and hold it while stopped
+        if not halted:
             order = metric_order(trellis.metrics)
             best, second = order[0], order[1]
             seed = metric_difference(trellis.metrics[best],
                                      trellis.metrics[second], shift_in_use)
-            window_ends[slot // WINDOW] = (best, second, seed)
+            live_end = (best, second, seed)
+        if slot % WINDOW == WINDOW - 1:
+            window_ends[slot // WINDOW] = live_end
 
     # traceback passes
     decoded = {}
@@ -401,7 +417,10 @@ def load_case(prefix):
     words = read_hex(prefix + ".in.hex")
     if len(words) != count:
         raise ValueError(f"{prefix}.in.hex has {len(words)} cycles, head says {count}")
+    if any(word >> 19 for word in words):
+        raise ValueError(f"{prefix}.in.hex has a line wider than 19 bits")
     cycles = [((word >> 16) & 1, (word >> 17) & 1, word & 0xFFFF) for word in words]
+    stopped = stop_lines(prefix, words)
     expected = read_hex(prefix + ".out.hex")
     if len(expected) != llr_count:
         raise ValueError(f"{prefix}.out.hex has {len(expected)} pairs, head says {llr_count}")
@@ -409,6 +428,7 @@ def load_case(prefix):
         "name": Path(prefix).name,
         "cycles": cycles,
         "stop_cycle": stop_cycle(Path(prefix).name, len(cycles)),
+        "stopped": stopped,
         "phase": phase,
         "tap_set0": TapSet(taps[:tap_count], shift0, llr_sm0),
         "tap_set1": TapSet(taps[tap_count:], shift1, llr_sm1),
@@ -425,6 +445,21 @@ def stop_cycle(name, count):
     return count if name.startswith(STOP_PREFIXES) else None
 
 
+def stop_lines(prefix, words):
+    """Stream cycles (first, end) of the lines marked as offered while the stream is
+    stopped, or None. They must be one run with stream cycles on both sides, and
+    hold no valid sample."""
+    marked = [cycle for cycle, word in enumerate(words) if (word >> 18) & 1]
+    if not marked:
+        return None
+    first, end = marked[0], marked[-1] + 1
+    if marked != list(range(first, end)) or first == 0 or end == len(words):
+        raise ValueError(f"{prefix}.in.hex: stopped lines must be one run inside the case")
+    if any((words[cycle] >> 16) & 1 for cycle in marked):
+        raise ValueError(f"{prefix}.in.hex: a stopped line holds a valid sample")
+    return first, end
+
+
 def simulate_case(case, primed_stop=False):
     """Pairs of a case. A stop leaves every pair as the stream continued with empty
     slots would; primed_stop gives revision 1's pairs, which a stop changes."""
@@ -434,7 +469,7 @@ def simulate_case(case, primed_stop=False):
     prime_cycle = case.get("stop_cycle") if primed_stop else None
     return simulate(case["cycles"], case["phase"], case["tap_set0"],
                     case["tap_set1"], case["apply_mode"], case["apply_cycle"],
-                    case["version"], prime_cycle)
+                    case["version"], prime_cycle, case.get("stopped"))
 
 
 def output_words(result):
@@ -443,8 +478,9 @@ def output_words(result):
 
 
 def write_case(prefix, cycles, phase, tap_set0, tap_set1, apply_mode, apply_cycle,
-               result, version=1):
+               result, version=1, stopped=None):
     prefix = str(prefix)
+    first, end = stopped or (0, 0)
     tap_set1 = tap_set1 or tap_set0
     expected = output_words(result)
     head = [len(cycles), phase, tap_set0.shift, tap_set1.shift, apply_mode,
@@ -455,8 +491,8 @@ def write_case(prefix, cycles, phase, tap_set0, tap_set1, apply_mode, apply_cycl
         ".head.hex": [f"{value:08x}" for value in head],
         ".taps.hex": [f"{tap_to_register(tap):04x}"
                       for tap in tap_set0.taps + tap_set1.taps],
-        ".in.hex": [f"{frame << 17 | valid << 16 | data:05x}"
-                    for valid, frame, data in cycles],
+        ".in.hex": [f"{(first <= cycle < end) << 18 | frame << 17 | valid << 16 | data:05x}"
+                    for cycle, (valid, frame, data) in enumerate(cycles)],
         ".out.hex": [f"{word:04x}" for word in expected],
     }
     for suffix, lines in files.items():

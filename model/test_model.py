@@ -23,7 +23,10 @@ R2_CASE_NAMES = ["r2_sign_magnitude", "r2_high_snr_sm", "r2_frame_running", "r2_
 STOP_CASE_NAMES = ["stop_0", "stop_1", "stop_63", "stop_64", "stop_65", "stop_127", "stop_128",
                    "stop_129", "stop_front_62", "stop_front_63", "stop_apply"]
 R2_STOP_CASE_NAMES = ["r2_stop_0", "r2_stop_63"]
-CASE_NAMES = R1_CASE_NAMES + R2_CASE_NAMES + STOP_CASE_NAMES + R2_STOP_CASE_NAMES
+RESTART_CASE_NAMES = ["restart_front_127", "restart_front_126", "restart_64", "restart_63"]
+CASE_NAMES = (R1_CASE_NAMES + R2_CASE_NAMES + STOP_CASE_NAMES + R2_STOP_CASE_NAMES +
+              RESTART_CASE_NAMES)
+RESTART_DISTANCE = 127
 FORMAT_BITS = 0b011110 << 6 | 0b011110
 
 
@@ -607,6 +610,80 @@ def test_prime_rejects_samples_after_the_stop():
     _, samples = noisy_stream(92, 10, None, tap_set.taps)
     with pytest.raises(ValueError):
         model.simulate(make_cycles(samples, [1] * 10), 0, tap_set, prime_cycle=5)
+
+
+# Restart after a stop
+
+def restart_reference(cycles, phase, tap_set, stopped):
+    """Pairs of the stream before the stop, continued with empty slots, then those of the
+    stream after the restart on its own, each from a fresh start."""
+    stop, restart = stopped
+    first = model.simulate(cycles[:stop], phase, tap_set)
+    second = model.simulate(cycles[restart:], (phase + restart) % model.WINDOW, tap_set)
+    return model.output_words(first), model.output_words(second)
+
+
+def least_distance(phase, last_cycle, stop):
+    """Least restart distance for a last sample at last_cycle and a stop at stop."""
+    position = (phase + last_cycle) % model.WINDOW
+    return RESTART_DISTANCE - position - (stop - 1 - last_cycle)
+
+
+@pytest.mark.parametrize("name", RESTART_CASE_NAMES)
+def test_restart_case_against_the_rule(name):
+    print(f"{name}: restart at or below the least distance")
+    case = model.load_case(CASE_DIR / name)
+    stop, restart = case["stopped"]
+    cycles = case["cycles"]
+    last = last_valid_cycle(cycles[:stop])
+    assert restart - stop == int(name.rsplit("_", 1)[1])
+    assert cycles[restart][0] == 1
+    assert (case["phase"] + last) % model.WINDOW == (0 if "front" in name else model.WINDOW - 1)
+    assert last == stop - 1
+    before, after = restart_reference(cycles, case["phase"], case["tap_set0"], (stop, restart))
+    produced = model.output_words(model.simulate_case(case))
+    assert produced[len(before):] == after
+    changed = [index for index, (a, b) in enumerate(zip(before, produced)) if a != b]
+    if restart - stop >= least_distance(case["phase"], last, stop):
+        assert not changed
+    else:
+        assert changed and min(changed) >= len(before) - 64
+
+
+def test_restart_distance_rule():
+    print("restart sweep: no pair before the stop changes from the least distance on")
+    tap_set = model.TapSet(CLEAN_PROFILE, 2)
+    _, samples = noisy_stream(93, 600, 10, tap_set.taps)
+    below_changed = 0
+    for phase, count, delay in [(5, 250, 0), (9, 230, 3), (40, 200, 20), (63, 260, 0),
+                                (17, 240, 70), (30, 210, 130)]:
+        last = count - 1
+        stop = count + delay
+        bound = least_distance(phase, last, stop)
+        for distance in sorted({7, bound - 2, bound - 1, bound, bound + 1, bound + 40}):
+            if distance < 7:
+                continue
+            restart = stop + distance
+            mask = [1] * count + [0] * (restart - count) + [1] * 200
+            cycles = make_cycles(samples, mask)
+            before, after = restart_reference(cycles, phase, tap_set, (stop, restart))
+            produced = model.output_words(model.simulate(cycles, phase, tap_set,
+                                                         stopped=(stop, restart)))
+            assert produced[len(before):] == after
+            kept = produced[:len(before)] == before
+            if distance >= bound:
+                assert kept, (phase, delay, distance)
+            elif distance == bound - 1:
+                below_changed += not kept
+    assert below_changed >= 3
+
+
+def test_stop_rejects_samples_while_stopped():
+    print("a valid cycle while the stream is stopped is an error")
+    tap_set = model.TapSet(CLEAN_PROFILE, 2)
+    _, samples = noisy_stream(94, 20, None, tap_set.taps)
+    with pytest.raises(ValueError):
+        model.simulate(make_cycles(samples, [1] * 20), 0, tap_set, stopped=(5, 12))
 
 
 def test_generator_reproduces_cases(tmp_path):
