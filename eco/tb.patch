@@ -41,7 +41,7 @@
  
  Runs
  ----
-@@ -82,34 +93,48 @@
+@@ -82,35 +93,49 @@
     * - ``+test=cases``
       - Cases ``low_snr``, ``high_snr``, ``saturation`` and ``long_events``,
         bit for bit.
@@ -86,9 +86,11 @@
         the reset values, a case bit for bit, and both resets in mid-stream.
     * - ``+test=stop``
       - The ``stop_`` cases, each from a fresh stream start and stopped at the
--       edge after its last line. See `Stop runs`_.
+-       edge after its last line, then the ``restart_`` cases, each stopped and
+-       started again at the edges its lines give. See `Stop runs`_.
 +       edge after its last line, then ``r2_stop_0`` and ``r2_stop_63`` in sign
-+       and magnitude. See `Stop runs`_.
++       and magnitude, then the ``restart_`` cases, each stopped and started
++       again at the edges its lines give. See `Stop runs`_.
 +   * - ``+test=format``
 +     - The ``r2_`` cases, bit for bit. The format changes with the stream
 +       stopped in both directions, each with ``AT_FRAME`` 0 and 1, and the
@@ -102,7 +104,7 @@
  
  Reset runs
  ~~~~~~~~~~
-@@ -120,7 +145,9 @@
+@@ -121,7 +146,9 @@
  without a new apply, so the tap set in use must have survived the reset.
  
  The run then applies set B (the taps of ``high_snr``) over set A (those of
@@ -113,7 +115,7 @@
  comes at a known edge *f*, and the reset is asserted at one point in each of
  these phases of the apply:
  
-@@ -131,7 +158,7 @@
+@@ -132,7 +159,7 @@
  
  After each reset the bench waits for ``APPLY_PENDING`` to clear, checks the
  registers and counters, and streams the case of the set that must be in use,
@@ -122,7 +124,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -146,10 +173,20 @@
+@@ -147,10 +174,20 @@
         act on the request during the synchronizer delay, and ``TAP_SET``
         tells which set to expect.
     * - Both
@@ -144,7 +146,7 @@
  Stop runs
  ~~~~~~~~~
  
-@@ -210,6 +247,10 @@
+@@ -226,6 +263,10 @@
         -DFUNCTIONAL -DUNIT_DELAY= -v $SC/primitives.v -v $SC/sky130_fd_sc_hd.v -v $SR
     build/tb/vl/Vtb +test=reset_ahb +period_ns=13.333
  
@@ -155,7 +157,7 @@
  The team's simulator runs the same bench, see ``tools/README.rst``.
  
  Options
-@@ -228,6 +269,8 @@
+@@ -244,6 +285,8 @@
     * - ``+case_a=NAME``, ``+case_b=NAME``
       - Cases whose set 0 serves as set A and set B in the reset runs; both
         must have no apply
@@ -754,7 +756,7 @@
      endtask
  
      // Reset with the counters at rest and read their copies. The clk side of
-@@ -1675,7 +1886,7 @@
+@@ -1711,7 +1922,7 @@
  
        load_case(name);
        quiet_stream();
@@ -763,25 +765,25 @@
        if (case_apply_mode != 0)
          write_taps(case_taps[1], tap_count);
        start_stream();
-@@ -1686,7 +1897,7 @@
+@@ -1739,7 +1950,7 @@
        empty = 0;
-       while (empty < case_cycles && !case_in[case_cycles - 1 - empty][16])
+       while (empty < stop_cycle && !case_in[stop_cycle - 1 - empty][16])
          empty++;
 -      queue_case(start_edge);
 +      queue_case(start_edge, case_llr_sm[0]);
        note($sformatf("check stop of case %s: ENABLE cleared at %0.3f ns, first sample dropped at edge %0d, %0d empty cycles after the last sample",
                       name, write_end, stop_edge, empty));
        if (case_apply_mode != 0)
-@@ -1729,6 +1940,8 @@
+@@ -1815,6 +2026,8 @@
        run_stop_case("stop_front_62");
        run_stop_case("stop_front_63");
        run_stop_case("stop_apply");
 +      run_stop_case("r2_stop_0");
 +      run_stop_case("r2_stop_63");
-     endtask
- 
-     // Run SYMBOL_COUNT past 16 bits. hresetn leaves the counters running, so
-@@ -1753,7 +1966,7 @@
+       run_stop_case("restart_front_127");
+       run_stop_case("restart_front_126");
+       run_stop_case("restart_64");
+@@ -1843,7 +2056,7 @@
      static task test_reset(input int kind);
        int last_delay;
        load_sets();
@@ -790,7 +792,7 @@
        mid_stream_reset(kind);
  
        // Dry run for the phase names, then one reset per point
-@@ -1776,8 +1989,8 @@
+@@ -1866,8 +2079,8 @@
  
      static task test_reset_random();
        load_sets();
@@ -801,7 +803,7 @@
        mid_stream_reset(RESET_BOTH);
      endtask
  
-@@ -1786,7 +1999,7 @@
+@@ -1876,7 +2089,7 @@
        ahb_op_t op;
        logic [15:0] taps [0:31];
        load_case(case_a);
@@ -810,7 +812,7 @@
        check_taps("taps before the resets");
  
        // Write in the first cycle after hresetn, with a write offered during reset
-@@ -1825,6 +2038,7 @@
+@@ -1915,6 +2128,7 @@
        if (value !== {16'd0, tap_model[3]})
          fail($sformatf("read of TAP[3] in the second cycle after hresetn gave 0x%08h", value));
        note("check read of ID in the first cycle after hresetn, and of TAP[3] after it");
@@ -818,7 +820,7 @@
  
        // Restore the taps of set A
        taps = case_taps[0];
-@@ -1851,7 +2065,7 @@
+@@ -1941,7 +2155,7 @@
        random_traffic = 1'b1;
        wait_clk(100);
        pulse_reset(RESET_CLK, STREAM_ON);
@@ -827,7 +829,7 @@
        wait_edge(e0_edge + FIRST_TAKE - 2);
        random_traffic = 1'b0;
        finish_case();
-@@ -1912,6 +2126,7 @@
+@@ -2002,6 +2216,7 @@
        value = random_next();
        ahb_write(ADDR_CTRL, lane_data(ADDR_CTRL, 3'd0, {24'd0, value[7:3], 3'b000}), 3'd0);
        shift_model = value[7:4];
@@ -835,7 +837,7 @@
        at_frame_model = 1'b0;
        shift_known = 1'b1;
        for (int lane = 1; lane < 4; lane++)
-@@ -1950,7 +2165,7 @@
+@@ -2040,7 +2255,7 @@
        for (int s = 3; s < 8; s++) begin
          ahb_read(ADDR_ID, value, 3'(s), 1'b1);
          ahb_read(tap_addr(0), value, 3'(s), 1'b1);
@@ -844,7 +846,7 @@
          ahb_write(tap_addr(s), random_next(), 3'(s), 1'b1);
        end
        note("check hsize 3 to 7: ERROR on mapped registers");
-@@ -2050,39 +2265,41 @@
+@@ -2140,39 +2355,41 @@
        end
        check_taps("transfers held behind another slave's wait states");
  
@@ -896,7 +898,7 @@
        random_traffic = 1'b0;
        poll_status(0, 1'b0, POLL_LIMIT, "apply taken once ENABLE stopped the stream");
        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL after ENABLE cleared while pending");
-@@ -2095,7 +2312,7 @@
+@@ -2185,7 +2402,7 @@
        check_counters("counters with random traffic");
  
        // The taps taken then are the registers, so the case runs without a new apply
@@ -905,7 +907,7 @@
      endtask
  
    endclass
-@@ -2117,6 +2334,10 @@
+@@ -2207,6 +2424,10 @@
        case_a = text;
      if ($value$plusargs("case_b=%s", text))
        case_b = text;
@@ -916,7 +918,7 @@
      if ($value$plusargs("seed=%d", seed))
        random_state = random_state ^ (seed * 32'h9e3779b9);
      if ($value$plusargs("period_ns=%s", text))
-@@ -2145,6 +2366,7 @@
+@@ -2235,6 +2456,7 @@
        "gaps": steps::test_gaps();
        "apply": steps::test_apply();
        "gap_hazards": steps::test_gap_hazards();

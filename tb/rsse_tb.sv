@@ -1133,8 +1133,8 @@ module rsse_tb;
       lines = 0;
       valid_lines = 0;
       while (lines < CASE_LINES && case_in[lines] != 32'hffffffff) begin
-        if (case_in[lines] > 32'h3ffff)
-          fail($sformatf("case %s: input line %0d wider than 18 bits", name, lines));
+        if (case_in[lines] > 32'h7ffff || (case_in[lines][18] && case_in[lines][16]))
+          fail($sformatf("case %s: input line %0d wider than 19 bits, or valid while stopped", name, lines));
         if (case_in[lines][16]) begin
           if (case_out[valid_lines] > 32'h1fff || case_out[valid_lines][12] != case_in[lines][17])
             fail($sformatf("case %s: expected line %0d does not match the frame of its sample",
@@ -1612,38 +1612,67 @@ module rsse_tb;
       return rise;
     endfunction
 
-    // Find a start edge for the loaded case whose stop edge T, one edge after its last
-    // line, has an hclk edge more than 1 ns clear of clk edges T - 4 and T - 3 between them
-    static task plan_stop(input longint earliest, output longint start_edge, output realtime write_end);
+    // An ENABLE write that acts at edge T, the first edge at which samples are dropped
+    // (stop) or taken (restart), ends at an hclk edge more than 1 ns clear of clk edges
+    // T - 4 and T - 3 between them
+    static function bit enable_write_fits(input longint act_edge, output realtime write_end);
       realtime low;
       realtime high;
+      low = clk_edge_time(act_edge - 4) + 1.0;
+      high = clk_edge_time(act_edge - 3) - 1.0;
+      write_end = hclk_rise_after(low);
+      return write_end < high;
+    endfunction
+
+    // Find a start edge for the loaded case whose stop edge, and restart edge if it has
+    // one, each fit an ENABLE write
+    static task plan_stop(input longint earliest, input int stop_cycle, input int restart_cycle,
+                             output longint start_edge, output realtime write_end,
+                             output realtime restart_write_end);
       start_edge = aligned_edge(earliest, case_phase);
+      restart_write_end = 0.0;
       for (int attempt = 0; attempt < 4 * WINDOW; attempt++) begin
-        low = clk_edge_time(start_edge + case_cycles - 4) + 1.0;
-        high = clk_edge_time(start_edge + case_cycles - 3) - 1.0;
-        write_end = hclk_rise_after(low);
-        if (write_end < high)
+        if (enable_write_fits(start_edge + stop_cycle, write_end) &&
+            (restart_cycle < 0 || enable_write_fits(start_edge + restart_cycle, restart_write_end)))
           return;
         start_edge = start_edge + WINDOW;
       end
       fail($sformatf("bench: no hclk edge fits the stop of case %s", case_label));
     endtask
 
-    // Clear ENABLE by a write whose data phase ends at write_end. The bus is idle, so a
+    // Write ENABLE by a transfer whose data phase ends at write_end. The bus is idle, so a
     // transfer submitted just after a falling hclk edge ends 2.5 hclk periods later.
-    static task write_stop(input realtime write_end);
+    static task write_enable_at(input bit enable, input realtime write_end);
       ahb_op_t op;
       while ($realtime < write_end - 2.5 * HCLK_PERIOD_NS - 0.001)
         @(hclk_fell);
       if (ahb_queue.size() != 0)
-        fail("bench: AHB queue not empty at the stop");
-      op = make_op(1'b1, ADDR_CTRL, ctrl_model() & 32'hfffffffe, 3'd2, 1'b0);
+        fail("bench: AHB queue not empty at the ENABLE write");
+      op = make_op(1'b1, ADDR_CTRL, (ctrl_model() & 32'hfffffffe) | 32'(enable), 3'd2, 1'b0);
       ahb_submit(op);
       ahb_wait(op.id);
       if (ahb_time_log[op.id % LOG_SIZE] < write_end - 0.001 || ahb_time_log[op.id % LOG_SIZE] > write_end + 0.001)
-        fail($sformatf("bench: stop write ended at %0.3f ns, planned %0.3f ns", ahb_time_log[op.id % LOG_SIZE],
+        fail($sformatf("bench: ENABLE write ended at %0.3f ns, planned %0.3f ns", ahb_time_log[op.id % LOG_SIZE],
                        write_end));
-      enable_model = 1'b0;
+      enable_model = enable;
+    endtask
+
+    // Poll STREAM_ACTIVE from the stop write on. A read can return 0 only once the edge
+    // before the stop edge has passed, which is what lets firmware count its wait before
+    // a restart from that read.
+    static task stop_seen(input longint stop_edge, output realtime seen_time);
+      logic [31:0] status;
+      for (int i = 0; i < POLL_LIMIT; i++) begin
+        read_status(status);
+        if (status[1] === 1'b0) begin
+          seen_time = $realtime;
+          if (seen_time < clk_edge_time(stop_edge - 1))
+            fail($sformatf("STREAM_ACTIVE read 0 at %0.3f ns, before clk edge %0d of the stop", seen_time,
+                           stop_edge - 1));
+          return;
+        end
+      end
+      fail("STREAM_ACTIVE still set after the stop");
     endtask
 
     // Request the apply of set 1 at frame, to be taken by the stop, so the marker never comes
@@ -1663,15 +1692,22 @@ module rsse_tb;
       note("check APPLY_PENDING reads 1 while the apply waits for a marker");
     endtask
 
-    // Stream a stop case and stop the stream at the edge after its last line
+    // Stream a stop case and stop the stream at the edge after its last line, or a
+    // restart case, stopped at its first stopped line and restarted after its last
     static task run_stop_case(input string name);
       longint start_edge;
       longint stop_edge;
+      longint restart_edge;
       realtime write_end;
+      realtime restart_write_end;
+      realtime seen_time;
+      real wait_cycles;
       logic [31:0] status;
       bit toggle_before;
       bit toggle_after;
       int empty;
+      int stop_cycle;
+      int restart_cycle;
 
       load_case(name);
       quiet_stream();
@@ -1681,17 +1717,67 @@ module rsse_tb;
       start_stream();
       if (case_apply_mode != 0)
         tap_set_bit(toggle_before);
-      plan_stop(clk_edge + 16 + (case_apply_mode != 0 ? case_apply_cycle : 0), start_edge, write_end);
-      stop_edge = start_edge + case_cycles;
+      // Find the stopped lines of a restart case
+      stop_cycle = 0;
+      while (stop_cycle < case_cycles && !case_in[stop_cycle][18])
+        stop_cycle++;
+      restart_cycle = -1;
+      if (stop_cycle < case_cycles) begin
+        restart_cycle = stop_cycle;
+        while (restart_cycle < case_cycles && case_in[restart_cycle][18])
+          restart_cycle++;
+        if (restart_cycle == case_cycles || case_apply_mode != 0)
+          fail($sformatf("bench: restart case %s has no line after its stop, or an apply", name));
+        for (int i = restart_cycle; i < case_cycles; i++)
+          if (case_in[i][18])
+            fail($sformatf("bench: restart case %s stops twice", name));
+      end
+      plan_stop(clk_edge + 16 + (case_apply_mode != 0 ? case_apply_cycle : 0), stop_cycle, restart_cycle,
+                start_edge, write_end, restart_write_end);
+      stop_edge = start_edge + stop_cycle;
+      restart_edge = start_edge + restart_cycle;
       empty = 0;
-      while (empty < case_cycles && !case_in[case_cycles - 1 - empty][16])
+      while (empty < stop_cycle && !case_in[stop_cycle - 1 - empty][16])
         empty++;
       queue_case(start_edge);
       note($sformatf("check stop of case %s: ENABLE cleared at %0.3f ns, first sample dropped at edge %0d, %0d empty cycles after the last sample",
                      name, write_end, stop_edge, empty));
       if (case_apply_mode != 0)
         request_pending_apply(start_edge);
-      write_stop(write_end);
+
+      // Offer random samples in the stopped lines, none of which may be taken
+      if (restart_cycle >= 0) begin
+        for (int i = stop_cycle; i < restart_cycle; i++) begin
+          offer_queue[i].valid = 1'b1;
+          offer_queue[i].frame = random_next() & 1;
+          offer_queue[i].data = random_next();
+          offer_queue[i].known = 1'b0;
+        end
+        note($sformatf("check restart of case %s: ENABLE set at %0.3f ns, first sample taken at edge %0d, %0d cycles after the stop",
+                       name, restart_write_end, restart_edge, restart_edge - stop_edge));
+      end
+      write_enable_at(1'b0, write_end);
+
+      if (restart_cycle >= 0) begin
+        wait_edge(stop_edge - 2);
+        if (offer_queue.size() != case_cycles - stop_cycle)
+          fail("bench: case lines out of step at the stop");
+        stream_belief = STREAM_OFF;
+        stop_seen(stop_edge, seen_time);
+        wait_cycles = (restart_write_end - 2.0 * HCLK_PERIOD_NS - seen_time) / clk_period_ns;
+        if (wait_cycles > restart_edge - stop_edge - 3)
+          fail($sformatf("restart write starts %0.1f cycles after STREAM_ACTIVE read 0, more than the restart distance %0d less 3",
+                         wait_cycles, restart_edge - stop_edge));
+        note($sformatf("check STREAM_ACTIVE read 0 after the stop, %0.1f cycles before the restart write starts",
+                       wait_cycles));
+        write_enable_at(1'b1, restart_write_end);
+        wait_edge(restart_edge - 2);
+        stream_belief = STREAM_ON;
+        finish_case();
+        stop_stream();
+        check_counters(name);
+        return;
+      end
 
       // Offer samples from the stop edge on, none of which may be taken
       wait_edge(stop_edge - 2);
@@ -1729,6 +1815,10 @@ module rsse_tb;
       run_stop_case("stop_front_62");
       run_stop_case("stop_front_63");
       run_stop_case("stop_apply");
+      run_stop_case("restart_front_127");
+      run_stop_case("restart_front_126");
+      run_stop_case("restart_64");
+      run_stop_case("restart_63");
     endtask
 
     // Run SYMBOL_COUNT past 16 bits. hresetn leaves the counters running, so
