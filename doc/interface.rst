@@ -186,6 +186,23 @@ negative LLR, which are inverted. For example -5 is ``0x3B`` in two's
 complement and ``0x25`` in sign and magnitude. Bit 5 is the decided bit in
 both formats. A cycle with ``llr_valid`` low carries 0 in both formats.
 
+Stream stop and restart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When you clear ``ENABLE``, every sample taken before the stop still leaves at
+its time, with the pair that it would have had if the stream had gone on
+without samples. This holds only if the stream is not started again too soon.
+After ``STATUS.STREAM_ACTIVE`` has read 0, wait at least 124 ``clk`` cycles
+before you start the write that sets ``ENABLE`` again. A sooner restart can
+change the last pairs before the stop, though never the pairs of the new
+stream. :doc:`specification` (Stop and restart) gives the exact condition,
+counted in edges from the stop, and what a sooner restart changes.
+
+The wait follows from that condition. ``STREAM_ACTIVE`` reads 0 only after the
+edge before the stop edge, and the stream restarts 3 edges after the first
+``clk`` edge that follows the end of the ``ENABLE`` write, so a wait of 124
+cycles gives a restart at least 127 edges after the stop.
+
 AHB-Lite slave
 --------------
 
@@ -388,7 +405,8 @@ Change the format only with the stream stopped and drained:
 
 1. Write ``CTRL`` with ``ENABLE`` = 0, keeping ``SHIFT`` and ``LLR_SM``.
 2. Poll ``STATUS.STREAM_ACTIVE`` until it is 0, then wait at least 266 ``clk``
-   cycles, so that the last pair has left.
+   cycles, so that the last pair has left. This also covers the wait before a
+   restart (see `Stream stop and restart`_).
 3. Apply the set with the new ``LLR_SM`` as in the procedure above. It is
    taken at once, whatever ``AT_FRAME`` says.
 4. Write ``CTRL`` with ``ENABLE`` = 1 and the new ``LLR_SM``.
@@ -514,8 +532,8 @@ after ``hresetn`` rises is served normally.
 When ``ENABLE`` is set, or an apply is taken while the stream is not active,
 the stream starts once the ``clk`` side has been idle for 6 cycles with a
 stable tap set. ``STATUS.STREAM_ACTIVE`` shows when it has started. Clearing
-``ENABLE`` stops the stream after the synchronizer's delay of 2 to 3 cycles;
-samples already taken still leave normally.
+``ENABLE`` stops the stream after the synchronizer's delay of 2 to 3 cycles,
+and the samples already taken leave as `Stream stop and restart`_ describes.
 
 Reset in the cycle of a take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

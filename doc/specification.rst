@@ -178,8 +178,11 @@ window's best state *b*, the second its second state *b'*, and the seed
 difference is
 min(((*M*\ :sub:`b'` - *M*\ :sub:`b`) mod 2\ :sup:`16`) >> *S*, 15), with the
 ``SHIFT`` of the step that made those metrics (the last step at or before the
-slot). In a slot outside an active stream the path metrics are 0, so a window
-end there gives *b* = 0, *b'* = 1 and a seed difference of 0.
+slot). A slot belongs to the active stream when a sample offered in it would be
+taken. A window end in a slot outside the active stream keeps the order and
+seed difference of the last slot of the stream before it, although the path
+metrics there are 0. Before the first stream after ``rst_n`` it gives *b* = 0,
+*b'* = 1 and a seed difference of 0.
 
 Traceback
 ---------
@@ -240,6 +243,39 @@ pair and, where ``LLR_SM`` is 1, inverts bits 4:1 of each LLR whose bit 5 is
 1, which gives sign and magnitude because 2 *d* + 1 is odd. An empty slot
 gives 0 in both formats. :doc:`interface` (LLR formats, Format change) gives
 the bits and the outcome of a change in mid-stream.
+
+Stop and restart
+----------------
+
+Let the stop edge *T* be the first edge at which an offered sample is no
+longer taken after ``ENABLE`` is cleared, and the restart edge *R* the first
+edge after it at which one is taken again. The last sample *n* before the stop
+is taken at edge *e0* + 64 *V* + *p*, in slot *p* of window *V*, and *d* empty
+cycles follow it, so *T* = *e0* + 64 *V* + *p* + 1 + *d*.
+
+Every sample *n* - *k* (*k* = 0, 1, ...) leaves 266 cycles after its edge with
+the pair that it would have if the stream had gone on with empty slots, when
+
+.. math::
+
+   R - T \ge 127 - p - d
+
+that is, when the slot of *R* lies in window *V* + 2 or later. The least restart distance
+that meets this for every *p* and *d* is *R* - *T* = 127. The samples taken
+from *R* on form a new stream (see Start of a stream), and their pairs do not
+depend on the samples before the stop, however soon *R* comes.
+
+The condition follows from the window ends. The pass that decides window *V*
+starts from the order of the last slot of window *V* + 1. While the stream is
+stopped, that order is the one kept from the last slot before the stop, which
+is what the stream continued with empty slots gives. The new stream reorders
+its metrics from slot *R* - *e0* on. If *R* comes sooner than the condition
+allows, the pass that decides window *V* starts from the new stream's order
+and runs through the new stream's decisions in window *V* + 1, if any, into
+window *V*. The last pairs before the stop then depend on the samples taken
+after *R*. If the slot of *R* is still in window *V*, the pass that decides
+window *V* - 1 changes in the same way. The reference model gives these pairs
+too, but firmware must not rely on them.
 
 Latency
 -------
