@@ -675,7 +675,8 @@ def main(argv=None):
     parser.add_argument("--out", default=str(Path(__file__).resolve().parents[1] / "tests" / "cases"))
     parser.add_argument("--only", nargs="*", help="case names to write")
     parser.add_argument("--primed-stop", action="store_true",
-                        help="write the pairs of revision 1's stop instead (stop cases only)")
+                        help="write the pairs of a stop that primes the window ends, as the RTL"
+                             " did before it kept their order (stop cases only)")
     arguments = parser.parse_args(argv)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)

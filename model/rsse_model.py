@@ -462,7 +462,8 @@ def stop_lines(prefix, words):
 
 def simulate_case(case, primed_stop=False):
     """Pairs of a case. A stop leaves every pair as the stream continued with empty
-    slots would; primed_stop gives revision 1's pairs, which a stop changes."""
+    slots would; primed_stop gives the pairs of the RTL before it kept the
+    window-end order through a stop, which such a stop changes."""
     if case["apply_mode"] in STOPPED_APPLIES:
         return simulate_stopped(case["cycles"], case["phase"], case["tap_set0"],
                                 case["tap_set1"], case["apply_cycle"], case["version"])

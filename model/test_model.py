@@ -563,7 +563,7 @@ def test_stop_case_shape(name):
 
 
 def primed_difference(case):
-    """Pairs that revision 1's stop changes, by index."""
+    """Pairs that a priming stop changes, by index."""
     kept = model.output_words(model.simulate_case(case))
     primed = model.output_words(model.simulate_case(case, primed_stop=True))
     assert len(kept) == len(primed)
@@ -572,7 +572,7 @@ def primed_difference(case):
 
 @pytest.mark.parametrize("name", STOP_CASE_NAMES)
 def test_primed_stop_changes_pairs_only_up_to_two_windows(name):
-    print(f"{name}: revision 1's stop against the rule")
+    print(f"{name}: a priming stop against the rule")
     case = model.load_case(CASE_DIR / name)
     cycles = case["cycles"]
     last_slot = case["phase"] + last_valid_cycle(cycles)
@@ -587,7 +587,7 @@ def test_primed_stop_changes_pairs_only_up_to_two_windows(name):
 
 
 def test_primed_stop_decides_the_last_sample_as_state_0():
-    print("revision 1's stop: the last pair is +1, +31 whatever the samples say")
+    print("a priming stop: the last pair is +1, +31 whatever the samples say")
     tap_set = model.TapSet(CLEAN_PROFILE, 2)
     symbols, samples = noisy_stream(91, 400, 12, tap_set.taps)
     cycles = make_cycles(samples, [1] * 400)
