@@ -783,7 +783,7 @@
        run_stop_case("restart_front_127");
        run_stop_case("restart_front_126");
        run_stop_case("restart_64");
-@@ -1843,7 +2056,7 @@
+@@ -1845,7 +2058,7 @@
      static task test_reset(input int kind);
        int last_delay;
        load_sets();
@@ -792,7 +792,7 @@
        mid_stream_reset(kind);
  
        // Dry run for the phase names, then one reset per point
-@@ -1866,8 +2079,8 @@
+@@ -1868,8 +2081,8 @@
  
      static task test_reset_random();
        load_sets();
@@ -803,7 +803,7 @@
        mid_stream_reset(RESET_BOTH);
      endtask
  
-@@ -1876,7 +2089,7 @@
+@@ -1878,7 +2091,7 @@
        ahb_op_t op;
        logic [15:0] taps [0:31];
        load_case(case_a);
@@ -812,7 +812,7 @@
        check_taps("taps before the resets");
  
        // Write in the first cycle after hresetn, with a write offered during reset
-@@ -1915,6 +2128,7 @@
+@@ -1917,6 +2130,7 @@
        if (value !== {16'd0, tap_model[3]})
          fail($sformatf("read of TAP[3] in the second cycle after hresetn gave 0x%08h", value));
        note("check read of ID in the first cycle after hresetn, and of TAP[3] after it");
@@ -820,7 +820,7 @@
  
        // Restore the taps of set A
        taps = case_taps[0];
-@@ -1941,7 +2155,7 @@
+@@ -1943,7 +2157,7 @@
        random_traffic = 1'b1;
        wait_clk(100);
        pulse_reset(RESET_CLK, STREAM_ON);
@@ -829,7 +829,7 @@
        wait_edge(e0_edge + FIRST_TAKE - 2);
        random_traffic = 1'b0;
        finish_case();
-@@ -2002,6 +2216,7 @@
+@@ -2004,6 +2218,7 @@
        value = random_next();
        ahb_write(ADDR_CTRL, lane_data(ADDR_CTRL, 3'd0, {24'd0, value[7:3], 3'b000}), 3'd0);
        shift_model = value[7:4];
@@ -837,7 +837,7 @@
        at_frame_model = 1'b0;
        shift_known = 1'b1;
        for (int lane = 1; lane < 4; lane++)
-@@ -2040,7 +2255,7 @@
+@@ -2042,7 +2257,7 @@
        for (int s = 3; s < 8; s++) begin
          ahb_read(ADDR_ID, value, 3'(s), 1'b1);
          ahb_read(tap_addr(0), value, 3'(s), 1'b1);
@@ -846,7 +846,7 @@
          ahb_write(tap_addr(s), random_next(), 3'(s), 1'b1);
        end
        note("check hsize 3 to 7: ERROR on mapped registers");
-@@ -2140,39 +2355,41 @@
+@@ -2142,39 +2357,41 @@
        end
        check_taps("transfers held behind another slave's wait states");
  
@@ -898,7 +898,7 @@
        random_traffic = 1'b0;
        poll_status(0, 1'b0, POLL_LIMIT, "apply taken once ENABLE stopped the stream");
        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL after ENABLE cleared while pending");
-@@ -2185,7 +2402,7 @@
+@@ -2187,7 +2404,7 @@
        check_counters("counters with random traffic");
  
        // The taps taken then are the registers, so the case runs without a new apply
@@ -907,7 +907,7 @@
      endtask
  
    endclass
-@@ -2207,6 +2424,10 @@
+@@ -2209,6 +2426,10 @@
        case_a = text;
      if ($value$plusargs("case_b=%s", text))
        case_b = text;
@@ -918,7 +918,7 @@
      if ($value$plusargs("seed=%d", seed))
        random_state = random_state ^ (seed * 32'h9e3779b9);
      if ($value$plusargs("period_ns=%s", text))
-@@ -2235,6 +2456,7 @@
+@@ -2237,6 +2458,7 @@
        "gaps": steps::test_gaps();
        "apply": steps::test_apply();
        "gap_hazards": steps::test_gap_hazards();

@@ -645,8 +645,16 @@ def case_restart_63():
     return restart_case("restart_63", 63, 0, 63, seed=2400)
 
 
+def case_restart_mid_77():
+    return restart_case("restart_mid_77", 30, 20, 77, seed=2500)
+
+
+def case_restart_mid_76():
+    return restart_case("restart_mid_76", 30, 20, 76, seed=2600)
+
+
 RESTART_CASES = [case_restart_front_127, case_restart_front_126, case_restart_64,
-                 case_restart_63]
+                 case_restart_63, case_restart_mid_77, case_restart_mid_76]
 
 
 CASES = [case_workload, case_gaps, case_apply_frame, case_apply_once, case_gap_before,

@@ -23,7 +23,8 @@ R2_CASE_NAMES = ["r2_sign_magnitude", "r2_high_snr_sm", "r2_frame_running", "r2_
 STOP_CASE_NAMES = ["stop_0", "stop_1", "stop_63", "stop_64", "stop_65", "stop_127", "stop_128",
                    "stop_129", "stop_front_62", "stop_front_63", "stop_apply"]
 R2_STOP_CASE_NAMES = ["r2_stop_0", "r2_stop_63"]
-RESTART_CASE_NAMES = ["restart_front_127", "restart_front_126", "restart_64", "restart_63"]
+RESTART_CASE_NAMES = ["restart_front_127", "restart_front_126", "restart_64", "restart_63",
+                      "restart_mid_77", "restart_mid_76"]
 CASE_NAMES = (R1_CASE_NAMES + R2_CASE_NAMES + STOP_CASE_NAMES + R2_STOP_CASE_NAMES +
               RESTART_CASE_NAMES)
 RESTART_DISTANCE = 127
@@ -638,8 +639,9 @@ def test_restart_case_against_the_rule(name):
     last = last_valid_cycle(cycles[:stop])
     assert restart - stop == int(name.rsplit("_", 1)[1])
     assert cycles[restart][0] == 1
-    assert (case["phase"] + last) % model.WINDOW == (0 if "front" in name else model.WINDOW - 1)
-    assert last == stop - 1
+    position, delay = (0, 0) if "front" in name else (30, 20) if "mid" in name else (63, 0)
+    assert (case["phase"] + last) % model.WINDOW == position
+    assert stop - 1 - last == delay
     before, after = restart_reference(cycles, case["phase"], case["tap_set0"], (stop, restart))
     produced = model.output_words(model.simulate_case(case))
     assert produced[len(before):] == after

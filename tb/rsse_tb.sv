@@ -1819,6 +1819,8 @@ module rsse_tb;
       run_stop_case("restart_front_126");
       run_stop_case("restart_64");
       run_stop_case("restart_63");
+      run_stop_case("restart_mid_77");
+      run_stop_case("restart_mid_76");
     endtask
 
     // Run SYMBOL_COUNT past 16 bits. hresetn leaves the counters running, so
