@@ -260,10 +260,10 @@ the pair that it would have if the stream had gone on with empty slots, when
 
    R - T \ge 127 - p - d
 
-that is, when the slot of *R* lies in window *V* + 2 or later. The least restart distance
-that meets this for every *p* and *d* is *R* - *T* = 127. The samples taken
-from *R* on form a new stream (see Start of a stream), and their pairs do not
-depend on the samples before the stop, however soon *R* comes.
+that is, when the slot of *R* lies in window *V* + 2 or later. The least
+restart distance that meets this for every *p* and *d* is *R* - *T* = 127. The
+samples taken from *R* on form a new stream (see Start of a stream), and their
+pairs do not depend on the samples before the stop, however soon *R* comes.
 
 The condition follows from the window ends. The pass that decides window *V*
 starts from the order of the last slot of window *V* + 1. While the stream is
