@@ -66,3 +66,4 @@ release-2.0-rsse-eco,2026-12-24,ffee985,sign-off rsse_eco --release (whole),0.57
 release-2.0-rsse-r2,2026-12-24,ffee985,sign-off rsse_r2 --release (whole),0.617,0.00,0.070,0,0,424501,,"SIGNOFF PASS rsse_r2: 31 passed, release true; frozen base layers, clock tree, ports, pins, outline, met4, via3, met5: 0 changes"
 release-2.0-rsse-eco-r2,2026-12-24,ffee985,sign-off rsse_eco_r2 --release (whole),0.576,0.00,0.049,0,0,425130,,"SIGNOFF PASS rsse_eco_r2: 31 passed, release true; frozen 0 changes as for rsse_r2"
 stop-1,2026-12-24,28e33eb,RTL bench,,,,,,,,"stop run fails on the RTL of both revisions (stop_0 pair 228: I -31 Q 17 expected, I -21 Q 31 got); the last pair after a stop within 126 - p empty cycles is I +1 Q +31; model of the present stop matches RTL and both revision-1 netlists bit for bit; proposed one-flop change in rsse_trellis passes all 12 runs of both revisions on scratch copies"
+stop-2,2026-12-24,51bfa67,RTL bench,,,,,,,,"window-end order kept through a stop (b5836f5); bench and bench-r2 pass with 17 and 19 stop and restart cases bit for bit, coverage 100% lines and branches, mutants 30 of 30 and 19 of 20 (r1), 30 of 30 and 20 of 20 (r2); restart rule R - T >= 127 - p - d checked at and one cycle below the least distance at three positions; stop run passes at gate level on the rebuilt revision-1 netlists; the reverted RTL fails stop_0 pair 228"

@@ -185,14 +185,12 @@ and `eco/tb.patch`, applied to a copy.
   differs only before the first clock edge inside a reset, in both
   revisions. Two other mutant draws on revision 2 left eleven survivors in
   revision-1 logic that no test was written for (`runs/r2-bench-2.rst`).
-- A stream stopped less than 128 cycles after its last sample changes up to
-  four of the last pairs in both revisions, and the last pair always leaves
-  as I +1 and Q +31, whatever the sample. The bench run `stop` fails on the
-  RTL of both revisions. A one-flop change to `rsse_trellis` that keeps the
-  window-end ordering through a stop passes every bench run of both
-  revisions on a scratch copy, and waits for a decision because it forces a
-  rebuild of all four layouts (run record stop-1, `runs/stop-1.rst`). The
-  interface page still says only that such samples leave normally.
+- A restart sooner than the interface page allows (section Stream stop and
+  restart) can change the last pairs before a stop. The bench checks the
+  least restart distance, and one cycle below it, at three positions of the
+  last sample only, and a stop or restart whose `CTRL` write ends within
+  1 ns of a `clk` edge is not simulated (run record stop-2,
+  `runs/stop-2.rst`).
 - A reset asserted inside the setup and hold window of the tap copy's edge
   (R18) is specified but not simulated, and the bench asserts `rst_n` in the
   cycle of a take only for a take at a frame marker.
