@@ -70,6 +70,12 @@ signoff_validate = $(SIGNOFF) validate signoff/$(1).toml
 handoff_run = $(2) FLOW_BUILD=$(BUILD) FLOW_SRAM_LIB=$(SRAM_VIEW) FLOW_SRAM_LEF=$(SRAM_LEF) THREADS=$(THREADS) \
 	$(PNR) -exit $(1) > $(3) 2>&1
 
-# Read-back of hand-off views in the chip-level timers: $(1) views, $(2) GDS log, $(3) functional SDC, $(4) shift SDC
+# Hand-off parasitics of one corner, extracted from the routed DEF by the extractor that sign-off runs. The
+# router's own extraction gave 7.7% more wire capacitance at ss than sign-off's. $(1) settings, $(2) log
+handoff_extract_run = $(1) FLOW_SRAM_LEF=$(SRAM_LEF) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl \
+	> $(2) 2>&1
+
+# Read-back of hand-off views in the chip-level timers: $(1) views, $(2) GDS log, $(3) functional SDC, $(4) shift SDC,
+# $(5) sign-off run of the database, $(6) its DEF
 handoff_check_run = HANDOFF_MACRO_TIMER="$(OPENROAD) -no_splash -exit" HANDOFF_TIMER="$(STA) -no_splash -exit" \
-	HANDOFF_SRAM_LIB=$(SRAM_VIEW) THREADS=$(THREADS) tclsh flow/handoff_check.tcl $(1) $(2) $(3) $(4)
+	HANDOFF_SRAM_LIB=$(SRAM_VIEW) THREADS=$(THREADS) tclsh flow/handoff_check.tcl $(1) $(2) $(3) $(4) $(5) $(6)
