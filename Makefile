@@ -118,33 +118,45 @@ $(BUILD)/eco/final.gds: $(BUILD)/stamps/eco_gds.sum
 	@tail -4 $(BUILD)/eco/final.gds.log
 
 # Hand-off views of the routed databases, the base one and the ECO's, each in a folder of its own. Each
-# corner's timing model comes from a session of its own, and every make of a target reads the views back.
+# corner's parasitics and timing model come from sessions of their own, and every make of a target reads the
+# views back and compares their port slack with the database's sign-off run.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SCRIPTS := flow/handoff_settings.tcl flow/abstract.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff.tcl
 ECO_BUILD ?= $(BUILD)/eco
 ECO_FUNC_SDC ?= constraints/eco_func.sdc
 ECO_SHIFT_SDC ?= constraints/eco_shift.sdc
+SIGNOFF_OUT ?= $(BUILD)/signoff
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff_eco
+R2_SIGNOFF_OUT ?= $(BUILD)/signoff_r2
+ECO_R2_SIGNOFF_OUT ?= $(BUILD)/signoff_eco_r2
 
 # Hand-off session: $(1) views, $(2) database folder, $(3) script, $(4) log, $(5) more settings
 handoff_session = $(call handoff_run,flow/$(3).tcl,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) $(5),$(HANDOFF)/$(1)/work/$(4).log) \
 	|| { tail -20 $(HANDOFF)/$(1)/work/$(4).log; exit 1; }
 
-# Views of one database and their read-back: $(1) name, $(2) folder of final.odb and final.gds, $(3) functional
-# SDC, $(4) shift SDC. The scan chain description has a session and a stamp of its own, so that a change to
-# its script leaves the timing models as they are.
+# Extraction session of one corner: $(1) views, $(2) database folder, $(3) corner
+handoff_extraction = $(call handoff_extract_run,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=$(3),$(HANDOFF)/$(1)/work/parasitics_$(3).log) \
+	|| { tail -20 $(HANDOFF)/$(1)/work/parasitics_$(3).log; exit 1; }
+
+# Views of one database and their read-back: $(1) name, $(2) folder of final.odb, final.def and final.gds, $(3)
+# functional SDC, $(4) shift SDC, $(5) the database's sign-off run. The scan chain description has a session and
+# a stamp of its own, so that a change to its script leaves the timing models as they are.
 define handoff_views
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 $(BUILD)/stamps/handoff_$(1).sum: $(HANDOFF_SCRIPTS) $(FLOW_COMMON) $(3) $(4) \
-	$(SRAM_VIEW) $(2)/final.odb $(2)/final.gds FORCE
-	$$(call stamp,$(call handoff_run,SCRIPT,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1),LOG))
+	$(SRAM_VIEW) $(SRAM_LEF) $(2)/final.odb $(2)/final.def $(2)/final.gds FORCE
+	$$(call stamp,$(call handoff_run,SCRIPT,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1),LOG) $(call handoff_extract_run,HANDOFF_DB=$(2),LOG))
 $$(HANDOFF_VIEWS_$(1)) &: $(BUILD)/stamps/handoff_$(1).sum
 	@mkdir -p $(HANDOFF)/$(1)/work
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(TOP).gds
 	$(call handoff_session,$(1),$(2),abstract,abstract)
 	@tail -1 $(HANDOFF)/$(1)/work/abstract.log
-	$(call handoff_session,$(1),$(2),handoff_spef,parasitics)
+	$(call handoff_extraction,$(1),$(2),ss)
+	$(call handoff_extraction,$(1),$(2),tt)
+	$(call handoff_extraction,$(1),$(2),ff)
+	@grep -h "^Wrote" $(HANDOFF)/$(1)/work/parasitics_*.log
 	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_func,HANDOFF_MODE=func HANDOFF_SDC=$(3))
 	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_shift,HANDOFF_MODE=shift HANDOFF_SDC=$(4))
 	$(call handoff_session,$(1),$(2),handoff,ss,HANDOFF_CORNER=ss)
@@ -157,12 +169,12 @@ $(HANDOFF)/$(1)/$(TOP)_scan.stil: $(BUILD)/stamps/handoff_scan_$(1).sum
 	$(call handoff_session,$(1),$(2),handoff_scan,scan)
 	@tail -1 $(HANDOFF)/$(1)/work/scan.log
 handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/$(TOP)_scan.stil
-	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4))
+	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4),$(5),$(2)/final.def)
 endef
-$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc))
-$(eval $(call handoff_views,eco,$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC)))
-$(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc))
-$(eval $(call handoff_views,eco_r2,$(BUILD)/eco_r2,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC)))
+$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT)))
+$(eval $(call handoff_views,eco,$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_SIGNOFF_OUT)))
+$(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc,$(R2_SIGNOFF_OUT)))
+$(eval $(call handoff_views,eco_r2,$(BUILD)/eco_r2,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_R2_SIGNOFF_OUT)))
 handoff: handoff-base handoff-eco handoff-r2 handoff-eco_r2
 
 # Timing at the slow and fast corners of the functional mode
@@ -384,16 +396,12 @@ check-floorplan-built:
 $(addprefix check-targets-,$(TARGET_PARTS)):
 	$(call targets_run,$(BUILD)/final.def,$(@:check-targets-%=%),$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(CHECK_PARASITICS),$(BUILD)/checks/targets_$(@:check-targets-%=%))
 check-handoff-base:
-	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc)
+	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(BUILD)/final.def)
 
 # Sign-off from a clean build: the four databases (revision 1 and revision 2 of each stepping) are signed off
 # two at a time, four jobs each, because four side by side ran out of memory in the routing check. Then the
 # project's own checks run on each routed database, and the hand-off views of all four are built and read
 # back. Every part runs, and the make fails if any part failed.
-SIGNOFF_OUT ?= $(BUILD)/signoff
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff_eco
-R2_SIGNOFF_OUT ?= $(BUILD)/signoff_r2
-ECO_R2_SIGNOFF_OUT ?= $(BUILD)/signoff_eco_r2
 SIGNOFF_FLAGS ?=
 signoff: SIGNOFF_JOBS = 4
 signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/images/eco.png r2 eco-r2 $(R2_NETLIST) \

@@ -1,19 +1,20 @@
 # Hand-off view checks
 
-if {[llength $argv] != 4} {
-    puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER GDS_LOG FUNC_SDC SHIFT_SDC"
+if {[llength $argv] != 6} {
+    puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER GDS_LOG FUNC_SDC SHIFT_SDC SIGNOFF_RUN DEF"
     exit 2
 }
-lassign $argv folder gds_log func_sdc shift_sdc
+lassign $argv folder gds_log func_sdc shift_sdc signoff_run def
 source flow/settings.tcl
 source flow/handoff_settings.tcl
 set modes [list func $func_sdc shift $shift_sdc]
 set views [dict map {corner lib} $handoff_corners { regexp {__(\w+)\.lib$} $lib -> view; set view }]
 set faults 0
 
-# Slack of a port path may differ between the two readings by as much as the clock arrivals at their
-# reference registers differ, because sign-off picks the reference register at each corner alone and the
-# hand-off SDC picks one register for all three, and by this much more (ns) for rounding.
+# Slack of a port path from the hand-off SDC may differ from sign-off's, and from the project's constraints
+# read back, by as much as the clock arrivals at their reference registers differ, because sign-off picks
+# the reference register at each corner alone and the hand-off SDC picks one register for all three. It may
+# differ by this much more (ns) for rounding, and the project's constraints by this much alone.
 set slack_tolerance 0.001
 
 proc check {view ok text} {
@@ -208,11 +209,111 @@ foreach {mode strap} {func 0 shift 1} {
         "the block's SDC without its driving cells"
 }
 
+# Sign-off's port slack against the read-back, for every interface, mode and corner. Sign-off's timer facts
+# hold the worst path into each endpoint, so an input interface's figure there is the worst of the
+# endpoints whose worst path starts at one of its ports. The read-back's worst endpoint must be one of them,
+# or sign-off's figure could hide a worse path behind another start.
+set interfaces {
+    sym_in   input  {sym_valid sym_frame sym_data}
+    llr_out  output {llr_valid llr_frame llr_data}
+    ahb_in   input  {hsel haddr htrans hwrite hsize hwdata hready}
+    ahb_out  output {hreadyout hrdata hresp}
+    scan_in  input  {scan_in scan_en scan_mode}
+    scan_out output {scan_out}
+}
+set roles {input {max setup min hold} output {max {output setup} min {output hold}}}
+
+# Read one mode and corner of sign-off's timer facts, and stop on a line that cannot be read or a file that
+# does not end
+proc signoff_facts {file} {
+    set facts {}
+    set ended 0
+    foreach line [split [slurp $file] "\n"] {
+        set fields [split $line "\t"]
+        switch -- [lindex $fields 0] {
+            slack {
+                lassign $fields - delay role - slack end start
+                if {[llength $fields] != 7 || $delay ni {max min} || ![string is double -strict $slack]} {
+                    error "unreadable line in $file: $line"
+                }
+                dict set facts ends $delay $role $end [list $slack $start]
+            }
+            reference {
+                if {[llength $fields] != 4} { error "unreadable line in $file: $line" }
+                dict set facts reference [lindex $fields 1] [lindex $fields 2]
+            }
+            worst {
+                if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} { error "unreadable line in $file: $line" }
+                dict set facts worst [lindex $fields 1] [lindex $fields 2]
+            }
+            end { set ended 1 }
+        }
+    }
+    if {!$ended} { error "$file ends early" }
+    return $facts
+}
+
+# Worst path of an interface in sign-off's facts, as slack, start and end, or nothing
+proc signoff_worst {facts delay role side ports} {
+    set worst {}
+    if {![dict exists $facts ends $delay $role]} { return {} }
+    dict for {end entry} [dict get $facts ends $delay $role] {
+        lassign $entry slack start
+        set port [regsub {\[\d+\]$} [expr {$side eq "input" ? $start : $end}] {}]
+        if {$port ni $ports} continue
+        if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack $start $end] }
+    }
+    return $worst
+}
+
+# Take sign-off's facts only from a run that judged this layout, and check them against the run's figures
+set signoff {}
+set report $signoff_run/report.json
+if {[catch {
+    package require json
+    set run [json::json2dict [slurp $report]]
+    set sum [lindex [exec sha256sum $def] 0]
+    set judged ""
+    dict for {path value} [dict get $run inputs] {
+        if {[file normalize $path] eq [file normalize $def]} { set judged $value }
+    }
+    check signoff [expr {$judged eq $sum}] "$report is of $def as it stands ([string range $sum 0 11])"
+} message]} {
+    check signoff 0 "no readable report of a sign-off run: $message"
+    set run {}
+}
+foreach {mode sdc} $modes {
+    dict for {corner view} $views {
+        set file $signoff_run/timing/$mode/$view/sta.tsv
+        if {[catch {
+            set facts [signoff_facts $file]
+            foreach {delay kind} {max setup min hold} {
+                set figure [dict get $run figures ${kind}_slack_${mode}_${view}_ns]
+                if {abs($figure - [dict get $facts worst $delay]) > 1e-6} {
+                    error "worst $kind slack [dict get $facts worst $delay] against $figure in $report"
+                }
+            }
+            dict set signoff $mode $corner $facts
+        } message]} {
+            check signoff_${mode}_$corner 0 "sign-off's timer facts: $message"
+        }
+    }
+}
+
 # Read the views back in the chip-level timers: the block as a macro, and each mode and corner from the
 # netlist, once with the hand-off SDC and once with the project's constraints as sign-off reads them
 set readback $folder/work/readback
 file delete -force $readback
 file mkdir $readback
+foreach {mode sdc} $modes {
+    foreach corner [dict keys $views] {
+        set out [open $readback/signoff_${mode}_$corner.txt w]
+        if {[dict exists $signoff $mode $corner reference]} {
+            dict for {clock pin} [dict get $signoff $mode $corner reference] { puts $out [list $clock $pin] }
+        }
+        close $out
+    }
+}
 set settings "env HANDOFF_VIEWS=$folder HANDOFF_SRAM_LIB=$::env(HANDOFF_SRAM_LIB)"
 set sessions [list macro "$settings HANDOFF_RESULT=$readback/macro.txt $::env(HANDOFF_MACRO_TIMER) flow/handoff_macro.tcl" $readback/macro.log]
 foreach {mode sdc} $modes {
@@ -220,6 +321,7 @@ foreach {mode sdc} $modes {
         foreach {from file} [list handoff $folder/rsse_$mode.sdc project $sdc] {
             set name ${mode}_${corner}_$from
             lappend sessions $name "$settings HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_SDC=$file HANDOFF_FROM=$from \
+                HANDOFF_SIGNOFF_REFERENCES=$readback/signoff_${mode}_$corner.txt \
                 HANDOFF_RESULT=$readback/$name.txt $::env(HANDOFF_TIMER) flow/handoff_timing.tcl" $readback/$name.log
         }
     }
@@ -271,10 +373,11 @@ foreach {mode sdc} $modes {
             foreach line [split [string trim [slurp $file]] "\n"] {
                 if {[lindex $line 0] eq "latency"} {
                     dict set readings $mode $corner $from latency [lindex $line 1] [lrange $line 2 3]
-                } elseif {[lindex $line 0] eq "reference"} {
-                    dict set readings $mode $corner $from reference [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
+                } elseif {[lindex $line 0] in {reference signoff_reference}} {
+                    dict set readings $mode $corner $from [lindex $line 0] [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
                 } else {
                     dict set readings $mode $corner $from slack [lindex $line 1] [lindex $line 2] [lindex $line 3]
+                    dict set readings $mode $corner $from path [lindex $line 1] [lindex $line 2] [lrange $line 4 5]
                 }
             }
         }
@@ -334,6 +437,77 @@ foreach {mode sdc} $modes {
                  $allowed $apart $slack_tolerance $worst]
         check ${mode}_$corner [expr {[lindex $constraints 0] eq [lindex $constraints 1]}] \
             "constraints as the timer holds them equal the project's, but for the reference registers"
+    }
+}
+
+puts "\nPort paths against sign-off: worst slack of each interface (ns), from sign-off's run, from the hand-off SDC\
+      and from the project's constraints as sign-off reads them"
+puts [format "  %-6s %-6s %-9s %-5s %9s %9s %8s %8s %9s %8s %8s" mode corner interface delay sign-off hand-off diff allowed project diff allowed]
+foreach {mode sdc} $modes {
+    foreach corner [dict keys $views] {
+        if {![dict exists $signoff $mode $corner] || ![dict exists $readings $mode $corner handoff]
+            || ![dict exists $readings $mode $corner project]} {
+            check signoff_${mode}_$corner 0 "sign-off's facts and both readings"
+            continue
+        }
+        set facts [dict get $signoff $mode $corner]
+        set reading [dict get $readings $mode $corner]
+        # How far each reading's references lie from sign-off's, both timed in that reading's session
+        set allowed {}
+        foreach from {handoff project} {
+            set apart 0.0
+            set references 0
+            foreach clock {clk hclk} {
+                if {![dict exists $reading $from reference $clock] || ![dict exists $reading $from signoff_reference $clock]} continue
+                incr references
+                dict for {pin arrivals} [dict get $reading $from reference $clock] {
+                    dict for {other others} [dict get $reading $from signoff_reference $clock] {
+                        foreach a $arrivals b $others { set apart [expr {max($apart, abs($a - $b))}] }
+                    }
+                }
+            }
+            check signoff_${mode}_$corner [expr {$references == 2}] "sign-off's reference registers of clk and hclk timed in the $from reading"
+            dict set allowed $from [expr {$apart + $slack_tolerance}]
+        }
+        set misses {}
+        set project_misses {}
+        set hidden {}
+        foreach {interface side ports} $interfaces {
+            foreach delay {max min} {
+                set role [dict get $roles $side $delay]
+                set theirs [signoff_worst $facts $delay $role $side $ports]
+                if {![llength $theirs] || ![dict exists $reading handoff slack $interface $delay]
+                    || ![dict exists $reading project slack $interface $delay]} {
+                    lappend misses "$interface $delay missing"
+                    continue
+                }
+                set slack [lindex $theirs 0]
+                set handoff [dict get $reading handoff slack $interface $delay]
+                set project [dict get $reading project slack $interface $delay]
+                if {$side eq "input"} {
+                    set end [lindex [dict get $reading handoff path $interface $delay] 1]
+                    set start [expr {[dict exists $facts ends $delay $role $end] ? [lindex [dict get $facts ends $delay $role $end] 1] : "none"}]
+                    if {[regsub {\[\d+\]$} $start {}] ni $ports} { lappend hidden "$interface $delay into $end from $start" }
+                }
+                set diff [expr {$handoff - $slack}]
+                set project_diff [expr {$project - $slack}]
+                if {abs($diff) > [dict get $allowed handoff]} { lappend misses [format "%s %s %+.4f" $interface $delay $diff] }
+                if {abs($project_diff) > [dict get $allowed project]} {
+                    lappend project_misses [format "%s %s %+.4f" $interface $delay $project_diff]
+                }
+                puts [format "  %-6s %-6s %-9s %-5s %9.4f %9.4f %+8.4f %8.4f %9.4f %+8.4f %8.4f" $mode $corner $interface $delay \
+                          $slack $handoff $diff [dict get $allowed handoff] $project $project_diff [dict get $allowed project]]
+            }
+        }
+        set paths [expr {[llength $interfaces] / 3 * 2}]
+        check signoff_${mode}_$corner [expr {![llength $misses]}] \
+            [format "%d of %d interface paths from the hand-off SDC within %.4f ns of sign-off's %s" \
+                 [expr {$paths - [llength $misses]}] $paths [dict get $allowed handoff] [join $misses {; }]]
+        check signoff_${mode}_$corner [expr {![llength $project_misses]}] \
+            [format "%d of %d from the project's constraints within %.4f ns %s" \
+                 [expr {$paths - [llength $project_misses]}] $paths [dict get $allowed project] [join $project_misses {; }]]
+        check signoff_${mode}_$corner [expr {![llength $hidden]}] \
+            "sign-off's worst path into each input interface's worst endpoint starts at the interface [join $hidden {; }]"
     }
 }
 

@@ -1,15 +1,25 @@
-# Parasitics of the hand-off corners
+# Parasitics of one hand-off corner
 
-source flow/lib.tcl
+source flow/settings.tcl
 source flow/handoff_settings.tcl
+set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_OUT)
-read_db $::env(HANDOFF_DB)/final.odb
+regexp {__(\w+)\.lib$} [dict get $handoff_corners $corner] -> view
+set rules $pdk/libs.tech/openlane/rules.openrcx.sky130A.[dict get $handoff_rules $corner].calibre
 
-# Extract the routed wires with each corner's rules. A later extraction in the same session replaces the
-# earlier one: the third came out byte for byte as in a session of its own.
-dict for {corner rules} $handoff_rules {
-    regexp {__(\w+)\.lib$} [dict get $handoff_corners $corner] -> view
-    extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $out/rsse_$view.spef
-    puts "Wrote $out/rsse_$view.spef with the $rules rules"
+# Load the routed layout from its DEF
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(HANDOFF_DB)/final.def
+
+# Give the cuts the kit's resistance. The technology LEF has none, and sign-off extracts with them.
+dict for {layer ohms} $handoff_cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+
+# Extract with this corner's rules
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $rules
+write_spef $out/rsse_$view.spef
+puts "Wrote $out/rsse_$view.spef with the [dict get $handoff_rules $corner] rules"

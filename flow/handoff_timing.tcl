@@ -44,10 +44,12 @@ foreach clock {clk hclk} {
     puts $out "latency $clock $early $late"
 }
 set interfaces {
-    sym_in  -from {sym_valid sym_frame sym_data[*]}
-    llr_out -to   {llr_valid llr_frame llr_data[*]}
-    ahb_in  -from {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
-    ahb_out -to   {hreadyout hrdata[*] hresp}
+    sym_in   -from {sym_valid sym_frame sym_data[*]}
+    llr_out  -to   {llr_valid llr_frame llr_data[*]}
+    ahb_in   -from {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
+    ahb_out  -to   {hreadyout hrdata[*] hresp}
+    scan_in  -from {scan_in[*] scan_en scan_mode}
+    scan_out -to   {scan_out[*]}
 }
 foreach {interface side ports} $interfaces {
     foreach delay {max min} {
@@ -67,8 +69,30 @@ close $out
 # Write the constraints as the timer holds them, for comparison with the other reading
 write_sdc -no_timestamp -digits 6 [file rootname $result].sdc
 
-# Clock arrival at each reference register of the port budgets, late from its latest launch and early from
-# its earliest, so that the check can tell how far apart the two readings' references lie
+# Clock arrival at a register, late from its latest launch and early from its earliest
+proc arrival {clock pin} {
+    set arrival {}
+    foreach delay {max min} {
+        sta::redirect_string_begin
+        report_checks -from [get_pins $pin] -path_delay $delay -unconstrained -format full_clock -digits 4
+        set text [sta::redirect_string_end]
+        # Take the time at the register's clock pin from the first report whose launch follows the clock
+        set latency ""
+        foreach report [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+            if {[string first "clock $clock (rise edge)" $report] < 0} continue
+            foreach line [split $report "\n"] {
+                if {[lindex $line end-1] eq $pin && [regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s} $line -> latency]} break
+            }
+            if {$latency ne ""} break
+        }
+        if {$latency eq ""} { error "no launch by $clock from the reference register $pin" }
+        lappend arrival $latency
+    }
+    return $arrival
+}
+
+# Clock arrival at each reference register of the port budgets, and at sign-off's reference registers, so
+# that the check can tell how far apart the readings' references lie
 set in [open [file rootname $result].sdc]
 set written [read $in]
 close $in
@@ -76,28 +100,20 @@ set references {}
 foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\w+)\}\][^\n]*? -reference_pin \[get_pins \{([^{}]+)\}\]} $written] {
     dict set references $clock $pin 1
 }
+set theirs {}
+if {[info exists ::env(HANDOFF_SIGNOFF_REFERENCES)]} {
+    set in [open $::env(HANDOFF_SIGNOFF_REFERENCES)]
+    foreach line [split [string trim [read $in]] "\n"] { dict set theirs {*}$line 1 }
+    close $in
+}
 set out [open $result a]
-dict for {clock pins} $references {
-    foreach pin [dict keys $pins] {
-        set arrival {}
-        foreach delay {max min} {
-            sta::redirect_string_begin
-            report_checks -from [get_pins $pin] -path_delay $delay -unconstrained -format full_clock -digits 4
-            set text [sta::redirect_string_end]
-            # Take the time at the register's clock pin from the first report whose launch follows the clock
-            set latency ""
-            foreach report [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
-                if {[string first "clock $clock (rise edge)" $report] < 0} continue
-                foreach line [split $report "\n"] {
-                    if {[lindex $line end-1] eq $pin && [regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s} $line -> latency]} break
-                }
-                if {$latency ne ""} break
-            }
-            if {$latency eq ""} { error "no launch by $clock from the reference register $pin" }
-            lappend arrival $latency
+foreach {kind found} [list reference $references signoff_reference $theirs] {
+    dict for {clock pins} $found {
+        foreach pin [dict keys $pins] {
+            set at [arrival $clock $pin]
+            puts $out [list $kind $clock $pin {*}$at]
+            puts [format "%s %s %s late %.4f early %.4f" $kind $clock $pin {*}$at]
         }
-        puts $out [list reference $clock $pin {*}$arrival]
-        puts [format "reference %s %s late %.4f early %.4f" $clock $pin {*}$arrival]
     }
 }
 close $out
