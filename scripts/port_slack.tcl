@@ -14,15 +14,20 @@ read_def $design
 define_corners ss
 read_liberty -corner ss $cell_lib_dir/[dict get $corners ss]
 read_liberty -corner ss $sram_lib
+
+# Read the parasitics before the constraints, whose budgets count from the register nearest the mean clock
+# arrival on the extracted wires, and again after them, because the arrivals fix each net's reduced model
+read_spef -corner ss $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef -corner ss $spef
 puts "ports: $design with $sdc and $spef at ss"
 
-# Report the worst setup and hold path of each interface
+# Report the worst setup and hold path of each interface. The scan inputs reach both clocks' groups, so sort
+# the paths of all groups by slack.
 proc worst {delay args} {
-    set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} { error "no timed path for $args" }
     return [format "%+.3f" [get_property [lindex $paths 0] slack]]
 }
