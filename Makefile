@@ -140,8 +140,9 @@ handoff_extraction = $(call handoff_extract_run,HANDOFF_DB=$(2) HANDOFF_OUT=$(HA
 	|| { tail -20 $(HANDOFF)/$(1)/work/parasitics_$(3).log; exit 1; }
 
 # Views of one database and their read-back: $(1) name, $(2) folder of final.odb, final.def and final.gds, $(3)
-# functional SDC, $(4) shift SDC, $(5) the database's sign-off run. The scan chain description has a session and
-# a stamp of its own, so that a change to its script leaves the timing models as they are.
+# functional SDC, $(4) shift SDC, $(5) the database's sign-off run, $(6) its configuration. The scan chain
+# description has a session and a stamp of its own, so that a change to its script leaves the timing models as
+# they are.
 define handoff_views
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
@@ -169,12 +170,12 @@ $(HANDOFF)/$(1)/$(TOP)_scan.stil: $(BUILD)/stamps/handoff_scan_$(1).sum
 	$(call handoff_session,$(1),$(2),handoff_scan,scan)
 	@tail -1 $(HANDOFF)/$(1)/work/scan.log
 handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/$(TOP)_scan.stil
-	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4),$(5),$(2)/final.def)
+	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4),$(5),$(2)/final.def,$(6))
 endef
-$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT)))
-$(eval $(call handoff_views,eco,$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_SIGNOFF_OUT)))
-$(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc,$(R2_SIGNOFF_OUT)))
-$(eval $(call handoff_views,eco_r2,$(BUILD)/eco_r2,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_R2_SIGNOFF_OUT)))
+$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(TOP)))
+$(eval $(call handoff_views,eco,$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_SIGNOFF_OUT),$(TOP)_eco))
+$(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc,$(R2_SIGNOFF_OUT),$(TOP)_r2))
+$(eval $(call handoff_views,eco_r2,$(BUILD)/eco_r2,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_R2_SIGNOFF_OUT),$(TOP)_eco_r2))
 handoff: handoff-base handoff-eco handoff-r2 handoff-eco_r2
 
 # Timing at the slow and fast corners of the functional mode
@@ -396,7 +397,7 @@ check-floorplan-built:
 $(addprefix check-targets-,$(TARGET_PARTS)):
 	$(call targets_run,$(BUILD)/final.def,$(@:check-targets-%=%),$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(CHECK_PARASITICS),$(BUILD)/checks/targets_$(@:check-targets-%=%))
 check-handoff-base:
-	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(BUILD)/final.def)
+	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(BUILD)/final.def,$(TOP))
 
 # Sign-off from a clean build: the four databases (revision 1 and revision 2 of each stepping) are signed off
 # two at a time, four jobs each, because four side by side ran out of memory in the routing check. Then the

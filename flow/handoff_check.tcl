@@ -1,10 +1,10 @@
 # Hand-off view checks
 
-if {[llength $argv] != 6} {
-    puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER GDS_LOG FUNC_SDC SHIFT_SDC SIGNOFF_RUN DEF"
+if {[llength $argv] != 7} {
+    puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER GDS_LOG FUNC_SDC SHIFT_SDC SIGNOFF_RUN DEF CONFIGURATION"
     exit 2
 }
-lassign $argv folder gds_log func_sdc shift_sdc signoff_run def
+lassign $argv folder gds_log func_sdc shift_sdc signoff_run def configuration
 source flow/settings.tcl
 source flow/handoff_settings.tcl
 set modes [list func $func_sdc shift $shift_sdc]
@@ -277,7 +277,8 @@ if {[catch {
     dict for {path value} [dict get $run inputs] {
         if {[file normalize $path] eq [file normalize $def]} { set judged $value }
     }
-    check signoff [expr {$judged eq $sum}] "$report is of $def as it stands ([string range $sum 0 11])"
+    check signoff [expr {[dict get $run name] eq $configuration && $judged eq $sum}] \
+        "$report is of $configuration ([dict get $run name]) and of $def as it stands ([string range $sum 0 11])"
 } message]} {
     check signoff 0 "no readable report of a sign-off run: $message"
     set run {}
