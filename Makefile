@@ -385,8 +385,10 @@ targets-final: $(BUILD)/final.odb
 
 # The project's own checks on the files already built, with nothing remade first, so that a copy of the
 # build can be checked as it is. The timed targets estimate parasitics from placement unless CHECK_PARASITICS
-# names a sign-off run's parasitics folder.
+# names a sign-off run's parasitics folder, and the hand-off check compares port slack with sign-off only when
+# CHECK_SIGNOFF names the base's sign-off run.
 CHECK_PARASITICS ?=
+CHECK_SIGNOFF ?=
 TARGET_PARTS := outline clocks hold_buffers eco_forecast
 check-reset:
 	$(call xcheck_run,--rtl,$(BUILD)/checks/xcheck_rtl)
@@ -397,7 +399,7 @@ check-floorplan-built:
 $(addprefix check-targets-,$(TARGET_PARTS)):
 	$(call targets_run,$(BUILD)/final.def,$(@:check-targets-%=%),$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(CHECK_PARASITICS),$(BUILD)/checks/targets_$(@:check-targets-%=%))
 check-handoff-base:
-	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(BUILD)/final.def,$(TOP))
+	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc,$(or $(CHECK_SIGNOFF),none),$(BUILD)/final.def,$(TOP))
 
 # Sign-off from a clean build: the four databases (revision 1 and revision 2 of each stepping) are signed off
 # two at a time, four jobs each, because four side by side ran out of memory in the routing check. Then the

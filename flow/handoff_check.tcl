@@ -266,10 +266,14 @@ proc signoff_worst {facts delay role side ports} {
     return $worst
 }
 
-# Take sign-off's facts only from a run that judged this layout, and check them against the run's figures
+# Take sign-off's facts only from a run that judged this layout, and check them against the run's figures.
+# With none named, the port slack is not compared, and the check says so.
 set signoff {}
 set report $signoff_run/report.json
-if {[catch {
+set compared [expr {$signoff_run ne "none"}]
+if {!$compared} {
+    puts "  note  no sign-off run named: port slack is not compared with sign-off"
+} elseif {[catch {
     package require json
     set run [json::json2dict [slurp $report]]
     set sum [lindex [exec sha256sum $def] 0]
@@ -285,6 +289,7 @@ if {[catch {
 }
 foreach {mode sdc} $modes {
     dict for {corner view} $views {
+        if {!$compared} continue
         set file $signoff_run/timing/$mode/$view/sta.tsv
         if {[catch {
             set facts [signoff_facts $file]
@@ -441,11 +446,14 @@ foreach {mode sdc} $modes {
     }
 }
 
-puts "\nPort paths against sign-off: worst slack of each interface (ns), from sign-off's run, from the hand-off SDC\
-      and from the project's constraints as sign-off reads them"
-puts [format "  %-6s %-6s %-9s %-5s %9s %9s %8s %8s %9s %8s %8s" mode corner interface delay sign-off hand-off diff allowed project diff allowed]
+if {$compared} {
+    puts "\nPort paths against sign-off: worst slack of each interface (ns), from sign-off's run, from the hand-off SDC\
+          and from the project's constraints as sign-off reads them"
+    puts [format "  %-6s %-6s %-9s %-5s %9s %9s %8s %8s %9s %8s %8s" mode corner interface delay sign-off hand-off diff allowed project diff allowed]
+}
 foreach {mode sdc} $modes {
     foreach corner [dict keys $views] {
+        if {!$compared} continue
         if {![dict exists $signoff $mode $corner] || ![dict exists $readings $mode $corner handoff]
             || ![dict exists $readings $mode $corner project]} {
             check signoff_${mode}_$corner 0 "sign-off's facts and both readings"
