@@ -189,9 +189,13 @@ view is missing or malformed (the GDS stream and its pin layers, the LEF's
 outline, ports and supplies, each Liberty file's ports and clock arcs, the
 netlist's ports, each SPEF's nets, each mode's SDC, and the scan chain
 description's chains, whose lengths must add up to the scan flops of the
-netlist view), or when the Liberty model at a corner gives a slack that
-differs from the timing of the netlist with its SPEF by more than the arrival
-separation of the two readings' reference registers plus 1 ps.
+netlist view). It also fails when the worst setup or hold slack of a port
+interface (``sym_*``, ``llr_*``, AHB in, AHB out, scan in, scan out), timed
+from the netlist, SPEF and hand-off SDC in either mode at ss, tt or ff,
+differs from the database's sign-off run by more than the arrival separation
+of the two reference registers plus 1 ps, and when sign-off's report or timer
+facts are missing, unreadable, of another layout or without an interface. The
+Integration notes derive that tolerance (section Hand-off views).
 
 Checks on a finished build
 --------------------------
@@ -220,7 +224,8 @@ parts estimate parasitics from placement unless ``CHECK_PARASITICS`` names the
        ``-eco_forecast``
      - one part of the targets check
    * - ``check-handoff-base``
-     - the read-back of the base's hand-off views
+     - the read-back of the base's hand-off views, compared with sign-off
+       when ``CHECK_SIGNOFF`` names the base's sign-off run
 
 Planted faults
 --------------
@@ -346,7 +351,9 @@ are estimates.
        held, 13 of them over 1.0 ns, 31 on the test straps' trees)
    * - Hand-off read-back
      - all four sets of views
-     - pass
+     - pass, and in run ``handoff-1`` every interface within 0.7 ps of
+       sign-off at ss, 2.6 ps at tt and 3.4 ps at ff on the base, each the
+       separation of the reference registers
    * - Planted faults
      - copies of the project
      - the six quick faults caught in the base's sign-off of ``release-2.0``,

@@ -6,7 +6,7 @@ requirements: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Cases S1 to S5 came from a second pass over the plan, B1 and B2
 from the closure of the base layout, which changed the clock gating of the
-branch hypothesis register, and E1 and E2 from the flight ECO. F1 to F6 came from reading the
+branch hypothesis register, and E1 and E2 from the flight ECO. F1 to F9 came from reading the
 releases. R11 to R20 come from the review of the metal-only change of
 revision 2. R13, R15, R16 and R20 are answered by the revision-1 base with
 spare cells, the others by revision 2 itself. Every finding below held for the plan or the layout
@@ -228,6 +228,19 @@ still open.
        scan check compares the netlist's chains with it.
      - Fault ``scan_order_swap`` in sign-off's faults check, and the scan
        check of all four databases in ``release-2.0``
+   * - F9
+     - The read-back of the hand-off views gave the AHB input setup at ss
+       126 to 150 ps below ``make port-slack``, with no known cause, so an
+       integrator could not tell which figure to use.
+     - Serious
+     - The hand-off SPEF had come from the router's own extractor, with 7.7%
+       more wire capacitance at ss than sign-off's, so the views were
+       pessimistic. They are now extracted as sign-off extracts, and ``make
+       handoff`` compares every port interface at every corner with the
+       database's sign-off run. ``make port-slack`` now reads the parasitics
+       before its constraints and sorts both clock groups.
+     - Run ``handoff-1``, and the check seen failing on an edited SDC and on
+       damaged sign-off facts in its run record
    * - R11
      - With ``LLR_SM`` reset by ``hresetn``, a reset one cycle after an
        apply at once clears the field while the ``clk`` side still copies

@@ -155,9 +155,11 @@ Port paths
 
 Worst slack of each interface's paths at ss in the functional mode, against
 the port budgets of each stepping's constraints (``constraints/func.sdc`` or
-``constraints/eco_func.sdc``), read with each database's sign-off parasitics
-(``make port-slack`` on the four layouts of run ``release-2.0``). Figures in
-ns, setup then hold.
+``constraints/eco_func.sdc``), from each database's sign-off run as ``make
+handoff`` reads it (run ``handoff-1``, on the sign-off runs of
+``signoff-four-1``, whose layouts are those of ``release-2.0``). Figures in
+ns, setup then hold. ``make port-slack`` gives the same figures from
+sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -169,46 +171,56 @@ ns, setup then hold.
      - Revision 2, commercial
      - Revision 2, flight
    * - ``sym_*`` in
-     - +5.151, +0.334
-     - +5.152, +0.312
-     - +5.152, +0.334
-     - +5.152, +0.312
+     - +5.170, +0.317
+     - +5.170, +0.296
+     - +5.165, +0.322
+     - +5.166, +0.299
    * - AHB in
-     - +2.592, +0.395
-     - +2.591, +0.375
-     - +1.610, +0.394
-     - +1.611, +0.374
+     - +2.583, +0.403
+     - +2.583, +0.383
+     - +1.601, +0.402
+     - +1.602, +0.382
    * - ``scan_in``, ``scan_en``, ``scan_mode``
-     - +0.912, +0.611
-     - +0.912, +0.591
-     - +0.912, +0.608
-     - +0.912, +0.589
+     - +0.931, +0.314
+     - +0.931, +0.294
+     - +0.926, +0.315
+     - +0.927, +0.295
    * - ``llr_*`` out
-     - +5.216, +0.943
-     - +5.217, +0.922
-     - +5.195, +0.958
-     - +5.207, +0.930
+     - +5.197, +0.960
+     - +5.198, +0.939
+     - +5.181, +0.971
+     - +5.192, +0.943
    * - AHB out
-     - +7.891, +0.959
-     - +7.891, +0.939
-     - +7.889, +0.961
-     - +7.889, +0.940
+     - +7.899, +0.951
+     - +7.899, +0.931
+     - +7.898, +0.952
+     - +7.898, +0.932
    * - ``scan_out`` out
-     - +0.728, +1.041
-     - +0.727, +1.021
-     - +0.712, +1.044
-     - +0.719, +1.024
+     - +0.709, +1.058
+     - +0.709, +1.038
+     - +0.698, +1.056
+     - +0.704, +1.037
 
 Revision 2 leaves the AHB inputs 0.982 ns less setup slack on the commercial
-stepping and 0.980 ns less on the flight one. The read-back of the hand-off
-views (section Hand-off views) times the same interfaces with the project's
-constraints. It agrees with this reading within 36 ps on every figure but the
-AHB input setup, which it gives 126 to 150 ps lower (+2.442 ns on the base,
-+1.482 ns on the commercial revision 2), so use the lower figure until the
-difference is explained. In every database its worst AHB input path runs from
-``haddr[9]`` to the read-out register (``u_regbank.hrdata``). Sign-off's own
-worst hold at ss, +0.314 ns on the base from ``scan_in[0]`` to the scan input
-of the first flop of chain 0, is not among this reading's paths.
+stepping and 0.981 ns less on the flight one. In every database the worst AHB
+input path runs from ``haddr[9]`` to the read-out register
+(``u_regbank.hrdata``). The AHB inputs here leave out ``hresetn``, whose paths
+end in recovery and removal checks. The worst scan input hold is that of
+``scan_in[0]``, the only scan input on ``hclk``.
+
+The hand-off views give these figures within a few picoseconds (section
+Hand-off views). Before run ``handoff-1`` they did not. Their SPEF came from
+the router's own extractor, which gave 7.7% more wire capacitance than
+sign-off's at ss and took the cuts' resistance from the technology LEF, which
+gives none. The read-back of the views therefore put the AHB input setup 119
+to 145 ps below sign-off's at ss, 45 to 58 ps below at tt and 23 to 24 ps
+below at ff. That reading was pessimistic, and the
+timing models, which were written from the same SPEF, were pessimistic too.
+The other interfaces were off by up to 30 ps either way. ``make port-slack``
+was close to sign-off but not equal. It chose its reference registers before
+it read the parasitics, which moved its figures by up to 19 ps, and it missed
+the scan input hold of ``scan_in[0]``. The run record Hand-off port slack
+gives the figures before and after.
 
 Clocks and resets
 -----------------
@@ -323,7 +335,8 @@ Hand-off views
 
 ``make handoff`` writes four sets of views that chip integration reads, one
 for each database. The base set in ``build/rsse/handoff/base/`` comes from the
-routed and filled base database (``final.odb`` and its merged GDS), and the
+routed and filled base database (``final.odb``, ``final.def`` and the merged
+GDS), and the
 ECO set in ``build/rsse/handoff/eco/`` comes from the ECO's database in
 ``build/rsse/eco/`` with the constraints ``constraints/eco_func.sdc`` and
 ``constraints/eco_shift.sdc``. The revision-2 sets in
@@ -355,8 +368,9 @@ synthesis first.
      - timing models at the slow, typical and fast corners, functional mode
    * - ``rsse_ss_100C_1v60.spef``, ``rsse_tt_025C_1v80.spef``,
        ``rsse_ff_n40C_1v95.spef``
-     - parasitics extracted with the sky130A maximum, nominal and minimum
-       rules
+     - parasitics extracted from the routed DEF with the sky130A maximum,
+       nominal and minimum rules and the kit's cut resistances, the same
+       files that sign-off extracts
    * - ``rsse_func.sdc``, ``rsse_shift.sdc``
      - constraints of each mode as plain SDC
    * - ``rsse_scan.stil``
@@ -403,8 +417,8 @@ in the SDC that matches nothing. It reads the block twice:
   ss to tt to ff.
 - from its netlist, SPEF and SDC with the cells' and the memories' Liberty,
   one corner a session for each mode. It reports the clock latency at the
-  registers and the worst path of ``sym_*``, of ``llr_*``, and of the AHB
-  inputs and outputs.
+  registers and the worst setup and hold path of ``sym_*``, of ``llr_*``, of
+  the AHB inputs and outputs, and of the scan inputs and outputs.
 
 Each netlist session is run a second time with the project's constraints as
 sign-off reads them. The two readings must give the same clock latency and the
@@ -412,12 +426,45 @@ same constraints apart from the reference registers. Sign-off picks its
 reference register at each corner alone, so a small difference remains: each
 session also reports the clock arrival at its reference registers, and every
 reported slack must agree within the two readings' reference arrivals apart
-plus 1 ps. In run ``release-2.0`` the reference arrivals on the base lay 3.1
-ps apart at ss, 1.3 ps at tt and 2.1 ps at ff, and no slack differed by more
-than that separation. A fixed 5 ps bound, used before, failed on the rebuilt
-base by 0.2 ps, and the check failed while the reference arrivals could not be
-read. The logs and results are in each set's ``work/readback/``. All four sets
-passed every check in run ``release-2.0``.
+plus 1 ps. A fixed 5 ps bound, used before, failed on the rebuilt base by 0.2
+ps, and the check failed while the reference arrivals could not be read.
+
+Each reading is then compared with the sign-off run of its database
+(``build/rsse/signoff``, ``signoff_eco``, ``signoff_r2`` and
+``signoff_eco_r2``). The run is taken only if its report names the database's
+configuration and lists the database's DEF with its present checksum, and if
+the worst setup and hold slack of each mode and corner in its timer facts
+(``timing/MODE/CORNER/sta.tsv``) equal the report's figures. Those facts hold
+the worst path into every endpoint. Sign-off's figure for an output interface
+is the worst of its ports, and for an input interface the worst of the
+endpoints whose worst path starts at one of its ports. For an input interface the read-back's worst endpoint
+must be among them, or sign-off's figure could hide a worse path behind
+another start. The check fails on a missing report or facts file, a line that
+it cannot read, and an interface without a figure.
+
+The tolerance follows from what is left to differ. The netlist, SPEF and cell
+views are those that sign-off times, so the only difference is the reference
+register. The hand-off SDC names one register for all three corners, and
+sign-off picks the one nearest the mean at each corner alone. A budget that
+counts from another register moves the slack by the difference of the two
+registers' clock arrivals. Each session therefore also times the clock arrival
+at sign-off's reference registers, and every slack read from the hand-off SDC
+must lie within the largest late or early difference between its reference
+registers and sign-off's, plus 1 ps for rounding. The reading with the
+project's constraints is held to the same rule with its own references.
+
+In run ``handoff-1`` all four sets passed. On the base the hand-off SDC's
+references lay 0.7 ps from sign-off's at ss, 2.6 ps at tt and 3.4 ps at ff,
+and its largest slack difference was exactly that separation at each corner
+(tolerances of 1.7, 3.6 and 4.4 ps). The reading with the project's constraints
+lay within 0.3 ps of sign-off's. The other sets gave the same within 0.4 ps.
+Each set's table of figures is printed by the target, and the logs and results
+are in its ``work/readback/``.
+
+``make check-handoff-base`` runs the same check on the base's views as they
+stand, and compares with sign-off only if ``CHECK_SIGNOFF`` names the base's
+sign-off run. Otherwise it prints a note that the port slack was not
+compared.
 
 What was not checked
 --------------------
@@ -436,5 +483,11 @@ What was not checked
   was not analysed.
 - The ``clk`` insertion bound at ss (above) is missed on all four
   databases.
-- Why ``make port-slack`` reads the AHB input setup 126 to 150 ps higher than
-  the read-back of the hand-off views was not looked into.
+- The timing models are not compared with sign-off interface by interface.
+  One reading of the base's ss model, under a top with the SDC's driving
+  cells, the AHB input budgets counted from the hand-off SDC's reference
+  register and clocks propagated, gave +2.596 ns of setup and +0.413 ns of
+  hold on the AHB inputs, 13 and 10 ps above sign-off's (run ``handoff-1``).
+  That reading was made by hand, and no tolerance for it was derived.
+- ``hresetn`` is left out of the interface comparison, since its paths end
+  in recovery and removal checks, which sign-off's slack check judges.

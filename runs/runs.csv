@@ -65,3 +65,4 @@ release-2.0-rsse,2026-12-24,ffee985,sign-off rsse --release (whole),0.606,0.00,0
 release-2.0-rsse-eco,2026-12-24,ffee985,sign-off rsse_eco --release (whole),0.576,0.00,0.050,0,0,425130,,"SIGNOFF PASS rsse_eco: 31 passed, release true; 228 of 1,286 ECO cells; frozen 0 changes"
 release-2.0-rsse-r2,2026-12-24,ffee985,sign-off rsse_r2 --release (whole),0.617,0.00,0.070,0,0,424501,,"SIGNOFF PASS rsse_r2: 31 passed, release true; frozen base layers, clock tree, ports, pins, outline, met4, via3, met5: 0 changes"
 release-2.0-rsse-eco-r2,2026-12-24,ffee985,sign-off rsse_eco_r2 --release (whole),0.576,0.00,0.049,0,0,425130,,"SIGNOFF PASS rsse_eco_r2: 31 passed, release true; frozen 0 changes as for rsse_r2"
+handoff-1,2026-12-24,a6934df,hand-off views read back against sign-off,,,,,,,,"SPEF now from the open extractor, equal to sign-off's; every interface of all four sets within the reference separation plus 1 ps of sign-off (base 0.7, 2.6, 3.4 ps at ss, tt, ff); AHB input setup at ss had read 119 to 145 ps low"

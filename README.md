@@ -151,7 +151,7 @@ content of its inputs changes.
 | `make r2-source`, `make r2-synth` | revision 2's sources (the RTL and bench with the patches of `eco/` applied, in `build/rsse/r2/source/`) and their synthesis with the base's settings |
 | `make r2`, `make eco-r2` | revision 2 of each stepping, in metal only from the spares of its revision-1 database, with the comparison of the masks and timing before and after (see `runs/revision-2.rst`) |
 | `make bench-r2` | sign-off's function checks on revision 2's patched copy |
-| `make handoff` | the hand-off views of the four databases (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, scan chain description), read back in the chip-level timer; `make handoff-base`, `handoff-eco`, `handoff-r2` and `handoff-eco_r2` make one set (see `doc/integration.rst`) |
+| `make handoff` | the hand-off views of the four databases (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, scan chain description), read back in the chip-level timer, with each port interface's slack compared with the database's sign-off run; `make handoff-base`, `handoff-eco`, `handoff-r2` and `handoff-eco_r2` make one set (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck`, `make scan-check`, `make targets` | the project's own checks (see `doc/checks.rst`) |
 | `make clock-entry`, `make port-slack` | reports: the longest way from each candidate `clk` entry to its sinks, and the worst slack of each port interface at ss (see `doc/implementation.rst`, `doc/integration.rst`) |
