@@ -484,10 +484,13 @@ What was not checked
 - The ``clk`` insertion bound at ss (above) is missed on all four
   databases.
 - The timing models are not compared with sign-off interface by interface.
-  One reading of the base's ss model, under a top with the SDC's driving
-  cells, the AHB input budgets counted from the hand-off SDC's reference
-  register and clocks propagated, gave +2.596 ns of setup and +0.413 ns of
-  hold on the AHB inputs, 13 and 10 ps above sign-off's (run ``handoff-1``).
-  That reading was made by hand, and no tolerance for it was derived.
+  One reading of the base's ss model by hand (run ``handoff-1``), under a top
+  with the SDC's clocks, uncertainty, 5% derates and driving cells and the AHB
+  input budgets counted from the hand-off SDC's reference arrival, gave
+  +2.585 ns of setup and +0.401 ns of hold on the AHB inputs, within 2 ps of
+  sign-off's. Without the derates the top's own clock driver came out 9 to 11
+  ps faster, and the reading 13 ps optimistic on setup, so time a top that
+  uses the models with the same derates. No tolerance for such a reading was
+  derived.
 - ``hresetn`` is left out of the interface comparison, since its paths end
   in recovery and removal checks, which sign-off's slack check judges.

@@ -179,12 +179,14 @@ difference from sign-off in ps:
 Before the fix the other interfaces read back within 30 ps of sign-off either
 way, the ``llr_*`` setup 30 ps optimistic at tt among them. The read-back had
 no scan interfaces then. One reading of the base's ss timing model by hand
-(OpenROAD, the model under a one-instance top with the SDC's driving cells on
-every input, propagated clocks, the SDC's uncertainty, and the AHB input
-budgets counted from the hand-off SDC's reference arrival of 2.2244 ns late and
-2.0126 ns early) gave the AHB input setup and hold as +2.461 and +0.416 ns
-before the fix and +2.596 and +0.413 ns after it, against sign-off's +2.583
-and +0.403 ns.
+(OpenROAD, the model under a one-instance top with the SDC's clocks,
+uncertainty, 5% derates and driving cells on every input, propagated clocks,
+and the AHB input budgets counted from the hand-off SDC's reference arrival of
+2.2244 ns late and 2.0126 ns early) gave the AHB input setup and hold as
++2.450 and +0.405 ns with the model from before the fix and +2.585 and +0.401
+ns after it, against sign-off's +2.583 and +0.403 ns. The same top without
+the derates read +2.596 and +0.413 ns, its own clock driver 9 to 11 ps faster
+than in the block's timing.
 
 Figures
 -------
