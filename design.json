@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=gaps +seed=2",
       "+test=apply +seed=3",
-      "+test=gap_hazards +seed=4",
+      "+test=gap_hazards,apply_start,apply_gap,late_wdata,scan_hold +seed=4",
       "+test=cases +seed=5",
       "+test=first_cycle +seed=6",
       "+test=ahb +seed=7",

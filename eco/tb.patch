@@ -176,7 +176,7 @@
    } sample_t;
  
    offer_t offer_queue[$];
-@@ -294,6 +295,7 @@
+@@ -295,6 +296,7 @@
    int pairs_checked = 0;
    longint pairs_total = 0;
    int latency_seen = -1;
@@ -184,7 +184,7 @@
  
    // Longest run of consecutive LLR pairs
    longint run_count = 0;
-@@ -304,6 +306,18 @@
+@@ -305,6 +307,18 @@
    realtime best_run_first = 0.0;
    realtime best_run_last = 0.0;
  
@@ -203,7 +203,7 @@
    function automatic string pair_text(input logic [12:0] word);
      return $sformatf("frame %0d I %0d Q %0d (0x%04h)", word[12], $signed(word[5:0]),
                       $signed(word[11:6]), word);
-@@ -376,6 +390,7 @@
+@@ -378,6 +392,7 @@
      sample.known = offer.known;
      sample.expect_word = offer.expect_word;
      sample.pair_index = offer.pair_index;
@@ -211,7 +211,7 @@
      in_flight.push_back(sample);
      if (kind == TAKEN) begin
        symbols_since_reset++;
-@@ -412,10 +427,18 @@
+@@ -414,10 +429,18 @@
          fail($sformatf("llr_frame %b at edge %0d, the sample taken at edge %0d had sym_frame %b",
                         llr_frame, edge_index, sample.edge_index, sample.frame));
        if (sample.known) begin
@@ -231,7 +231,7 @@
          pairs_checked++;
        end else if ($isunknown(llr_data) || llr_data[0] !== 1'b1 || llr_data[6] !== 1'b1)
          fail($sformatf("LLR pair %s at edge %0d is not a pair of odd nonzero LLRs",
-@@ -482,7 +505,10 @@
+@@ -484,7 +507,10 @@
    // Register model
    logic [15:0] tap_model [0:31];
    logic [3:0] shift_model = 4'd0;
@@ -242,7 +242,7 @@
    bit enable_model = 1'b0;
    bit at_frame_model = 1'b0;
    int tap_count = 0;
-@@ -797,7 +823,7 @@
+@@ -851,7 +877,7 @@
      end
    end
  
@@ -251,7 +251,7 @@
    logic [31:0] case_tap_lines [0:63];
    logic [31:0] case_in [0:CASE_LINES-1];
    logic [31:0] case_out [0:CASE_LINES-1];
-@@ -808,11 +834,16 @@
+@@ -862,11 +888,16 @@
    int case_pairs = 0;
    logic [15:0] case_taps [0:1][0:31];
    logic [3:0] case_shift [0:1];
@@ -268,7 +268,7 @@
    string case_a = "saturation";
    realtime handshake_low = 0.0;
    realtime handshake_idle = 0.0;
-@@ -932,23 +963,23 @@
+@@ -986,23 +1017,23 @@
      endfunction
  
      static function logic [31:0] ctrl_word(input bit enable, input bit apply, input bit at_frame,
@@ -299,7 +299,7 @@
        ahb_submit(op);
        ahb_wait(op.id);
        done_time = ahb_time_log[op.id % LOG_SIZE];
-@@ -957,6 +988,7 @@
+@@ -1011,6 +1042,7 @@
        enable_model = enable;
        at_frame_model = at_frame;
        shift_model = shift;
@@ -307,7 +307,7 @@
        shift_known = 1'b1;
      endtask
  
-@@ -999,7 +1031,7 @@
+@@ -1053,7 +1085,7 @@
  
      static task start_stream();
        realtime done_time;
@@ -316,7 +316,7 @@
        poll_status(1, 1'b1, POLL_LIMIT, "stream start after ENABLE");
        stream_belief = STREAM_ON;
        note("stream active");
-@@ -1008,7 +1040,7 @@
+@@ -1062,7 +1094,7 @@
      static task stop_stream();
        realtime done_time;
        random_traffic = 1'b0;
@@ -325,7 +325,7 @@
        poll_status(1, 1'b0, POLL_LIMIT, "stream stop after ENABLE cleared");
        wait_clk(STOP_CYCLES + 2);
        stream_belief = STREAM_OFF;
-@@ -1041,7 +1073,7 @@
+@@ -1095,7 +1127,7 @@
  
      // Take a tap set while the stream is off, when AT_FRAME must not matter
      static task apply_idle(input logic [15:0] taps [0:31], input logic [3:0] shift,
@@ -334,7 +334,7 @@
        realtime done_time;
        bit toggle_before;
        bit toggle_after;
-@@ -1049,18 +1081,21 @@
+@@ -1103,18 +1135,21 @@
        if (enable_model)
          fail("bench: apply_idle with the stream enabled");
        write_taps(taps, tap_count);
@@ -361,7 +361,7 @@
      endtask
  
      //--------------------------------------------------------------------------
-@@ -1086,7 +1121,7 @@
+@@ -1140,7 +1175,7 @@
        require_file({prefix, ".in.hex"});
        require_file({prefix, ".out.hex"});
  
@@ -370,7 +370,7 @@
          case_head[i] = 32'hffffffff;
        for (int i = 0; i < 64; i++)
          case_tap_lines[i] = 32'hffffffff;
-@@ -1111,8 +1146,18 @@
+@@ -1165,8 +1200,18 @@
        case_apply_cycle = case_head[5];
        case_pairs = case_head[7];
        if (case_cycles > CASE_LINES || case_phase >= WINDOW || case_head[2] > 15 ||
@@ -390,7 +390,7 @@
        if (tail_len < 0)
          tail_len = case_head[6] - 2;
        else if (tail_len != case_head[6] - 2)
-@@ -1148,9 +1193,9 @@
+@@ -1202,9 +1247,9 @@
        if (valid_lines != case_pairs || (case_pairs < CASE_LINES && case_out[case_pairs] != 32'hffffffff))
          fail($sformatf("case %s: %0d valid samples, head says %0d pairs", name, valid_lines,
                         case_pairs));
@@ -402,7 +402,7 @@
      endtask
  
      static function longint aligned_edge(input longint earliest, input int phase);
-@@ -1161,30 +1206,48 @@
+@@ -1215,30 +1260,48 @@
        return edge_index;
      endfunction
  
@@ -458,7 +458,7 @@
      endtask
  
      // Request the apply of set 1 so that the clk side sees it before cycle X
-@@ -1198,13 +1261,13 @@
+@@ -1252,13 +1315,13 @@
        if (clk_edge + 1 > request_edge)
          fail($sformatf("bench: apply request for case %s is late", case_label));
        wait_edge(request_edge - 1);
@@ -475,7 +475,7 @@
  
        // The request is up until the clk side takes it, at cycle X or later
        wait_hclk(4);
-@@ -1212,14 +1275,22 @@
+@@ -1266,14 +1329,22 @@
        if (value[0] !== 1'b1)
          fail("APPLY_PENDING not set while an apply waits");
        ahb_read(ADDR_CTRL, value);
@@ -500,7 +500,7 @@
      endtask
  
      static task finish_case();
-@@ -1229,19 +1300,44 @@
+@@ -1283,19 +1354,44 @@
        note($sformatf("check case %s: %0d pairs matched bit for bit", case_label, pairs_checked));
      endtask
  
@@ -549,7 +549,7 @@
        if (case_apply_mode != 0)
          request_case_apply(offer_start_edge, toggle_before);
        finish_case();
-@@ -1257,7 +1353,7 @@
+@@ -1311,7 +1407,7 @@
        note("power-on: rst_n and hresetn together at their minimum length, from the start state");
        wait (!reset_pending);
        wait_hclk(4);
@@ -558,7 +558,7 @@
        read_check(ADDR_STATUS, 32'd0, 32'hfffffffb, "STATUS after reset");
        check_counters("counters after reset");
      endtask
-@@ -1343,6 +1439,112 @@
+@@ -1398,6 +1494,112 @@
        run_case("gap_before");
      endtask
  
@@ -671,7 +671,7 @@
      static task load_sets();
        load_case(case_b);
        if (case_apply_mode != 0)
-@@ -1357,13 +1559,13 @@
+@@ -1412,13 +1614,13 @@
      endtask
  
      // Check the set in use by streaming its case without a new apply
@@ -689,7 +689,7 @@
        finish_case();
        stop_stream();
        check_counters(what);
-@@ -1373,10 +1575,10 @@
+@@ -1428,10 +1630,10 @@
        string what;
        logic [31:0] value;
        what = reset_name(kind);
@@ -702,7 +702,7 @@
        wait_edge(offer_start_edge + case_cycles / 2);
        note($sformatf("%s in mid-stream, %0d pairs in flight", what, in_flight.size()));
        pulse_reset(kind, kind == RESET_CLK ? STREAM_ON : STREAM_OFF);
-@@ -1394,7 +1596,7 @@
+@@ -1449,7 +1651,7 @@
        end
        check_counters({"counters after ", what});
        check_taps({"tap registers kept through ", what});
@@ -711,7 +711,7 @@
      endtask
  
      // Apply of set B at a frame marker, with a reset at a chosen time
-@@ -1418,7 +1620,7 @@
+@@ -1473,7 +1675,7 @@
        traffic_frame_percent = 0;
        frame_edge = -1;
        random_traffic = 1'b1;
@@ -720,7 +720,7 @@
  
        // Reset while the request crosses
        if (mode == 1) begin
-@@ -1499,14 +1701,22 @@
+@@ -1554,14 +1756,22 @@
        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, {"CTRL after ", what}, 1'b1);
        check_taps({"tap registers after ", what});
        check_counters({"counters after ", what});
@@ -746,7 +746,7 @@
      endtask
  
      // Reset with the counters at rest and read their copies. The clk side of
-@@ -1621,7 +1831,7 @@
+@@ -1676,7 +1886,7 @@
      static task test_reset(input int kind);
        int last_delay;
        load_sets();
@@ -755,7 +755,7 @@
        mid_stream_reset(kind);
  
        // Dry run for the phase names, then one reset per point
-@@ -1644,8 +1854,8 @@
+@@ -1699,8 +1909,8 @@
  
      static task test_reset_random();
        load_sets();
@@ -766,7 +766,7 @@
        mid_stream_reset(RESET_BOTH);
      endtask
  
-@@ -1654,7 +1864,7 @@
+@@ -1709,7 +1919,7 @@
        ahb_op_t op;
        logic [15:0] taps [0:31];
        load_case(case_a);
@@ -775,7 +775,7 @@
        check_taps("taps before the resets");
  
        // Write in the first cycle after hresetn, with a write offered during reset
-@@ -1693,6 +1903,7 @@
+@@ -1748,6 +1958,7 @@
        if (value !== {16'd0, tap_model[3]})
          fail($sformatf("read of TAP[3] in the second cycle after hresetn gave 0x%08h", value));
        note("check read of ID in the first cycle after hresetn, and of TAP[3] after it");
@@ -783,7 +783,7 @@
  
        // Restore the taps of set A
        taps = case_taps[0];
-@@ -1719,7 +1930,7 @@
+@@ -1774,7 +1985,7 @@
        random_traffic = 1'b1;
        wait_clk(100);
        pulse_reset(RESET_CLK, STREAM_ON);
@@ -792,7 +792,7 @@
        wait_edge(e0_edge + FIRST_TAKE - 2);
        random_traffic = 1'b0;
        finish_case();
-@@ -1780,6 +1991,7 @@
+@@ -1835,6 +2046,7 @@
        value = random_next();
        ahb_write(ADDR_CTRL, lane_data(ADDR_CTRL, 3'd0, {24'd0, value[7:3], 3'b000}), 3'd0);
        shift_model = value[7:4];
@@ -800,7 +800,7 @@
        at_frame_model = 1'b0;
        shift_known = 1'b1;
        for (int lane = 1; lane < 4; lane++)
-@@ -1818,7 +2030,7 @@
+@@ -1873,7 +2085,7 @@
        for (int s = 3; s < 8; s++) begin
          ahb_read(ADDR_ID, value, 3'(s), 1'b1);
          ahb_read(tap_addr(0), value, 3'(s), 1'b1);
@@ -809,7 +809,7 @@
          ahb_write(tap_addr(s), random_next(), 3'(s), 1'b1);
        end
        note("check hsize 3 to 7: ERROR on mapped registers");
-@@ -1918,39 +2130,41 @@
+@@ -1973,39 +2185,41 @@
        end
        check_taps("transfers held behind another slave's wait states");
  
@@ -861,7 +861,7 @@
        random_traffic = 1'b0;
        poll_status(0, 1'b0, POLL_LIMIT, "apply taken once ENABLE stopped the stream");
        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL after ENABLE cleared while pending");
-@@ -1963,7 +2177,7 @@
+@@ -2018,7 +2232,7 @@
        check_counters("counters with random traffic");
  
        // The taps taken then are the registers, so the case runs without a new apply
@@ -869,8 +869,87 @@
 +      check_set_in_use(1'b0, 1'b1, "taps and LLR_SM taken while the stream stopped");
      endtask
  
+     //--------------------------------------------------------------------------
+@@ -2043,7 +2257,7 @@
+       load_case(case_a);
+       taps = case_taps[0];
+       quiet_stream();
+-      apply_idle(taps, case_shift[0], "set A");
++      apply_idle(taps, case_shift[0], llr_sm_a, "set A");
+       aligned = 0;
+       attempts = 0;
+       for (int attempt = 0; attempt < 16 && aligned < 3; attempt++) begin
+@@ -2056,9 +2270,9 @@
+         traffic_valid_percent = 100;
+         traffic_frame_percent = 0;
+         random_traffic = 1'b1;
+-        apply_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b0, 1'b1, attempt % 2, case_shift[0]),
++        apply_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b0, 1'b1, attempt % 2, case_shift[0], llr_sm_model),
+                            3'd2, 1'b0);
+-        enable_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0, ~case_shift[0]), 3'd2,
++        enable_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0, ~case_shift[0], !llr_sm_model), 3'd2,
+                             1'b0);
+         ahb_submit(apply_op);
+         ahb_submit(enable_op);
+@@ -2113,14 +2327,14 @@
+       load_case(case_a);
+       taps = case_taps[0];
+       quiet_stream();
+-      apply_idle(taps, case_shift[0], "set A");
++      apply_idle(taps, case_shift[0], llr_sm_a, "set A");
+       write_taps(taps, tap_count);
+       start_stream();
+       tap_set_bit(toggle_before);
+       traffic_valid_percent = 100;
+       traffic_frame_percent = 0;
+       random_traffic = 1'b1;
+-      write_ctrl(1'b1, 1'b1, 1'b1, case_shift[0], done_time);
++      write_ctrl(1'b1, 1'b1, 1'b1, case_shift[0], llr_sm_model, done_time);
+       wait_hclk(8);
+       poll_status(0, 1'b1, POLL_LIMIT, "APPLY_PENDING while the apply waits for a marker");
+ 
+@@ -2192,9 +2406,10 @@
+       check_taps("byte and halfword writes with late data");
+       for (int i = 0; i < 4; i++) begin
+         value = random_next();
+-        ahb_write(ADDR_CTRL, ctrl_word(1'b0, 1'b0, value[0], value[7:4]));
++        ahb_write(ADDR_CTRL, ctrl_word(1'b0, 1'b0, value[0], value[7:4], value[3]));
+         at_frame_model = value[0];
+         shift_model = value[7:4];
++        llr_sm_model = value[3];
+         shift_known = 1'b1;
+         read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL written with late data", 1'b1);
+       end
+@@ -2203,8 +2418,8 @@
+ 
+       // The taps written last run the case once they are set A again
+       taps = case_taps[0];
+-      apply_idle(taps, case_shift[0], "set A after late writes");
+-      check_set_in_use(1'b0, "set A written with late data");
++      apply_idle(taps, case_shift[0], llr_sm_a, "set A after late writes");
++      check_set_in_use(1'b0, llr_sm_a, "set A written with late data");
+     endtask
+ 
+     // scan_mode holds both resets inactive, so a stream runs on through them
+@@ -2214,7 +2429,7 @@
+       load_case(case_a);
+       taps = case_taps[0];
+       quiet_stream();
+-      apply_idle(taps, case_shift[0], "set A");
++      apply_idle(taps, case_shift[0], llr_sm_a, "set A");
+       start_stream();
+       traffic_valid_percent = 90;
+       traffic_frame_percent = 5;
+@@ -2230,7 +2445,7 @@
+       check_taps("tap registers kept through resets under scan_mode");
+       stop_stream();
+       check_counters("counters kept through resets under scan_mode");
+-      check_set_in_use(1'b0, "taps in use kept through resets under scan_mode");
++      check_set_in_use(1'b0, llr_sm_a, "taps in use kept through resets under scan_mode");
+     endtask
+ 
    endclass
-@@ -1985,6 +2199,10 @@
+@@ -2252,6 +2467,10 @@
        case_a = text;
      if ($value$plusargs("case_b=%s", text))
        case_b = text;
@@ -881,11 +960,11 @@
      if ($value$plusargs("seed=%d", seed))
        random_state = random_state ^ (seed * 32'h9e3779b9);
      if ($value$plusargs("period_ns=%s", text))
-@@ -2013,6 +2231,7 @@
-       "gaps": steps::test_gaps();
-       "apply": steps::test_apply();
-       "gap_hazards": steps::test_gap_hazards();
-+      "format": steps::test_format();
-       "cases": steps::test_cases();
-       "first_cycle": steps::test_first_cycle();
-       "ahb": steps::test_ahb();
+@@ -2289,6 +2508,7 @@
+         "gaps": steps::test_gaps();
+         "apply": steps::test_apply();
+         "gap_hazards": steps::test_gap_hazards();
++        "format": steps::test_format();
+         "cases": steps::test_cases();
+         "first_cycle": steps::test_first_cycle();
+         "ahb": steps::test_ahb();

@@ -425,6 +425,27 @@ def case_long_events():
                       seed=900, symbols=symbols)
 
 
+def case_sparse_ends():
+    # A traceback pass drops its window-end competitor after 24 steps, so the
+    # second state and its seed reach the decoded window only through a merge
+    # window with fewer than 24 samples. Every other window here holds 0 to 3
+    # samples, and the window after it starts with samples, which move the
+    # metric order between the window end and the start of the pass.
+    stream = Stream(phase=0, seed=1500)
+    for _ in range(48):
+        stream.take(64, frame_chance=1 / 200)
+        count = int(stream.rng.random() * 4)
+        places = sorted(stream.rng.sample(range(64), count))
+        for slot in range(64):
+            if slot in places:
+                stream.take()
+            else:
+                stream.gap(1)
+    stream.take(64)
+    return build_case("sparse_ends", stream, model.TapSet(PROFILE_B, 3), snr_db=10, seed=1500,
+                      garbage=True)
+
+
 # Revision 2 cases
 
 def case_r2_sign_magnitude():
@@ -507,7 +528,7 @@ def case_r2_once_stopped():
 
 
 CASES = [case_workload, case_gaps, case_apply_frame, case_apply_once, case_gap_before,
-         case_low_snr, case_high_snr, case_saturation, case_long_events,
+         case_low_snr, case_high_snr, case_saturation, case_long_events, case_sparse_ends,
          case_r2_sign_magnitude, case_r2_high_snr_sm, case_r2_frame_running,
          case_r2_once_running, case_r2_frame_stopped, case_r2_once_stopped]
 

@@ -282,6 +282,7 @@ module rsse_tb;
 
   int stream_belief = STREAM_OFF;
   realtime stop_deadline = 0.0;
+  longint start_hold_edge = -1;
   longint e0_edge = -1;
   longint rst_assert_edge = 0;
   realtime rst_assert_time = 0.0;
@@ -311,7 +312,8 @@ module rsse_tb;
 
   task automatic classify(input longint edge_index, output int kind);
     kind = DROPPED;
-    if (rst_n !== 1'b1 || e0_edge < 0 || edge_index < e0_edge + FIRST_TAKE)
+    if ((rst_n !== 1'b1 && scan_mode !== 1'b1) || e0_edge < 0 || edge_index < e0_edge + FIRST_TAKE ||
+        edge_index < start_hold_edge)
       kind = DROPPED;
     else if (stream_belief == STREAM_ON)
       kind = TAKEN;
@@ -621,6 +623,13 @@ module rsse_tb;
   logic [11:0] reset_probe_addr = 12'h040;
   logic [31:0] reset_probe_data = 32'd0;
 
+  // Write data driven late in its data phase, and resets held off by scan_mode
+  localparam real LATE_WDATA_NS = 3.0;
+  bit late_wdata = 1'b0;
+  logic [31:0] late_wdata_value = 32'd0;
+  event late_wdata_due;
+  bit scan_hold_request = 1'b0;
+
   // The other slave owns the bus in its own data phases
   assign hready = (data_owner == OWNER_DUT) ? hreadyout :
                   ((data_owner == OWNER_OTHER) ? other_ready : 1'b1);
@@ -708,11 +717,16 @@ module rsse_tb;
     haddr = address_op.addr;
     hsize = address_op.size;
 
-    // Write data belongs to the data phase
-    if (data_op.trans[1] && data_op.write)
+    // Write data belongs to the data phase, and comes late in it on request
+    if (data_op.trans[1] && data_op.write && !(late_wdata && data_cycles == 0))
       hwdata = data_op.wdata;
-    else if (data_cycles == 0)
+    else if (data_cycles == 0) begin
       hwdata = random_next();
+      if (late_wdata && data_op.trans[1] && data_op.write) begin
+        late_wdata_value = data_op.wdata;
+        -> late_wdata_due;
+      end
+    end
 
     // Owner of the data phase drives hready
     if (data_op.other && data_op.trans[1]) begin
@@ -794,6 +808,46 @@ module rsse_tb;
       wait_clear_of_edges();
       hresetn = 1'b1;
       hreset_release_due = 1'b0;
+    end
+  end
+
+  // Noise until a few ns after the falling edge, then the write data
+  initial begin : late_write_data
+    forever begin
+      @(late_wdata_due);
+      #(LATE_WDATA_NS);
+      hwdata = late_wdata_value;
+    end
+  end
+
+  // Both resets asserted and released while scan_mode holds them off. The
+  // bench models no reset, because none may reach the design.
+  initial begin : scan_hold_driver
+    forever begin
+      wait (scan_hold_request);
+      wait_clear_of_edges();
+      scan_mode = 1'b1;
+      note("scan_mode raised with scan_en low");
+      @(clk_fell);
+      wait_clear_of_edges();
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      note($sformatf("rst_n and hresetn asserted under scan_mode after clk edge %0d", clk_edge));
+      repeat (RST_N_CYCLES + 1) @(clk_fell);
+      repeat (HRESETN_CYCLES + 1) @(hclk_fell);
+      wait_clear_of_edges();
+      rst_n = 1'b1;
+      @(hclk_fell);
+      wait_clear_of_edges();
+      hresetn = 1'b1;
+      note("rst_n and hresetn released under scan_mode");
+
+      // Let the reset synchronizer settle before test mode ends
+      repeat (RST_N_CYCLES + 1) @(clk_fell);
+      wait_clear_of_edges();
+      scan_mode = 1'b0;
+      note("scan_mode lowered");
+      scan_hold_request = 1'b0;
     end
   end
 
@@ -1332,6 +1386,7 @@ module rsse_tb;
       run_case("high_snr");
       run_case("saturation");
       run_case("long_events");
+      run_case("sparse_ends");
     endtask
 
     static task test_apply();
@@ -1966,6 +2021,218 @@ module rsse_tb;
       check_set_in_use(1'b0, "taps taken while the stream stopped");
     endtask
 
+    //--------------------------------------------------------------------------
+    // Applies at the stream's edges, late write data and test mode
+    //--------------------------------------------------------------------------
+
+    // An apply taken with the stream off in the cycle that ENABLE arrives. The
+    // set is taken at the third clk edge after the request rises at the
+    // earliest, so no sample may be taken within 6 cycles after that edge.
+    static task test_apply_start();
+      ahb_op_t apply_op;
+      ahb_op_t enable_op;
+      realtime request_time;
+      longint first_edge;
+      longint earliest_take;
+      bit toggle_before;
+      bit toggle_after;
+      int aligned;
+      int attempts;
+      logic [15:0] taps [0:31];
+
+      load_case(case_a);
+      taps = case_taps[0];
+      quiet_stream();
+      apply_idle(taps, case_shift[0], "set A");
+      aligned = 0;
+      attempts = 0;
+      for (int attempt = 0; attempt < 16 && aligned < 3; attempt++) begin
+        quiet_stream();
+        tap_set_bit(toggle_before);
+        wait_hclk(1 + attempt % 3);
+        attempts++;
+
+        // APPLY with the stream off, then ENABLE in the next transfer
+        traffic_valid_percent = 100;
+        traffic_frame_percent = 0;
+        random_traffic = 1'b1;
+        apply_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b0, 1'b1, attempt % 2, case_shift[0]),
+                           3'd2, 1'b0);
+        enable_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0, ~case_shift[0]), 3'd2,
+                            1'b0);
+        ahb_submit(apply_op);
+        ahb_submit(enable_op);
+        ahb_wait(apply_op.id);
+        request_time = ahb_time_log[apply_op.id % LOG_SIZE];
+        first_edge = clk_edge + 1;
+        while (clk_edge_time(first_edge) <= request_time + 0.001)
+          first_edge++;
+        earliest_take = first_edge + 2;
+        start_hold_edge = earliest_take + 6;
+        stream_belief = STREAM_UNSURE;
+        enable_model = 1'b1;
+        at_frame_model = attempt % 2;
+        shift_model = case_shift[0];
+        shift_known = 1'b1;
+
+        // ENABLE reaches the clk side at the take where its edge comes late enough
+        if (clk_edge_time(first_edge) - request_time > clk_period_ns / 2.0 + 0.5)
+          aligned++;
+        note($sformatf("apply requested with the stream off at %0.1f ns and ENABLE 20 ns later: no sample taken before edge %0d",
+                       request_time, start_hold_edge));
+        ahb_wait(enable_op.id);
+        poll_status(1, 1'b1, POLL_LIMIT, "stream start after an apply with ENABLE");
+        stream_belief = STREAM_ON;
+        start_hold_edge = -1;
+        poll_status(0, 1'b0, POLL_LIMIT, "apply taken at the stream start");
+        tap_set_bit(toggle_after);
+        if (toggle_after === toggle_before)
+          fail("STATUS.TAP_SET did not toggle after an apply with the stream off");
+        read_check(ADDR_CTRL, ctrl_model(), ctrl_mask(), "CTRL after the apply at the stream start", 1'b1);
+        wait_clk(100);
+      end
+      if (aligned < 3)
+        fail($sformatf("bench: only %0d of %0d attempts had ENABLE arrive at the earliest take", aligned,
+                       attempts));
+      note($sformatf("check apply at the stream start: %0d attempts, %0d with ENABLE at the earliest take",
+                     attempts, aligned));
+      quiet_stream();
+      check_counters("apply at the stream start");
+    endtask
+
+    // The acknowledge waits until sample m + 3 is estimated with the new set,
+    // however long the stream pauses after sample m + 2.
+    static task test_apply_gap();
+      offer_t offer;
+      logic [31:0] value;
+      realtime done_time;
+      bit toggle_before;
+      bit toggle_after;
+      logic [15:0] taps [0:31];
+
+      load_case(case_a);
+      taps = case_taps[0];
+      quiet_stream();
+      apply_idle(taps, case_shift[0], "set A");
+      write_taps(taps, tap_count);
+      start_stream();
+      tap_set_bit(toggle_before);
+      traffic_valid_percent = 100;
+      traffic_frame_percent = 0;
+      random_traffic = 1'b1;
+      write_ctrl(1'b1, 1'b1, 1'b1, case_shift[0], done_time);
+      wait_hclk(8);
+      poll_status(0, 1'b1, POLL_LIMIT, "APPLY_PENDING while the apply waits for a marker");
+
+      // Marker sample m, then m + 1 and m + 2, then a pause
+      random_traffic = 1'b0;
+      offer.valid = 1'b1;
+      offer.known = 1'b0;
+      offer.expect_word = 13'd0;
+      offer.pair_index = -1;
+      for (int i = 0; i < 3; i++) begin
+        offer.frame = i == 0;
+        offer.data = random_next();
+        offer_queue.push_back(offer);
+      end
+      offer_start_edge = clk_edge + 2;
+      wait (offer_queue.size() == 0);
+      for (int i = 0; i < 4; i++) begin
+        wait_hclk(60);
+        read_status(value);
+        if (value[0] !== 1'b1)
+          fail($sformatf("APPLY_PENDING cleared %0d hclk cycles into a pause after sample m + 2 of an apply",
+                         60 * (i + 1)));
+      end
+      note("check APPLY_PENDING stays set while the stream pauses before sample m + 3");
+
+      // Sample m + 3 completes the apply
+      offer.frame = 1'b0;
+      offer.data = random_next();
+      offer_queue.push_back(offer);
+      offer_start_edge = clk_edge + 2;
+      wait (offer_queue.size() == 0);
+      poll_status(0, 1'b0, POLL_LIMIT, "apply completed by sample m + 3");
+      tap_set_bit(toggle_after);
+      if (toggle_after === toggle_before)
+        fail("STATUS.TAP_SET did not toggle after an apply at a marker");
+      note("check the apply completed once sample m + 3 was taken");
+      quiet_stream();
+      check_counters("apply with a pause");
+    endtask
+
+    // Register writes whose data is valid only from a few ns after the
+    // falling edge of their data phase
+    static task test_late_wdata();
+      logic [31:0] value;
+      logic [31:0] mask;
+      logic [11:0] addr;
+      logic [15:0] taps [0:31];
+
+      load_case(case_a);
+      quiet_stream();
+      late_wdata = 1'b1;
+      note($sformatf("write data driven %0.1f ns after the falling edge of each data phase", LATE_WDATA_NS));
+      for (int n = 0; n < tap_count; n++)
+        taps[n] = random_next();
+      write_taps(taps, tap_count);
+      check_taps("word writes with late data");
+      for (int n = 0; n < tap_count; n++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          value = random_next();
+          addr = tap_addr(n) + 12'(lane);
+          ahb_write(addr, lane_data(addr, 3'd0, value), 3'd0);
+          mask = lane_mask(addr, 3'd0) & 32'h0000ffff;
+          tap_model[n] = (tap_model[n] & ~mask[15:0]) | (value[15:0] & mask[15:0]);
+        end
+        value = random_next();
+        ahb_write(tap_addr(n), lane_data(tap_addr(n), 3'd1, value), 3'd1);
+        tap_model[n] = value[15:0];
+      end
+      check_taps("byte and halfword writes with late data");
+      for (int i = 0; i < 4; i++) begin
+        value = random_next();
+        ahb_write(ADDR_CTRL, ctrl_word(1'b0, 1'b0, value[0], value[7:4]));
+        at_frame_model = value[0];
+        shift_model = value[7:4];
+        shift_known = 1'b1;
+        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL written with late data", 1'b1);
+      end
+      late_wdata = 1'b0;
+      note("check CTRL written with late data");
+
+      // The taps written last run the case once they are set A again
+      taps = case_taps[0];
+      apply_idle(taps, case_shift[0], "set A after late writes");
+      check_set_in_use(1'b0, "set A written with late data");
+    endtask
+
+    // scan_mode holds both resets inactive, so a stream runs on through them
+    static task test_scan_hold();
+      logic [15:0] taps [0:31];
+
+      load_case(case_a);
+      taps = case_taps[0];
+      quiet_stream();
+      apply_idle(taps, case_shift[0], "set A");
+      start_stream();
+      traffic_valid_percent = 90;
+      traffic_frame_percent = 5;
+      random_traffic = 1'b1;
+      wait_clk(100);
+      scan_hold_request = 1'b1;
+      wait (!scan_hold_request);
+      wait_clk(300);
+      random_traffic = 1'b0;
+      wait_drain("resets under scan_mode");
+      note("check every sample offered through the resets under scan_mode was taken and left");
+      read_check(ADDR_CTRL, ctrl_model(), ctrl_mask(), "CTRL kept through resets under scan_mode");
+      check_taps("tap registers kept through resets under scan_mode");
+      stop_stream();
+      check_counters("counters kept through resets under scan_mode");
+      check_set_in_use(1'b0, "taps in use kept through resets under scan_mode");
+    endtask
+
   endclass
 
   //--------------------------------------------------------------------------
@@ -2008,20 +2275,35 @@ module rsse_tb;
     configured = 1'b1;
 
     steps::power_on();
-    case (test_name)
-      "workload": steps::test_workload();
-      "gaps": steps::test_gaps();
-      "apply": steps::test_apply();
-      "gap_hazards": steps::test_gap_hazards();
-      "cases": steps::test_cases();
-      "first_cycle": steps::test_first_cycle();
-      "ahb": steps::test_ahb();
-      "reset_clk": steps::test_reset(RESET_CLK);
-      "reset_ahb": steps::test_reset(RESET_AHB);
-      "reset_both": steps::test_reset(RESET_BOTH);
-      "reset_random": steps::test_reset_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run each test of a comma-separated list in turn
+    text = "";
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != ",") begin
+        text = {text, test_name.substr(i, i)};
+        continue;
+      end
+      note($sformatf("test %s", text));
+      case (text)
+        "workload": steps::test_workload();
+        "gaps": steps::test_gaps();
+        "apply": steps::test_apply();
+        "gap_hazards": steps::test_gap_hazards();
+        "cases": steps::test_cases();
+        "first_cycle": steps::test_first_cycle();
+        "ahb": steps::test_ahb();
+        "reset_clk": steps::test_reset(RESET_CLK);
+        "reset_ahb": steps::test_reset(RESET_AHB);
+        "reset_both": steps::test_reset(RESET_BOTH);
+        "reset_random": steps::test_reset_random();
+        "apply_start": steps::test_apply_start();
+        "apply_gap": steps::test_apply_gap();
+        "late_wdata": steps::test_late_wdata();
+        "scan_hold": steps::test_scan_hold();
+        default: fail($sformatf("unknown test %s", text));
+      endcase
+      text = "";
+    end
 
     if (latency_seen < 0)
       fail("no LLR pair was seen in this run");
