@@ -908,7 +908,25 @@
        wait_hclk(8);
        poll_status(0, 1'b1, POLL_LIMIT, "APPLY_PENDING while the apply waits for a marker");
  
-@@ -2192,9 +2406,10 @@
+@@ -2161,7 +2375,7 @@
+       // Stop the stream after samples m and m + 1 of an apply, then stream the set
+       write_taps(taps, tap_count);
+       random_traffic = 1'b1;
+-      write_ctrl(1'b1, 1'b1, 1'b1, case_shift[0], done_time);
++      write_ctrl(1'b1, 1'b1, 1'b1, case_shift[0], llr_sm_model, done_time);
+       wait_hclk(8);
+       poll_status(0, 1'b1, POLL_LIMIT, "APPLY_PENDING before a stop inside the apply");
+       random_traffic = 1'b0;
+@@ -2175,7 +2389,7 @@
+       stop_stream();
+       poll_status(0, 1'b0, POLL_LIMIT, "apply completed by a stop after sample m + 1");
+       note("check an apply taken at a marker completes when the stream stops after sample m + 1");
+-      check_set_in_use(1'b0, "set A after a stop inside an apply");
++      check_set_in_use(1'b0, llr_sm_a, "set A after a stop inside an apply");
+       check_counters("apply with a pause");
+     endtask
+ 
+@@ -2210,9 +2424,10 @@
        check_taps("byte and halfword writes with late data");
        for (int i = 0; i < 4; i++) begin
          value = random_next();
@@ -920,7 +938,7 @@
          shift_known = 1'b1;
          read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL written with late data", 1'b1);
        end
-@@ -2203,8 +2418,8 @@
+@@ -2221,8 +2436,8 @@
  
        // The taps written last run the case once they are set A again
        taps = case_taps[0];
@@ -931,7 +949,7 @@
      endtask
  
      // scan_mode holds both resets inactive, so a stream runs on through them
-@@ -2214,7 +2429,7 @@
+@@ -2232,7 +2447,7 @@
        load_case(case_a);
        taps = case_taps[0];
        quiet_stream();
@@ -940,7 +958,7 @@
        start_stream();
        traffic_valid_percent = 90;
        traffic_frame_percent = 5;
-@@ -2230,7 +2445,7 @@
+@@ -2248,7 +2463,7 @@
        check_taps("tap registers kept through resets under scan_mode");
        stop_stream();
        check_counters("counters kept through resets under scan_mode");
@@ -949,7 +967,7 @@
      endtask
  
    endclass
-@@ -2252,6 +2467,10 @@
+@@ -2270,6 +2485,10 @@
        case_a = text;
      if ($value$plusargs("case_b=%s", text))
        case_b = text;
@@ -960,7 +978,7 @@
      if ($value$plusargs("seed=%d", seed))
        random_state = random_state ^ (seed * 32'h9e3779b9);
      if ($value$plusargs("period_ns=%s", text))
-@@ -2289,6 +2508,7 @@
+@@ -2307,6 +2526,7 @@
          "gaps": steps::test_gaps();
          "apply": steps::test_apply();
          "gap_hazards": steps::test_gap_hazards();

@@ -2157,7 +2157,25 @@ module rsse_tb;
       if (toggle_after === toggle_before)
         fail("STATUS.TAP_SET did not toggle after an apply at a marker");
       note("check the apply completed once sample m + 3 was taken");
-      quiet_stream();
+
+      // Stop the stream after samples m and m + 1 of an apply, then stream the set
+      write_taps(taps, tap_count);
+      random_traffic = 1'b1;
+      write_ctrl(1'b1, 1'b1, 1'b1, case_shift[0], done_time);
+      wait_hclk(8);
+      poll_status(0, 1'b1, POLL_LIMIT, "APPLY_PENDING before a stop inside the apply");
+      random_traffic = 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        offer.frame = i == 0;
+        offer.data = random_next();
+        offer_queue.push_back(offer);
+      end
+      offer_start_edge = clk_edge + 2;
+      wait (offer_queue.size() == 0);
+      stop_stream();
+      poll_status(0, 1'b0, POLL_LIMIT, "apply completed by a stop after sample m + 1");
+      note("check an apply taken at a marker completes when the stream stops after sample m + 1");
+      check_set_in_use(1'b0, "set A after a stop inside an apply");
       check_counters("apply with a pause");
     endtask
 
