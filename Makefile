@@ -15,7 +15,7 @@ EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench xcheck scan-check targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
+.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep xcheck scan-check targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
 	check-reset check-scan check-floorplan-built check-targets-outline check-targets-clocks check-targets-hold_buffers \
 	check-targets-eco_forecast check-handoff-base
 .DELETE_ON_ERROR:
@@ -349,6 +349,27 @@ bench:
 # The same on revision 2's patched copy
 bench-r2: r2-source
 	$(call signoff_run,$(SIGNOFF_CI_CHECKS),$(BUILD)/ci_signoff_r2,$(TOP)_r2)
+
+# Every bench run on the RTL beside a copy with one change, comparing the outputs in every cycle. The
+# changes are the surviving mutants that no port shows. A change that the bench catches must show a
+# difference first, or the comparison proves nothing.
+LOCKSTEP_CHANGES := d_valid_no_reset access_step_no_reset output_bank0_always_read decision_bank0_always_read \
+	tag_kept_after_stop
+lockstep_run = SIMULATE="$(SIMULATE)" python3 scripts/lockstep.py --change $(1) --config $(2) --out $(3)
+lockstep: r2-source
+	@if $(call lockstep_run,start_with_take,design.json,$(BUILD)/lockstep/start_with_take) \
+		--run "+test=apply_start +seed=4" > $(BUILD)/lockstep_start_with_take.log 2>&1 || \
+		! grep -q "lockstep: DIFF" $(BUILD)/lockstep_start_with_take.log; then \
+		echo "lockstep: FAIL, the comparison did not see the change start_with_take"; exit 1; fi
+	@echo "lockstep: the comparison sees the change start_with_take"
+	@failed=0; for change in $(LOCKSTEP_CHANGES); do \
+		$(call lockstep_run,$$change,design.json,$(BUILD)/lockstep/$$change) \
+			> $(BUILD)/lockstep_$$change.log 2>&1 || failed=1; \
+		tail -1 $(BUILD)/lockstep_$$change.log; \
+		$(call lockstep_run,$$change,eco/rsse_r2.json,$(BUILD)/lockstep/r2_$$change) \
+			> $(BUILD)/lockstep_r2_$$change.log 2>&1 || failed=1; \
+		tail -1 $(BUILD)/lockstep_r2_$$change.log; \
+	done; exit $$failed
 
 # Four-state reset check on the RTL, the synthesized and the placed netlist
 xcheck: $(NETLIST) $(BUILD)/7_place_detail.odb
