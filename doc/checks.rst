@@ -1,14 +1,14 @@
 Project checks
 ==============
 
-Sign-off judges timing, layout, the testbench and equivalence. Three short
+Sign-off judges timing, layout, the testbench and equivalence. Four short
 checks of the project's own cover what it does not: outputs that stay unknown
-after reset, the scan chains in shift, and the targets of the specification
-that sign-off does not measure. Each prints its progress, ends with a verdict
-line and exits non-zero on a miss or when it cannot run. The make include in
-``tools/`` gives the simulator's command to the two simulations through
-``SIMULATE``, a command template in which ``{files}`` and ``{top}`` stand for
-the file list and the bench.
+after reset, the scan chains in shift, the targets of the specification that
+sign-off does not measure, and the mutants of the RTL that no port shows. Each
+prints its progress, ends with a verdict line and exits non-zero on a miss or
+when it cannot run. The make include in ``tools/`` gives the simulator's
+command to the three simulations through ``SIMULATE``, a command template in
+which ``{files}`` and ``{top}`` stand for the file list and the bench.
 
 Reset check
 -----------
@@ -221,6 +221,90 @@ parts estimate parasitics from placement unless ``CHECK_PARASITICS`` names the
      - one part of the targets check
    * - ``check-handoff-base``
      - the read-back of the base's hand-off views
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in the
+control logic, and runs every bench run against each. A mutant that no run
+catches is a survivor, and you answer it with a better test. Where no input
+sequence within the interface page's conditions can show the mutant at a
+port, ``make lockstep`` gives the evidence instead. ``scripts/lockstep.py``
+builds the RTL twice with every module renamed, applies the change to one
+copy, and runs every bench run with the unchanged copy on the ports. Every
+output of the changed copy is compared 1 ns after each edge of ``clk`` and
+``hclk``. A run passes when the bench passes and no output differs. The
+check also counts the samples at which a register or net inside the design
+differs between the copies, and fails when a change never showed there,
+because such a run tests nothing. It runs on the RTL and on revision 2's
+patched copy. Before the survivors, it runs a change that the bench catches
+(``start_with_take``) and stops unless an output differs.
+
+Note that the lockstep runs are simulation over the bench's stimuli, not a
+proof. No formal equivalence of these changes has been run.
+
+The table lists every survivor of the draws with the default seed,
+``--seed 2`` and ``--seed 3``, which were the same on both configurations,
+with the answer that decides it. The counts before and after are in run
+``mutants-1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Draw
+     - Survivor
+     - Answer
+   * - default
+     - ``u_trellis.d_valid`` never reset
+     - Lockstep ``d_valid_no_reset``. The flag keeps a 1 from before an
+       ``rst_n`` until the first edge inside the reset, which loads the
+       survivors' branch metrics once more. They are read only in a step,
+       and every step follows a load, so no port shows it.
+   * - 2
+     - ``'!before_b'`` stuck at 0 in ``u_trellis.second``
+     - Killed by case ``sparse_ends`` (``+test=cases``)
+   * - 2
+     - ``scan_mode`` stuck at 0 in ``hresetn | scan_mode``
+     - Killed by test ``scan_hold``
+   * - 2
+     - the take stuck at 0 in the stream start condition
+     - Killed by test ``apply_start``
+   * - 2
+     - ``u_reorder.rd_sel[0]`` stuck at 1
+     - Lockstep ``output_bank0_always_read``. Output bank 0 is also read
+       while bank 1 is being read out, and that data is never selected.
+   * - 2
+     - ``count[5:0] == 6'd0`` stuck at 1 in ``u_traceback``
+     - Killed by case ``sparse_ends``
+   * - 2
+     - ``rd_sel[0]`` stuck at 1 in the decision bank select
+     - Lockstep ``decision_bank0_always_read``. Decision bank 0 is also read
+       while it is neither written nor read, and that data is never steered
+       to a pointer.
+   * - 3
+     - ``clk`` inverted at the clock gate of ``TAP[7]`` bits 15:8
+     - Killed by test ``late_wdata``
+   * - 3
+     - ``snapshot_request`` inverted in ``snapshot_load``
+     - Open. The copy is loaded until the acknowledge is seen rather than
+       before the request rises, so the counters and ``TAP_SET`` read up to a
+       few cycles fresher. Lockstep ``snapshot_while_requested`` shows it on
+       ``hrdata``, but the interface page bounds only the lag (14 ``hclk``
+       cycles), so no test written from it can fail.
+   * - 3
+     - ``u_traceback.access_step`` never reset
+     - Lockstep ``access_step_no_reset``. The one write of the output bank
+       after reset goes to slot 1 instead of 2, and it is overwritten before
+       any pair of a taken sample is read.
+   * - 3
+     - ``'shift_pending && !shift_load'`` stuck at 0
+     - Killed by test ``apply_gap``
+   * - 3
+     - ``in_run`` stuck at 1 in the clear of ``u_trellis.tag_valid``
+     - Lockstep ``tag_kept_after_stop``. A tag left after a stop only makes a
+       tap group load the staged set, which the idle stream has already
+       loaded.
 
 Planted faults
 --------------

@@ -41,10 +41,10 @@
  
  Runs
  ----
-@@ -82,31 +93,42 @@
-    * - ``+test=cases``
-      - Cases ``low_snr``, ``high_snr``, ``saturation`` and ``long_events``,
-        bit for bit.
+@@ -88,31 +99,42 @@
+        reach the LLRs of the window before, and the window after starts with
+        samples that change the metric order before the traceback pass
+        starts.
 -   * - ``+test=first_cycle``
 +   * - ``+test=first_cycle +llr_sm_a=1``
       - A write, then reads of ``ID`` and ``TAP[3]``, each in the first cycle
@@ -93,9 +93,9 @@
 +       must switch once, to the new format from the time ``APPLY_PENDING``
 +       clears, and either format is accepted between the request and then.
  
- Reset runs
- ~~~~~~~~~~
-@@ -117,7 +139,9 @@
+ Edges of the stream and the bus
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+@@ -160,7 +182,9 @@
  without a new apply, so the tap set in use must have survived the reset.
  
  The run then applies set B (the taps of ``high_snr``) over set A (those of
@@ -106,7 +106,7 @@
  comes at a known edge *f*, and the reset is asserted at one point in each of
  these phases of the apply:
  
-@@ -128,7 +152,7 @@
+@@ -171,7 +195,7 @@
  
  After each reset the bench waits for ``APPLY_PENDING`` to clear, checks the
  registers and counters, and streams the case of the set that must be in use,
@@ -115,7 +115,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -143,10 +167,20 @@
+@@ -186,10 +210,20 @@
         act on the request during the synchronizer delay, and ``TAP_SET``
         tells which set to expect.
     * - Both
@@ -137,7 +137,7 @@
  Counter copies
  ~~~~~~~~~~~~~~
  
-@@ -192,6 +226,10 @@
+@@ -235,6 +269,10 @@
         -DFUNCTIONAL -DUNIT_DELAY= -v $SC/primitives.v -v $SC/sky130_fd_sc_hd.v -v $SR
     build/tb/vl/Vtb +test=reset_ahb +period_ns=13.333
  
@@ -148,7 +148,7 @@
  The team's simulator runs the same bench, see ``tools/README.rst``.
  
  Options
-@@ -210,6 +248,8 @@
+@@ -253,6 +291,8 @@
     * - ``+case_a=NAME``, ``+case_b=NAME``
       - Cases whose set 0 serves as set A and set B in the reset runs; both
         must have no apply
