@@ -17,7 +17,7 @@ import rsse_model as model  # noqa: E402
 
 CLEAN_PROFILE = gen_cases.channel_profile(11, 36, 20, 7, 0.8, 0.35, 0.9, floor=1.5)
 R1_CASE_NAMES = ["workload", "gaps", "apply_frame", "apply_once", "gap_before", "low_snr",
-                 "high_snr", "saturation", "long_events"]
+                 "high_snr", "saturation", "long_events", "sparse_ends"]
 R2_CASE_NAMES = ["r2_sign_magnitude", "r2_high_snr_sm", "r2_frame_running", "r2_once_running",
                  "r2_frame_stopped", "r2_once_stopped"]
 CASE_NAMES = R1_CASE_NAMES + R2_CASE_NAMES
