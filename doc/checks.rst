@@ -272,8 +272,9 @@ with the answer that decides it. The counts before and after are in run
      - Killed by test ``apply_start``
    * - 2
      - ``u_reorder.rd_sel[0]`` stuck at 1
-     - Lockstep ``output_bank0_always_read``. Output bank 0 is also read
-       while bank 1 is being read out, and that data is never selected.
+     - Lockstep ``output_bank0_always_read``. Each output bank is written or
+       read in every cycle out of reset, so bank 0 differs only by reads
+       during a reset and the cycle after, which no output selects.
    * - 2
      - ``count[5:0] == 6'd0`` stuck at 1 in ``u_traceback``
      - Killed by case ``sparse_ends``
@@ -294,9 +295,9 @@ with the answer that decides it. The counts before and after are in run
        cycles), so no test written from it can fail.
    * - 3
      - ``u_traceback.access_step`` never reset
-     - Lockstep ``access_step_no_reset``. The one write of the output bank
-       after reset goes to slot 1 instead of 2, and it is overwritten before
-       any pair of a taken sample is read.
+     - Lockstep ``access_step_no_reset``. The first output bank write after
+       a reset goes to slot 1 instead of slot 2, and that slot is written
+       again before any pair of a taken sample is read from it.
    * - 3
      - ``'shift_pending && !shift_load'`` stuck at 0
      - Killed by test ``apply_gap``

@@ -65,3 +65,4 @@ release-2.0-rsse,2026-12-24,ffee985,sign-off rsse --release (whole),0.606,0.00,0
 release-2.0-rsse-eco,2026-12-24,ffee985,sign-off rsse_eco --release (whole),0.576,0.00,0.050,0,0,425130,,"SIGNOFF PASS rsse_eco: 31 passed, release true; 228 of 1,286 ECO cells; frozen 0 changes"
 release-2.0-rsse-r2,2026-12-24,ffee985,sign-off rsse_r2 --release (whole),0.617,0.00,0.070,0,0,424501,,"SIGNOFF PASS rsse_r2: 31 passed, release true; frozen base layers, clock tree, ports, pins, outline, met4, via3, met5: 0 changes"
 release-2.0-rsse-eco-r2,2026-12-24,ffee985,sign-off rsse_eco_r2 --release (whole),0.576,0.00,0.049,0,0,425130,,"SIGNOFF PASS rsse_eco_r2: 31 passed, release true; frozen 0 changes as for rsse_r2"
+mutants-1,2026-12-24,fb8e49f,RTL bench (mutant draws),,,,,,,,"rsse and rsse_r2, default seed, --seed 2, --seed 3: 30/19, 30/18, 28/19 of 30/20 after, 30/19, 28/16, 27/18 before; 12 survivors: 6 killed by case sparse_ends and tests apply_start, apply_gap, late_wdata, scan_hold; 5 that no port shows equal in every lockstep run; snapshot_load open"
