@@ -241,7 +241,8 @@ patched copy. Before the survivors, it runs a change that the bench catches
 (``start_with_take``) and stops unless an output differs.
 
 Note that the lockstep runs are simulation over the bench's stimuli, not a
-proof. No formal equivalence of these changes has been run.
+proof. A model check of two of the changes did not decide (run
+``mutants-1``), so none of them is proved.
 
 The table lists every survivor of the draws with the default seed,
 ``--seed 2`` and ``--seed 3``, which were the same on both configurations,

@@ -207,7 +207,17 @@ killed change ``start_with_take``, whose outputs differed (2,586 samples in
 The changes were exercised inside the design in every case and never reached
 an output. This is evidence over the bench's stimuli, among them resets in
 mid-stream and at every phase of an apply and a stop inside an apply, and not
-a proof. No formal equivalence of these five changes was run.
+a proof.
+
+A model check was also tried, outside the repository. Two renamed copies of
+the trellis (for ``d_valid``), or of the input stage, stream control, tap set
+and trellis (for ``tag_valid``), ran side by side from a start of zeros with
+``scan_en`` low and, for the trellis alone, the input flags and the take held
+low during ``rst_n``. Every output had to stay equal (SymbiYosys, ``abc pdr``,
+both clocks as logic). Neither run decided within its 25-minute limit, so
+neither counts. The same harness with the killed ``shift_pending`` mutant in
+place of ``d_valid`` failed at step 7 (``abc bmc3``), so it can see a
+difference.
 
 The snapshot mutant loads the copy while the request is up until the
 acknowledge is seen, instead of in the cycle before the request rises. Reads
@@ -250,5 +260,6 @@ tests pass (39, with ``sparse_ends`` among the generator's cases).
 Not checked
 -----------
 
-- A formal proof for the five changes that no port shows.
+- A formal proof for the five changes that no port shows. The model checks
+  of ``d_valid`` and ``tag_valid`` did not decide.
 - The netlist runs (gatesim) with the new tests.
