@@ -68,3 +68,4 @@ release-2.0-rsse-eco-r2,2026-12-24,ffee985,sign-off rsse_eco_r2 --release (whole
 stop-1,2026-12-24,28e33eb,RTL bench,,,,,,,,"stop run fails on the RTL of both revisions (stop_0 pair 228: I -31 Q 17 expected, I -21 Q 31 got); the last pair after a stop within 126 - p empty cycles is I +1 Q +31; model of the present stop matches RTL and both revision-1 netlists bit for bit; proposed one-flop change in rsse_trellis passes all 12 runs of both revisions on scratch copies"
 stop-2,2026-12-24,51bfa67,RTL bench,,,,,,,,"window-end order kept through a stop (b5836f5); bench and bench-r2 pass with 17 and 19 stop and restart cases bit for bit, coverage 100% lines and branches, mutants 30 of 30 and 19 of 20 (r1), 30 of 30 and 20 of 20 (r2); restart rule R - T >= 127 - p - d checked at and one cycle below the least distance at three positions; stop run passes at gate level on the rebuilt revision-1 netlists; the reverted RTL fails stop_0 pair 228"
 handoff-1,2026-12-24,a6934df,hand-off views read back against sign-off,,,,,,,,"SPEF now from the open extractor, equal to sign-off's; every interface of all four sets within the reference separation plus 1 ps of sign-off (base 0.7, 2.6, 3.4 ps at ss, tt, ff); AHB input setup at ss had read 119 to 145 ps low"
+mutants-1,2026-12-24,fb8e49f,RTL bench (mutant draws),,,,,,,,"rsse and rsse_r2, default seed, --seed 2, --seed 3: 30/19, 30/18, 28/19 of 30/20 after, 30/19, 28/16, 27/18 before; 12 survivors: 6 killed by case sparse_ends and tests apply_start, apply_gap, late_wdata, scan_hold; 5 that no port shows equal in every lockstep run; snapshot_load open"
