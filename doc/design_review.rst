@@ -6,7 +6,7 @@ requirements: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Cases S1 to S5 came from a second pass over the plan, B1 and B2
 from the closure of the base layout, which changed the clock gating of the
-branch hypothesis register, and E1 and E2 from the flight ECO. F1 to F9 came from reading the
+branch hypothesis register, and E1 and E2 from the flight ECO. F1 to F10 came from reading the
 releases. R11 to R20 come from the review of the metal-only change of
 revision 2. R13, R15, R16 and R20 are answered by the revision-1 base with
 spare cells, the others by revision 2 itself. Every finding below held for the plan or the layout
@@ -228,6 +228,30 @@ still open.
        scan check compares the netlist's chains with it.
      - Fault ``scan_order_swap`` in sign-off's faults check, and the scan
        check of all four databases in ``release-2.0``
+   * - F7
+     - A stop within two windows of the last sample primed that window's
+       traceback from state 0, so the last pair left as I +1, Q +31 whatever
+       its sample said, and the interface page said only that such samples
+       leave normally.
+     - Serious
+     - The trellis keeps the window-end order of the last running step while
+       the stream is stopped, so every pair of a sample taken before a stop is
+       that of the stream continued with empty slots. The specification and
+       the interface page give the rule and the least restart distance, and
+       the model computes both.
+     - Bench run ``stop`` on the RTL and in run ``format`` on the patched
+       copy, bit for bit (runs ``stop-1`` and ``stop-2``); the RTL without the
+       fix fails at ``stop_0`` pair 228
+   * - F8
+     - Twelve mutants of three draws survived the bench, among them
+       ``u_trellis.d_valid`` never reset and the take stuck at 0 in the stream
+       start condition.
+     - Minor
+     - Six are killed by a new case and four new tests. Five reach no port in
+       a lockstep run of every bench run beside the changed copy. The
+       snapshot load inverted stays open, because its values stay inside the
+       lag that the interface page allows.
+     - Run ``mutants-1`` and ``make lockstep``
    * - F9
      - The read-back of the hand-off views gave the AHB input setup at ss
        126 to 150 ps below ``make port-slack``, with no known cause, so an
@@ -241,6 +265,13 @@ still open.
        before its constraints and sorts both clock groups.
      - Run ``handoff-1``, and the check seen failing on an edited SDC and on
        damaged sign-off facts in its run record
+   * - F10
+     - The GDS carried metal fill on met3 to met5 that no density rule had
+       read, and only the KLayout deck ran.
+     - Minor
+     - Sign-off's density deck and Magic's full rules are turned on in all
+       four configurations.
+     - Run ``decks-1``
    * - R11
      - With ``LLR_SM`` reset by ``hresetn``, a reset one cycle after an
        apply at once clears the field while the ``clk`` side still copies

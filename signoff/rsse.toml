@@ -186,3 +186,8 @@ command = "make check-handoff-base"
 says = "FAIL  rsse_tt_025C_1v80.lib: 0 bytes"
 needs = ["build/rsse/handoff/base/rsse.gds", "build/rsse/handoff/base/rsse.v", "build/rsse/handoff/base/*.spef"]
 release = true
+
+# Density rules after fill, and Magic's full rule set beside the KLayout deck
+[decks]
+density = true
+magic = true

@@ -129,3 +129,8 @@ reason = "Scan flops are swapped in after the floorplan and stitched by location
 # base, whose power grid the ECO keeps
 [power]
 mode = "func"
+
+# Density rules after fill, and Magic's full rule set beside the KLayout deck
+[decks]
+density = true
+magic = true

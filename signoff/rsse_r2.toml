@@ -126,3 +126,8 @@ reason = "Scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 
+
+# Density rules after fill, and Magic's full rule set beside the KLayout deck
+[decks]
+density = true
+magic = true
