@@ -58,7 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=gaps +seed=2",
+      "+test=gaps,copy_window +seed=2",
       "+test=apply +seed=3",
       "+test=gap_hazards,apply_start,apply_gap,late_wdata,scan_hold +seed=4",
       "+test=cases +seed=5",

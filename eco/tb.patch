@@ -168,7 +168,7 @@
         default)
 --- a/tb/rsse_tb.sv
 +++ b/tb/rsse_tb.sv
-@@ -31,7 +31,7 @@
+@@ -38,7 +38,7 @@
    localparam logic [11:0] ADDR_FRAME_COUNT = 12'h00C;
    localparam logic [11:0] ADDR_SYMBOL_COUNT = 12'h010;
    localparam logic [11:0] ADDR_TAP = 12'h040;
@@ -177,7 +177,7 @@
  
    // AHB transfer types
    localparam logic [1:0] IDLE = 2'b00;
-@@ -268,6 +268,7 @@
+@@ -275,6 +275,7 @@
      bit known;
      logic [12:0] expect_word;
      int pair_index;
@@ -185,7 +185,7 @@
    } sample_t;
  
    offer_t offer_queue[$];
-@@ -295,6 +296,7 @@
+@@ -313,6 +314,7 @@
    int pairs_checked = 0;
    longint pairs_total = 0;
    int latency_seen = -1;
@@ -193,7 +193,7 @@
  
    // Longest run of consecutive LLR pairs
    longint run_count = 0;
-@@ -305,6 +307,18 @@
+@@ -323,6 +325,18 @@
    realtime best_run_first = 0.0;
    realtime best_run_last = 0.0;
  
@@ -212,15 +212,15 @@
    function automatic string pair_text(input logic [12:0] word);
      return $sformatf("frame %0d I %0d Q %0d (0x%04h)", word[12], $signed(word[5:0]),
                       $signed(word[11:6]), word);
-@@ -378,6 +392,7 @@
+@@ -396,6 +410,7 @@
      sample.known = offer.known;
      sample.expect_word = offer.expect_word;
      sample.pair_index = offer.pair_index;
 +    sample.either_format = 1'b0;
      in_flight.push_back(sample);
-     if (kind == TAKEN) begin
-       symbols_since_reset++;
-@@ -414,10 +429,18 @@
+     symbols_high++;
+     if (offer.frame)
+@@ -449,10 +464,18 @@
          fail($sformatf("llr_frame %b at edge %0d, the sample taken at edge %0d had sym_frame %b",
                         llr_frame, edge_index, sample.edge_index, sample.frame));
        if (sample.known) begin
@@ -240,7 +240,7 @@
          pairs_checked++;
        end else if ($isunknown(llr_data) || llr_data[0] !== 1'b1 || llr_data[6] !== 1'b1)
          fail($sformatf("LLR pair %s at edge %0d is not a pair of odd nonzero LLRs",
-@@ -484,7 +507,10 @@
+@@ -520,7 +543,10 @@
    // Register model
    logic [15:0] tap_model [0:31];
    logic [3:0] shift_model = 4'd0;
@@ -251,7 +251,7 @@
    bit enable_model = 1'b0;
    bit at_frame_model = 1'b0;
    int tap_count = 0;
-@@ -851,7 +877,7 @@
+@@ -980,7 +1006,7 @@
      end
    end
  
@@ -260,7 +260,7 @@
    logic [31:0] case_tap_lines [0:63];
    logic [31:0] case_in [0:CASE_LINES-1];
    logic [31:0] case_out [0:CASE_LINES-1];
-@@ -862,11 +888,16 @@
+@@ -991,11 +1017,16 @@
    int case_pairs = 0;
    logic [15:0] case_taps [0:1][0:31];
    logic [3:0] case_shift [0:1];
@@ -277,7 +277,7 @@
    string case_a = "saturation";
    realtime handshake_low = 0.0;
    realtime handshake_idle = 0.0;
-@@ -986,23 +1017,23 @@
+@@ -1115,23 +1146,23 @@
      endfunction
  
      static function logic [31:0] ctrl_word(input bit enable, input bit apply, input bit at_frame,
@@ -308,7 +308,7 @@
        ahb_submit(op);
        ahb_wait(op.id);
        done_time = ahb_time_log[op.id % LOG_SIZE];
-@@ -1011,6 +1042,7 @@
+@@ -1140,6 +1171,7 @@
        enable_model = enable;
        at_frame_model = at_frame;
        shift_model = shift;
@@ -316,7 +316,7 @@
        shift_known = 1'b1;
      endtask
  
-@@ -1053,7 +1085,7 @@
+@@ -1182,7 +1214,7 @@
  
      static task start_stream();
        realtime done_time;
@@ -325,7 +325,7 @@
        poll_status(1, 1'b1, POLL_LIMIT, "stream start after ENABLE");
        stream_belief = STREAM_ON;
        note("stream active");
-@@ -1062,7 +1094,7 @@
+@@ -1191,7 +1223,7 @@
      static task stop_stream();
        realtime done_time;
        random_traffic = 1'b0;
@@ -334,7 +334,7 @@
        poll_status(1, 1'b0, POLL_LIMIT, "stream stop after ENABLE cleared");
        wait_clk(STOP_CYCLES + 2);
        stream_belief = STREAM_OFF;
-@@ -1095,7 +1127,7 @@
+@@ -1224,7 +1256,7 @@
  
      // Take a tap set while the stream is off, when AT_FRAME must not matter
      static task apply_idle(input logic [15:0] taps [0:31], input logic [3:0] shift,
@@ -343,7 +343,7 @@
        realtime done_time;
        bit toggle_before;
        bit toggle_after;
-@@ -1103,18 +1135,21 @@
+@@ -1232,18 +1264,21 @@
        if (enable_model)
          fail("bench: apply_idle with the stream enabled");
        write_taps(taps, tap_count);
@@ -370,7 +370,7 @@
      endtask
  
      //--------------------------------------------------------------------------
-@@ -1140,7 +1175,7 @@
+@@ -1269,7 +1304,7 @@
        require_file({prefix, ".in.hex"});
        require_file({prefix, ".out.hex"});
  
@@ -379,7 +379,7 @@
          case_head[i] = 32'hffffffff;
        for (int i = 0; i < 64; i++)
          case_tap_lines[i] = 32'hffffffff;
-@@ -1165,8 +1200,18 @@
+@@ -1294,8 +1329,18 @@
        case_apply_cycle = case_head[5];
        case_pairs = case_head[7];
        if (case_cycles > CASE_LINES || case_phase >= WINDOW || case_head[2] > 15 ||
@@ -399,7 +399,7 @@
        if (tail_len < 0)
          tail_len = case_head[6] - 2;
        else if (tail_len != case_head[6] - 2)
-@@ -1202,9 +1247,9 @@
+@@ -1331,9 +1376,9 @@
        if (valid_lines != case_pairs || (case_pairs < CASE_LINES && case_out[case_pairs] != 32'hffffffff))
          fail($sformatf("case %s: %0d valid samples, head says %0d pairs", name, valid_lines,
                         case_pairs));
@@ -411,7 +411,7 @@
      endtask
  
      static function longint aligned_edge(input longint earliest, input int phase);
-@@ -1215,30 +1260,48 @@
+@@ -1344,30 +1389,48 @@
        return edge_index;
      endfunction
  
@@ -467,7 +467,7 @@
      endtask
  
      // Request the apply of set 1 so that the clk side sees it before cycle X
-@@ -1252,13 +1315,13 @@
+@@ -1381,13 +1444,13 @@
        if (clk_edge + 1 > request_edge)
          fail($sformatf("bench: apply request for case %s is late", case_label));
        wait_edge(request_edge - 1);
@@ -484,7 +484,7 @@
  
        // The request is up until the clk side takes it, at cycle X or later
        wait_hclk(4);
-@@ -1266,14 +1329,22 @@
+@@ -1395,14 +1458,22 @@
        if (value[0] !== 1'b1)
          fail("APPLY_PENDING not set while an apply waits");
        ahb_read(ADDR_CTRL, value);
@@ -509,7 +509,7 @@
      endtask
  
      static task finish_case();
-@@ -1283,19 +1354,44 @@
+@@ -1412,19 +1483,44 @@
        note($sformatf("check case %s: %0d pairs matched bit for bit", case_label, pairs_checked));
      endtask
  
@@ -558,7 +558,7 @@
        if (case_apply_mode != 0)
          request_case_apply(offer_start_edge, toggle_before);
        finish_case();
-@@ -1311,7 +1407,7 @@
+@@ -1440,7 +1536,7 @@
        note("power-on: rst_n and hresetn together at their minimum length, from the start state");
        wait (!reset_pending);
        wait_hclk(4);
@@ -567,7 +567,7 @@
        read_check(ADDR_STATUS, 32'd0, 32'hfffffffb, "STATUS after reset");
        check_counters("counters after reset");
      endtask
-@@ -1398,6 +1494,113 @@
+@@ -1565,6 +1661,113 @@
        run_case("gap_before");
      endtask
  
@@ -681,7 +681,7 @@
      static task load_sets();
        load_case(case_b);
        if (case_apply_mode != 0)
-@@ -1412,13 +1615,13 @@
+@@ -1579,13 +1782,13 @@
      endtask
  
      // Check the set in use by streaming its case without a new apply
@@ -699,7 +699,7 @@
        finish_case();
        stop_stream();
        check_counters(what);
-@@ -1428,10 +1631,10 @@
+@@ -1595,10 +1798,10 @@
        string what;
        logic [31:0] value;
        what = reset_name(kind);
@@ -712,7 +712,7 @@
        wait_edge(offer_start_edge + case_cycles / 2);
        note($sformatf("%s in mid-stream, %0d pairs in flight", what, in_flight.size()));
        pulse_reset(kind, kind == RESET_CLK ? STREAM_ON : STREAM_OFF);
-@@ -1449,7 +1652,7 @@
+@@ -1616,7 +1819,7 @@
        end
        check_counters({"counters after ", what});
        check_taps({"tap registers kept through ", what});
@@ -721,7 +721,7 @@
      endtask
  
      // Apply of set B at a frame marker, with a reset at a chosen time
-@@ -1473,7 +1676,7 @@
+@@ -1640,7 +1843,7 @@
        traffic_frame_percent = 0;
        frame_edge = -1;
        random_traffic = 1'b1;
@@ -730,7 +730,7 @@
  
        // Reset while the request crosses
        if (mode == 1) begin
-@@ -1554,14 +1757,22 @@
+@@ -1721,14 +1924,22 @@
        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, {"CTRL after ", what}, 1'b1);
        check_taps({"tap registers after ", what});
        check_counters({"counters after ", what});
@@ -756,7 +756,7 @@
      endtask
  
      // Reset with the counters at rest and read their copies. The clk side of
-@@ -1766,7 +1977,7 @@
+@@ -1936,7 +2147,7 @@
  
        load_case(name);
        quiet_stream();
@@ -765,7 +765,7 @@
        if (case_apply_mode != 0)
          write_taps(case_taps[1], tap_count);
        start_stream();
-@@ -1794,7 +2005,7 @@
+@@ -1964,7 +2175,7 @@
        empty = 0;
        while (empty < stop_cycle && !case_in[stop_cycle - 1 - empty][16])
          empty++;
@@ -774,7 +774,7 @@
        note($sformatf("check stop of case %s: ENABLE cleared at %0.3f ns, first sample dropped at edge %0d, %0d empty cycles after the last sample",
                       name, write_end, stop_edge, empty));
        if (case_apply_mode != 0)
-@@ -1870,6 +2081,8 @@
+@@ -2040,6 +2251,8 @@
        run_stop_case("stop_front_62");
        run_stop_case("stop_front_63");
        run_stop_case("stop_apply");
@@ -783,7 +783,7 @@
        run_stop_case("restart_front_127");
        run_stop_case("restart_front_126");
        run_stop_case("restart_64");
-@@ -1900,7 +2113,7 @@
+@@ -2070,7 +2283,7 @@
      static task test_reset(input int kind);
        int last_delay;
        load_sets();
@@ -792,7 +792,7 @@
        mid_stream_reset(kind);
  
        // Dry run for the phase names, then one reset per point
-@@ -1923,8 +2136,8 @@
+@@ -2093,8 +2306,8 @@
  
      static task test_reset_random();
        load_sets();
@@ -803,7 +803,7 @@
        mid_stream_reset(RESET_BOTH);
      endtask
  
-@@ -1933,7 +2146,7 @@
+@@ -2103,7 +2316,7 @@
        ahb_op_t op;
        logic [15:0] taps [0:31];
        load_case(case_a);
@@ -812,7 +812,7 @@
        check_taps("taps before the resets");
  
        // Write in the first cycle after hresetn, with a write offered during reset
-@@ -1972,6 +2185,7 @@
+@@ -2142,6 +2355,7 @@
        if (value !== {16'd0, tap_model[3]})
          fail($sformatf("read of TAP[3] in the second cycle after hresetn gave 0x%08h", value));
        note("check read of ID in the first cycle after hresetn, and of TAP[3] after it");
@@ -820,7 +820,7 @@
  
        // Restore the taps of set A
        taps = case_taps[0];
-@@ -1998,7 +2212,7 @@
+@@ -2168,7 +2382,7 @@
        random_traffic = 1'b1;
        wait_clk(100);
        pulse_reset(RESET_CLK, STREAM_ON);
@@ -829,7 +829,7 @@
        wait_edge(e0_edge + FIRST_TAKE - 2);
        random_traffic = 1'b0;
        finish_case();
-@@ -2059,6 +2273,7 @@
+@@ -2229,6 +2443,7 @@
        value = random_next();
        ahb_write(ADDR_CTRL, lane_data(ADDR_CTRL, 3'd0, {24'd0, value[7:3], 3'b000}), 3'd0);
        shift_model = value[7:4];
@@ -837,7 +837,7 @@
        at_frame_model = 1'b0;
        shift_known = 1'b1;
        for (int lane = 1; lane < 4; lane++)
-@@ -2097,7 +2312,7 @@
+@@ -2267,7 +2482,7 @@
        for (int s = 3; s < 8; s++) begin
          ahb_read(ADDR_ID, value, 3'(s), 1'b1);
          ahb_read(tap_addr(0), value, 3'(s), 1'b1);
@@ -846,7 +846,7 @@
          ahb_write(tap_addr(s), random_next(), 3'(s), 1'b1);
        end
        note("check hsize 3 to 7: ERROR on mapped registers");
-@@ -2197,39 +2412,41 @@
+@@ -2367,39 +2582,41 @@
        end
        check_taps("transfers held behind another slave's wait states");
  
@@ -898,7 +898,7 @@
        random_traffic = 1'b0;
        poll_status(0, 1'b0, POLL_LIMIT, "apply taken once ENABLE stopped the stream");
        read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL after ENABLE cleared while pending");
-@@ -2242,7 +2459,7 @@
+@@ -2412,7 +2629,7 @@
        check_counters("counters with random traffic");
  
        // The taps taken then are the registers, so the case runs without a new apply
@@ -907,7 +907,7 @@
      endtask
  
      //--------------------------------------------------------------------------
-@@ -2267,7 +2484,7 @@
+@@ -2437,7 +2654,7 @@
        load_case(case_a);
        taps = case_taps[0];
        quiet_stream();
@@ -916,7 +916,7 @@
        aligned = 0;
        attempts = 0;
        for (int attempt = 0; attempt < 16 && aligned < 3; attempt++) begin
-@@ -2280,9 +2497,9 @@
+@@ -2450,9 +2667,9 @@
          traffic_valid_percent = 100;
          traffic_frame_percent = 0;
          random_traffic = 1'b1;
@@ -928,7 +928,7 @@
                              1'b0);
          ahb_submit(apply_op);
          ahb_submit(enable_op);
-@@ -2337,14 +2554,14 @@
+@@ -2507,14 +2724,14 @@
        load_case(case_a);
        taps = case_taps[0];
        quiet_stream();
@@ -945,7 +945,7 @@
        wait_hclk(8);
        poll_status(0, 1'b1, POLL_LIMIT, "APPLY_PENDING while the apply waits for a marker");
  
-@@ -2385,7 +2602,7 @@
+@@ -2555,7 +2772,7 @@
        // Stop the stream after samples m and m + 1 of an apply, then stream the set
        write_taps(taps, tap_count);
        random_traffic = 1'b1;
@@ -954,7 +954,7 @@
        wait_hclk(8);
        poll_status(0, 1'b1, POLL_LIMIT, "APPLY_PENDING before a stop inside the apply");
        random_traffic = 1'b0;
-@@ -2399,7 +2616,7 @@
+@@ -2569,7 +2786,7 @@
        stop_stream();
        poll_status(0, 1'b0, POLL_LIMIT, "apply completed by a stop after sample m + 1");
        note("check an apply taken at a marker completes when the stream stops after sample m + 1");
@@ -963,7 +963,7 @@
        check_counters("apply with a pause");
      endtask
  
-@@ -2434,9 +2651,10 @@
+@@ -2604,9 +2821,10 @@
        check_taps("byte and halfword writes with late data");
        for (int i = 0; i < 4; i++) begin
          value = random_next();
@@ -975,7 +975,7 @@
          shift_known = 1'b1;
          read_check(ADDR_CTRL, ctrl_model(), 32'hffffffff, "CTRL written with late data", 1'b1);
        end
-@@ -2445,8 +2663,8 @@
+@@ -2615,8 +2833,8 @@
  
        // The taps written last run the case once they are set A again
        taps = case_taps[0];
@@ -986,7 +986,7 @@
      endtask
  
      // scan_mode holds both resets inactive, so a stream runs on through them
-@@ -2456,7 +2674,7 @@
+@@ -2626,7 +2844,7 @@
        load_case(case_a);
        taps = case_taps[0];
        quiet_stream();
@@ -995,7 +995,7 @@
        start_stream();
        traffic_valid_percent = 90;
        traffic_frame_percent = 5;
-@@ -2472,7 +2690,7 @@
+@@ -2642,7 +2860,7 @@
        check_taps("tap registers kept through resets under scan_mode");
        stop_stream();
        check_counters("counters kept through resets under scan_mode");
@@ -1004,7 +1004,7 @@
      endtask
  
    endclass
-@@ -2494,6 +2712,10 @@
+@@ -2664,6 +2882,10 @@
        case_a = text;
      if ($value$plusargs("case_b=%s", text))
        case_b = text;
@@ -1015,8 +1015,8 @@
      if ($value$plusargs("seed=%d", seed))
        random_state = random_state ^ (seed * 32'h9e3779b9);
      if ($value$plusargs("period_ns=%s", text))
-@@ -2531,6 +2753,7 @@
-         "gaps": steps::test_gaps();
+@@ -2702,6 +2924,7 @@
+         "copy_window": steps::test_copy_window();
          "apply": steps::test_apply();
          "gap_hazards": steps::test_gap_hazards();
 +        "format": steps::test_format();

@@ -11,7 +11,12 @@ module rsse_tb;
   localparam int STOP_CYCLES = 3;
   localparam int RST_N_CYCLES = 3;
   localparam int HRESETN_CYCLES = 2;
-  localparam int COPY_LAG_LIMIT = 14;
+  localparam int COPY_NEWEST_HCLK = 3;
+  localparam int COPY_NEWEST_CLK = 2;
+  localparam int COPY_OLDEST_HCLK = 9;
+  localparam int COPY_OLDEST_CLK = 8;
+  localparam int COPY_SETTLE_HCLK = 16;
+  localparam int COPY_SETTLE_CLK = 12;
   localparam real HCLK_PERIOD_NS = 20.0;
 
   // Bench settings
@@ -23,6 +28,8 @@ module rsse_tb;
   localparam int SWEEP_POINTS = 24;
   localparam int SWEEP_LEAD = 480;
   localparam int SWEEP_READS = 30;
+  localparam int COUNT_LOG = 64;
+  localparam int WINDOW_READS = 240;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -292,6 +299,17 @@ module rsse_tb;
   string case_label = "";
   longint symbols_since_reset = 0;
   longint frames_since_reset = 0;
+
+  // Least and greatest counts after each clk edge, for the copy window
+  longint symbols_low = 0;
+  longint symbols_high = 0;
+  longint frames_low = 0;
+  longint frames_high = 0;
+  longint count_edge [0:COUNT_LOG-1];
+  realtime count_time [0:COUNT_LOG-1];
+  longint count_low [0:1][0:COUNT_LOG-1];
+  longint count_high [0:1][0:COUNT_LOG-1];
+  realtime last_reset_change = 0.0;
   int pairs_checked = 0;
   longint pairs_total = 0;
   int latency_seen = -1;
@@ -379,11 +397,28 @@ module rsse_tb;
     sample.expect_word = offer.expect_word;
     sample.pair_index = offer.pair_index;
     in_flight.push_back(sample);
+    symbols_high++;
+    if (offer.frame)
+      frames_high++;
     if (kind == TAKEN) begin
       symbols_since_reset++;
-      if (offer.frame)
+      symbols_low++;
+      if (offer.frame) begin
         frames_since_reset++;
+        frames_low++;
+      end
     end
+  endtask
+
+  task automatic log_counts(input longint edge_index);
+    int slot;
+    slot = edge_index % COUNT_LOG;
+    count_edge[slot] = edge_index;
+    count_time[slot] = clk_edge_time(edge_index);
+    count_low[0][slot] = symbols_low;
+    count_high[0][slot] = symbols_high;
+    count_low[1][slot] = frames_low;
+    count_high[1][slot] = frames_high;
   endtask
 
   task automatic check_output(input longint edge_index);
@@ -461,6 +496,7 @@ module rsse_tb;
   always @(negedge clk) begin : stream_cycle
     check_output(clk_edge + 1);
     drive_input(clk_edge + 1);
+    log_counts(clk_edge + 1);
     -> clk_fell;
   end
 
@@ -505,6 +541,11 @@ module rsse_tb;
     forget_expectations();
     symbols_since_reset = 0;
     frames_since_reset = 0;
+    symbols_low = 0;
+    symbols_high = 0;
+    frames_low = 0;
+    frames_high = 0;
+    last_reset_change = $realtime;
   endtask
 
   task automatic assert_hresetn_now();
@@ -512,6 +553,7 @@ module rsse_tb;
     hreset_assert_edge = hclk_edge;
     hreset_assert_time = $realtime;
     hreset_release_armed = 1'b1;
+    last_reset_change = $realtime;
     forget_expectations();
     stream_stops($realtime);
     enable_model = 1'b0;
@@ -572,6 +614,7 @@ module rsse_tb;
             @(clk_fell);
           wait_clear_of_edges();
           rst_n = 1'b1;
+          last_reset_change = $realtime;
           e0_edge = clk_edge + 1;
           stream_belief = enable_model ? reset_belief_after : STREAM_OFF;
           note($sformatf("rst_n released, e0 is clk edge %0d", e0_edge));
@@ -661,6 +704,86 @@ module rsse_tb;
                      op.addr, op.size, op.id);
   endfunction
 
+  // Reads of the counter copies and the ages seen where the count moved
+  int window_checks = 0;
+  realtime window_age_least = 1.0e9;
+  realtime window_age_most = 0.0;
+
+  function automatic bit count_fits(input int counter, input int slot, input longint value);
+    return count_low[counter][slot] <= value && value <= count_high[counter][slot];
+  endfunction
+
+  // Check a counter read against the copy window: the copy holds the counts
+  // of a clk edge between the oldest and the newest limit before the edge
+  // that ends the address phase
+  task automatic check_copy_window(input logic [11:0] addr, input logic [31:0] value,
+                                   input realtime read_edge);
+    int counter;
+    string name;
+    realtime newest_limit;
+    realtime oldest_limit;
+    int newest_slot;
+    int oldest_slot;
+    int slot;
+    int young_slot;
+    int old_slot;
+    longint edge_index;
+
+    if (!checking || !ahb_checking || rst_n !== 1'b1 || hresetn !== 1'b1 ||
+        read_edge - last_reset_change < COPY_SETTLE_HCLK * HCLK_PERIOD_NS + COPY_SETTLE_CLK * clk_period_ns)
+      return;
+    counter = addr[11:2] == ADDR_FRAME_COUNT[11:2];
+    name = counter ? "FRAME_COUNT" : "SYMBOL_COUNT";
+    newest_limit = read_edge - COPY_NEWEST_HCLK * HCLK_PERIOD_NS - COPY_NEWEST_CLK * clk_period_ns;
+    oldest_limit = read_edge - COPY_OLDEST_HCLK * HCLK_PERIOD_NS - COPY_OLDEST_CLK * clk_period_ns;
+
+    // Find the last edge at or before the newest limit and the first at or
+    // after the oldest
+    newest_slot = -1;
+    oldest_slot = -1;
+    young_slot = -1;
+    old_slot = -1;
+    edge_index = clk_edge;
+    forever begin
+      if (edge_index <= clk_edge - COUNT_LOG + 1)
+        fail($sformatf("bench: the count log does not reach %0.3f ns", oldest_limit));
+      slot = edge_index % COUNT_LOG;
+      if (count_edge[slot] != edge_index)
+        fail($sformatf("bench: no counts logged for clk edge %0d", edge_index));
+      if (count_time[slot] < oldest_limit - 0.001)
+        break;
+      if (newest_slot < 0 && count_time[slot] <= newest_limit + 0.001)
+        newest_slot = slot;
+      oldest_slot = slot;
+      if (count_fits(counter, slot, value)) begin
+        if (young_slot < 0)
+          young_slot = slot;
+        old_slot = slot;
+      end
+      edge_index--;
+    end
+    if (newest_slot < 0)
+      fail($sformatf("bench: no clk edge between %0.3f and %0.3f ns", oldest_limit, newest_limit));
+
+    if (value > count_high[counter][newest_slot] || value < count_low[counter][oldest_slot])
+      fail($sformatf("%s reads %0d after the address phase that ended at %0.3f ns, the copy window allows %0d to %0d (clk edges %0d at %0.3f ns to %0d at %0.3f ns)",
+                     name, value, read_edge, count_low[counter][oldest_slot], count_high[counter][newest_slot],
+                     count_edge[oldest_slot], count_time[oldest_slot], count_edge[newest_slot],
+                     count_time[newest_slot]));
+    window_checks++;
+
+    // Note the age where exactly one edge gives the count read
+    if (young_slot >= 0 && young_slot == old_slot && young_slot != clk_edge % COUNT_LOG &&
+        !count_fits(counter, (young_slot + 1) % COUNT_LOG, value) &&
+        !count_fits(counter, (young_slot + COUNT_LOG - 1) % COUNT_LOG, value) &&
+        count_edge[(young_slot + COUNT_LOG - 1) % COUNT_LOG] == count_edge[young_slot] - 1) begin
+      if (read_edge - count_time[young_slot] < window_age_least)
+        window_age_least = read_edge - count_time[young_slot];
+      if (read_edge - count_time[young_slot] > window_age_most)
+        window_age_most = read_edge - count_time[young_slot];
+    end
+  endtask
+
   task automatic finish_op(input ahb_op_t op, input bit aborted);
     int slot;
     if (op.id < 0)
@@ -673,6 +796,11 @@ module rsse_tb;
     if (trace_ahb)
       note($sformatf("AHB %s: hwdata 0x%08h hrdata 0x%08h hresp %b%s", op_text(op), hwdata, hrdata,
                      hresp, pick(aborted, " aborted", "")));
+
+    // Every counter read must fall inside the copy window
+    if (!aborted && !op.write && !op.other && op.sel === 1'b1 && op.trans[1] && !op.expect_error &&
+        (op.addr[11:2] == ADDR_FRAME_COUNT[11:2] || op.addr[11:2] == ADDR_SYMBOL_COUNT[11:2]))
+      check_copy_window(op.addr, hrdata, hclk_next_change - HCLK_PERIOD_NS);
   endtask
 
   task automatic check_response();
@@ -807,6 +935,7 @@ module rsse_tb;
       wait (hreset_release_due);
       wait_clear_of_edges();
       hresetn = 1'b1;
+      last_reset_change = $realtime;
       hreset_release_due = 1'b0;
     end
   end
@@ -1381,6 +1510,44 @@ module rsse_tb;
       check_counters("random gaps");
     endtask
 
+    // Read the counters back to back under a full stream, so that the reads
+    // land at every point of the copy handshake
+    static task test_copy_window();
+      logic [31:0] value;
+      logic [15:0] taps [0:31];
+      int checks_before;
+
+      load_case(case_a);
+      taps = case_taps[0];
+      quiet_stream();
+      apply_idle(taps, case_shift[0], "set A");
+      start_stream();
+      traffic_valid_percent = 100;
+      traffic_frame_percent = 20;
+      random_traffic = 1'b1;
+      wait_clk(40);
+      checks_before = window_checks;
+      window_age_least = 1.0e9;
+      window_age_most = 0.0;
+      for (int i = 0; i < WINDOW_READS; i++) begin
+        ahb_read(i % 2 ? ADDR_FRAME_COUNT : ADDR_SYMBOL_COUNT, value);
+        wait_hclk(random_below(4));
+      end
+      if (window_checks - checks_before != WINDOW_READS)
+        fail($sformatf("bench: %0d of %0d counter reads were checked against the copy window",
+                       window_checks - checks_before, WINDOW_READS));
+      if (window_age_least > window_age_most)
+        fail("bench: no read under the full stream gave the age of its copy");
+      note($sformatf("check %0d counter reads under a full stream: copies %0.3f to %0.3f ns old, window %0.3f to %0.3f ns",
+                     WINDOW_READS, window_age_least, window_age_most,
+                     COPY_NEWEST_HCLK * HCLK_PERIOD_NS + COPY_NEWEST_CLK * clk_period_ns,
+                     COPY_OLDEST_HCLK * HCLK_PERIOD_NS + COPY_OLDEST_CLK * clk_period_ns));
+      random_traffic = 1'b0;
+      wait_drain("copy window");
+      stop_stream();
+      check_counters("copy window");
+    endtask
+
     static task test_cases();
       run_case("low_snr");
       run_case("high_snr");
@@ -1566,8 +1733,8 @@ module rsse_tb;
 
     // Reset with the counters at rest and read their copies. The clk side of
     // the copy handshake restarts at e0, and each point lands one cycle later
-    // after the previous e0, so the points span more than 14 hclk cycles, the
-    // longest copy period that the lag allows.
+    // after the previous e0, so the points span more than the oldest age of
+    // the copy window, and so more than one copy period.
     static task copy_reset_sweep(input int kind);
       string what;
       logic [31:0] value;
@@ -1618,9 +1785,11 @@ module rsse_tb;
         end
         wait (!reset_pending);
 
-        // rst_n alone may leave the old copy until the lag has passed from
-        // the domain's release. After both resets no copy is left in flight.
-        deadline = clk_edge_time(e0_edge + 1) + COPY_LAG_LIMIT * HCLK_PERIOD_NS;
+        // rst_n alone may leave the old copy until the oldest age of the
+        // window has passed from the domain's release. After both resets no
+        // copy is left in flight.
+        deadline = clk_edge_time(e0_edge + 1) + COPY_OLDEST_HCLK * HCLK_PERIOD_NS +
+                   COPY_OLDEST_CLK * clk_period_ns;
         cleared = '{1'b0, 1'b0};
         late_reads = 0;
         last_counted = -1.0;
@@ -1641,8 +1810,9 @@ module rsse_tb;
           if (read_time[i] >= deadline) begin
             late_reads++;
             if (read_value[i] !== 32'd0)
-              fail($sformatf("%s, point %0d: %s reads %0d %0.1f ns after the assertion, more than %0d hclk cycles after the domain left reset",
-                             what, point, name, read_value[i], read_time[i] - reset_time, COPY_LAG_LIMIT));
+              fail($sformatf("%s, point %0d: %s reads %0d %0.1f ns after the assertion, more than %0d hclk and %0d clk cycles after the domain left reset",
+                             what, point, name, read_value[i], read_time[i] - reset_time, COPY_OLDEST_HCLK,
+                             COPY_OLDEST_CLK));
           end
         end
         if (kind == RESET_CLK && late_reads < 8)
@@ -2529,6 +2699,7 @@ module rsse_tb;
       case (text)
         "workload": steps::test_workload();
         "gaps": steps::test_gaps();
+        "copy_window": steps::test_copy_window();
         "apply": steps::test_apply();
         "gap_hazards": steps::test_gap_hazards();
         "cases": steps::test_cases();
