@@ -353,11 +353,46 @@ gets two's complement LLRs from revision 2.
      - Read 0
 
 ``FRAME_COUNT``, ``SYMBOL_COUNT`` and ``STATUS.TAP_SET`` are copied from the
-``clk`` domain by a handshake that repeats continuously, so they lag the
-stream by up to 14 ``hclk`` cycles. ``hresetn`` clears the copies, so they
-read 0 until the next copy arrives. ``rst_n`` clears the counters and
-``TAP_SET`` at their source. ``APPLY_PENDING`` and ``STREAM_ACTIVE`` cross by
-their own synchronizers and lag by 2 to 3 cycles.
+``clk`` domain by a four-phase handshake that repeats continuously. The
+``clk`` side loads a copy at the edge at which it raises the request, and the
+``hclk`` side takes it over two ``hclk`` cycles after its synchronizer first
+shows the request. A read therefore returns the values of one ``clk`` edge
+*K*, which lies in a window before the rising ``hclk`` edge that ends the
+read's address phase. The counters then include every sample taken at edge
+*K* or before and none taken later. ``TAP_SET`` includes every apply whose
+copy edge (see `Tap apply`_) is *K* + 1 or earlier, so an apply taken at a
+sample shows in the same read as that sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bound
+     - Time from edge *K* to the end of the address phase
+   * - Least
+     - 3 ``hclk`` cycles plus 2 ``clk`` cycles (86.7 ns at 50 and 75 MHz)
+   * - Greatest
+     - 9 ``hclk`` cycles plus 8 ``clk`` cycles (286.7 ns)
+
+A copy made at edge *E* holds the counts of edge *K* = *E* - 2, because a
+sample reaches the counters one edge after it is taken. The ``hclk`` side
+takes the copy over at the third ``hclk`` edge at or after *E*, so a read that
+follows at once ends its address phase at least 3 ``hclk`` plus 2 ``clk``
+cycles after *K*. One round of the handshake crosses four two-stage
+synchronizers, and each waits up to one cycle of its own clock before it
+samples. The next copy is therefore made at most 6 ``hclk`` plus 6 ``clk``
+cycles after *E* and taken over at most 3 ``hclk`` cycles later, which gives
+the greatest age. Both bounds hold for any phase and frequency of the two
+clocks.
+
+The window holds for every read whose address phase ends 16 ``hclk`` cycles
+plus 12 ``clk`` cycles or more after the later of the two resets is released.
+Closer to a reset, the first round of the handshake can carry a copy made
+before it. ``hresetn`` clears the copies, so they read 0 until the next copy
+arrives. ``rst_n`` clears the counters and ``TAP_SET`` at their source, and a
+copy from before it can still arrive until the greatest age of the window has
+passed since the domain left reset. ``APPLY_PENDING`` and ``STREAM_ACTIVE``
+cross by their own synchronizers and lag by 2 to 3 cycles.
 
 Tap apply
 ---------

@@ -39,9 +39,9 @@
 +``FRAME_COUNT`` are compared with the samples and frame markers that the bench
 +counted since ``rst_n``.
  
- Runs
- ----
-@@ -88,35 +99,49 @@
+ The bench also logs, after every ``clk`` edge, the least and the greatest
+ count of samples and of frame markers that the design can have taken by then.
+@@ -105,35 +116,49 @@
         reach the LLRs of the window before, and the window after starts with
         samples that change the metric order before the traceback pass
         starts.
@@ -104,7 +104,7 @@
  
  Edges of the stream and the bus
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -164,7 +189,9 @@
+@@ -181,7 +206,9 @@
  without a new apply, so the tap set in use must have survived the reset.
  
  The run then applies set B (the taps of ``high_snr``) over set A (those of
@@ -115,7 +115,7 @@
  comes at a known edge *f*, and the reset is asserted at one point in each of
  these phases of the apply:
  
-@@ -175,7 +202,7 @@
+@@ -192,7 +219,7 @@
  
  After each reset the bench waits for ``APPLY_PENDING`` to clear, checks the
  registers and counters, and streams the case of the set that must be in use,
@@ -124,7 +124,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -190,10 +217,20 @@
+@@ -207,10 +234,20 @@
         act on the request during the synchronizer delay, and ``TAP_SET``
         tells which set to expect.
     * - Both
@@ -146,7 +146,7 @@
  Stop runs
  ~~~~~~~~~
  
-@@ -269,6 +306,10 @@
+@@ -287,6 +324,10 @@
         -DFUNCTIONAL -DUNIT_DELAY= -v $SC/primitives.v -v $SC/sky130_fd_sc_hd.v -v $SR
     build/tb/vl/Vtb +test=reset_ahb +period_ns=13.333
  
@@ -157,7 +157,7 @@
  The team's simulator runs the same bench, see ``tools/README.rst``.
  
  Options
-@@ -287,6 +328,8 @@
+@@ -305,6 +346,8 @@
     * - ``+case_a=NAME``, ``+case_b=NAME``
       - Cases whose set 0 serves as set A and set B in the reset runs; both
         must have no apply
