@@ -567,6 +567,15 @@
        read_check(ADDR_STATUS, 32'd0, 32'hfffffffb, "STATUS after reset");
        check_counters("counters after reset");
      endtask
+@@ -1520,7 +1616,7 @@
+       load_case(case_a);
+       taps = case_taps[0];
+       quiet_stream();
+-      apply_idle(taps, case_shift[0], "set A");
++      apply_idle(taps, case_shift[0], llr_sm_a, "set A");
+       start_stream();
+       traffic_valid_percent = 100;
+       traffic_frame_percent = 20;
 @@ -1565,6 +1661,113 @@
        run_case("gap_before");
      endtask
