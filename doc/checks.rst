@@ -251,8 +251,8 @@ proof. A model check of two of the changes did not decide (run
 
 The table lists every survivor of the draws with the default seed,
 ``--seed 2`` and ``--seed 3``, which were the same on both configurations,
-with the answer that decides it. The counts before and after are in run
-``mutants-1``.
+with the answer that decides it. The counts before and after are in runs
+``mutants-1`` and ``mutants-2``.
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +294,12 @@ with the answer that decides it. The counts before and after are in run
      - Killed by test ``late_wdata``
    * - 3
      - ``snapshot_request`` inverted in ``snapshot_load``
-     - Open. The copy is loaded until the acknowledge is seen rather than
-       before the request rises, so the counters and ``TAP_SET`` read up to a
-       few cycles fresher. Lockstep ``snapshot_while_requested`` shows it on
-       ``hrdata``, but the interface page bounds only the lag (14 ``hclk``
-       cycles), so no test written from it can fail.
+     - Killed by test ``copy_window`` (``+test=gaps,copy_window``, run
+       ``mutants-2``). The copy is loaded until the acknowledge is seen
+       rather than at the edge that raises the request, so the counters read
+       up to three samples fresher than the least age of the copy window on
+       the interface page (Registers). The bench checks both bounds of that
+       window on every counter read.
    * - 3
      - ``u_traceback.access_step`` never reset
      - Lockstep ``access_step_no_reset``. The first output bank write after

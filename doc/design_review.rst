@@ -249,9 +249,9 @@ still open.
      - Minor
      - Six are killed by a new case and four new tests. Five reach no port in
        a lockstep run of every bench run beside the changed copy. The
-       snapshot load inverted stays open, because its values stay inside the
-       lag that the interface page allows.
-     - Run ``mutants-1`` and ``make lockstep``
+       snapshot load inverted is killed by test ``copy_window``, against the
+       copy window that the interface page now states.
+     - Runs ``mutants-1`` and ``mutants-2``, and ``make lockstep``
    * - F9
      - The read-back of the hand-off views gave the AHB input setup at ss
        126 to 150 ps below ``make port-slack``, with no known cause, so an

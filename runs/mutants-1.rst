@@ -109,7 +109,7 @@ Survivors and answers
      - ``rtl/rsse_stream_control.sv:79: u_stream_control.snapshot_request
        inverted in '!snapshot_request', in the logic of
        u_stream_control.snapshot_load``
-     - **Open.** The port shows it, but within the interface page
+     - Killed by ``test=gaps,copy_window,seed=2`` (run mutants-2)
    * - 3
      - 10
      - ``rtl/rsse_traceback.sv:85: u_traceback.access_step is never reset``
@@ -223,8 +223,10 @@ The snapshot mutant loads the copy while the request is up until the
 acknowledge is seen, instead of in the cycle before the request rises. Reads
 of ``STATUS`` and the counters then differ (``0x5`` against ``0x1``, the
 ``TAP_SET`` bit), but each value is at most 14 ``hclk`` cycles old, which is
-all that the interface page asks. It stays open until the specification
-states when the copy is taken.
+all that the interface page asked then. Run mutants-2 answers it: the
+interface page now states the window of ages that the handshake gives, with
+a least age as well as a greatest, and the bench checks both on every counter
+read, so the mutant fails.
 
 Bench and coverage
 ------------------

@@ -185,6 +185,9 @@ and `eco/tb.patch`, applied to a copy.
   differs only before the first clock edge inside a reset, in both
   revisions. Two other mutant draws on revision 2 left eleven survivors in
   revision-1 logic that no test was written for (`runs/r2-bench-2.rst`).
+- The bench checks the copy window of `SYMBOL_COUNT` and `FRAME_COUNT` on
+  every read, but not that of `STATUS.TAP_SET`, and the window's greatest
+  age is derived, never reached in simulation (run record mutants-2).
 - A restart sooner than the interface page allows (section Stream stop and
   restart) can change the last pairs before a stop. The bench checks the
   least restart distance, and one cycle below it, at three positions of the
