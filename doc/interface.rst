@@ -355,10 +355,9 @@ gets two's complement LLRs from revision 2.
 ``FRAME_COUNT``, ``SYMBOL_COUNT`` and ``STATUS.TAP_SET`` are copied from the
 ``clk`` domain by a four-phase handshake that repeats continuously. The
 ``clk`` side loads a copy at the edge at which it raises the request, and the
-``hclk`` side takes it over two ``hclk`` cycles after its synchronizer first
-shows the request. A read therefore returns the values of one ``clk`` edge
-*K*, which lies in a window before the rising ``hclk`` edge that ends the
-read's address phase. The counters then include every sample taken at edge
+``hclk`` side takes it over once its synchronizer shows the request. A read
+therefore returns the values of one ``clk`` edge *K*, which lies in a window
+before the rising ``hclk`` edge that ends the read's address phase. The counters then include every sample taken at edge
 *K* or before and none taken later. ``TAP_SET`` includes every apply whose
 copy edge (see `Tap apply`_) is *K* + 1 or earlier, so an apply taken at a
 sample shows in the same read as that sample.
@@ -387,8 +386,9 @@ clocks.
 
 The window holds for every read whose address phase ends 16 ``hclk`` cycles
 plus 12 ``clk`` cycles or more after the later of the two resets is released.
-Closer to a reset, the first round of the handshake can carry a copy made
-before it. ``hresetn`` clears the copies, so they read 0 until the next copy
+This allows two full rounds of the handshake after the release and the
+take-over of the second copy, because the first round can carry a copy made
+before the reset. ``hresetn`` clears the copies, so they read 0 until the next copy
 arrives. ``rst_n`` clears the counters and ``TAP_SET`` at their source, and a
 copy from before it can still arrive until the greatest age of the window has
 passed since the domain left reset. ``APPLY_PENDING`` and ``STREAM_ACTIVE``
