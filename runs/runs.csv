@@ -69,3 +69,4 @@ stop-1,2026-12-24,28e33eb,RTL bench,,,,,,,,"stop run fails on the RTL of both re
 stop-2,2026-12-24,51bfa67,RTL bench,,,,,,,,"window-end order kept through a stop (b5836f5); bench and bench-r2 pass with 17 and 19 stop and restart cases bit for bit, coverage 100% lines and branches, mutants 30 of 30 and 19 of 20 (r1), 30 of 30 and 20 of 20 (r2); restart rule R - T >= 127 - p - d checked at and one cycle below the least distance at three positions; stop run passes at gate level on the rebuilt revision-1 netlists; the reverted RTL fails stop_0 pair 228"
 handoff-1,2026-12-24,a6934df,hand-off views read back against sign-off,,,,,,,,"SPEF now from the open extractor, equal to sign-off's; every interface of all four sets within the reference separation plus 1 ps of sign-off (base 0.7, 2.6, 3.4 ps at ss, tt, ff); AHB input setup at ss had read 119 to 145 ps low"
 mutants-1,2026-12-24,fb8e49f,RTL bench (mutant draws),,,,,,,,"rsse and rsse_r2, default seed, --seed 2, --seed 3: 30/19, 30/18, 28/19 of 30/20 after, 30/19, 28/16, 27/18 before; 12 survivors: 6 killed by case sparse_ends and tests apply_start, apply_gap, late_wdata, scan_hold; 5 that no port shows equal in every lockstep run; snapshot_load open"
+mutants-2,2026-12-24,f7629e2,RTL bench (mutant draws),,,,,,,,"--seed 3 on rsse and rsse_r2: 29 of 30 and 19 of 20 on both (28 and 19 before); snapshot_load mutant caught by copy_window against the copy window now on the interface page (3 hclk + 2 clk to 9 hclk + 8 clk before the end of the address phase); least age within 2 ns of its bound at 8 of 11 clk periods, greatest not reached; make bench and bench-r2 pass on 301839f"
