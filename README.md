@@ -15,40 +15,50 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 2.0 stands at commit `ffee985`. It is judged in the runs of a clean
-checkout of that commit (`make signoff`, run `release-2.0`, then `signoff run
---release` on each configuration, runs `release-2.0-rsse`, `-rsse-eco`,
-`-rsse-r2` and `-rsse-eco-r2`; `runs/release-2.0.rst`):
+Release 2.1 is in preparation on `main` and is **not a release yet**. It
+answers four findings on release 2.0 (review rows F7 to F10 in
+`doc/design_review.rst`):
+
+- A stream stop is now specified pair by pair, with the least restart
+  distance. The RTL changed for it: a stop within two windows of the last
+  sample had primed the traceback and given that sample a sign it did not
+  support (`runs/stop-1.rst`, `runs/stop-2.rst`).
+- Every surviving mutant of three draws is answered: seven are killed by
+  new tests, five reach no port in lockstep runs (`runs/mutants-1.rst`,
+  `runs/mutants-2.rst`).
+- The hand-off SPEF is extracted as sign-off extracts it, and `make handoff`
+  compares every port interface with sign-off (`runs/handoff-1.rst`).
+- Sign-off's density deck and Magic's full rules are on in all four
+  configurations (`runs/decks-1.rst`).
+
+Because the RTL changed, the four databases were built again (run
+`rebuild-2.1`, `runs/rebuild-2.1.rst`). On them every sign-off check but drc
+passes (runs `v21-rsse`, `v21-rsse-eco`, `v21-rsse-r2`, `v21-rsse-eco-r2`,
+without drc). The drc check does not pass, because Magic's full rules did
+not finish within sign-off's 180 minutes on the flat layout (pending row
+`rsse*:drc:run`). No whole sign-off of the rebuilt databases and no release
+run have been made.
 
 | Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
 |---|---|---|---|---|
-| Sign-off command with the release bars | `SIGNOFF PASS rsse` (`release-2.0-rsse`) | `SIGNOFF PASS rsse_eco` (`release-2.0-rsse-eco`) | `SIGNOFF PASS rsse_r2` (`release-2.0-rsse-r2`) | `SIGNOFF PASS rsse_eco_r2` (`release-2.0-rsse-eco-r2`) |
-| Faults planted by sign-off in the project's own checks | all 9 caught (`release-2.0-rsse`) | | | |
+| Sign-off command, every check but drc | pass, 30 checks (`v21-rsse`) | pass, 29 (`v21-rsse-eco`) | pass, 29 (`v21-rsse-r2`) | pass, 29 (`v21-rsse-eco-r2`) |
+| drc: KLayout deck, density deck | DECKS_RSSE | DECKS_ECO | DECKS_R2 | DECKS_ECO_R2 |
+| drc: Magic's full rules | **open**: not finished in 180 minutes | **open** | **open** | **open** |
+| Faults planted by sign-off in the project's own checks | all 6 caught (`v21-rsse`; the 3 planted only at a release were not run) | | | |
 | Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins, outline, met4, via3, met5 | the same |
 | Reset check, scan check against the scan description | pass | pass | pass | pass |
 | Outline, utilization, hold buffers | met | met | met | met |
-| ECO forecast | 88 cells of 900 | | | |
-| Hand-off views, read back | pass | pass | pass | pass |
-| `clk` insertion at ss, bound 3.333 ns | **missed**: 3.641 to 3.887 ns | **missed**: 3.653 to 3.880 ns | **missed**: 3.653 to 3.899 ns | **missed**: 3.668 to 3.886 ns |
+| ECO forecast | 87 cells of 900 | | | |
+| Hand-off views, read back and compared with sign-off | pass | pass | pass | pass |
+| `clk` insertion at ss, bound 3.333 ns | **missed**: 3.885 to 4.177 ns | **missed**: 3.885 to 4.181 ns | **missed**: 3.896 to 4.191 ns | **missed**: 3.891 to 4.201 ns |
 
-All four databases pass the sign-off command with the release bars. The
-project counts a database signed off only when, in addition, every target of
-its own is met, and the `clk` insertion at ss is not, after four attempts
-(`runs/clock-tree-study.rst`). It stands in `signoff/pending`, and the block
-is therefore **not signed off**. `make signoff` exits with an error for that
-target alone.
-
-Release 1.1 stands at commit `40db04e` (`runs/release-1.1.rst`) and release
-1.0 at commit `79be97c` (`runs/release-1.0.rst`), both without spare cells
-and with the same layouts. Release 2.0 changes the following:
-
-- The revision-1 base carries 598 spare cells in 33 clusters, which makes a
-  new base freeze. The flight ECO was made again on it.
-- Revision 2 (the LLR format field and version 2 in `ID`) is a patch in
-  `eco/` to a copy of the frozen RTL and bench, and is made in metal on each
-  stepping's revision-1 database (`runs/revision-2.rst`).
-- Each hand-off set holds a scan chain description, and the scan check
-  compares the netlist's chains with it (`runs/scan-description.rst`).
+The block is therefore **not signed off**. Release 2.0 stands at commit
+`ffee985` with the databases from before the stop fix: all four passed the
+sign-off command with the release bars in a clean-checkout run
+(`runs/release-2.0.rst`), with the `clk` insertion at ss missed. Release 1.1
+stands at commit `40db04e` (`runs/release-1.1.rst`) and release 1.0 at commit
+`79be97c` (`runs/release-1.0.rst`), both without spare cells and with the
+same layouts.
 
 ## Steppings and revisions
 
@@ -69,48 +79,50 @@ resets, scan, the masks that revision 2 changes and what was not checked.
 | Clusters | 33 (28 on a 160 um grid, 5 beside the register bank, the tap copy, `llr_data` and the output banks' read-out) |
 | Cells | 598: per cluster two `sdfrtp_1` flops, two each of `nand2`, `nor2`, `inv`, `mux2` and `diode_2`, one each of `xor2`, `xnor2`, `a21oi`, `o21ai`, `buf_4` and `conb_1`; two more `xor2` and `xnor2` in each of the two clusters at the output |
 | Area | 5,031 um2, 1.2% of the standard cell area |
-| Share of the standard cells | 598 against 42,883 others (1.39%) |
-| Utilization of the free rows, routed base | 55.5% with the spares, 54.8% without |
-| Used by revision 2 | 28 of 598 (`runs/revision-2.rst`) |
+| Share of the standard cells | 598 against 43,033 others (1.39%) |
+| Utilization of the free rows, routed base | 56.1% with the spares, 55.4% without |
+| Used by revision 2 | 29 of 598 (`runs/rebuild-2.1.rst`) |
 
-The synthesized count (37,241 cells) is the function's alone. Spares count
+The synthesized count (36,811 cells) is the function's alone. Spares count
 neither among the base's standard cells nor in the flight ECO's 3% budget, and
 the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Figures come from the clean-checkout run `release-2.0` of commit
-`ffee985` (whole sign-off of each database with the project's checks),
-unless the source column says otherwise. Runs are listed in `runs/runs.csv`,
-with a record of each that decided something.
+Figures come from the sign-off runs `v21-rsse`, `v21-rsse-eco`, `v21-rsse-r2`
+and `v21-rsse-eco-r2` (every check but drc) and the rebuild run
+`rebuild-2.1` (the project's checks), on the databases built from commit
+`e8f09f8`, unless the source column says otherwise. Runs are listed in
+`runs/runs.csv`, with a record of each that decided something.
 
 | Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Source |
 |---|---|---|---|---|---|---|
-| Setup, func, ss / tt / ff | 13.333 ns, slack at least 0 | +0.606 / +1.705 / +2.138 ns | +0.576 / +1.705 / +2.138 ns | +0.617 / +1.699 / +2.135 ns | +0.576 / +1.702 / +2.136 ns | sign-off |
-| Setup, shift, ss / tt / ff | 40 ns | +11.501 / +12.430 / +12.807 ns | +11.502 / +12.430 / +12.807 ns | +10.871 / +12.194 / +12.677 ns | +10.871 / +12.194 / +12.677 ns | sign-off |
-| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.314 / +0.133 / +0.070 ns | +0.294 / +0.113 / +0.050 ns | +0.315 / +0.133 / +0.070 ns | +0.295 / +0.113 / +0.049 ns | sign-off |
-| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 0.999 ns (SRAM address pin) | 0.948 ns (SRAM address pin) | 0.999 ns | 0.949 ns | sign-off electrical |
-| Revision 2's new nets at ss, worst slew and largest load | 1.5 ns, 1.0 ns | | | 0.669 ns (0.040 pF); 0.129 pF (0.563 ns) | 0.674 ns (0.040 pF); 0.138 pF (0.600 ns) | revision-2 timing report |
-| Revision 2's changed existing nets at ss | 1.5 ns, 1.0 ns | | | 0.850 ns (0.056 pF) | 0.850 ns (0.056 pF) | revision-2 timing report |
-| Clock transition (tt) | 150 ps | 120.4 ps | 117.6 ps | 120.4 ps | 117.6 ps | sign-off clocks |
-| ECO changes | at most 3% of 42,883 base cells, spares left out (1,286) | | 121 added, 96 resized, 11 moved: 228 | | none: metal only | ECO report, sign-off goal and frozen |
-| Spares used | | | | 28 of 598 | 28 of 598 | `runs/revision-2.rst` |
-| Frozen against the start | | ports, pins, pin order, outline, clock tree, logic: 0 changes | | base layers, clock tree, ports, pins, pin order, outline, met4, via3, met5: 0 changes; 58 nets rerouted | the same, 58 nets rerouted | sign-off frozen |
-| Equivalence | | netlist equal to synthesis | the same | equal to the patched synthesis (4,509 registers) | the same | sign-off equiv and rtl |
-| Hold buffers | under 8% of cell area | 108, 484 um2, 0.12% | 108, 0.12% (none added) | 108, 0.12% | 108, 0.12% | targets check |
-| ECO forecast at the base freeze | under 900 cells | 88 cells (0 hold endpoints, 88 slow nets) | | | | targets check |
+| Setup, func, ss / tt / ff | 13.333 ns, slack at least 0 | +0.753 / +1.815 / +2.237 ns | +0.319 / +1.599 / +2.110 ns | +0.749 / +1.813 / +2.236 ns | +0.312 / +1.595 / +2.108 ns | sign-off |
+| Setup, shift, ss / tt / ff | 40 ns | +11.160 / +12.225 / +12.673 ns | +11.160 / +12.226 / +12.674 ns | +10.297 / +11.869 / +12.461 ns | +10.278 / +11.863 / +12.456 ns | sign-off |
+| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.102 / +0.039 / +0.019 ns | +0.222 / +0.092 / +0.034 ns | +0.104 / +0.040 / +0.019 ns | +0.225 / +0.094 / +0.034 ns | sign-off |
+| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 0.979 ns (SRAM address pin) | 0.900 ns (SRAM address pin) | 0.979 ns | 0.900 ns | sign-off electrical |
+| Revision 2's new nets at ss, worst slew with its load | 1.5 ns, 1.0 ns | | | 0.592 ns (0.135 pF, the `LLR_SM` copy) | 0.658 ns (0.149 pF) | revision-2 timing report |
+| Revision 2's changed existing nets at ss | 1.5 ns, 1.0 ns | | | 0.822 ns (0.054 pF) | 0.841 ns (0.055 pF) | revision-2 timing report |
+| Clock transition (tt) | 150 ps | 115.8 ps | 115.7 ps | 116.0 ps | 115.9 ps | sign-off clocks |
+| ECO changes | at most 3% of 43,033 base cells, spares left out (1,290) | | 92 added, 81 resized, 12 moved: 185 | | none: metal only | ECO report, sign-off goal and frozen |
+| Spares used | | | | 29 of 598 | 29 of 598 | `runs/rebuild-2.1.rst` |
+| Frozen against the start | | ports, pins, pin order, outline, clock tree, logic: 0 changes | | base layers, clock tree, ports, pins, pin order, outline, met4, via3, met5: 0 changes; 56 nets changed | the same | sign-off frozen |
+| Equivalence | | netlist equal to synthesis (4,508 registers) | the same | equal to the patched synthesis (4,510 registers) | the same | sign-off equiv and rtl |
+| Hold buffers | under 8% of cell area | 22, 121 um2, 0.03% | 26, 136 um2, 0.03% | 22, 0.03% | 26, 0.03% | targets check |
+| ECO forecast at the base freeze | under 900 cells | 87 cells (4 hold endpoints, 83 slow nets) | | | | targets check |
 | Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns | met | met | met | met | sign-off |
 | Latency | at most 290 cycles, constant | 266 | 266 | 266 | 266 | sign-off bench and gate-level runs |
 | Throughput | 75 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | sign-off bench |
-| LLR stream | bit-exact with the reference model | every case, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | sign-off bench and gatesim |
-| Cells | about 37,000 (ceiling 74,000) | 37,241 synthesized; 42,883 placed standard cells and 598 spares | 43,004 and 598 spares | 37,089 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | sign-off, targets check |
-| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,907.6 x 1,199.5 um (2,288,228 um2), 1.59 | same | same | same | sign-off, targets check |
-| Utilization | 45% at start | 45.03% at start, 55.48% placed | 55.57% | 55.48% | 55.57% | targets check |
-| `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.641 to 3.887 ns: **missed**; skew 0.246 ns | 3.653 to 3.880 ns: **missed**; 0.226 ns | 3.653 to 3.899 ns: **missed**; 0.246 ns | 3.668 to 3.886 ns: **missed**; 0.219 ns | targets check |
-| IR drop | 3% per rail | 0.380% (6.84 mV) at 108.6 mW | 0.381% at 108.7 mW | 0.380% at 108.7 mW | 0.381% at 108.7 mW | sign-off |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 19 of 20 | same | sign-off |
-| Hand-off views | built and read back | every check passed | every check passed | every check passed | every check passed | `make handoff` |
+| LLR stream | bit-exact with the reference model | every case, stops included, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | sign-off bench and gatesim |
+| Cells | about 37,000 (ceiling 74,000) | 36,811 synthesized; 43,033 placed standard cells and 598 spares | 43,125 and 598 spares | 37,127 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | sign-off, targets check |
+| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,905.3 x 1,202.2 um (2,290,652 um2), 1.585 | same | same | same | sign-off, targets check |
+| Utilization | 45% at start | 45.01% at start, 56.07% placed | 56.13% | 56.07% | 56.13% | targets check |
+| `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.885 to 4.177 ns: **missed**; skew 0.292 ns | 3.885 to 4.181 ns: **missed**; 0.295 ns | 3.896 to 4.191 ns: **missed**; 0.295 ns | 3.891 to 4.201 ns: **missed**; 0.310 ns | targets check |
+| IR drop | 3% per rail | 0.384% (6.90 mV) at 109.2 mW | 0.384% at 109.2 mW | 0.384% at 109.2 mW | 0.385% at 109.3 mW | sign-off |
+| DRC (KLayout deck, density deck), LVS, antennas | clean | DRC_ROW | | | | sign-off |
+| DRC, Magic's full rules | clean | **open**: not finished in 180 minutes | **open** | **open** | **open** | `runs/decks-1.rst` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | sign-off |
+| Hand-off views | built, read back and within tolerance of sign-off | every check passed | every check passed | every check passed | every check passed | `make handoff` |
 
 The synthesized count stays well under the specification's ceiling of 74,000
 and within 1% of the planned 37,000. Timing through the SRAMs rests on their
@@ -159,32 +171,34 @@ content of its inputs changes.
 
 ## Base freeze
 
-The revision-1 base is frozen again at release 2.0, commit `ffee985`, now
-with spare cells. Its `final.def` is the one that run `spares-2` signed off,
-and revision 2 of each stepping is made from it and from its flight ECO. A
-change to the base after this point needs new base masks for both
-revisions.
+The revision-1 base, with its spare cells, was frozen at release 2.0 and
+built again from the stop fix (run `rebuild-2.1`). Revision 2 of each
+stepping is made from that base and from its flight ECO. A change to the
+base after this point needs new base masks for both revisions.
 
 ## RTL freeze
 
-The revision-1 RTL is frozen at commit `43d0bbe`; its last change was commit
-`4edcb57`. Revision 2's RTL and bench changes are the patches `eco/rtl.patch`
-and `eco/tb.patch`, applied to a copy.
+The revision-1 RTL was frozen at commit `43d0bbe`. Its last change is the
+stop fix, commit `b5836f5`, whose failing bench run is its reason
+(`runs/stop-1.rst`). Revision 2's RTL and bench changes are the patches
+`eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
 
 ## Open work
 
 - The `clk` tree's insertion delay at ss misses the project's bound of
-  3.333 ns on all four databases (3.641 to 3.899 ns), after four attempts
-  on the release-1.1 base (`runs/clock-tree-study.rst`). It grew by about
-  0.38 ns with the spare cells: the spare flops themselves are not the cause,
-  but the placement and repair that follow the spares came out differently
-  and the tree is deeper (`runs/spares.rst`). Sign-off's own clock checks
-  and all slack pass. Because of it `make signoff` ends with an error
-  although all four sign-offs pass.
-- The last surviving control mutant, `u_trellis.d_valid` without reset,
-  differs only before the first clock edge inside a reset, in both
-  revisions. Two other mutant draws on revision 2 left eleven survivors in
-  revision-1 logic that no test was written for (`runs/r2-bench-2.rst`).
+  3.333 ns on all four databases (3.885 to 4.201 ns after the rebuild with
+  the stop fix, run `rebuild-2.1`), after four attempts on the release-1.1
+  base (`runs/clock-tree-study.rst`). It grew with the spare cells and again
+  with the rebuild: the spare flops themselves are not the cause, but the
+  placement and repair that follow came out differently and the tree is
+  deeper (`runs/spares.rst`). Sign-off's own clock checks and all slack
+  pass. Because of it `make signoff` ends with an error.
+- Five mutants of the three draws reach no port in a lockstep run of every
+  bench run beside the changed copy (`u_trellis.d_valid` and
+  `u_traceback.access_step` without reset, the output and decision bank
+  read selects stuck at 1, `tag_valid` kept after a stop). This is
+  simulation over the bench's stimuli, not a proof; model checks of two of
+  them did not decide (`runs/mutants-1.rst`).
 - The bench checks the copy window of `SYMBOL_COUNT` and `FRAME_COUNT` on
   every read, but not that of `STATUS.TAP_SET`, and the window's greatest
   age is derived, never reached in simulation (run record mutants-2).
@@ -205,5 +219,10 @@ and `eco/tb.patch`, applied to a copy.
   readers, not by an outside STIL tool.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
-- SRAM timing is typical-only; density rules, flat chip timing and
-  back-annotated simulation were not run (`doc/integration.rst`).
+- Magic's full rules, run by sign-off's drc check on the flat layout, did
+  not finish within 180 minutes (patience 3) on any of the five layouts
+  tried, so drc does not pass on any database (pending row
+  `rsse*:drc:run`, `runs/decks-1.rst`). A run with more patience has not
+  been made, and until one passes no database can be signed off.
+- SRAM timing is typical-only; flat chip timing and back-annotated
+  simulation were not run (`doc/integration.rst`).
