@@ -373,12 +373,13 @@ take about a minute or more each and are planted only at a release
 Latest figures
 --------------
 
-These come from ``make signoff`` on a clean checkout of commit ``ffee985``
-(run ``release-2.0``), which signs off the four databases and runs the checks
-on each, with each database's own sign-off parasitics for the clock and
-forecast parts. The targets reports are in ``build/rsse/checks/targets*/``.
-Timing through the SRAMs rests on their typical view, so the timing figures
-are estimates.
+These come from ``make signoff`` on the four databases rebuilt with the stop
+fix (run ``rebuild-2.1``, commit ``e8f09f8``), which runs the checks on each
+with each database's own sign-off parasitics for the clock and forecast
+parts, and from the sign-offs of those databases without drc (runs ``v21-*``,
+commit ``45b3089``). The targets reports are in
+``build/rsse/checks/targets*/``. Timing through the SRAMs rests on their
+typical view, so the timing figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -387,21 +388,20 @@ are estimates.
    * - Check
      - Database
      - Result
-   * - Sign-off, base
+   * - Sign-off without drc, base
      - ``signoff/rsse.toml``
-     - ``SIGNOFF PASS rsse: 31 passed; not applicable: lock, frozen, levels``
-   * - Sign-off, flight
+     - ``SIGNOFF PARTIAL rsse: 30 passed; not applicable: frozen, levels,
+       record; not run: drc``
+   * - Sign-off without drc, flight
      - ``signoff/rsse_eco.toml``
-     - ``SIGNOFF PASS rsse_eco: 30 passed; not applicable: lock, rebuilt,
-       levels, faults``
-   * - Sign-off, revision 2, commercial
+     - ``SIGNOFF PARTIAL rsse_eco: 29 passed; not applicable: rebuilt,
+       levels, faults, record; not run: drc``
+   * - Sign-off without drc, revision 2, commercial
      - ``signoff/rsse_r2.toml``
-     - ``SIGNOFF PASS rsse_r2: 30 passed; not applicable: lock, rebuilt,
-       levels, faults``
-   * - Sign-off, revision 2, flight
+     - ``SIGNOFF PARTIAL rsse_r2: 29 passed``, the same
+   * - Sign-off without drc, revision 2, flight
      - ``signoff/rsse_eco_r2.toml``
-     - ``SIGNOFF PASS rsse_eco_r2: 30 passed; not applicable: lock, rebuilt,
-       levels, faults``
+     - ``SIGNOFF PARTIAL rsse_eco_r2: 29 passed``, the same
    * - Reset check
      - ``final.v``, ``eco/final.v``, ``r2/final.v``, ``eco_r2/final.v``
      - pass on each: no control output unknown from the first edge in reset
@@ -409,47 +409,45 @@ are estimates.
    * - Scan shift
      - the same four netlists
      - pass on each: chain 0 on ``hclk`` with 322 flops, chains 1 to 7 on
-       ``clk`` with 607, every chain equal to its database's
+       ``clk`` with 607 or 608, every chain equal to its database's
        ``rsse_scan.stil``, and every bit back after its chain's length, with
        the resets released and asserted
    * - Outline
      - ``final.def``, ``r2/final.def``
-     - pass: 1,907.6 x 1,199.5 um, aspect 1.590, start utilization 45.03%,
-       placed 55.48%
+     - pass: 1,905.3 x 1,202.2 um, aspect 1.585, start utilization 45.01%,
+       placed 56.07%
    * - Outline
      - ``eco/final.def``, ``eco_r2/final.def``
-     - pass: the same, placed 55.57%
+     - pass: the same, placed 56.13%
    * - Clock tree, ``clk``
      - all four
      - **fail** at ss on each, with the insertion over its bound of 3.333 ns
-       (base 3.641 to 3.887 ns, skew 0.246 ns). tt and ff pass. Every figure
+       (base 3.885 to 4.177 ns, skew 0.292 ns). tt and ff pass. Every figure
        is in the integration notes, section Clock insertion.
    * - Clock tree, ``hclk``
      - all four
-     - pass: base ss 2.095 to 2.146 ns, skew 0.051 ns; tt 1.131 to 1.177 ns;
-       ff 0.746 to 0.789 ns
+     - pass: base ss 1.783 to 1.908 ns, skew 0.124 ns; tt 0.973 to 1.027 ns;
+       ff 0.646 to 0.682 ns
    * - Hold buffers
      - all four
-     - pass: 108 cells, 484 um2, 0.12% of the cell area on each
+     - pass: 22 cells, 121 um2, 0.03% of the cell area on the commercial
+       databases, 26 cells and 136 um2 on the flight ones
    * - ECO forecast
      - ``final.def``
-     - pass: 88 cells against 900 (0 hold endpoints under 60 ps at ff in
-       either mode, 88 nets over 0.88 ns at ss with the test straps free or
-       held, 13 of them over 1.0 ns, 31 on the test straps' trees)
+     - pass: 87 cells against 900 (4 hold endpoints under 60 ps at ff, 83
+       nets over 0.88 ns at ss with the test straps free or held, 8 of them
+       over 1.0 ns, 32 on the test straps' trees)
    * - Hand-off read-back
      - all four sets of views
-     - pass, and in run ``handoff-1`` every interface within 0.7 ps of
-       sign-off at ss, 2.6 ps at tt and 3.4 ps at ff on the base, each the
-       separation of the reference registers
+     - pass in run ``handoff-2``, every interface within the separation of
+       the reference registers plus 1 ps of sign-off at every corner
    * - Planted faults
      - copies of the project
-     - the six quick faults caught in the base's sign-off of ``release-2.0``,
-       and all nine, the three release-only ones (``hclk_leaf_delay``,
-       ``eco_forecast_over``, ``handoff_missing_view``) among them, in
-       ``release-2.0-rsse`` (``signoff run --release``, 156 s)
+     - the six quick faults caught in ``v21-rsse``; the three release-only
+       ones (``hclk_leaf_delay``, ``eco_forecast_over``,
+       ``handoff_missing_view``) were not run on the rebuilt databases
 
-``make signoff`` ends with an error in run ``release-2.0``, because the
-``clk`` part of the targets check fails on every database. Every other part
-passed. The clean checkout of that run lay outside the project's other
-checkouts, where the sign-off command finds no locked limits and gives
-``lock`` as not applicable; the ``--release`` runs compared the lock.
+``make signoff`` ends with an error in run ``rebuild-2.1``, because the
+``clk`` part of the targets check fails on every database, and because its
+sign-offs read committed files that still held the old base's figures
+(``runs/rebuild-2.1.rst``). Every other part passed.

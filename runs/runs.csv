@@ -70,3 +70,12 @@ stop-2,2026-12-24,51bfa67,RTL bench,,,,,,,,"window-end order kept through a stop
 handoff-1,2026-12-24,a6934df,hand-off views read back against sign-off,,,,,,,,"SPEF now from the open extractor, equal to sign-off's; every interface of all four sets within the reference separation plus 1 ps of sign-off (base 0.7, 2.6, 3.4 ps at ss, tt, ff); AHB input setup at ss had read 119 to 145 ps low"
 mutants-1,2026-12-24,fb8e49f,RTL bench (mutant draws),,,,,,,,"rsse and rsse_r2, default seed, --seed 2, --seed 3: 30/19, 30/18, 28/19 of 30/20 after, 30/19, 28/16, 27/18 before; 12 survivors: 6 killed by case sparse_ends and tests apply_start, apply_gap, late_wdata, scan_hold; 5 that no port shows equal in every lockstep run; snapshot_load open"
 mutants-2,2026-12-24,f7629e2,RTL bench (mutant draws),,,,,,,,"--seed 3 on rsse and rsse_r2: 29 of 30 and 19 of 20 on both (28 and 19 before); snapshot_load mutant caught by copy_window against the copy window now on the interface page (3 hclk + 2 clk to 9 hclk + 8 clk before the end of the address phase); least age within 2 ns of its bound at 8 of 11 clk periods, greatest not reached; make bench and bench-r2 pass on 301839f"
+rebuild-2.1,2026-12-24,e8f09f8,make signoff (four databases from the stop fix),0.319,0.00,0.019,0,0,427839,36811,"54 min; revision-2 patch queries made robust to repair's buffers; sign-offs failed ir (stale feed points), rebuilt, faults (stale hold-buffer count), record (185 ECO cells against 228); clk insertion at ss 3.885 to 4.201 ns"
+v21-rsse,2026-12-24,45b3089,sign-off rsse (every check but drc),0.753,0.00,0.019,0,,427839,36811,"SIGNOFF PARTIAL: 30 passed, faults 6 of 6, figures recorded"
+v21-rsse-eco,2026-12-24,45b3089,sign-off rsse_eco (every check but drc),0.319,0.00,0.034,0,,428305,36811,"SIGNOFF PARTIAL: 29 passed; 185 ECO cells (92 added, 81 resized, 12 moved) of 1,290"
+v21-rsse-r2,2026-12-24,45b3089,sign-off rsse_r2 (every check but drc),0.749,0.00,0.019,0,,427839,37127,"SIGNOFF PARTIAL: 29 passed; frozen 0 changes; 29 spares, 56 nets changed"
+v21-rsse-eco-r2,2026-12-24,45b3089,sign-off rsse_eco_r2 (every check but drc),0.312,0.00,0.034,0,,428305,37127,"SIGNOFF PARTIAL: 29 passed; frozen 0 changes"
+decks-0,2026-12-24,3d7841e,sign-off drc with density and Magic (release-2.0 base),,,,,0,,,"KLayout deck 0 markers (9 min), density 0 (1 min); Magic stopped at the 180-minute time-out"
+handoff-2,2026-12-24,dcded30,make handoff (rebuilt databases),,,,,,,,"all four sets: every check passed; every interface within the reference separation plus 1 ps of sign-off (at most 7.0 ps against 7.8 to 8.0 ps at tt and ff)"
+ci-2.1,2026-12-24,b146308,CI on a clean clone,,,,,,,,"6 passed, 0 failed"
+mutants-3,2026-12-24,fedc38a,RTL bench (mutant draws on the stop fix),,,,,,,,"--seed 2 and --seed 3 on rsse and rsse_r2 with the fixed RTL: survivors 98 and 106 (seed 2), 6, 10 and 107 or 108 (seed 3), the same mutants as in mutants-1, all answered there or in mutants-2; default draw: d_valid (109) alone"
