@@ -84,7 +84,11 @@ The density deck adds about a minute to each sign-off, beside the KLayout
 deck. Magic runs beside the other checks from the start, so a whole sign-off
 now lasts until Magic ends or its time-out, at least 180 minutes against
 about 15 before, and ``make signoff``, which runs the sign-offs two at a time,
-at least six hours.
+at least six hours. Running all four at once would halve that, but four
+sign-offs without drc side by side at ``-j 3`` (run ``signoff-four-2``)
+reached 48 GB of the machine's 47 GB within six minutes, and the routing
+check of ``rsse_eco`` was killed (``openroad exited with -9``), as at ``-j 4``
+in run ``signoff-four-1``. They were stopped there.
 
 Not run
 -------
