@@ -68,8 +68,9 @@ Magic
 
 Magic reads the flattened GDS (530 MB) and its log ends at ``Loading DRC CIF
 style.``. Before that it warns of a layer it does not know (14/0) and of input
-off its lambda grid, both while reading. ``decks-1`` runs Magic on the four
-rebuilt layouts in the same way; RESULT_DECKS1
+off its lambda grid, both while reading. ``decks-1`` ran Magic on the four
+rebuilt layouts in the same way, and it had given no result after 75
+minutes on any of them when this record was written.
 
 A time-out is no pass, so drc fails on every database, and the miss stands
 in ``signoff/pending`` as ``rsse*:drc:run``. Sign-off's patience multiplies

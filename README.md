@@ -42,7 +42,7 @@ run have been made.
 | Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
 |---|---|---|---|---|
 | Sign-off command, every check but drc | pass, 30 checks (`v21-rsse`) | pass, 29 (`v21-rsse-eco`) | pass, 29 (`v21-rsse-r2`) | pass, 29 (`v21-rsse-eco-r2`) |
-| drc: KLayout deck, density deck | DECKS_RSSE | DECKS_ECO | DECKS_R2 | DECKS_ECO_R2 |
+| drc: KLayout deck, density deck | no marker in either (`decks-1`) | no marker | no marker | no marker |
 | drc: Magic's full rules | **open**: not finished in 180 minutes | **open** | **open** | **open** |
 | Faults planted by sign-off in the project's own checks | all 6 caught (`v21-rsse`; the 3 planted only at a release were not run) | | | |
 | Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins, outline, met4, via3, met5 | the same |
@@ -119,7 +119,7 @@ and `v21-rsse-eco-r2` (every check but drc) and the rebuild run
 | Utilization | 45% at start | 45.01% at start, 56.07% placed | 56.13% | 56.07% | 56.13% | targets check |
 | `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.885 to 4.177 ns: **missed**; skew 0.292 ns | 3.885 to 4.181 ns: **missed**; 0.295 ns | 3.896 to 4.191 ns: **missed**; 0.295 ns | 3.891 to 4.201 ns: **missed**; 0.310 ns | targets check |
 | IR drop | 3% per rail | 0.384% (6.90 mV) at 109.2 mW | 0.384% at 109.2 mW | 0.384% at 109.2 mW | 0.385% at 109.3 mW | sign-off |
-| DRC (KLayout deck, density deck), LVS, antennas | clean | DRC_ROW | | | | sign-off |
+| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off (`decks-1`, `v21-*`) |
 | DRC, Magic's full rules | clean | **open**: not finished in 180 minutes | **open** | **open** | **open** | `runs/decks-1.rst` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | sign-off |
 | Hand-off views | built, read back and within tolerance of sign-off | every check passed | every check passed | every check passed | every check passed | `make handoff` |
