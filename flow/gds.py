@@ -42,6 +42,9 @@ lefdef.lef_files = [tech_lef, cell_lef, sram_lef]
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 
+# Leave the placement blockages out: the platform's file puts them on layer 14/0, which the kit does not have
+lefdef.produce_placement_blockages = False
+
 # Put metal fill on the kit's fill datatype, which the platform's map leaves out
 fill_layers = {"met1": 36, "met2": 41, "met3": 34, "met4": 51, "met5": 59}
 entries = lefdef.layer_map.to_string().splitlines()
@@ -85,11 +88,18 @@ for name, number in metals.items():
     top.shapes(drawing).insert(top.shapes(pins))
     print(f"gds: {top.shapes(pins).size()} pin shapes of {name} copied to {number}/20", flush=True)
 
-# Stop on a layer that the map did not know, which the decks would not read
+# Stop on a shape on a layer that the kit's map does not name, which the decks would not read
+known = set()
+for entry in entries:
+    for number in entry.split(":")[-1].split(";"):
+        if "/" in number:
+            known.add(tuple(int(part) for part in number.strip().split("/")[:2]))
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.layer < 0:
         fail(f"layer {info.name} has no GDS number")
+    if (info.layer, info.datatype) not in known and not top.shapes(index).is_empty():
+        fail(f"{top.shapes(index).size()} shapes on layer {info.layer}/{info.datatype} ({info.name}), which the kit's map does not name")
 for name, number in fill_layers.items():
     index = layout.find_layer(number, 28)
     count = 0 if index is None else top.shapes(index).size()
