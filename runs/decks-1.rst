@@ -72,6 +72,20 @@ off its lambda grid, both while reading. ``decks-1`` ran Magic on the four
 rebuilt layouts in the same way, and it had given no result after 75
 minutes on any of them when this record was written.
 
+The unknown layer was the GDS merge's. The platform's layer file streams
+the placement blockages of the DEF onto layer 14/0, which the kit does not
+have, so the GDS carried the twelve blockage boxes of the floorplan (the
+routing margins at the core's edges, the gaps between macro columns and the
+channel mouths). ``flow/gds.py`` now leaves them out and stops on any shape on
+a layer that the kit's map does not name. The old merge fails that check::
+
+   gds: FAIL, 12 shapes on layer 14/0 (PLACEMENT_BLK), which the kit's map does not name
+
+and on the base the new GDS equals the old one once layer 14/0 is removed
+from the old (KLayout's layout comparison, run ``gds-blk``). The GDS files
+of the four databases change by those boxes alone; the decks runs above read
+the old ones.
+
 A time-out is no pass, so drc fails on every database, and the miss stands
 in ``signoff/pending`` as ``rsse*:drc:run``. Sign-off's patience multiplies
 every tool's time-out, and a run with more patience, which would give
