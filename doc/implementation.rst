@@ -56,18 +56,18 @@ macros and their keep-outs leave free:
 
    * - Quantity
      - Value
-   * - Synthesized cell area (37,241 cells)
-     - 344,507 um2
+   * - Synthesized cell area (36,811 cells)
+     - 343,483 um2
    * - Macro halo, gap between macro columns, outer routing margin
      - 30 um, 60 um, 20 um
    * - Free row area (core less macros, halos, gaps and margins)
-     - 765,083 um2
+     - 763,097 um2
    * - Start utilization of the free rows
      - 45.0%
-   * - Core, 433 rows of 4,103 sites
-     - 1,887.38 x 1,177.76 um (2,222,881 um2), aspect 1.60
+   * - Core, 434 rows of 4,098 sites
+     - 1,885.08 x 1,180.48 um (2,225,299 um2), aspect 1.60
    * - Die (core plus a ring of about 10 um for pins and strap ends)
-     - 1,907.62 x 1,199.52 um
+     - 1,905.32 x 1,202.24 um
 
 The flow computes these figures from the netlist on every run, so they follow
 the RTL. Those above are from run ``release-2.0``
@@ -125,10 +125,11 @@ a ``buf_2``, then charges 0.108 pF of trunk with a 0.82 ns edge at ss, and the
 first buffer's output comes 0.50 ns later than from the present pin. Routed
 on release 1.1's base, that entry gave 4.271 to 4.526 ns of insertion at ss
 against 3.245 to 3.503 ns from here, so the pin stays (fourth attempt of the
-clock tree study). The base with spare cells gives 3.641 to 3.887 ns from the
-same pin (run ``release-2.0``), since its ``clk`` tree came out deeper after
-the placement and repair that follow the spares, and the bound of 3.333 ns
-stays missed (run record Spare cells in the base, section Clock insertion).
+clock tree study). The base with spare cells gave 3.641 to 3.887 ns from the
+same pin (run ``release-2.0``), and the base rebuilt with the stop fix 3.885
+to 4.177 ns (run ``rebuild-2.1``), since its ``clk`` tree came out deeper
+after the placement and repair that follow the spares, and the bound of
+3.333 ns stays missed (run record Spare cells in the base, section Clock insertion).
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -314,10 +315,10 @@ before it saves if a spare is not locked or a spare flop is still
      - 598 (66 flops, 35 XOR and 35 XNOR, 66 diodes, 33 ties)
    * - Spare cell area
      - 5,031 um2
-   * - Share of the routed base's standard cells (42,883)
+   * - Share of the routed base's standard cells (43,033)
      - 1.39% by count, 1.2% by area
    * - Utilization of the free rows, routed base
-     - 55.5% with the spares, 54.8% without
+     - 56.1% with the spares, 55.4% without
 
 Timing budgets
 --------------
@@ -421,7 +422,7 @@ and moved counts twice, as in sign-off's frozen figures. The spare cells are
 not counted either, because they serve no function until a metal-only change
 uses them, and the ECO may not use them: it stops if a spare is added,
 removed, resized or moved, and it holds the spare flops out of its repairs by
-name. The base with spares holds 42,883 standard cells, which gives a budget
-of 1,286. The stage prints the count as ``base_cells`` in ``eco.rpt``, and the
+name. The base with spares, rebuilt with the stop fix, holds 43,033 standard
+cells, which gives a budget of 1,290. The stage prints the count as ``base_cells`` in ``eco.rpt``, and the
 goal in ``signoff/rsse_eco.toml`` must be set from it again whenever the base
 changes.

@@ -68,11 +68,11 @@ revision that the chip is built for.
      - ``build/rsse/handoff/eco/``; ``signoff/rsse_eco.toml`` (level
        ``rsse_eco``)
 
-The flight database differs from the base only by 121 added cells, 96
-resized cells and 11 moved cells, 228 changes against a budget of 1,286
-(``build/rsse/eco/reports/eco.rpt``, run ``release-2.0``). Ports, pins,
+The flight database differs from the base only by 92 added cells, 81
+resized cells and 12 moved cells, 185 changes against a budget of 1,290
+(``build/rsse/eco/reports/eco.rpt``, run ``rebuild-2.1``). Ports, pins,
 outline, clock tree and logic are the same, which sign-off's frozen check
-confirms with 0 changes in each (run ``release-2.0``). The pin positions and
+confirms with 0 changes in each (run ``v21-rsse-eco``). The pin positions and
 the abstract are therefore the same for both, and a chip floorplan made with
 one fits the other.
 
@@ -82,8 +82,9 @@ Clock insertion
 Insertion delay from the clock port to the register clock pins, without the
 on-chip-variation derates, and the spread between the earliest and latest
 pin (skew), from the targets check with sign-off's extracted parasitics of
-each database (``make signoff`` of a clean checkout of commit ``ffee985``, run
-``release-2.0``, reports in ``build/rsse/checks/targets*/``). Figures in ns.
+each database (``make signoff`` of the databases rebuilt with the stop fix,
+commit ``e8f09f8``, run ``rebuild-2.1``, reports in
+``build/rsse/checks/targets*/``). Figures in ns.
 
 .. list-table::
    :header-rows: 1
@@ -96,56 +97,57 @@ each database (``make signoff`` of a clean checkout of commit ``ffee985``, run
      - ff (-40 C, 1.95 V)
    * - Base
      - ``clk``
-     - 3.641 to 3.887, skew 0.246
-     - 1.996 to 2.135, skew 0.139
-     - 1.318 to 1.409, skew 0.091
+     - 3.885 to 4.177, skew 0.292
+     - 2.152 to 2.318, skew 0.166
+     - 1.424 to 1.524, skew 0.100
    * - Base
      - ``hclk``
-     - 2.095 to 2.146, skew 0.051
-     - 1.131 to 1.177, skew 0.046
-     - 0.746 to 0.789, skew 0.044
+     - 1.783 to 1.908, skew 0.124
+     - 0.973 to 1.027, skew 0.054
+     - 0.646 to 0.682, skew 0.036
    * - Flight ECO
      - ``clk``
-     - 3.653 to 3.880, skew 0.226
-     - 1.995 to 2.134, skew 0.139
-     - 1.317 to 1.409, skew 0.092
+     - 3.885 to 4.181, skew 0.295
+     - 2.152 to 2.320, skew 0.168
+     - 1.425 to 1.526, skew 0.101
    * - Flight ECO
      - ``hclk``
-     - 2.096 to 2.146, skew 0.050
-     - 1.132 to 1.177, skew 0.046
-     - 0.746 to 0.789, skew 0.044
+     - 1.784 to 1.908, skew 0.124
+     - 0.973 to 1.027, skew 0.054
+     - 0.646 to 0.683, skew 0.036
    * - Revision 2, commercial
      - ``clk``
-     - 3.653 to 3.899, skew 0.246
-     - 1.999 to 2.142, skew 0.142
-     - 1.319 to 1.413, skew 0.093
+     - 3.896 to 4.191, skew 0.295
+     - 2.158 to 2.326, skew 0.169
+     - 1.426 to 1.528, skew 0.103
    * - Revision 2, commercial
      - ``hclk``
-     - 2.099 to 2.150, skew 0.051
-     - 1.133 to 1.180, skew 0.047
-     - 0.747 to 0.791, skew 0.044
+     - 1.784 to 1.908, skew 0.124
+     - 0.973 to 1.027, skew 0.054
+     - 0.646 to 0.683, skew 0.037
    * - Revision 2, flight
      - ``clk``
-     - 3.668 to 3.886, skew 0.219
-     - 1.999 to 2.143, skew 0.144
-     - 1.319 to 1.411, skew 0.092
+     - 3.891 to 4.201, skew 0.310
+     - 2.155 to 2.332, skew 0.177
+     - 1.425 to 1.531, skew 0.106
    * - Revision 2, flight
      - ``hclk``
-     - 2.101 to 2.151, skew 0.050
-     - 1.134 to 1.181, skew 0.047
-     - 0.747 to 0.791, skew 0.044
+     - 1.784 to 1.909, skew 0.124
+     - 0.973 to 1.027, skew 0.054
+     - 0.646 to 0.683, skew 0.037
 
 The ``clk`` insertion at ss exceeds the project's own bound of 3.333 ns (25%
 of the period) on all four databases, which stays open. On release 1.1's base
 it was 3.245 to 3.503 ns. The base with spare cells came out with a deeper
 ``clk`` tree after the placement and repair that follow the spares, 13 levels
 against 10, and the spare flops as sinks are not the cause (run record Spare
-cells in the base, section Clock insertion). The revision-2 databases keep the
-clock tree of their revision-1 database, and their figures lie within 15 ps
+cells in the base, section Clock insertion). The rebuild with the stop fix
+added 0.25 to 0.30 ns more at ss with its new placement. The revision-2 databases keep the
+clock tree of their revision-1 database, and their figures lie within 20 ps
 of that database's.
 
 The chip's tree must balance the block's ``clk`` against the prefilter and
-the decoder at each corner. The latest arrival moves by 2.478 ns between ss
+the decoder at each corner. The latest arrival moves by 2.653 ns between ss
 and ff on the base, so balance with a tree whose delay tracks the corners, or
 check the crossing paths at each corner. The hand-off views carry the same
 latency: their read-back prints it at each corner, with the derates.
@@ -156,9 +158,9 @@ Port paths
 Worst slack of each interface's paths at ss in the functional mode, against
 the port budgets of each stepping's constraints (``constraints/func.sdc`` or
 ``constraints/eco_func.sdc``), from each database's sign-off run as ``make
-handoff`` reads it (run ``handoff-1``, on the sign-off runs of
-``signoff-four-1``, whose layouts are those of ``release-2.0``). Figures in
-ns, setup then hold. ``make port-slack`` gives the same figures from
+handoff`` reads it (run ``handoff-2``, on the databases rebuilt with the
+stop fix and the sign-off runs of ``rebuild-2.1``). Figures in ns, setup then
+hold. ``make port-slack`` gives the same figures from
 sign-off's parasitics.
 
 .. list-table::
@@ -171,42 +173,39 @@ sign-off's parasitics.
      - Revision 2, commercial
      - Revision 2, flight
    * - ``sym_*`` in
-     - +5.170, +0.317
-     - +5.170, +0.296
-     - +5.165, +0.322
-     - +5.166, +0.299
+     - +4.870, +0.102
+     - +4.868, +0.222
+     - +4.867, +0.104
+     - +4.862, +0.225
    * - AHB in
-     - +2.583, +0.403
-     - +2.583, +0.383
-     - +1.601, +0.402
-     - +1.602, +0.382
+     - +3.840, +0.245
+     - +3.839, +0.226
+     - +3.026, +0.245
+     - +3.026, +0.226
    * - ``scan_in``, ``scan_en``, ``scan_mode``
-     - +0.931, +0.314
-     - +0.931, +0.294
-     - +0.926, +0.315
-     - +0.927, +0.295
+     - +0.753, +0.359
+     - +0.319, +0.341
+     - +0.749, +0.359
+     - +0.312, +0.341
    * - ``llr_*`` out
-     - +5.197, +0.960
-     - +5.198, +0.939
-     - +5.181, +0.971
-     - +5.192, +0.943
+     - +5.390, +0.895
+     - +5.388, +0.875
+     - +5.387, +0.901
+     - +5.379, +0.888
    * - AHB out
-     - +7.899, +0.951
-     - +7.899, +0.931
-     - +7.898, +0.952
-     - +7.898, +0.932
+     - +7.913, +0.954
+     - +7.913, +0.934
+     - +7.913, +0.954
+     - +7.913, +0.934
    * - ``scan_out`` out
-     - +0.709, +1.058
-     - +0.709, +1.038
-     - +0.698, +1.056
-     - +0.704, +1.037
+     - +0.883, +1.150
+     - +0.897, +1.130
+     - +0.877, +1.151
+     - +0.884, +1.128
 
-Revision 2 leaves the AHB inputs 0.982 ns less setup slack on the commercial
-stepping and 0.981 ns less on the flight one. In every database the worst AHB
-input path runs from ``haddr[9]`` to the read-out register
-(``u_regbank.hrdata``). The AHB inputs here leave out ``hresetn``, whose paths
-end in recovery and removal checks. The worst scan input hold is that of
-``scan_in[0]``, the only scan input on ``hclk``.
+Revision 2 leaves the AHB inputs 0.814 ns less setup slack on both
+steppings. The AHB inputs here leave out ``hresetn``, whose paths end in recovery and
+removal checks.
 
 The hand-off views give these figures within a few picoseconds (section
 Hand-off views). Before run ``handoff-1`` they did not. Their SPEF came from
