@@ -138,6 +138,11 @@ hold repair left 22 hold buffers (108 before), and the ECO forecast at the
 new base freeze is 87 cells of 900. The ``clk`` insertion at ss grew by a
 further 0.25 to 0.30 ns with the new placement and stays the listed miss.
 
+A clean clone of commit ``ed477b0`` rebuilt the four databases with ``make
+gds eco r2 eco-r2 THREADS=8`` in 16 minutes (run ``clean-2.1``). Its four
+DEFs and its synthesis netlist are byte for byte those of this run, and its
+GDS files pass the GDS merge's new layer check (run record decks-1).
+
 Not run
 -------
 

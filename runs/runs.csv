@@ -81,3 +81,4 @@ ci-2.1,2026-12-24,b146308,CI on a clean clone,,,,,,,,"6 passed, 0 failed"
 mutants-3,2026-12-24,fedc38a,RTL bench (mutant draws on the stop fix),,,,,,,,"--seed 2 and --seed 3 on rsse and rsse_r2 with the fixed RTL: survivors 98 and 106 (seed 2), 6, 10 and 107 or 108 (seed 3), the same mutants as in mutants-1, all answered there or in mutants-2; default draw: d_valid (109) alone"
 signoff-four-2,2026-12-24,02a0cfe,four sign-offs without drc side by side at -j 3,,,,,,,,"memory reached 48 GB (47 GB machine) in 6 minutes; the routing check of rsse_eco was killed (openroad exited with -9); stopped by hand"
 gds-blk,2026-12-24,73cea55,GDS merge of the base,,,,,,,,"placement blockages left out of the GDS: the old merge fails the new layer check (12 shapes on 14/0); the new GDS equals the old one without them"
+clean-2.1,2026-12-24,ed477b0,make gds eco r2 eco-r2 from a clean clone,,,,,,,,"16 min at THREADS=8; the four DEFs and the synthesis netlist byte for byte those of rebuild-2.1; GDS merge with the new layer check passes on all four"
