@@ -86,6 +86,12 @@ from the old (KLayout's layout comparison, run ``gds-blk``). The GDS files
 of the four databases change by those boxes alone; the decks runs above read
 the old ones.
 
+Sign-off hands Magic the layout flattened, the kit's SRAM macros included.
+Counted with KLayout on the base's GDS, one macro holds 4.08 million shapes
+once flattened and the whole block 32.8 million, so the six macros are 75%
+of what Magic checks, although the decks page treats the kit's macros as
+black boxes whose pins and outer metal are checked.
+
 A time-out is no pass, so drc fails on every database, and the miss stands
 in ``signoff/pending`` as ``rsse*:drc:run``. Sign-off's patience multiplies
 every tool's time-out, and a run with more patience, which would give
