@@ -270,8 +270,12 @@ still open.
        read, and only the KLayout deck ran.
      - Minor
      - Sign-off's density deck and Magic's full rules are turned on in all
-       four configurations.
-     - Run ``decks-1``
+       four configurations. Neither finds a marker, and the layers stay under
+       the deck's maximum density, so the fill is unchanged. Magic reported
+       an unknown layer, the placement blockages that the GDS merge had
+       streamed onto 14/0, which the merge now leaves out.
+     - Run ``decks-1``, and the GDS merge's layer check seen failing on the
+       old merge (``gds-blk``)
    * - R11
      - With ``LLR_SM`` reset by ``hresetn``, a reset one cycle after an
        apply at once clears the field while the ``clk`` side still copies

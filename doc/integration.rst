@@ -472,9 +472,9 @@ What was not checked
   rests on their timing is an estimate until slow and fast views of the
   macros exist. Sign-off derates the memories by 10% at every corner.
 - Inside the SRAMs, LVS treats the kit's macros as black boxes.
-- Magic's full DRC rules: sign-off runs them beside the KLayout deck and the
-  density deck, which both pass, but Magic did not finish within its
-  180-minute time-out on any database, so its markers are not known.
+- DRC with Magic's full rules and the density deck passed on all four
+  databases in a drc-only run (``decks-1``), on GDS files that still held the
+  placement blockages on layer 14/0; no whole sign-off has run with them.
 - Timing with the block inside a chip: no flat timing of a top was run. The
   views were read back under a one-instance top only.
 - Netlist simulation is zero-delay (sign-off's gate-level runs); no run with

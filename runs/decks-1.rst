@@ -21,16 +21,24 @@ the stop fix (run ``decks-1``, commit ``45b3089``), the four side by side.
 
    * - Part
      - Time for one database
-     - Result on every layout
+     - Result
    * - KLayout deck (``sky130A_mr.drc``)
      - 9 to 10 minutes
-     - no marker
+     - no marker on any layout
    * - Density deck (``met_min_ca_density.lydrc``)
      - 1 minute
-     - no marker
+     - no marker on any layout
    * - Magic, ``drc(full)`` on the flat layout
-     - over 180 minutes
-     - stopped by sign-off's time-out, no marker printed
+     - 174 to 189 minutes in ``decks-1``
+     - no marker on the four rebuilt layouts; stopped by the 180-minute
+       time-out in ``decks-0``
+
+From the four logs of ``decks-1``::
+
+   PASS  drc          3 of 3 items passed, 10653 s     (rsse)
+   PASS  drc          3 of 3 items passed, 11476 s     (rsse_eco)
+   PASS  drc          3 of 3 items passed, 11520 s     (rsse_r2)
+   PASS  drc          3 of 3 items passed, 11378 s     (rsse_eco_r2)
 
 The kit's density deck bounds the share of each layer over the whole die from
 above (the uncovered area must be at least 40%) and has no minimum and no
@@ -66,18 +74,25 @@ Magic
    ERROR drc          2 of 3 items passed, 10926 s
            error run: magic had not finished after 180 minutes (patience = 3 triples every time-out)
 
-Magic reads the flattened GDS (530 MB) and its log ends at ``Loading DRC CIF
-style.``. Before that it warns of a layer it does not know (14/0) and of input
-off its lambda grid, both while reading. ``decks-1`` ran Magic on the four
-rebuilt layouts in the same way, and it had given no result after 75
-minutes on any of them when this record was written.
+That run shared the machine with the rebuild, two sign-offs and the bench
+runs. In ``decks-1`` Magic finished on all four layouts (``SCRIPT FINISHED``
+in each ``drc/magic_drc.log``) and printed no marker, within 174 to 189
+minutes of its script being written, so close to the time-out. The four
+configurations now set ``patience = 5``, which gives every tool five times
+its own time-out (300 minutes for Magic). No run has been made with it.
 
-The unknown layer was the GDS merge's. The platform's layer file streams
-the placement blockages of the DEF onto layer 14/0, which the kit does not
-have, so the GDS carried the twelve blockage boxes of the floorplan (the
-routing margins at the core's edges, the gaps between macro columns and the
-channel mouths). ``flow/gds.py`` now leaves them out and stops on any shape on
-a layer that the kit's map does not name. The old merge fails that check::
+Sign-off hands Magic the layout flattened, the kit's SRAM macros included.
+Counted with KLayout on the base's GDS, one macro holds 4.08 million shapes
+once flattened and the whole block 32.8 million, so the six macros are 75%
+of what Magic checks.
+
+Magic's log named a layer that it does not know, 14/0. It was the GDS
+merge's. The platform's layer file streams the placement blockages of the DEF
+onto layer 14/0, which the kit does not have, so the GDS carried the twelve
+blockage boxes of the floorplan (the routing margins at the core's edges, the
+gaps between macro columns and the channel mouths). ``flow/gds.py`` now leaves
+them out and stops on any shape on a layer that the kit's map does not name.
+The old merge fails that check::
 
    gds: FAIL, 12 shapes on layer 14/0 (PLACEMENT_BLK), which the kit's map does not name
 
@@ -86,33 +101,23 @@ from the old (KLayout's layout comparison, run ``gds-blk``). The GDS files
 of the four databases change by those boxes alone; the decks runs above read
 the old ones.
 
-Sign-off hands Magic the layout flattened, the kit's SRAM macros included.
-Counted with KLayout on the base's GDS, one macro holds 4.08 million shapes
-once flattened and the whole block 32.8 million, so the six macros are 75%
-of what Magic checks, although the decks page treats the kit's macros as
-black boxes whose pins and outer metal are checked.
-
-A time-out is no pass, so drc fails on every database, and the miss stands
-in ``signoff/pending`` as ``rsse*:drc:run``. Sign-off's patience multiplies
-every tool's time-out, and a run with more patience, which would give
-Magic's run time and its markers, has not been made. The reason is not shown
-to be a fault of sign-off, so the row does not start with 'tool:'.
-
 What it adds to make signoff
 ----------------------------
 
 The density deck adds about a minute to each sign-off, beside the KLayout
-deck. Magic runs beside the other checks from the start, so a whole sign-off
-now lasts until Magic ends or its time-out, at least 180 minutes against
-about 15 before, and ``make signoff``, which runs the sign-offs two at a time,
-at least six hours. Running all four at once would halve that, but four
-sign-offs without drc side by side at ``-j 3`` (run ``signoff-four-2``)
-reached 48 GB of the machine's 47 GB within six minutes, and the routing
-check of ``rsse_eco`` was killed (``openroad exited with -9``), as at ``-j 4``
-in run ``signoff-four-1``. They were stopped there.
+deck. Magic runs beside the other checks, so a whole sign-off now lasts about
+three hours against about 15 minutes before, and ``make signoff``, which runs
+the sign-offs two at a time, about six and a half. Running all four at once
+would halve that, but four sign-offs without drc side by side at ``-j 3``
+(run ``signoff-four-2``) reached 48 GB of the machine's 47 GB within six
+minutes, and the routing check of ``rsse_eco`` was killed (``openroad exited
+with -9``), as at ``-j 4`` in run ``signoff-four-1``. They were stopped there.
 
 Not run
 -------
 
-- Magic to its end on any layout, and so its markers.
-- A whole sign-off with the decks on; the ``v21`` runs left drc out.
+- A whole sign-off with the decks on; the ``v21`` runs left drc out, and
+  ``decks-1`` ran drc alone.
+- The decks on the GDS files of the new merge, which differ only by the
+  blockage boxes.
+- Any run with ``patience = 5``.

@@ -82,3 +82,4 @@ mutants-3,2026-12-24,fedc38a,RTL bench (mutant draws on the stop fix),,,,,,,,"--
 signoff-four-2,2026-12-24,02a0cfe,four sign-offs without drc side by side at -j 3,,,,,,,,"memory reached 48 GB (47 GB machine) in 6 minutes; the routing check of rsse_eco was killed (openroad exited with -9); stopped by hand"
 gds-blk,2026-12-24,73cea55,GDS merge of the base,,,,,,,,"placement blockages left out of the GDS: the old merge fails the new layer check (12 shapes on 14/0); the new GDS equals the old one without them"
 clean-2.1,2026-12-24,ed477b0,make gds eco r2 eco-r2 from a clean clone,,,,,,,,"16 min at THREADS=8; the four DEFs and the synthesis netlist byte for byte those of rebuild-2.1; GDS merge with the new layer check passes on all four"
+decks-1,2026-12-24,45b3089,sign-off drc with density and Magic (four rebuilt databases),,,,,0,,,"PASS on all four, 3 of 3 items; KLayout deck and density 0 markers; Magic finished in 174 to 189 min, 0 markers; configurations then set to patience 5"

@@ -34,16 +34,16 @@ answers four findings on release 2.0 (review rows F7 to F10 in
 Because the RTL changed, the four databases were built again (run
 `rebuild-2.1`, `runs/rebuild-2.1.rst`). On them every sign-off check but drc
 passes (runs `v21-rsse`, `v21-rsse-eco`, `v21-rsse-r2`, `v21-rsse-eco-r2`,
-without drc). The drc check does not pass, because Magic's full rules did
-not finish within sign-off's 180 minutes on the flat layout (pending row
-`rsse*:drc:run`). No whole sign-off of the rebuilt databases and no release
-run have been made.
+without drc), and the drc check, with the density deck and Magic's full rules,
+passes on all four when run alone (run `decks-1`, about three hours each).
+These are two runs per database, not one: no whole sign-off of the rebuilt
+databases and no release run have been made, so nothing is signed off yet.
 
 | Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
 |---|---|---|---|---|
 | Sign-off command, every check but drc | pass, 30 checks (`v21-rsse`) | pass, 29 (`v21-rsse-eco`) | pass, 29 (`v21-rsse-r2`) | pass, 29 (`v21-rsse-eco-r2`) |
 | drc: KLayout deck, density deck | no marker in either (`decks-1`) | no marker | no marker | no marker |
-| drc: Magic's full rules | **open**: not finished in 180 minutes | **open** | **open** | **open** |
+| drc: Magic's full rules | no marker, 174 min (`decks-1`) | no marker, 188 min | no marker, 189 min | no marker, 186 min |
 | Faults planted by sign-off in the project's own checks | all 6 caught (`v21-rsse`; the 3 planted only at a release were not run) | | | |
 | Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins, outline, met4, via3, met5 | the same |
 | Reset check, scan check against the scan description | pass | pass | pass | pass |
@@ -120,7 +120,7 @@ and `v21-rsse-eco-r2` (every check but drc) and the rebuild run
 | `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.885 to 4.177 ns: **missed**; skew 0.292 ns | 3.885 to 4.181 ns: **missed**; 0.295 ns | 3.896 to 4.191 ns: **missed**; 0.295 ns | 3.891 to 4.201 ns: **missed**; 0.310 ns | targets check |
 | IR drop | 3% per rail | 0.384% (6.90 mV) at 109.2 mW | 0.384% at 109.2 mW | 0.384% at 109.2 mW | 0.385% at 109.3 mW | sign-off |
 | DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off (`decks-1`, `v21-*`) |
-| DRC, Magic's full rules | clean | **open**: not finished in 180 minutes | **open** | **open** | **open** | `runs/decks-1.rst` |
+| DRC, Magic's full rules | clean | 0 | 0 | 0 | 0 | sign-off drc alone (`decks-1`) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | sign-off |
 | Hand-off views | built, read back and within tolerance of sign-off | every check passed | every check passed | every check passed | every check passed | `make handoff` |
 
@@ -219,10 +219,11 @@ stop fix, commit `b5836f5`, whose failing bench run is its reason
   readers, not by an outside STIL tool.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
-- Magic's full rules, run by sign-off's drc check on the flat layout, did
-  not finish within 180 minutes (patience 3) on any of the five layouts
-  tried, so drc does not pass on any database (pending row
-  `rsse*:drc:run`, `runs/decks-1.rst`). A run with more patience has not
-  been made, and until one passes no database can be signed off.
+- No whole sign-off has run with the decks on. The drc check passed alone
+  (`decks-1`) with Magic taking 174 to 189 minutes against a time-out of
+  180, so the configurations now set `patience = 5`, which no run has used
+  yet. With Magic a whole sign-off takes about three hours and `make
+  signoff` about six and a half, since four sign-offs side by side run out
+  of memory (`runs/decks-1.rst`).
 - SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run (`doc/integration.rst`).
