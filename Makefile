@@ -423,9 +423,11 @@ check-handoff-base:
 	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc,$(or $(CHECK_SIGNOFF),none),$(BUILD)/final.def,$(TOP))
 
 # Sign-off from a clean build: the four databases (revision 1 and revision 2 of each stepping) are signed off
-# two at a time, four jobs each, because four side by side ran out of memory in the routing check. Then the
-# project's own checks run on each routed database, and the hand-off views of all four are built and read
-# back. Every part runs, and the make fails if any part failed.
+# four jobs each. Four started together ran out of memory in the routing check, and Magic's drc keeps each run
+# going for about three hours after its other checks, so revision 2's pair starts once revision 1's pair has
+# ended its mutation check, the last of its checks before drc, and only drc is left in it. Then the project's
+# own checks run on each routed database, and the hand-off views of all four are built and read back. Every
+# part runs, and the make fails if any part failed.
 SIGNOFF_FLAGS ?=
 signoff: SIGNOFF_JOBS = 4
 signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/images/eco.png r2 eco-r2 $(R2_NETLIST) \
@@ -434,11 +436,14 @@ signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/ima
 	echo "== sign-off of revision 1, both steppings side by side"; \
 	{ $(call signoff_full,$(SIGNOFF_OUT)); } & base=$$!; \
 	{ $(call signoff_full,$(ECO_SIGNOFF_OUT),$(TOP)_eco); } & eco=$$!; \
-	wait $$base || failed=1; wait $$eco || failed=1; \
-	echo "== sign-off of revision 2, both steppings side by side"; \
+	for run in "$$base $(SIGNOFF_OUT).log" "$$eco $(ECO_SIGNOFF_OUT).log"; do \
+		set -- $$run; \
+		while kill -0 $$1 2>/dev/null && ! grep -Eq '^[A-Z/]+ +mutants ' $$2; do sleep 20; done; \
+	done; \
+	echo "== sign-off of revision 2, both steppings side by side, beside revision 1's drc"; \
 	{ $(call signoff_full,$(R2_SIGNOFF_OUT),$(TOP)_r2); } & r2=$$!; \
 	{ $(call signoff_full,$(ECO_R2_SIGNOFF_OUT),$(TOP)_eco_r2); } & eco_r2=$$!; \
-	wait $$r2 || failed=1; wait $$eco_r2 || failed=1; \
+	wait $$base || failed=1; wait $$eco || failed=1; wait $$r2 || failed=1; wait $$eco_r2 || failed=1; \
 	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(R2_SIGNOFF_OUT) $(ECO_R2_SIGNOFF_OUT); do \
 		echo "== $$out"; grep -v "^PASS\|^N/A" $$out.log | tail -30; done; \
 	echo "== checks of the base"; \

@@ -222,8 +222,10 @@ stop fix, commit `b5836f5`, whose failing bench run is its reason
 - No whole sign-off has run with the decks on. The drc check passed alone
   (`decks-1`) with Magic taking 174 to 189 minutes against a time-out of
   180, so the configurations now set `patience = 5`, which no run has used
-  yet. With Magic a whole sign-off takes about three hours and `make
-  signoff` about six and a half, since four sign-offs side by side run out
-  of memory (`runs/decks-1.rst`).
+  yet. With Magic a whole sign-off takes about three hours. Four sign-offs
+  started together run out of memory in their routing checks
+  (`runs/decks-1.rst`), so `make signoff` starts revision 2's pair once
+  revision 1's pair has only drc left, about a quarter of an hour in; it
+  has not yet been run that way.
 - SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run (`doc/integration.rst`).
