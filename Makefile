@@ -426,12 +426,14 @@ check-handoff-base:
 # four jobs each. Four started together ran out of memory in the routing check, and Magic's drc keeps each run
 # going for about three hours after its other checks, so revision 2's pair starts once revision 1's pair has
 # ended its mutation check, the last of its checks before drc, and only drc is left in it. Then the project's
-# own checks run on each routed database, and the hand-off views of all four are built and read back. Every
-# part runs, and the make fails if any part failed.
+# own checks run on each routed database, and the hand-off views of all four are read back. Every
+# part runs, and the make fails if any part failed. The hand-off views are built before the sign-offs, since the
+# release fault handoff_missing_view reads the base's views (with SIGNOFF_FLAGS=--release its clean run failed
+# when they were built after).
 SIGNOFF_FLAGS ?=
 signoff: SIGNOFF_JOBS = 4
 signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/images/eco.png r2 eco-r2 $(R2_NETLIST) \
-	$(foreach views,base eco r2 eco_r2,$(HANDOFF)/$(views)/$(TOP)_scan.stil)
+	$(foreach views,base eco r2 eco_r2,$(HANDOFF_VIEWS_$(views)) $(HANDOFF)/$(views)/$(TOP)_scan.stil)
 	@failed=0; \
 	echo "== sign-off of revision 1, both steppings side by side"; \
 	{ $(call signoff_full,$(SIGNOFF_OUT)); } & base=$$!; \
