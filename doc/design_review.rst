@@ -274,8 +274,9 @@ still open.
        the deck's maximum density, so the fill is unchanged. Magic reported
        an unknown layer, the placement blockages that the GDS merge had
        streamed onto 14/0, which the merge now leaves out.
-     - Run ``decks-1``, and the GDS merge's layer check seen failing on the
-       old merge (``gds-blk``)
+     - Run ``decks-1``, the GDS merge's layer check seen failing on the
+       old merge (``gds-blk``), and the whole sign-offs of ``release-2.1``
+       on the new merge (no marker; Magic 150 to 169 minutes)
    * - R11
      - With ``LLR_SM`` reset by ``hresetn``, a reset one cycle after an
        apply at once clears the field while the ``clk`` side still copies

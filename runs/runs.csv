@@ -83,3 +83,4 @@ signoff-four-2,2026-12-24,02a0cfe,four sign-offs without drc side by side at -j 
 gds-blk,2026-12-24,73cea55,GDS merge of the base,,,,,,,,"placement blockages left out of the GDS: the old merge fails the new layer check (12 shapes on 14/0); the new GDS equals the old one without them"
 clean-2.1,2026-12-24,ed477b0,make gds eco r2 eco-r2 from a clean clone,,,,,,,,"16 min at THREADS=8; the four DEFs and the synthesis netlist byte for byte those of rebuild-2.1; GDS merge with the new layer check passes on all four"
 decks-1,2026-12-24,45b3089,sign-off drc with density and Magic (four rebuilt databases),,,,,0,,,"PASS on all four, 3 of 3 items; KLayout deck and density 0 markers; Magic finished in 174 to 189 min, 0 markers; configurations then set to patience 5"
+release-2.1,2026-12-24,19cf577,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone,0.753,,0.019,,0,,36811,"3 h 28 min, memory peak 43.5 GB; rsse_eco, rsse_r2, rsse_eco_r2 SIGNOFF PASS with the release bars; rsse SIGNOFF FAIL on faults: handoff_missing_view's clean run found no base views, which make signoff built after the sign-offs; Magic 150 to 169 min, 0 markers; clk insertion at ss missed as listed"

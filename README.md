@@ -15,8 +15,8 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 2.1 is in preparation on `main` and is **not a release yet**. It
-answers four findings on release 2.0 (review rows F7 to F10 in
+Release 2.1 is **not signed off**. Its candidate, commit `19cf577`, answers
+four findings on release 2.0 (review rows F7 to F10 in
 `doc/design_review.rst`):
 
 - A stream stop is now specified pair by pair, with the least restart
@@ -32,19 +32,21 @@ answers four findings on release 2.0 (review rows F7 to F10 in
   configurations (`runs/decks-1.rst`).
 
 Because the RTL changed, the four databases were built again (run
-`rebuild-2.1`, `runs/rebuild-2.1.rst`). On them every sign-off check but drc
-passes (runs `v21-rsse`, `v21-rsse-eco`, `v21-rsse-r2`, `v21-rsse-eco-r2`,
-without drc), and the drc check, with the density deck and Magic's full rules,
-passes on all four when run alone (run `decks-1`, about three hours each).
-These are two runs per database, not one: no whole sign-off of the rebuilt
-databases and no release run have been made, so nothing is signed off yet.
+`rebuild-2.1`, `runs/rebuild-2.1.rst`). One `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` of a clean clone of `19cf577` (run `release-2.1`,
+`runs/release-2.1.rst`, 3 h 28 min) gave SIGNOFF PASS with the release bars
+for `rsse_eco`, `rsse_r2` and `rsse_eco_r2`, and SIGNOFF FAIL for `rsse`: its
+release fault `handoff_missing_view` could not run clean, because `make
+signoff` built the hand-off views only after the sign-offs. Commit `6a0b98d`
+builds them first; no `make signoff` of it has run yet, and a release run of
+`rsse` alone had not ended when this was written.
 
 | Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
 |---|---|---|---|---|
-| Sign-off command, every check but drc | pass, 30 checks (`v21-rsse`) | pass, 29 (`v21-rsse-eco`) | pass, 29 (`v21-rsse-r2`) | pass, 29 (`v21-rsse-eco-r2`) |
-| drc: KLayout deck, density deck | no marker in either (`decks-1`) | no marker | no marker | no marker |
-| drc: Magic's full rules | no marker, 174 min (`decks-1`) | no marker, 188 min | no marker, 189 min | no marker, 186 min |
-| Faults planted by sign-off in the project's own checks | all 6 caught (`v21-rsse`; the 3 planted only at a release were not run) | | | |
+| Sign-off command with the release bars (`release-2.1`) | **FAIL**, 31 passed; `faults` 8 of 9 (the ninth's clean run failed, above) | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed |
+| drc: KLayout deck, density deck | no marker in either | no marker | no marker | no marker |
+| drc: Magic's full rules | no marker, 156 min | no marker, 169 min | no marker, 150 min | no marker, 162 min |
+| Faults planted by sign-off in the project's own checks | 8 of 9 caught, the ninth not judged | none listed | none listed | none listed |
 | Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins, outline, met4, via3, met5 | the same |
 | Reset check, scan check against the scan description | pass | pass | pass | pass |
 | Outline, utilization, hold buffers | met | met | met | met |
@@ -52,7 +54,8 @@ databases and no release run have been made, so nothing is signed off yet.
 | Hand-off views, read back and compared with sign-off | pass | pass | pass | pass |
 | `clk` insertion at ss, bound 3.333 ns | **missed**: 3.885 to 4.177 ns | **missed**: 3.885 to 4.181 ns | **missed**: 3.896 to 4.191 ns | **missed**: 3.891 to 4.201 ns |
 
-The block is therefore **not signed off**. Release 2.0 stands at commit
+The block is therefore **not signed off**, and release 2.0 stays the last
+release. Release 2.0 stands at commit
 `ffee985` with the databases from before the stop fix: all four passed the
 sign-off command with the release bars in a clean-checkout run
 (`runs/release-2.0.rst`), with the `clk` insertion at ss missed. Release 1.1
@@ -89,10 +92,10 @@ the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Figures come from the sign-off runs `v21-rsse`, `v21-rsse-eco`, `v21-rsse-r2`
-and `v21-rsse-eco-r2` (every check but drc) and the rebuild run
-`rebuild-2.1` (the project's checks), on the databases built from commit
-`e8f09f8`, unless the source column says otherwise. Runs are listed in
+Figures come from the whole sign-offs and the project's checks of run
+`release-2.1` (clean clone of commit `19cf577`, `runs/release-2.1.rst`),
+whose databases are byte for byte those of `rebuild-2.1`, unless the source
+column says otherwise; the `v21-*` runs gave the same slack figures. Runs are listed in
 `runs/runs.csv`, with a record of each that decided something.
 
 | Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Source |
@@ -119,8 +122,8 @@ and `v21-rsse-eco-r2` (every check but drc) and the rebuild run
 | Utilization | 45% at start | 45.01% at start, 56.07% placed | 56.13% | 56.07% | 56.13% | targets check |
 | `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.885 to 4.177 ns: **missed**; skew 0.292 ns | 3.885 to 4.181 ns: **missed**; 0.295 ns | 3.896 to 4.191 ns: **missed**; 0.295 ns | 3.891 to 4.201 ns: **missed**; 0.310 ns | targets check |
 | IR drop | 3% per rail | 0.384% (6.90 mV) at 109.2 mW | 0.384% at 109.2 mW | 0.384% at 109.2 mW | 0.385% at 109.3 mW | sign-off |
-| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off (`decks-1`, `v21-*`) |
-| DRC, Magic's full rules | clean | 0 | 0 | 0 | 0 | sign-off drc alone (`decks-1`) |
+| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off |
+| DRC, Magic's full rules | clean | 0 (156 min) | 0 (169 min) | 0 (150 min) | 0 (162 min) | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | sign-off |
 | Hand-off views | built, read back and within tolerance of sign-off | every check passed | every check passed | every check passed | every check passed | `make handoff` |
 
@@ -219,13 +222,13 @@ stop fix, commit `b5836f5`, whose failing bench run is its reason
   readers, not by an outside STIL tool.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
-- No whole sign-off has run with the decks on. The drc check passed alone
-  (`decks-1`) with Magic taking 174 to 189 minutes against a time-out of
-  180, so the configurations now set `patience = 5`, which no run has used
-  yet. With Magic a whole sign-off takes about three hours. Four sign-offs
-  started together run out of memory in their routing checks
-  (`runs/decks-1.rst`), so `make signoff` starts revision 2's pair once
-  revision 1's pair has only drc left, about a quarter of an hour in; it
-  has not yet been run that way.
+- `rsse` has no SIGNOFF PASS with the release bars at the candidate
+  `19cf577`: the release fault `handoff_missing_view` could not run clean
+  inside `make signoff`, which then built the hand-off views after the
+  sign-offs. `6a0b98d` builds them first, and has not had a `make signoff`.
+- A whole sign-off takes about three hours with Magic (150 to 169 minutes
+  of it in `release-2.1`, under `patience = 5`). `make signoff` starts
+  revision 2's pair once revision 1's pair has only drc left, and peaked at
+  43.5 GB of the machine's 47 GB (`runs/release-2.1.rst`).
 - SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run (`doc/integration.rst`).
