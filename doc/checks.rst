@@ -443,9 +443,10 @@ typical view, so the timing figures are estimates.
        the reference registers plus 1 ps of sign-off at every corner
    * - Planted faults
      - copies of the project
-     - the six quick faults caught in ``v21-rsse``; the three release-only
-       ones (``hclk_leaf_delay``, ``eco_forecast_over``,
-       ``handoff_missing_view``) were not run on the rebuilt databases
+     - the six quick faults caught in ``v21-rsse``; all nine, the three
+       release-only ones (``hclk_leaf_delay``, ``eco_forecast_over``,
+       ``handoff_missing_view``) included, caught in the release run
+       ``release-2.1b`` (``runs/release-2.1.rst``)
 
 ``make signoff`` ends with an error in run ``rebuild-2.1``, because the
 ``clk`` part of the targets check fails on every database, and because its

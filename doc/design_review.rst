@@ -276,7 +276,8 @@ still open.
        streamed onto 14/0, which the merge now leaves out.
      - Run ``decks-1``, the GDS merge's layer check seen failing on the
        old merge (``gds-blk``), and the whole sign-offs of ``release-2.1``
-       on the new merge (no marker; Magic 150 to 169 minutes)
+       and ``release-2.1b`` on the new merge (no marker; Magic 150 to 177
+       minutes)
    * - R11
      - With ``LLR_SM`` reset by ``hresetn``, a reset one cycle after an
        apply at once clears the field while the ``clk`` side still copies

@@ -1,21 +1,49 @@
-Release 2.1 candidate
-=====================
+Release 2.1
+===========
 
-Release candidate: commit ``19cf577``. It was cloned into a new folder beside
-the project's other checkouts (so that the sign-off command compares the
-locked limits), with no ``build/`` and an empty ``HOME``, and
+Release commit: ``02cc6b6``. It was cloned into a new folder beside the
+project's other checkouts (so that the sign-off command compares the locked
+limits), with no ``build/`` and an empty ``HOME``, and
 
 ::
 
    make signoff THREADS=8 SIGNOFF_FLAGS=--release
 
-was run once (run ``release-2.1``, 11:42 to 15:10, 3 h 28 min). Each of the
-four whole sign-offs inside it was therefore a ``signoff run --release``, with
-the release bars and the release-only faults, in place of the separate
-release runs of 2.0: with Magic a whole sign-off takes about three hours, and
-two rounds would not have fitted. The outcome is **not a release**: three
-configurations passed with the release bars, and ``rsse`` failed its
-``faults`` check, for a fault of ``make signoff``'s order (below).
+was run once (run ``release-2.1b``, 18:13 to 22:00, 3 h 46 min). Each of the
+four whole sign-offs inside it was a ``signoff run --release``, with the
+release bars and the release-only faults, in place of separate release runs
+after ``make signoff``: with Magic a whole sign-off takes about three hours,
+and two rounds would not fit in a working day. All four configurations gave
+SIGNOFF PASS with the release bars, and the ``faults`` check of ``rsse``
+caught all nine faults: this is release 2.1. ``make signoff`` itself exited
+with 2, because the project's targets check fails the ``clk`` insertion at ss
+on all four databases, the listed miss of ``signoff/pending``.
+
+The first candidate
+-------------------
+
+The first candidate, commit ``19cf577``, was run the same way (run
+``release-2.1``, 11:42 to 15:10, 3 h 28 min). ``rsse_eco``, ``rsse_r2`` and
+``rsse_eco_r2`` passed with the release bars. ``rsse`` failed its ``faults``
+check, 8 of 9::
+
+   ERROR faults       8 of 9 items passed, 109 s
+           error handoff_missing_view: the command fails without the fault:
+           make[1]: *** [Makefile:423: check-handoff-base] Error 1
+
+The fault removes one hand-off view of the base and expects
+``make check-handoff-base`` to say so. Its clean run (without the fault)
+failed first, because ``make signoff`` built the hand-off views only after
+the sign-offs, so the copy that sign-off made of the project had the base's
+scan description and no views (``couldn't open
+"build/rsse/handoff/base/work/database.txt"``). At 2.0 the release runs came
+after ``make signoff`` and found the views. Commit ``6a0b98d`` makes the
+views prerequisites of ``make signoff``, and ``02cc6b6`` adds the record of
+that first run; neither changes a source, a constraint, the flow or a
+configuration. A separate ``signoff run signoff/rsse.toml --release`` of
+``19cf577`` on a copy of that build with the views made first (run
+``release-2.1-rsse``) was ended with its session while Magic ran, and gave
+no verdict; ``release-2.1b`` stands in its place.
 
 What changed from 2.0
 ---------------------
@@ -33,13 +61,14 @@ What changed from 2.0
   sign-off extracts it and ``make handoff`` comparing port slack with sign-off
   (F9); the density deck and Magic's full rules on (F10); the GDS merge
   leaves out placement blockages and fails on an unknown layer.
-- **make signoff** starts revision 2's pair once revision 1's pair has only
-  drc left (commit ``19cf577``). It went from two rounds to one overlapped
-  round: 3 h 28 min in all, of which the flow took about 8 minutes.
+- **make signoff** builds the hand-off views before the sign-offs (commit
+  ``6a0b98d``), and starts revision 2's pair once revision 1's pair has only
+  drc left (commit ``19cf577``), one overlapped round in place of two. The
+  flow and the four sets of hand-off views took 13 minutes of a clean build; revision 2's pair started 20 minutes after revision 1's.
 
 The four DEFs and the synthesis netlist came out byte for byte those of
-``rebuild-2.1`` and ``clean-2.1`` (SHA-256 ``98787a41...``, ``62be2458...``,
-``f7a6c782...``, ``5c80153b...``, netlist ``6377a450...``).
+``rebuild-2.1``, ``clean-2.1`` and ``release-2.1`` (SHA-256 ``98787a41...``,
+``62be2458...``, ``f7a6c782...``, ``5c80153b...``, netlist ``6377a450...``).
 
 Verdicts
 --------
@@ -48,51 +77,45 @@ Verdicts
    :header-rows: 1
 
    * - Configuration
-     - Verdict in ``release-2.1`` (with ``--release``)
+     - Verdict in ``release-2.1b`` (with ``--release``)
      - Magic, drc check
+     - First candidate (``release-2.1``)
    * - ``rsse`` (revision 1, commercial)
-     - ``SIGNOFF FAIL rsse (not signed off): 31 passed; failed: faults``
-     - 156 min, 0 markers; drc 9,639 s
+     - ``SIGNOFF PASS rsse: 32 passed; not applicable: frozen, levels``;
+       ``faults`` 9 of 9 caught in 134 s
+     - 166 min, 0 markers; drc 10,241 s
+     - FAIL, ``faults`` 8 of 9
    * - ``rsse_eco`` (revision 1, flight)
      - ``SIGNOFF PASS rsse_eco: 31 passed; not applicable: rebuilt, levels, faults``
-     - 169 min, 0 markers; drc 10,445 s
+     - 174 min, 0 markers; drc 10,756 s
+     - PASS
    * - ``rsse_r2`` (revision 2, commercial)
      - ``SIGNOFF PASS rsse_r2: 31 passed; not applicable: rebuilt, levels, faults``
-     - 150 min, 0 markers; drc 9,328 s
+     - 168 min, 0 markers; drc 10,388 s
+     - PASS
    * - ``rsse_eco_r2`` (revision 2, flight)
      - ``SIGNOFF PASS rsse_eco_r2: 31 passed; not applicable: rebuilt, levels, faults``
-     - 162 min, 0 markers; drc 10,087 s
+     - 177 min, 0 markers; drc 11,051 s
+     - PASS
 
-``lock`` passed in all four (2 of 2 items). The KLayout deck and the density
-deck left no marker on any of the four, on GDS files merged without the
-placement blockages; ``decks-1`` had read the older files.
+``lock`` passed in all four (2 of 2 items), and ``record`` in all four. The
+KLayout deck and the density deck left no marker on any of the four. The
+nine faults of ``rsse`` were each caught by the check that they plant into:
 
-The failed check of ``rsse``::
+- ``frame_line_reset``: reset check, ``llr_frame is unknown``;
+- ``scan_order_swap``: scan check, ``order differs from the description``;
+- ``scan_reset_bypass``: scan check, ``scan: FAIL chain``;
+- ``pin_off_edge``: floorplan check, ``pins off their edge: hwrite``;
+- ``hold_buffer_excess``: targets, ``FAIL: 4022 hold buffers``;
+- ``outline_aspect``: targets, ``FAIL: die``;
+- at the release only, ``hclk_leaf_delay``: targets, ``FAIL: hclk at ss``;
+  ``handoff_missing_view``: hand-off read-back,
+  ``FAIL  rsse_tt_025C_1v80.lib: 0 bytes``; ``eco_forecast_over``: targets,
+  ``FAIL: ECO forecast``.
 
-   ERROR faults       8 of 9 items passed, 109 s
-           error handoff_missing_view: the command fails without the fault:
-           make[1]: *** [Makefile:423: check-handoff-base] Error 1
+The other three configurations list no fault.
 
-The fault removes one hand-off view of the base and expects
-``make check-handoff-base`` to say so. Its clean run (without the fault)
-failed first, since ``make signoff`` built the hand-off views only after the
-sign-offs, so at that point the base had its scan description and no views
-(``couldn't open "build/rsse/handoff/base/work/database.txt"``). At 2.0 the
-release runs came after ``make signoff`` and found the views. The other eight
-faults were caught: ``frame_line_reset``, ``scan_reset_bypass``,
-``scan_order_swap``, ``pin_off_edge``, ``outline_aspect``,
-``hold_buffer_excess`` and, at the release only, ``hclk_leaf_delay`` and
-``eco_forecast_over``. The three other configurations list no fault.
-
-Commit ``6a0b98d`` makes the views prerequisites of ``make signoff``, so that
-they exist before the sign-offs. That commit has not been through a
-``make signoff``. A ``signoff run signoff/rsse.toml --release`` of the
-release candidate ``19cf577`` was started at 15:12 from a second clone beside
-the checkouts, on a copy of the same build with the base's views made by
-``make`` (run ``release-2.1-rsse``); it had not ended when this record was
-written.
-
-The project's checks in ``release-2.1``::
+The project's checks in ``release-2.1b``::
 
    == checks of the base
    xcheck: PASS, no control output unknown from the first edge in reset on
@@ -101,12 +124,20 @@ The project's checks in ``release-2.1``::
    targets: pass: 22 hold buffers (hold*, not in 7_place_detail.def), 121 um2, 0.03 % of cell area (limit 8 %)
    targets: pass: ECO forecast 87 cells (4 hold buffers for 4 endpoints, 83 slow nets), budget 900 (3 % of cells is 1290)
    == checks of the flight ECO
+   xcheck: PASS, no control output unknown from the first edge in reset on
+   scan: PASS, every chain returns its pattern after its length
    targets: FAIL: clk at ss: insertion 3.885 to 4.181 ns (limit 3.333), skew 0.295 ns (limit 0.333)
    targets: pass: 26 hold buffers (hold*, not in 7_place_detail.def), 136 um2, 0.03 % of cell area (limit 8 %)
    == checks of revision 2, commercial
+   xcheck: PASS, no control output unknown from the first edge in reset on
+   scan: PASS, every chain returns its pattern after its length
    targets: FAIL: clk at ss: insertion 3.896 to 4.191 ns (limit 3.333), skew 0.295 ns (limit 0.333)
+   targets: pass: 22 hold buffers (hold*, not in 7_place_detail.def), 121 um2, 0.03 % of cell area (limit 8 %)
    == checks of revision 2, flight
+   xcheck: PASS, no control output unknown from the first edge in reset on
+   scan: PASS, every chain returns its pattern after its length
    targets: FAIL: clk at ss: insertion 3.891 to 4.201 ns (limit 3.333), skew 0.310 ns (limit 0.333)
+   targets: pass: 26 hold buffers (hold*, not in 7_place_detail.def), 136 um2, 0.03 % of cell area (limit 8 %)
    Hand-off build/rsse/handoff/base: every check passed
    Hand-off build/rsse/handoff/eco: every check passed
    Hand-off build/rsse/handoff/r2: every check passed
@@ -114,18 +145,17 @@ The project's checks in ``release-2.1``::
 
 The reset check and the scan check passed on all four netlists, and the
 outline, utilization and hold-buffer targets were met. ``make signoff``
-exited with 2, for the ``rsse`` faults check and the ``clk`` insertion at ss
-(``signoff/pending``).
+exited with 2, for the ``clk`` insertion at ss alone (``signoff/pending``).
 
-Memory: the machine's used memory, sampled every 30 s, peaked at 43.5 GB of
-47 GB, while revision 2's pair ran its first checks beside revision 1's two
-Magic runs. With ``rsse`` done and three Magic runs left, the machine used 29 GB.
+Memory: the machine's used memory, sampled every 30 s, peaked at 37.3 GB of
+47 GB (43.5 GB in ``release-2.1``).
 
 Figures
 -------
 
-Sign-off's slack in ns from ``release-2.1``, worst of the register and port
-paths, and against release 2.0:
+Sign-off's slack in ns from ``release-2.1b``, worst of the register and port
+paths, and against release 2.0. They equal those of ``release-2.1`` and of
+the ``v21`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -177,18 +207,14 @@ paths, and against release 2.0:
      - 3.891 to 4.201
 
 The hold slack is smaller than at 2.0 (0.019 ns at ff on the commercial
-databases) and the flight ECO's func setup
-at ss is 0.26 ns smaller; the ``clk`` insertion at ss is 0.25 to 0.30 ns worse
-(``runs/rebuild-2.1.rst``). These figures equal those of the ``v21`` runs.
+databases) and the flight ECO's func setup at ss is 0.26 ns smaller; the
+``clk`` insertion at ss is 0.25 to 0.30 ns worse (``runs/rebuild-2.1.rst``).
 
 What stays open
 ---------------
 
-- ``rsse`` has no SIGNOFF PASS at the release candidate, for the faults
-  check above; release 2.0 (``ffee985``) stays the last release.
-- ``make signoff`` of commit ``6a0b98d``, which builds the views first, has
-  not been run.
 - The ``clk`` insertion at ss on all four databases (``signoff/pending``).
 - The answers of ``runs/mutants-2.rst`` by lockstep simulation are not
   proofs; SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run.
+- The other open items of the README, section Open work.

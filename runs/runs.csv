@@ -84,3 +84,5 @@ gds-blk,2026-12-24,73cea55,GDS merge of the base,,,,,,,,"placement blockages lef
 clean-2.1,2026-12-24,ed477b0,make gds eco r2 eco-r2 from a clean clone,,,,,,,,"16 min at THREADS=8; the four DEFs and the synthesis netlist byte for byte those of rebuild-2.1; GDS merge with the new layer check passes on all four"
 decks-1,2026-12-24,45b3089,sign-off drc with density and Magic (four rebuilt databases),,,,,0,,,"PASS on all four, 3 of 3 items; KLayout deck and density 0 markers; Magic finished in 174 to 189 min, 0 markers; configurations then set to patience 5"
 release-2.1,2026-12-24,19cf577,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone,0.753,,0.019,,0,,36811,"3 h 28 min, memory peak 43.5 GB; rsse_eco, rsse_r2, rsse_eco_r2 SIGNOFF PASS with the release bars; rsse SIGNOFF FAIL on faults: handoff_missing_view's clean run found no base views, which make signoff built after the sign-offs; Magic 150 to 169 min, 0 markers; clk insertion at ss missed as listed"
+release-2.1-rsse,2026-12-24,19cf577,signoff run signoff/rsse.toml --release (second clone; build copied from release-2.1 with the base hand-off views made by make),,,,,,,,"no verdict: ended with its session while Magic ran (started 15:12, Magic from 15:16); replaced by release-2.1b"
+release-2.1b,2026-12-24,02cc6b6,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 2.1),0.753,,0.019,,0,,36811,"3 h 46 min, memory peak 37.3 GB; SIGNOFF PASS with the release bars on rsse (32 passed, faults 9 of 9), rsse_eco, rsse_r2, rsse_eco_r2 (31 passed); Magic 166 to 177 min, 0 markers; DEFs and netlist byte for byte those of rebuild-2.1; make exits 2 for the clk insertion at ss alone"

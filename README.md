@@ -15,8 +15,33 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 2.1 is **not signed off**. Its candidate, commit `19cf577`, answers
-four findings on release 2.0 (review rows F7 to F10 in
+Release 2.1 stands at commit `02cc6b6`. It is judged in one run of a clean
+checkout of that commit, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+(run `release-2.1b`, 3 h 46 min, `runs/release-2.1.rst`), in which each of
+the four whole sign-offs is a release run, with the release bars and the
+release-only faults.
+
+| Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
+|---|---|---|---|---|
+| Sign-off command with the release bars (`release-2.1b`) | `SIGNOFF PASS rsse`, 32 passed | `SIGNOFF PASS rsse_eco`, 31 passed | `SIGNOFF PASS rsse_r2`, 31 passed | `SIGNOFF PASS rsse_eco_r2`, 31 passed |
+| drc: KLayout deck, density deck | no marker in either | no marker | no marker | no marker |
+| drc: Magic's full rules | no marker, 166 min | no marker, 174 min | no marker, 168 min | no marker, 177 min |
+| Faults planted by sign-off in the project's own checks | all 9 caught | none listed | none listed | none listed |
+| Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins, outline, met4, via3, met5 | the same |
+| Reset check, scan check against the scan description | pass | pass | pass | pass |
+| Outline, utilization, hold buffers | met | met | met | met |
+| ECO forecast | 87 cells of 900 | | | |
+| Hand-off views, read back and compared with sign-off | pass | pass | pass | pass |
+| `clk` insertion at ss, bound 3.333 ns | **missed**: 3.885 to 4.177 ns | **missed**: 3.885 to 4.181 ns | **missed**: 3.896 to 4.191 ns | **missed**: 3.891 to 4.201 ns |
+
+All four databases pass the sign-off command with the release bars. The
+project counts a database signed off only when, in addition, every target of
+its own is met, and the `clk` insertion at ss is not, after four attempts
+(`runs/clock-tree-study.rst`). It stands in `signoff/pending`, and the block
+is therefore **not signed off**. `make signoff` exits with an error for that
+target alone.
+
+Release 2.1 answers four findings on release 2.0 (review rows F7 to F10 in
 `doc/design_review.rst`):
 
 - A stream stop is now specified pair by pair, with the least restart
@@ -32,36 +57,17 @@ four findings on release 2.0 (review rows F7 to F10 in
   configurations (`runs/decks-1.rst`).
 
 Because the RTL changed, the four databases were built again (run
-`rebuild-2.1`, `runs/rebuild-2.1.rst`). One `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` of a clean clone of `19cf577` (run `release-2.1`,
-`runs/release-2.1.rst`, 3 h 28 min) gave SIGNOFF PASS with the release bars
-for `rsse_eco`, `rsse_r2` and `rsse_eco_r2`, and SIGNOFF FAIL for `rsse`: its
-release fault `handoff_missing_view` could not run clean, because `make
-signoff` built the hand-off views only after the sign-offs. Commit `6a0b98d`
-builds them first; no `make signoff` of it has run yet, and a release run of
-`rsse` alone had not ended when this was written.
+`rebuild-2.1`, `runs/rebuild-2.1.rst`); `release-2.1b` made them byte for
+byte the same. A first candidate, commit `19cf577` (run `release-2.1`), failed
+the faults check of `rsse`, because `make signoff` then built the hand-off
+views after the sign-offs; commit `6a0b98d` builds them first.
 
-| Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
-|---|---|---|---|---|
-| Sign-off command with the release bars (`release-2.1`) | **FAIL**, 31 passed; `faults` 8 of 9 (the ninth's clean run failed, above) | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed |
-| drc: KLayout deck, density deck | no marker in either | no marker | no marker | no marker |
-| drc: Magic's full rules | no marker, 156 min | no marker, 169 min | no marker, 150 min | no marker, 162 min |
-| Faults planted by sign-off in the project's own checks | 8 of 9 caught, the ninth not judged | none listed | none listed | none listed |
-| Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins, outline, met4, via3, met5 | the same |
-| Reset check, scan check against the scan description | pass | pass | pass | pass |
-| Outline, utilization, hold buffers | met | met | met | met |
-| ECO forecast | 87 cells of 900 | | | |
-| Hand-off views, read back and compared with sign-off | pass | pass | pass | pass |
-| `clk` insertion at ss, bound 3.333 ns | **missed**: 3.885 to 4.177 ns | **missed**: 3.885 to 4.181 ns | **missed**: 3.896 to 4.191 ns | **missed**: 3.891 to 4.201 ns |
-
-The block is therefore **not signed off**, and release 2.0 stays the last
-release. Release 2.0 stands at commit
-`ffee985` with the databases from before the stop fix: all four passed the
-sign-off command with the release bars in a clean-checkout run
-(`runs/release-2.0.rst`), with the `clk` insertion at ss missed. Release 1.1
-stands at commit `40db04e` (`runs/release-1.1.rst`) and release 1.0 at commit
-`79be97c` (`runs/release-1.0.rst`), both without spare cells and with the
-same layouts.
+Release 2.0 stands at commit `ffee985` with the databases from before the
+stop fix: all four passed the sign-off command with the release bars in a
+clean-checkout run (`runs/release-2.0.rst`), with the `clk` insertion at ss
+missed. Release 1.1 stands at commit `40db04e` (`runs/release-1.1.rst`) and
+release 1.0 at commit `79be97c` (`runs/release-1.0.rst`), both without spare
+cells and with the same layouts.
 
 ## Steppings and revisions
 
@@ -93,9 +99,10 @@ the ECO stops if it would add, remove, resize or move one.
 ## Targets and results
 
 Figures come from the whole sign-offs and the project's checks of run
-`release-2.1` (clean clone of commit `19cf577`, `runs/release-2.1.rst`),
-whose databases are byte for byte those of `rebuild-2.1`, unless the source
-column says otherwise; the `v21-*` runs gave the same slack figures. Runs are listed in
+`release-2.1b` (clean clone of the release commit `02cc6b6`,
+`runs/release-2.1.rst`), whose databases are byte for byte those of
+`rebuild-2.1`, unless the source column says otherwise; the runs
+`release-2.1` and `v21-*` gave the same slack figures. Runs are listed in
 `runs/runs.csv`, with a record of each that decided something.
 
 | Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Source |
@@ -123,7 +130,7 @@ column says otherwise; the `v21-*` runs gave the same slack figures. Runs are li
 | `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.885 to 4.177 ns: **missed**; skew 0.292 ns | 3.885 to 4.181 ns: **missed**; 0.295 ns | 3.896 to 4.191 ns: **missed**; 0.295 ns | 3.891 to 4.201 ns: **missed**; 0.310 ns | targets check |
 | IR drop | 3% per rail | 0.384% (6.90 mV) at 109.2 mW | 0.384% at 109.2 mW | 0.384% at 109.2 mW | 0.385% at 109.3 mW | sign-off |
 | DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off |
-| DRC, Magic's full rules | clean | 0 (156 min) | 0 (169 min) | 0 (150 min) | 0 (162 min) | sign-off |
+| DRC, Magic's full rules | clean | 0 (166 min) | 0 (174 min) | 0 (168 min) | 0 (177 min) | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | sign-off |
 | Hand-off views | built, read back and within tolerance of sign-off | every check passed | every check passed | every check passed | every check passed | `make handoff` |
 
@@ -160,7 +167,7 @@ content of its inputs changes.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model checks, `signoff validate` of the four configurations, sign-off's function checks (bench, coverage, mutants) on the RTL and on revision 2's patched copy, the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
-| `make signoff` | rebuilds the four databases to GDS, runs their whole sign-offs side by side (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`) with the reset check, the scan check and the targets on each, then builds and reads back the hand-off views of all four |
+| `make signoff` | rebuilds the four databases to GDS and their hand-off views, runs their whole sign-offs side by side (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`; `SIGNOFF_FLAGS=--release` makes each a release run, as in `release-2.1b`) with the reset check, the scan check and the targets on each, then reads back the hand-off views of all four and compares them with sign-off |
 | `make route`, `make gds` | the revision-1 base through detailed routing, and its GDS |
 | `make eco`, `make eco-image` | the flight database, an ECO on the routed base, and the picture of its changed cells (see `doc/implementation.rst`) |
 | `make r2-source`, `make r2-synth` | revision 2's sources (the RTL and bench with the patches of `eco/` applied, in `build/rsse/r2/source/`) and their synthesis with the base's settings |
@@ -222,13 +229,10 @@ stop fix, commit `b5836f5`, whose failing bench run is its reason
   readers, not by an outside STIL tool.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
-- `rsse` has no SIGNOFF PASS with the release bars at the candidate
-  `19cf577`: the release fault `handoff_missing_view` could not run clean
-  inside `make signoff`, which then built the hand-off views after the
-  sign-offs. `6a0b98d` builds them first, and has not had a `make signoff`.
-- A whole sign-off takes about three hours with Magic (150 to 169 minutes
-  of it in `release-2.1`, under `patience = 5`). `make signoff` starts
-  revision 2's pair once revision 1's pair has only drc left, and peaked at
-  43.5 GB of the machine's 47 GB (`runs/release-2.1.rst`).
+- A whole sign-off takes about three hours with Magic (166 to 177 minutes
+  of it in `release-2.1b`, under `patience = 5`), so `make signoff` takes
+  nearly four hours. It starts revision 2's pair once revision 1's pair has
+  only drc left; its memory peaked at 37.3 GB of the machine's 47 GB in
+  `release-2.1b` and at 43.5 GB in `release-2.1` (`runs/release-2.1.rst`).
 - SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run (`doc/integration.rst`).
