@@ -1,0 +1,101 @@
+# Kinabalu-RSSE sign-off limits of the 85 MHz speed grade of the commercial stepping, from the specification.
+# The grade is the same silicon as the 75 MHz commercial database: only the clk period of the functional mode,
+# the crossing bound, the memories' power at full rate and the throughput change.
+kind = "block"
+kit = "sky130hd"
+cells = 74000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+# 6 mW per SRAM at 75 MHz, scaled with the clock to 85 MHz
+[power.macro_mw]
+sky130_sram_1kbyte_1rw1r_32x256_8 = 6.8
+
+[timing]
+max_slew_ns = 1.5
+max_delay_ns = 11.764
+
+# 11.764 ns is 85.006 MHz (11.765 ns would be 84.998 MHz)
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 11.764
+uncertainty_ns = [0.04, 0.4]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.04, 0.6]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.04, 0.4]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.04, 0.6]
+
+# Port budgets in ns as at 75 MHz: the neighbours' delays do not shrink with this block's clock
+[[timing.port]]
+name = ["sym_*"]
+modes = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["llr_*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["h*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
+[decks]
+density = true
+
+[[goal]]
+figure = "bench_msym_per_s"
+min = 85.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 290
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_max_latency_cycles - bench_min_latency_cycles"
+max = 0
+
+# The outline of the commercial database, which the grade shares
+[[goal]]
+figure = "die_area_um2"
+max = 2310000
