@@ -9,7 +9,7 @@ SIGNOFF := signoff
 SYNTH_EFFORT ?= high
 
 # Synthesis: $(1) output folder, $(2) sources (the design's RTL if empty)
-synth_run = SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES="$(or $(2),$(RTL_FILES))" SYNTH_SDC=constraints/func.sdc \
+synth_run = SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES="$(or $(2),$(RTL_FILES))" SYNTH_SDC=$(SYNTH_SDC) \
 	SRAM_LIB=$(SRAM_VIEW) SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
 	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
 
