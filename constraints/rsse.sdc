@@ -78,7 +78,7 @@ set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[0]}]
 # Symbol clock reset
 if {$mode eq "func"} {
     # rst_n is asynchronous and enters only the two-stage reset synchronizer. Bound its wire to one clk period and drop hold, because its release has no phase relation to clk.
-    set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
 } else {
     set_input_delay {*}$clk_outside -max 10.0 [get_ports rst_n]
@@ -87,8 +87,8 @@ if {$mode eq "func"} {
 
 # Crossings between clk and hclk
 # The apply request and the tap registers cross into clk through a two-flop synchronizer and a copy that waits for it. Bound them to one clk period and drop hold, because the clocks are asynchronous.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The acknowledge and the status counts cross back into hclk the same way. Bound them to one clk period and drop hold for the same reason.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

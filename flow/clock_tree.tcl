@@ -35,7 +35,7 @@ check_placement -verbose
 flow_check_macros
 global_connect
 flow_check_supplies
-flow_read_sdc constraints/func.sdc
+flow_read_sdc $flow_func_sdc
 flow_check_constraints
 flow_save 1
 flow_report {*}$tree_lines

@@ -30,12 +30,12 @@ flow_hold_spare_flops
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Repair what the routes took from setup in the functional mode, and from hold in both
-flow_read_sdc constraints/func.sdc
+flow_read_sdc $flow_func_sdc
 repair_timing -setup -setup_margin $route_setup_margin
 flow_free_test_straps
 flow_repair_hold
 flow_release_spare_flops
-flow_read_sdc constraints/func.sdc
+flow_read_sdc $flow_func_sdc
 
 # Legalize and route the changes
 detailed_placement

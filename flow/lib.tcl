@@ -35,7 +35,7 @@ proc flow_load {stage {from ""}} {
     } else {
         read_db $build/$from.odb
     }
-    flow_read_sdc constraints/func.sdc
+    flow_read_sdc $::flow_func_sdc
     source $::platform/setRC.tcl
     flow_hook estimates
     set_dont_use $::dont_use_cells
@@ -56,8 +56,8 @@ proc flow_read_sdc {file args} {
 proc flow_add_shift_mode {} {
     global corners cell_lib_dir
     set_mode func
-    flow_read_sdc constraints/func.sdc
-    flow_read_sdc constraints/shift.sdc -mode shift
+    flow_read_sdc $::flow_func_sdc
+    flow_read_sdc $::flow_shift_sdc -mode shift
     dict for {corner lib} $corners {
         define_scene ${corner}_shift -mode shift -liberty [list $cell_lib_dir/$lib $::env(FLOW_SRAM_LIB)]
     }
