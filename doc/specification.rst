@@ -6,8 +6,8 @@ satellite downlink modem. The prefilter delivers a minimum-phase
 faster-than-Nyquist QPSK stream, one sample per ``clk`` cycle. A four-state
 trellis carries the two leading ISI taps, and each survivor cancels the
 ``TAIL_LEN`` taps behind them from its own decision history. The block
-delivers two 6-bit LLRs per cycle to the LDPC decoder at 75 Msym/s, with a
-constant latency of 266 cycles. Ports and registers are in
+delivers two 6-bit LLRs per cycle to the LDPC decoder at 75 Msym/s, or at
+85 Msym/s in the 85 MHz speed grade, with a constant latency of 266 cycles. Ports and registers are in
 :doc:`interface`. This page fixes the arithmetic bit for bit, so that the
 reference model (``model/rsse_model.py``) and the RTL give the same LLR
 stream.
@@ -315,6 +315,37 @@ by the window schedule, 4 x 64 = 256 cycles, plus the pipeline:
 The schedule has no spare cycle: each merge pass reads its first word one
 cycle after the last word of its window is written, and each output block is
 read from one cycle after its last word is written.
+
+Speed grades
+------------
+
+The block takes one sample and makes one trellis step per ``clk`` cycle, so
+its symbol rate is the ``clk`` frequency. The commercial stepping is sold at
+two speed grades from one database, and the flight stepping at 75 MHz only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Grade
+     - ``clk`` period
+     - Symbol rate
+     - Latency of 266 cycles
+   * - 75 MHz, commercial and flight
+     - 13.333 ns
+     - 75 Msym/s
+     - 3.547 us
+   * - 85 MHz, commercial only
+     - 11.764 ns
+     - 85 Msym/s
+     - 3.13 us
+
+The 85 MHz period is rounded down to 11.764 ns, which gives 85.005 Msym/s,
+because 11.765 ns would give 84.998 Msym/s and miss the grade's rate.
+
+The arithmetic on this page, the latency in cycles, the ports and the
+registers are the same at both grades. A figure counted in cycles, here or in
+:doc:`interface`, holds at either grade, and only its length in time changes.
 
 The trellis pipeline
 --------------------
