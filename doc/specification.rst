@@ -7,8 +7,8 @@ faster-than-Nyquist QPSK stream, one sample per ``clk`` cycle. A four-state
 trellis carries the two leading ISI taps, and each survivor cancels the
 ``TAIL_LEN`` taps behind them from its own decision history. The block
 delivers two 6-bit LLRs per cycle to the LDPC decoder at 75 Msym/s, or at
-85 Msym/s in the 85 MHz speed grade, with a constant latency of 266 cycles. Ports and registers are in
-:doc:`interface`. This page fixes the arithmetic bit for bit, so that the
+85 Msym/s in the 85 MHz speed grade, with a constant latency of 266 cycles.
+Ports and registers are in :doc:`interface`. This page fixes the arithmetic bit for bit, so that the
 reference model (``model/rsse_model.py``) and the RTL give the same LLR
 stream.
 
@@ -321,7 +321,8 @@ Speed grades
 
 The block takes one sample and makes one trellis step per ``clk`` cycle, so
 its symbol rate is the ``clk`` frequency. The commercial stepping is sold at
-two speed grades from one database, and the flight stepping at 75 MHz only.
+two speed grades, both from the same database in each revision, and the
+flight stepping at 75 MHz only.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +341,8 @@ two speed grades from one database, and the flight stepping at 75 MHz only.
      - 85 Msym/s
      - 3.13 us
 
-The 85 MHz period is rounded down to 11.764 ns, which gives 85.005 Msym/s,
-because 11.765 ns would give 84.998 Msym/s and miss the grade's rate.
+The 85 MHz period is rounded down to 11.764 ns (85.005 Msym/s). A period of
+11.765 ns would give 84.998 Msym/s, below the grade's rate.
 
 The arithmetic on this page, the latency in cycles, the ports and the
 registers are the same at both grades. A figure counted in cycles, here or in
