@@ -13,6 +13,13 @@ format, selected by ``CTRL.LLR_SM`` and taken with the tap set, and reports
 version 2 in ``ID``. Ports, pins, latency, throughput and every other register
 are the same in both. You can tell the revisions apart by reading ``ID``.
 
+The commercial stepping is sold at two speed grades, 75 MHz and 85 MHz, and
+the flight stepping at 75 MHz only. The grades differ in the ``clk``
+frequency alone (see :doc:`specification`, Speed grades), and no register
+tells them apart. Cycle counts on this page hold at both grades, and a time is
+given for each grade where it depends on ``clk``. A wait timed for 75 MHz is
+long enough at 85 MHz as well.
+
 Ports
 -----
 
@@ -29,7 +36,8 @@ Ports
      - in
      - 1
      -
-     - Symbol clock, 75 MHz (13.333 ns)
+     - Symbol clock, 75 MHz (13.333 ns), or 85 MHz (11.764 ns) in the
+       85 MHz grade
    * - ``rst_n``
      - in
      - 1
@@ -107,7 +115,8 @@ Ports
        on ``clk``
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In scan
-shift both are 1 and the tester drives ``clk`` and ``hclk`` at 25 MHz.
+shift both are 1 and the tester drives ``clk`` and ``hclk`` at 25 MHz, at
+either grade.
 
 Symbol stream
 -------------
@@ -138,7 +147,7 @@ is odd, from 1 (least reliable) to 31.
 
 The stream is active from a defined cycle after reset, see `Resets`_, and
 while ``CTRL.ENABLE`` is set. Sustained throughput is one sample per cycle,
-75 Msym/s at 75 MHz.
+75 Msym/s at 75 MHz and 85 Msym/s at 85 MHz.
 
 LLR formats
 ~~~~~~~~~~~
@@ -193,9 +202,9 @@ When you clear ``ENABLE``, every sample taken before the stop still leaves at
 its time, with the pair that it would have had if the stream had gone on
 without samples. This holds only if the stream is not started again too soon.
 After ``STATUS.STREAM_ACTIVE`` has read 0, wait at least 124 ``clk`` cycles
-before you start the write that sets ``ENABLE`` again. A sooner restart can
-change the last pairs before the stop, though never the pairs of the new
-stream. :doc:`specification` (Stop and restart) gives the exact condition,
+(1.654 us at 75 MHz, 1.459 us at 85 MHz) before you start the write that sets
+``ENABLE`` again. A sooner restart can change the last pairs before the stop,
+though never the pairs of the new stream. :doc:`specification` (Stop and restart) gives the exact condition,
 counted in edges from the stop, and what a sooner restart changes.
 
 The wait follows from that condition. ``STREAM_ACTIVE`` reads 0 only after the
@@ -364,14 +373,22 @@ sample shows in the same read as that sample.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 44 20 20
 
    * - Bound
      - Time from edge *K* to the end of the address phase
+     - 75 MHz
+     - 85 MHz
    * - Least
-     - 3 ``hclk`` cycles plus 2 ``clk`` cycles (86.7 ns at 50 and 75 MHz)
+     - 3 ``hclk`` cycles plus 2 ``clk`` cycles
+     - 86.7 ns
+     - 83.5 ns
    * - Greatest
-     - 9 ``hclk`` cycles plus 8 ``clk`` cycles (286.7 ns)
+     - 9 ``hclk`` cycles plus 8 ``clk`` cycles
+     - 286.7 ns
+     - 274.1 ns
+
+The times are those of each grade with ``hclk`` at 50 MHz.
 
 A copy made at edge *E* holds the counts of edge *K* = *E* - 2, because a
 sample reaches the counters one edge after it is taken. The ``hclk`` side
@@ -385,14 +402,15 @@ the greatest age. Both bounds hold for any phase and frequency of the two
 clocks.
 
 The window holds for every read whose address phase ends 16 ``hclk`` cycles
-plus 12 ``clk`` cycles or more after the later of the two resets is released.
-This allows two full rounds of the handshake after the release and the
-take-over of the second copy, because the first round can carry a copy made
-before the reset. ``hresetn`` clears the copies, so they read 0 until the next copy
-arrives. ``rst_n`` clears the counters and ``TAP_SET`` at their source, and a
-copy from before it can still arrive until the greatest age of the window has
-passed since the domain left reset. ``APPLY_PENDING`` and ``STREAM_ACTIVE``
-cross by their own synchronizers and lag by 2 to 3 cycles.
+plus 12 ``clk`` cycles or more after the later of the two resets is released
+(480.0 ns at 75 MHz, 461.2 ns at 85 MHz). This allows two full rounds of the
+handshake after the release and the take-over of the second copy, because the
+first round can carry a copy made before the reset. ``hresetn`` clears the
+copies, so they read 0 until the next copy arrives. ``rst_n`` clears the
+counters and ``TAP_SET`` at their source, and a copy from before it can still
+arrive until the greatest age of the window has passed since the domain left
+reset. ``APPLY_PENDING`` and ``STREAM_ACTIVE`` cross by their own
+synchronizers and lag by 2 to 3 cycles.
 
 Tap apply
 ---------
@@ -440,8 +458,9 @@ Change the format only with the stream stopped and drained:
 
 1. Write ``CTRL`` with ``ENABLE`` = 0, keeping ``SHIFT`` and ``LLR_SM``.
 2. Poll ``STATUS.STREAM_ACTIVE`` until it is 0, then wait at least 266 ``clk``
-   cycles, so that the last pair has left. This also covers the wait before a
-   restart (see `Stream stop and restart`_).
+   cycles (3.547 us at 75 MHz, 3.13 us at 85 MHz), so that the last pair has
+   left. This also covers the wait before a restart (see `Stream stop and
+   restart`_).
 3. Apply the set with the new ``LLR_SM`` as in the procedure above. It is
    taken at once, whatever ``AT_FRAME`` says.
 4. Write ``CTRL`` with ``ENABLE`` = 1 and the new ``LLR_SM``.
