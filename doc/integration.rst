@@ -37,7 +37,9 @@ um below the pin. Drive it from the chip's clock tree at that point.
 Signals use met1 to met4 inside the block. Its supply nets ``VDD`` and ``VSS``
 run on met5 straps across the whole width, and the block expects to be fed at
 both ends of every met5 strap, on its west and east edges. The static IR-drop
-limit of 3% per rail covers the block alone. In a hierarchy the drops of the
+limit of 3% per rail covers the block alone. Sign-off's analysis takes each
+SRAM macro at its full-rate power, 6 mW at 75 MHz and 6.8 mW at 85 MHz,
+the 75 MHz figure scaled with the clock. In a hierarchy the drops of the
 levels add, so the chip's own grid must keep its share within what is left
 of the chip-level budget.
 
@@ -75,6 +77,46 @@ outline, clock tree and logic are the same, which sign-off's frozen check
 confirms with 0 changes in each (run ``v21-rsse-eco``). The pin positions and
 the abstract are therefore the same for both, and a chip floorplan made with
 one fits the other.
+
+Speed grades
+~~~~~~~~~~~~
+
+The commercial stepping is sold at two speed grades, 75 MHz and 85 MHz, and
+the flight stepping at 75 MHz only. Both commercial grades ship from the same
+database in each revision, so the layout, abstract and pins are the same, and
+each grade is signed off with its own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - Grade
+     - ``clk`` period
+     - Constraints
+     - Sign-off of revision 1 and revision 2
+   * - 75 MHz, commercial
+     - 13.333 ns
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``signoff/rsse.toml``, ``signoff/rsse_r2.toml``
+   * - 85 MHz, commercial
+     - 11.764 ns
+     - ``constraints/func_f85.sdc``, ``constraints/shift_f85.sdc``
+     - ``signoff/rsse_f85.toml``, ``signoff/rsse_r2_f85.toml``
+   * - 75 MHz, flight
+     - 13.333 ns
+     - ``constraints/eco_func.sdc``, ``constraints/eco_shift.sdc``
+     - ``signoff/rsse_eco.toml``, ``signoff/rsse_eco_r2.toml``
+
+The 85 MHz constraints differ from the 75 MHz ones only in the ``clk`` period
+of the functional mode and in the ``set_max_delay`` bound of one functional
+``clk`` period (11.764 ns instead of 13.333 ns) on the paths between the two
+clock domains in both modes and on ``rst_n`` in the functional mode. ``hclk``
+at 50 MHz, both clocks at 25 MHz in scan shift, the clock uncertainty and
+every port budget are the same at both grades. The 85 MHz configurations read
+the design files ``design_f85.json`` and ``eco/rsse_r2_f85.json`` and the
+grade's limits in ``signoff/rsse_f85.limits.toml``. They leave out Magic's
+full rules, which read the GDS that both grades share and run in the 75 MHz
+configuration of the same database.
 
 Clock insertion
 ---------------
@@ -136,15 +178,17 @@ commit ``e8f09f8``, run ``rebuild-2.1``, reports in
      - 0.973 to 1.027, skew 0.054
      - 0.646 to 0.683, skew 0.037
 
-The ``clk`` insertion at ss exceeds the project's own bound of 3.333 ns (25%
-of the period) on all four databases, which stays open. On release 1.1's base
-it was 3.245 to 3.503 ns. The base with spare cells came out with a deeper
-``clk`` tree after the placement and repair that follow the spares, 13 levels
-against 10, and the spare flops as sinks are not the cause (run record Spare
-cells in the base, section Clock insertion). The rebuild with the stop fix
-added 0.25 to 0.30 ns more at ss with its new placement. The revision-2 databases keep the
-clock tree of their revision-1 database, and their figures lie within 20 ps
-of that database's.
+The project bounds the ``clk`` insertion at ss to 25% of the period and the
+skew to 2.5% of it, which gives 3.333 ns and 0.333 ns at 75 MHz and 2.941 ns
+and 0.294 ns at 85 MHz. The ``clk`` insertion at ss exceeds the 75 MHz bound
+on all four databases, which stays open. On release 1.1's base it was 3.245 to
+3.503 ns. The base with spare cells came out with a deeper ``clk`` tree after
+the placement and repair that follow the spares, 13 levels against 10, and the
+spare flops as sinks are not the cause (run record Spare cells in the base,
+section Clock insertion). The rebuild with the stop fix added 0.25 to 0.30 ns
+more at ss with its new placement. The revision-2 databases keep the clock
+tree of their revision-1 database, and their figures lie within 20 ps of that
+database's.
 
 The chip's tree must balance the block's ``clk`` against the prefilter and
 the decoder at each corner. The latest arrival moves by 2.653 ns between ss
@@ -155,13 +199,13 @@ latency: their read-back prints it at each corner, with the derates.
 Port paths
 ----------
 
-Worst slack of each interface's paths at ss in the functional mode, against
-the port budgets of each stepping's constraints (``constraints/func.sdc`` or
-``constraints/eco_func.sdc``), from each database's sign-off run as ``make
-handoff`` reads it (run ``handoff-2``, on the databases rebuilt with the
-stop fix and the sign-off runs of ``rebuild-2.1``). Figures in ns, setup then
-hold. ``make port-slack`` gives the same figures from
-sign-off's parasitics.
+Worst slack of each interface's paths at ss in the functional mode at 75 MHz,
+against the port budgets of each stepping's constraints
+(``constraints/func.sdc`` or ``constraints/eco_func.sdc``), from each
+database's sign-off run as ``make handoff`` reads it (run ``handoff-2``, on
+the databases rebuilt with the stop fix and the sign-off runs of
+``rebuild-2.1``). Figures in ns, setup then hold. ``make port-slack`` gives
+the same figures from sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +276,8 @@ Clocks and resets
      - Requirement
      - Notes
    * - ``clk``
-     - 75 MHz
+     - 75 MHz (13.333 ns), or 85 MHz (11.764 ns) in the commercial 85 MHz
+       grade
      - symbol clock, shared with the prefilter and the decoder
    * - ``hclk``
      - 50 MHz
@@ -249,7 +294,10 @@ registers, so the chip's clock tree must deliver ``clk`` to the block with the
 same insertion delay as to the prefilter and the decoder, within the skew that
 the chip's own timing allows. The budgets are 5.3 ns of input delay on
 ``sym_*``, 6.0 ns of output delay on ``llr_*`` and 10 ns each way on the AHB
-port.
+port and on the scan ports, the same in ns at both grades. The delays of the
+prefilter and the decoder do not shrink with the block's clock, so at 85 MHz
+the block's own share of each ``sym_*`` and ``llr_*`` path is 1.569 ns
+shorter.
 
 Reset lengths are counted on running clocks: ``rst_n`` enters a two-stage
 synchronizer, so keep ``clk`` running while it is low, and ``hresetn`` is
@@ -259,12 +307,13 @@ asserts both resets at time 0, releases ``rst_n`` after 3 ``clk`` edges and
 any of the four routed netlists (run ``release-2.0``).
 
 In scan shift, hold ``scan_mode`` and ``scan_en`` at 1 and drive both clocks
-at 25 MHz. Chain 0 shifts on ``hclk`` and chains 1 to 7 on ``clk``. Chain 0
-holds 322 flops and the others 607 each, spare flops included, in all four
-databases. In run ``release-2.0`` the project's scan check shifted a pattern
-through every chain of the four routed netlists, with the resets released and
-asserted, and found each chain in the order of its database's description.
-The order of the flops in each chain is in the hand-off's ``rsse_scan.stil``.
+at 25 MHz, at either grade. Chain 0 shifts on ``hclk`` and chains 1 to 7 on
+``clk``. Chain 0 holds 322 flops and the others 607 each, spare flops
+included, in all four databases. In run ``release-2.0`` the project's scan
+check shifted a pattern through every chain of the four routed netlists, with
+the resets released and asserted, and found each chain in the order of its
+database's description. The order of the flops in each chain is in the
+hand-off's ``rsse_scan.stil``.
 
 Bringing the block up
 ---------------------
@@ -371,7 +420,10 @@ synthesis first.
        nominal and minimum rules and the kit's cut resistances, the same
        files that sign-off extracts
    * - ``rsse_func.sdc``, ``rsse_shift.sdc``
-     - constraints of each mode as plain SDC
+     - constraints of each mode as plain SDC, at 75 MHz
+   * - ``rsse_func_f85.sdc``, ``rsse_shift_f85.sdc``
+     - the same at the 85 MHz grade, in the commercial sets (base and
+       revision 2) only
    * - ``rsse_scan.stil``
      - scan chains as an IEEE 1450 STIL ``ScanStructures`` block: for each
        chain its ``scan_in`` and ``scan_out`` ports, shift clock, length,
@@ -470,7 +522,10 @@ What was not checked
 
 - The SRAM macros have a typical-only timing view, so every figure that
   rests on their timing is an estimate until slow and fast views of the
-  macros exist. Sign-off derates the memories by 10% at every corner.
+  macros exist. Sign-off derates the memories by 10% at every corner. The
+  read data, given by the memory at a falling ``clk`` edge, has half a
+  period to reach its capture register, 6.667 ns at 75 MHz and 5.882 ns at
+  85 MHz.
 - Inside the SRAMs, LVS treats the kit's macros as black boxes.
 - DRC with Magic's full rules and the density deck passed on all four
   databases in a drc-only run (``decks-1``), on GDS files that still held the

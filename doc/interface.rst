@@ -204,8 +204,9 @@ without samples. This holds only if the stream is not started again too soon.
 After ``STATUS.STREAM_ACTIVE`` has read 0, wait at least 124 ``clk`` cycles
 (1.654 us at 75 MHz, 1.459 us at 85 MHz) before you start the write that sets
 ``ENABLE`` again. A sooner restart can change the last pairs before the stop,
-though never the pairs of the new stream. :doc:`specification` (Stop and restart) gives the exact condition,
-counted in edges from the stop, and what a sooner restart changes.
+though never the pairs of the new stream. :doc:`specification` (Stop and
+restart) gives the exact condition, counted in edges from the stop, and what a
+sooner restart changes.
 
 The wait follows from that condition. ``STREAM_ACTIVE`` reads 0 only after the
 edge before the stop edge, and the stream restarts 3 edges after the first

@@ -8,9 +8,9 @@ trellis carries the two leading ISI taps, and each survivor cancels the
 ``TAIL_LEN`` taps behind them from its own decision history. The block
 delivers two 6-bit LLRs per cycle to the LDPC decoder at 75 Msym/s, or at
 85 Msym/s in the 85 MHz speed grade, with a constant latency of 266 cycles.
-Ports and registers are in :doc:`interface`. This page fixes the arithmetic bit for bit, so that the
-reference model (``model/rsse_model.py``) and the RTL give the same LLR
-stream.
+Ports and registers are in :doc:`interface`. This page fixes the arithmetic
+bit for bit, so that the reference model (``model/rsse_model.py``) and the RTL
+give the same LLR stream.
 
 Channel model
 -------------
