@@ -109,14 +109,14 @@ each grade is signed off with its own constraints.
 
 The 85 MHz constraints differ from the 75 MHz ones only in the ``clk`` period
 of the functional mode and in the ``set_max_delay`` bound of one functional
-``clk`` period (11.764 ns instead of 13.333 ns) on the paths between the two
-clock domains in both modes and on ``rst_n`` in the functional mode. ``hclk``
-at 50 MHz, both clocks at 25 MHz in scan shift, the clock uncertainty and
-every port budget are the same at both grades. The 85 MHz configurations read
-the design files ``design_f85.json`` and ``eco/rsse_r2_f85.json`` and the
-grade's limits in ``signoff/rsse_f85.limits.toml``. They leave out Magic's
-full rules, which read the GDS that both grades share and run in the 75 MHz
-configuration of the same database.
+``clk`` period on the paths between the two clock domains in both modes and on
+``rst_n`` in the functional mode. ``hclk`` at 50 MHz, both clocks at 25 MHz in
+scan shift, the clock uncertainty and every port budget are the same at both
+grades. The 85 MHz configurations read the design files ``design_f85.json``
+and ``eco/rsse_r2_f85.json`` and the grade's limits in
+``signoff/rsse_f85.limits.toml``. They leave out Magic's full rules, which
+read the GDS that both grades share and run in the 75 MHz configuration of the
+same database.
 
 Clock insertion
 ---------------
@@ -276,8 +276,7 @@ Clocks and resets
      - Requirement
      - Notes
    * - ``clk``
-     - 75 MHz (13.333 ns), or 85 MHz (11.764 ns) in the commercial 85 MHz
-       grade
+     - 75 MHz, or 85 MHz in the commercial 85 MHz grade
      - symbol clock, shared with the prefilter and the decoder
    * - ``hclk``
      - 50 MHz
