@@ -205,9 +205,7 @@ proc port_place {name} {
 }
 
 # Take the lone flop nearest a pin out of the units. Only flops on the ungated clk net qualify, since a
-# gated branch arrives later than the mean that the port budgets count from. A tail needs a reset, and a
-# head must have none, because the scan input of a flop with a reset needs 0.26 ns more setup at ss
-# (sdfrtp_1 against sdfxtp_1).
+# gated branch arrives later than the mean that the port budgets count from, and a tail needs a reset.
 proc take_nearest {units_name pin with_reset} {
     upvar $units_name units
     global sync_pattern
@@ -218,7 +216,7 @@ proc take_nearest {units_name pin with_reset} {
     foreach unit $units {
         set inst [lindex $unit 0]
         if {[llength $unit] == 1 && ![string match $sync_pattern [$inst getName]]
-            && [[[$inst findITerm CLK] getNet] getName] eq "clk" && [stitch_has_reset $inst] == $with_reset} {
+            && [[[$inst findITerm CLK] getNet] getName] eq "clk" && (!$with_reset || [stitch_has_reset $inst])} {
             lassign [unit_place $unit] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best < 0 || $distance < $best_distance} {
