@@ -9,7 +9,8 @@ from the closure of the base layout, which changed the clock gating of the
 branch hypothesis register, and E1 and E2 from the flight ECO. F1 to F10 came from reading the
 releases. R11 to R20 come from the review of the metal-only change of
 revision 2. R13, R15, R16 and R20 are answered by the revision-1 base with
-spare cells, the others by revision 2 itself. Every finding below held for the plan or the layout
+spare cells, the others by revision 2 itself. R21 to R30 come from the review of
+the 85 MHz speed grade. Every finding below held for the plan or the layout
 as it stood, and the specification, RTL or flow carries the fix. The last
 column names the test or run that covers the case, and says so where that is
 still open.
@@ -380,3 +381,82 @@ still open.
        not add, remove, resize or move one; it stops if it does. The budget
        is 3% of the 42,883 other standard cells, 1,286.
      - ECO stage report and sign-off goal of run ``spares-2``
+   * - R21
+     - The slack that the grade was planned from is a scan port path
+       (``scan_in`` +0.753 ns at 75 MHz). At 11.764 ns it reads -0.816 ns,
+       and no trellis change reaches it.
+     - Serious
+     - The reading splits register-to-register from port paths, and each
+       ``clk`` chain starts and ends at the flops nearest its own pins. The
+       scan budget stays at 10 ns.
+     - Runs ``grade-reading`` (trellis -0.670 ns, ``scan_in`` -0.816 ns) and
+       ``grade-1`` (trellis +0.177 ns, ``scan_in`` -0.200 ns). The ``scan_in``
+       miss at the grade stays open in the pending list.
+   * - R22
+     - A denser trellis region takes the flight ECO's room, and shorter
+       exchange nets cut their hold margin at ff with 60 ps.
+     - Serious
+     - The lane padding stays. No region was changed, because the trellis
+       passed at the grade without one. The kept base was read for
+       global-route overflow, the ECO forecast and exchange-path hold at ff
+       with the flight uncertainty.
+     - Run ``grade-1``: 79 gcell edges over the adjusted capacity, all with
+       free tracks, and 0 router violations; forecast 158 cells of 900;
+       exchange-path hold at ff with 60 ps +0.070 ns (tail loop), against
+       +0.069 ns at 2.1; flight ECO 381 of 1,370 cells
+   * - R23
+     - Including both limits files sets values twice, and a 13.333 ns period
+       read first would bind. The SDC wrote 13.333 ns into the bounds.
+     - Serious
+     - Each grade configuration includes only the grade's limits. The SDC
+       takes the clk period, the crossing bound and the ``rst_n`` bound from
+       variables that ``func.sdc``, ``shift.sdc``, ``func_f85.sdc`` and
+       ``shift_f85.sdc`` set.
+     - ``make validate`` of all six configurations, and the constraints as
+       read in each grade sign-off (``period_ns=11.764`` in run ``grade-1``)
+   * - R24
+     - The project's clock bounds scale with the period, so the grade's are
+       0.294 and 2.941 ns.
+     - Serious
+     - The targets check runs with each grade's SDC on both commercial
+       databases.
+     - Run ``grade-1``: insertion 3.300 to 3.568 ns at ss, over both bounds
+       and listed as pending; skew 0.268 ns passes both
+   * - R25
+     - Synthesis for speed can break the 45% rule or the die bound.
+     - Serious
+     - The outline follows the 45% rule, and synthesized area and die are
+       given at each synthesis.
+     - Run ``grade-1``: 351,605 um2 of cells, 2.4% over 2.1 and a little over
+       the 2% aimed at; die 2,308,563 um2 against 2,310,000 um2. No area was
+       recovered elsewhere.
+   * - R26
+     - The interface page gave the copy window at 75 MHz only.
+     - Minor
+     - The window, reset window and waits are given at each grade.
+     - Interface specification
+   * - R27
+     - The memory read capture has 5.882 ns at the grade, on a typical-only
+       view.
+     - Minor
+     - Its figures are marked as estimates from that view.
+     - Run ``grade-1`` (+3.088 ns, estimate)
+   * - R28
+     - Four sign-offs side by side reached the machine's memory.
+     - Minor
+     - No more than two sign-offs run their checks before drc at once.
+     - ``make signoff``
+   * - R29
+     - Revision 2 at the grade needs its own design file.
+     - Minor
+     - ``design_f85.json`` and ``eco/rsse_r2_f85.json`` carry the bench runs
+       of their 75 MHz files at 11.764 ns.
+     - Run ``bench-f85`` (85.005 Msym/s, 266 cycles)
+   * - R30
+     - The fallback did not name its base.
+     - Minor
+     - The rebuilt base is released only if it meets every 75 MHz target at
+       least as well as 2.1, otherwise 2.1's databases stand.
+     - Record of the grade attempts: the rebuilt base is better in setup,
+       hold and clk insertion, and worse in worst slew (0.998 against 0.979
+       ns) and flight ECO cells (381 against 185)

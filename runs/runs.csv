@@ -86,3 +86,9 @@ decks-1,2026-12-24,45b3089,sign-off drc with density and Magic (four rebuilt dat
 release-2.1,2026-12-24,19cf577,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone,0.753,,0.019,,0,,36811,"3 h 28 min, memory peak 43.5 GB; rsse_eco, rsse_r2, rsse_eco_r2 SIGNOFF PASS with the release bars; rsse SIGNOFF FAIL on faults: handoff_missing_view's clean run found no base views, which make signoff built after the sign-offs; Magic 150 to 169 min, 0 markers; clk insertion at ss missed as listed"
 release-2.1-rsse,2026-12-24,19cf577,signoff run signoff/rsse.toml --release (second clone; build copied from release-2.1 with the base hand-off views made by make),,,,,,,,"no verdict: ended with its session while Magic ran (started 15:12, Magic from 15:16); replaced by release-2.1b"
 release-2.1b,2026-12-24,02cc6b6,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 2.1),0.753,,0.019,,0,,36811,"3 h 46 min, memory peak 37.3 GB; SIGNOFF PASS with the release bars on rsse (32 passed, faults 9 of 9), rsse_eco, rsse_r2, rsse_eco_r2 (31 passed); Magic 166 to 177 min, 0 markers; DEFs and netlist byte for byte those of rebuild-2.1; make exits 2 for the clk insertion at ss alone"
+grade-reading,2026-12-25,02cc6b6,routed release 2.1 base timed at 85 MHz (slack split),-0.816,,,,,,36811,"trellis -0.670 (path metric ripple adder), scan_in -0.816, scan_out -0.686; memory read capture +3.000 (typical-only view)"
+bench-f85,2026-12-25,126153d,sign-off lock design bench of rsse_f85 (RTL bench at 11.764 ns),,,,,,,,"16 of 16 bench items pass; 85.005 Msym/s, 266 cycles"
+grade-1,2026-12-25,10d0cf0,routed base synthesized for 85 MHz with chain ends at their pins,-0.200,-1.129,0.024,0,0,424814,46302,"85 MHz: only 6 scan_in endpoints miss, trellis +0.177; 75 MHz +1.369; clk insertion ss 3.300 to 3.568; synthesis 351,605 um2 (+2.4%), die 2,308,563 um2; kept"
+grade-2,2026-12-25,90a6447,grade-1 with chain heads without a reset,-0.983,-6.703,0.047,0,0,,,"tree of 13 levels, insertion 4.476 to 4.765; hold repair made the scan_in buffer a dlygate4sd3_1; 75 MHz +0.586"
+grade-3,2026-12-25,3f25344,grade-2 with clock gates at their registers' middle,-0.256,-1.584,0.030,0,0,,,"insertion 4.566 to 4.853, hypothesis branches 9 levels and padding chains up to 14; 75 MHz +1.313"
+base-slew-40,2026-12-25,7500820,grade-1 with the base slew repair margin at 40% (a scratch checkout of that commit),-0.395,-2.371,0.022,0,0,434641,,"flight ECO 164 of 1,403 cells (+0.946 flight setup); insertion 4.178 to 4.510, skew 0.332; worst slew 1.158 ns; not kept"
