@@ -9,8 +9,8 @@ SRAM_VIEW := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(BUILD)/views/$(SRAM).lef
 NETLIST := $(BUILD)/synth/$(TOP).v
 SDC := constraints/func.sdc constraints/shift.sdc constraints/func_f85.sdc constraints/shift_f85.sdc constraints/rsse.sdc
-# The base is synthesized for the 85 MHz grade, the tighter of its two
-SYNTH_SDC := constraints/func_f85.sdc
+# The base is synthesized for 75 MHz, as at release 2.1 (flow/settings.tcl says why)
+SYNTH_SDC := constraints/func.sdc
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(SDC) $(wildcard tools/hooks/*.tcl)
 EARLY_DEF ?= $(BUILD)/5_scan_stitch.def
 EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v

@@ -50,10 +50,10 @@ set pdn_met4_pitch 27.2
 set pdn_met5_width 3.2
 set pdn_met5_pitch 54.4
 
-# Constraints of the base. It is built for the 85 MHz grade, whose clk period and crossing bound are the
-# tighter of the commercial stepping's two grades; every other figure is the same at both.
-set flow_func_sdc constraints/func_f85.sdc
-set flow_shift_sdc constraints/shift_f85.sdc
+# Constraints of the base. Release 2.1's base is kept, so the flow works to the 75 MHz constraints: the base
+# rebuilt against the 85 MHz grade's did not meet every 75 MHz figure of 2.1 (record of the grade attempts).
+set flow_func_sdc constraints/func.sdc
+set flow_shift_sdc constraints/shift.sdc
 
 # Constraint checks: inputs bounded by set_max_delay instead of a budget
 set asynchronous_inputs {rst_n}

@@ -105,7 +105,8 @@ across the west region and into the channel, is.
 
 The tree of attempt 1 has no padding chains and 11 levels at most. Small
 changes upstream move the tree builder between these outcomes, so attempt 1
-is kept, and the flow is back at its scripts (commit ``7500820``).
+is kept among the attempts, and the flow went back to its scripts (commit
+``7500820``).
 
 Result
 ------
@@ -159,8 +160,58 @@ The flight ECO spends most of its cells on slew: 201 pins of the base are over
 its 0.88 ns repair target at ss, and their repair takes the flight setup from
 +1.374 to +0.038 ns before setup repair wins it back.
 
-A trial with the base's slew repair margin at 40% instead of 5% (run
-``base-slew-40``, not kept) brought the flight ECO down to 164 of 1,403 cells
-with +0.946 ns of flight setup, but the tree came out at 4.178 to 4.510 ns
-with 0.332 ns of skew, the worst slew rose to 1.158 ns on a memory address
-pin, and ``scan_in`` at 85 MHz missed by 0.395 ns.
+The base's slew repair margin sets how many nets the flight ECO must bring
+under 1.0 ns (review row R7), so three trials raised it on the kept flow
+(runs ``base-slew-20``, ``base-slew-30`` and ``base-slew-40``, scratch
+checkouts of commit ``7500820`` with only that setting changed). Each
+brought the flight ECO under 2.1's count, and each lost 75 MHz setup or the
+tree, because the repair buffers the long lane nets that the trellis paths
+run through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Setup 75 / 85 MHz, ss (ns)
+     - Hold, ff (ns)
+     - Worst slew at ss (ns)
+     - Flight ECO (cells)
+     - clk insertion at ss (ns)
+   * - 5% (``grade-1``)
+     - +1.369 / -0.200
+     - +0.024
+     - 0.998
+     - 381 of 1,370
+     - 3.300 to 3.568
+   * - 20%
+     - +0.461 / -1.108
+     - +0.031
+     - 1.005
+     - 176 of 1,382
+     -
+   * - 30%
+     - +0.385 / -1.184
+     - +0.047
+     - 1.038
+     - 181 of 1,392
+     -
+   * - 40%
+     - +1.174 / -0.395
+     - +0.022
+     - 1.158
+     - 164 of 1,403
+     - 4.178 to 4.510 (skew 0.332)
+
+Decision
+--------
+
+No rebuilt base meets every 75 MHz figure of 2.1. The kept one is better in
+setup (+1.369 against +0.753 ns), hold (+0.024 against +0.019 ns) and clk
+insertion, and worse in worst slew (0.998 against 0.979 ns), flight ECO cells
+(381 against 185) and flight setup (+0.313 against +0.319 ns). Release 2.1's
+databases therefore stand, and the flow is back at 2.1's constraints, scan
+stitching and revision-2 patch (commit after ``4e6dee8``). The grade is
+judged on 2.1's base, where the reading gives -0.670 ns in the trellis and
+-0.816 ns at ``scan_in``. The rebuilt base stays in the history at commit
+``e9d6004`` (flow ``7500820`` with the revision-2 fixes that its synthesis
+needed), with sign-off's whole run at 75 MHz in run ``grade-1-signoff``.
