@@ -349,12 +349,14 @@ endef
 $(eval $(call revision2,r2,$(BUILD),))
 $(eval $(call revision2,eco_r2,$(BUILD)/eco,eco_))
 
-# Every sign-off configuration read and checked, without running a check
+# Every sign-off configuration, both grades included, read and checked without running a check
 validate:
 	$(call signoff_validate,$(TOP))
 	$(call signoff_validate,$(TOP)_eco)
 	$(call signoff_validate,$(TOP)_r2)
 	$(call signoff_validate,$(TOP)_eco_r2)
+	$(call signoff_validate,$(TOP)_f85)
+	$(call signoff_validate,$(TOP)_r2_f85)
 
 # Sign-off's function checks on the RTL: design.json, the bench and its mutants
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
