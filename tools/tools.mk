@@ -50,9 +50,10 @@ scan_check_run = SIMULATE="$(SIMULATE)" python3 scripts/scan_check.py --netlist 
 
 # Targets outside sign-off: $(1) layout DEF, $(2) parts, $(3) floorplan DEF, $(4) start DEF, $(5) folder of
 # extracted parasitics by corner (placement estimates if empty), $(6) report folder (checks/targets if
-# empty), $(7) prefix of the mode SDC files in constraints/ (none for the base, eco_ for the flight ECO)
+# empty), $(7) prefix of the mode SDC files in constraints/ (none for the base, eco_ for the flight ECO), $(8)
+# their suffix (none at 75 MHz, _f85 for the 85 MHz grade)
 targets_run = TARGETS_DEF=$(1) TARGETS_CHECKS="$(2)" TARGETS_FLOORPLAN_DEF=$(3) TARGETS_START_DEF=$(4) TARGETS_PARASITICS=$(5) \
-	TARGETS_SDC_PREFIX=$(7) TARGETS_SRAM_LIB=$(SRAM_VIEW) TARGETS_OUT=$(or $(6),$(BUILD)/checks/targets) \
+	TARGETS_SDC_PREFIX=$(7) TARGETS_SDC_SUFFIX=$(8) TARGETS_SRAM_LIB=$(SRAM_VIEW) TARGETS_OUT=$(or $(6),$(BUILD)/checks/targets) \
 	$(OPENROAD) -exit scripts/check_targets.tcl
 
 # Sign-off groups: $(1) checks, $(2) folder, $(3) configuration (the base's if empty)
