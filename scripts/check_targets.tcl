@@ -117,7 +117,11 @@ if {$timed} {
         puts "targets: $direct clock pins hang on the $clock port net"
     }
     set ::clock_tree_built $tree_built
-    set sdc constraints/[setting TARGETS_SDC_PREFIX]$mode.sdc
+    set sdc constraints/[setting TARGETS_SDC_PREFIX]$mode[setting TARGETS_SDC_SUFFIX].sdc
+    if {![file exists $sdc]} {
+        puts "targets: FAIL: no constraints in $sdc"
+        exit 1
+    }
     read_sdc $sdc
     puts "targets: $mode mode from $sdc"
     if {$tree_built} { set_propagated_clock [all_clocks] }
@@ -154,10 +158,27 @@ if {"clocks" in $checks} {
         # Take the derates off for this report. With them the early and late derates widen the spread by 5%
         # of the insertion and count it twice, since the slack that sign-off judges already holds them.
         unset_timing_derate
+
+        # Read the grade's clock periods from its design file, since the bounds follow the period
+        package require json
+        set design_file [setting TARGETS_DESIGN design[setting TARGETS_SDC_SUFFIX].json]
+        set stated [dict create]
+        if {[catch {
+            set in [open $design_file]
+            foreach entry [dict get [json::json2dict [read $in]] clocks] { dict set stated [dict get $entry port] [dict get $entry period_ns] }
+            close $in
+        } message]} {
+            fail "no clock periods read from $design_file: $message"
+        }
+
         foreach clock [setting TARGETS_CLOCKS {clk hclk}] {
             set period [get_property [get_clocks $clock] period]
             set skew_limit [expr {0.025 * $period}]
             set insertion_limit [expr {0.25 * $period}]
+            set expected [expr {[dict exists $stated $clock] ? [dict get $stated $clock] : "none"}]
+            set line [format "%s period %.3f ns in %s, %s ns in %s, so skew under %.3f ns and insertion under %.3f ns" \
+                          $clock $period $sdc $expected $design_file $skew_limit $insertion_limit]
+            if {$mode eq "func" && ($expected eq "none" || abs($period - $expected) > 0.0005)} { fail $line } else { pass $line }
             foreach corner [dict keys $corners] {
                 set text [report_text latency_${clock}_$corner report_clock_latency -clocks $clock -scenes $corner -digits 3]
                 set rise [lindex [regexp -inline {rise -> rise.*?(?=fall -> fall|$)} $text] 0]
