@@ -77,6 +77,7 @@ handoff_extract_run = $(1) FLOW_SRAM_LEF=$(SRAM_LEF) $(OPENROAD) -no_splash -thr
 	> $(2) 2>&1
 
 # Read-back of hand-off views in the chip-level timers: $(1) views, $(2) GDS log, $(3) functional SDC, $(4) shift SDC,
-# $(5) sign-off run of the database, $(6) its DEF, $(7) its sign-off configuration
+# $(5) sign-off run of the database, $(6) its DEF, $(7) its sign-off configuration, $(8) suffix of the speed
+# grade's hand-off SDC files (none at 75 MHz)
 handoff_check_run = HANDOFF_MACRO_TIMER="$(OPENROAD) -no_splash -exit" HANDOFF_TIMER="$(STA) -no_splash -exit" \
-	HANDOFF_SRAM_LIB=$(SRAM_VIEW) THREADS=$(THREADS) tclsh flow/handoff_check.tcl $(1) $(2) $(3) $(4) $(5) $(6) $(7)
+	HANDOFF_SRAM_LIB=$(SRAM_VIEW) THREADS=$(THREADS) tclsh flow/handoff_check.tcl $(1) $(2) $(3) $(4) $(5) $(6) $(7) $(8)
