@@ -142,16 +142,18 @@ handoff_extraction = $(call handoff_extract_run,HANDOFF_DB=$(2) HANDOFF_OUT=$(HA
 	|| { tail -20 $(HANDOFF)/$(1)/work/parasitics_$(3).log; exit 1; }
 
 # Views of one database and their read-back: $(1) name, $(2) folder of final.odb, final.def and final.gds, $(3)
-# functional SDC, $(4) shift SDC, $(5) the database's sign-off run, $(6) its configuration. The scan chain
-# description has a session and a stamp of its own, so that a change to its script leaves the timing models as
-# they are.
+# functional SDC, $(4) shift SDC, $(5) the database's sign-off run, $(6) its configuration, $(7) suffixes of
+# the further speed grades that the database is sold at. The scan chain description has a session and a stamp
+# of its own, so that a change to its script leaves the timing models as they are. Every grade is read back
+# against its own sign-off run, and each read-back runs even when one before it failed.
 define handoff_views
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach grade,$(7),_func$(grade).sdc _shift$(grade).sdc))
 $(BUILD)/stamps/handoff_$(1).sum: $(HANDOFF_SCRIPTS) $(FLOW_COMMON) $(3) $(4) \
 	$(SRAM_VIEW) $(SRAM_LEF) $(2)/final.odb $(2)/final.def $(2)/final.gds FORCE
 	$$(call stamp,$(call handoff_run,SCRIPT,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1),LOG) $(call handoff_extract_run,HANDOFF_DB=$(2),LOG))
-$$(HANDOFF_VIEWS_$(1)) &: $(BUILD)/stamps/handoff_$(1).sum
+$$(filter-out $(foreach grade,$(7),%_func$(grade).sdc %_shift$(grade).sdc),$$(HANDOFF_VIEWS_$(1))) &: $(BUILD)/stamps/handoff_$(1).sum
 	@mkdir -p $(HANDOFF)/$(1)/work
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(TOP).gds
 	$(call handoff_session,$(1),$(2),abstract,abstract)
@@ -160,8 +162,8 @@ $$(HANDOFF_VIEWS_$(1)) &: $(BUILD)/stamps/handoff_$(1).sum
 	$(call handoff_extraction,$(1),$(2),tt)
 	$(call handoff_extraction,$(1),$(2),ff)
 	@grep -h "^Wrote" $(HANDOFF)/$(1)/work/parasitics_*.log
-	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_func,HANDOFF_MODE=func HANDOFF_SDC=$(3))
-	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_shift,HANDOFF_MODE=shift HANDOFF_SDC=$(4))
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_func,HANDOFF_MODE=func HANDOFF_SDC=$(3) HANDOFF_GRADE=)
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_shift,HANDOFF_MODE=shift HANDOFF_SDC=$(4) HANDOFF_GRADE=)
 	$(call handoff_session,$(1),$(2),handoff,ss,HANDOFF_CORNER=ss)
 	$(call handoff_session,$(1),$(2),handoff,tt,HANDOFF_CORNER=tt)
 	$(call handoff_session,$(1),$(2),handoff,ff,HANDOFF_CORNER=ff)
@@ -171,12 +173,29 @@ $(HANDOFF)/$(1)/$(TOP)_scan.stil: $(BUILD)/stamps/handoff_scan_$(1).sum
 	@mkdir -p $(HANDOFF)/$(1)/work
 	$(call handoff_session,$(1),$(2),handoff_scan,scan)
 	@tail -1 $(HANDOFF)/$(1)/work/scan.log
+$(foreach grade,$(7),$(call handoff_grade,$(1),$(2),$(grade)))
 handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/$(TOP)_scan.stil
-	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4),$(5),$(2)/final.def,$(6))
+	@failed=0; \
+	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4),$(5),$(2)/final.def,$(6)) || failed=1; \
+	$(foreach grade,$(7),$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,constraints/func$(grade).sdc,constraints/shift$(grade).sdc,$(5)$(grade),$(2)/final.def,$(6)$(grade),$(grade)) || failed=1;) \
+	test $$$$failed -eq 0
 endef
-$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(TOP)))
+
+# The SDC of both modes at a further grade, written from the database and its parasitics in the views' folder
+# after the views: $(1) name, $(2) database folder, $(3) suffix of the grade. The timing models serve every
+# grade, since the port budgets are the same in ns.
+define handoff_grade
+$(BUILD)/stamps/handoff_$(1)$(3).sum: flow/handoff_settings.tcl flow/handoff_sdc.tcl $(FLOW_COMMON) $(SRAM_VIEW) $(2)/final.odb \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).spef) FORCE
+	$$(call stamp,$(call handoff_run,flow/handoff_sdc.tcl,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_GRADE=$(3),LOG))
+$(HANDOFF)/$(1)/$(TOP)_func$(3).sdc $(HANDOFF)/$(1)/$(TOP)_shift$(3).sdc &: $(BUILD)/stamps/handoff_$(1)$(3).sum
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_func$(3),HANDOFF_MODE=func HANDOFF_SDC=constraints/func$(3).sdc HANDOFF_GRADE=$(3))
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_shift$(3),HANDOFF_MODE=shift HANDOFF_SDC=constraints/shift$(3).sdc HANDOFF_GRADE=$(3))
+endef
+GRADES := _f85
+$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(TOP),$(GRADES)))
 $(eval $(call handoff_views,eco,$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_SIGNOFF_OUT),$(TOP)_eco))
-$(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc,$(R2_SIGNOFF_OUT),$(TOP)_r2))
+$(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc,$(R2_SIGNOFF_OUT),$(TOP)_r2,$(GRADES)))
 $(eval $(call handoff_views,eco_r2,$(BUILD)/eco_r2,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_R2_SIGNOFF_OUT),$(TOP)_eco_r2))
 handoff: handoff-base handoff-eco handoff-r2 handoff-eco_r2
 
@@ -411,9 +430,12 @@ targets-final: $(BUILD)/final.odb
 # The project's own checks on the files already built, with nothing remade first, so that a copy of the
 # build can be checked as it is. The timed targets estimate parasitics from placement unless CHECK_PARASITICS
 # names a sign-off run's parasitics folder, and the hand-off check compares port slack with sign-off only when
-# CHECK_SIGNOFF names the base's sign-off run.
+# CHECK_SIGNOFF names the base's sign-off run. TARGETS_SDC_SUFFIX=_f85 and CHECK_GRADE=_f85 judge the targets
+# and the hand-off views at the 85 MHz grade, against that grade's sign-off run.
 CHECK_PARASITICS ?=
 CHECK_SIGNOFF ?=
+TARGETS_SDC_SUFFIX ?=
+CHECK_GRADE ?=
 TARGET_PARTS := outline clocks hold_buffers eco_forecast
 check-reset:
 	$(call xcheck_run,--rtl,$(BUILD)/checks/xcheck_rtl)
@@ -422,9 +444,9 @@ check-scan:
 check-floorplan-built:
 	$(call check_floorplan_run,$(BUILD)/1_floorplan.def,$(EARLY_DEF))
 $(addprefix check-targets-,$(TARGET_PARTS)):
-	$(call targets_run,$(BUILD)/final.def,$(@:check-targets-%=%),$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(CHECK_PARASITICS),$(BUILD)/checks/targets_$(@:check-targets-%=%))
+	$(call targets_run,$(BUILD)/final.def,$(@:check-targets-%=%),$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(CHECK_PARASITICS),$(BUILD)/checks/targets_$(@:check-targets-%=%)$(TARGETS_SDC_SUFFIX),,$(TARGETS_SDC_SUFFIX))
 check-handoff-base:
-	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc,$(or $(CHECK_SIGNOFF),none),$(BUILD)/final.def,$(TOP))
+	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func$(CHECK_GRADE).sdc,constraints/shift$(CHECK_GRADE).sdc,$(or $(CHECK_SIGNOFF),none),$(BUILD)/final.def,$(TOP)$(CHECK_GRADE),$(CHECK_GRADE))
 
 # Sign-off from a clean build: the four databases (revision 1 and revision 2 of each stepping) are signed off
 # four jobs each. Four started together ran out of memory in the routing check, and Magic's drc keeps each run

@@ -1,10 +1,10 @@
 # Hand-off view checks
 
-if {[llength $argv] != 7} {
-    puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER GDS_LOG FUNC_SDC SHIFT_SDC SIGNOFF_RUN DEF CONFIGURATION"
+if {[llength $argv] ni {7 8}} {
+    puts stderr "usage: tclsh flow/handoff_check.tcl FOLDER GDS_LOG FUNC_SDC SHIFT_SDC SIGNOFF_RUN DEF CONFIGURATION \[GRADE_SUFFIX\]"
     exit 2
 }
-lassign $argv folder gds_log func_sdc shift_sdc signoff_run def configuration
+lassign $argv folder gds_log func_sdc shift_sdc signoff_run def configuration grade
 source flow/settings.tcl
 source flow/handoff_settings.tcl
 set modes [list func $func_sdc shift $shift_sdc]
@@ -59,6 +59,18 @@ proc session_output {pipe log name} {
     incr ::running -1
 }
 
+# Name the grade by the clk period of its hand-off SDC
+set grade_text [expr {$grade eq "" ? "the 75 MHz constraints" : "the $grade constraints"}]
+set grade_sdc $folder/rsse_func$grade.sdc
+if {[file exists $grade_sdc] && [regexp -line {^create_clock -name clk -period ([0-9.]+) } [slurp $grade_sdc] -> clk_period]} {
+    set grade_text [format "%s, clk %.3f ns (%.1f MHz) in rsse_func$grade.sdc" $grade_text $clk_period [expr {1000.0 / $clk_period}]]
+}
+puts "Hand-off $folder at $grade_text, against sign-off run $signoff_run ($configuration)"
+if {$grade ne ""} {
+    puts "  note  the memory has typical Liberty only, so every SRAM read capture and every path through a memory is\
+          timed with the typical view at ss and ff too; rows marked 'memory' below come from that view"
+}
+
 # Read the database's die, ports and extracted net count
 set facts [slurp $folder/work/database.txt]
 regexp -line {^die (\S+) (\S+)$} $facts -> die_width die_height
@@ -68,7 +80,7 @@ set signals [lmap port $ports { expr {$port in {VDD VSS} ? [continue] : $port} }
 puts "Database: die $die_width x $die_height um, [llength $ports] ports, $nets extracted nets"
 
 # Every view file, present and not cut short
-set files [list rsse.gds rsse.lef rsse.v rsse_func.sdc rsse_shift.sdc rsse_scan.stil]
+set files [list rsse.gds rsse.lef rsse.v rsse_func$grade.sdc rsse_shift$grade.sdc rsse_scan.stil]
 foreach view [dict values $views] { lappend files rsse_$view.lib rsse_$view.spef }
 set present {}
 foreach view $files {
@@ -185,8 +197,9 @@ set commands {
     set_disable_timing group_path
 }
 foreach {mode strap} {func 0 shift 1} {
-    if {"rsse_$mode.sdc" ni $present} continue
-    set sdc [slurp $folder/rsse_$mode.sdc]
+    set name rsse_$mode$grade
+    if {"$name.sdc" ni $present} continue
+    set sdc [slurp $folder/$name.sdc]
     set bad {}
     foreach line [split $sdc "\n"] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -199,13 +212,13 @@ foreach {mode strap} {func 0 shift 1} {
     }
     set budgets [regexp -all -line {^set_(input|output)_delay } $sdc]
     set referenced [regexp -all -line {^set_(input|output)_delay -clock (clk|hclk) -reference_pin \[get_pins \{[^{}]+\}\] } $sdc]
-    check rsse_$mode.sdc [expr {![llength $bad]}] "plain SDC commands only [lrange $bad 0 1]"
-    check rsse_$mode.sdc [expr {[regexp {create_clock -name clk } $sdc] && [regexp {create_clock -name hclk } $sdc] && [regexp -line {^set_propagated_clock } $sdc]}] \
+    check $name.sdc [expr {![llength $bad]}] "plain SDC commands only [lrange $bad 0 1]"
+    check $name.sdc [expr {[regexp {create_clock -name clk } $sdc] && [regexp {create_clock -name hclk } $sdc] && [regexp -line {^set_propagated_clock } $sdc]}] \
         "clocks clk and hclk, propagated"
-    check rsse_$mode.sdc [expr {$budgets > 0 && $referenced == $budgets}] "$referenced of $budgets port budgets count from a reference register"
-    check rsse_$mode.sdc [regexp -line "^set_case_analysis $strap \\\[get_ports scan_en\\\]$" $sdc] "scan_en held at $strap"
-    set copy [expr {[file exists $folder/work/rsse_$mode.sdc] ? [slurp $folder/work/rsse_$mode.sdc] : ""}]
-    check work/rsse_$mode.sdc [expr {[regexp -line {^set_driving_cell } $sdc] && $copy eq [regsub -all -line {^set_driving_cell .*\n} $sdc {}]}] \
+    check $name.sdc [expr {$budgets > 0 && $referenced == $budgets}] "$referenced of $budgets port budgets count from a reference register"
+    check $name.sdc [regexp -line "^set_case_analysis $strap \\\[get_ports scan_en\\\]$" $sdc] "scan_en held at $strap"
+    set copy [expr {[file exists $folder/work/$name.sdc] ? [slurp $folder/work/$name.sdc] : ""}]
+    check work/$name.sdc [expr {[regexp -line {^set_driving_cell } $sdc] && $copy eq [regsub -all -line {^set_driving_cell .*\n} $sdc {}]}] \
         "the block's SDC without its driving cells"
 }
 
@@ -308,7 +321,7 @@ foreach {mode sdc} $modes {
 
 # Read the views back in the chip-level timers: the block as a macro, and each mode and corner from the
 # netlist, once with the hand-off SDC and once with the project's constraints as sign-off reads them
-set readback $folder/work/readback
+set readback $folder/work/readback$grade
 file delete -force $readback
 file mkdir $readback
 foreach {mode sdc} $modes {
@@ -324,7 +337,7 @@ set settings "env HANDOFF_VIEWS=$folder HANDOFF_SRAM_LIB=$::env(HANDOFF_SRAM_LIB
 set sessions [list macro "$settings HANDOFF_RESULT=$readback/macro.txt $::env(HANDOFF_MACRO_TIMER) flow/handoff_macro.tcl" $readback/macro.log]
 foreach {mode sdc} $modes {
     foreach corner [dict keys $views] {
-        foreach {from file} [list handoff $folder/rsse_$mode.sdc project $sdc] {
+        foreach {from file} [list handoff $folder/rsse_$mode$grade.sdc project $sdc] {
             set name ${mode}_${corner}_$from
             lappend sessions $name "$settings HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_SDC=$file HANDOFF_FROM=$from \
                 HANDOFF_SIGNOFF_REFERENCES=$readback/signoff_${mode}_$corner.txt \
@@ -381,6 +394,8 @@ foreach {mode sdc} $modes {
                     dict set readings $mode $corner $from latency [lindex $line 1] [lrange $line 2 3]
                 } elseif {[lindex $line 0] in {reference signoff_reference}} {
                     dict set readings $mode $corner $from [lindex $line 0] [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
+                } elseif {[lindex $line 0] eq "memory"} {
+                    dict set readings $mode $corner $from memory [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
                 } else {
                     dict set readings $mode $corner $from slack [lindex $line 1] [lindex $line 2] [lindex $line 3]
                     dict set readings $mode $corner $from path [lindex $line 1] [lindex $line 2] [lrange $line 4 5]
@@ -398,6 +413,12 @@ dict for {mode by_corner} $readings {
         puts [format "  %-6s %-6s %7.3f %7.3f %7.3f %7.3f" $mode $corner {*}[dict get $latency clk] {*}[dict get $latency hclk]]
     }
 }
+# Mark a row whose path starts or ends at a memory, with that point
+proc memory_mark {reading interface delay} {
+    if {![dict exists $reading handoff memory $interface $delay]} { return "" }
+    return "  memory, typical view only: [join [dict get $reading handoff memory $interface $delay]]"
+}
+
 puts "\nBlock from its netlist: worst port path of each interface (ns of slack)"
 puts [format "  %-6s %-6s %-8s %-5s %9s %9s %8s" mode corner path delay hand-off project diff]
 foreach {mode sdc} $modes {
@@ -413,7 +434,8 @@ foreach {mode sdc} $modes {
                 set other [dict get $reading project slack $interface $delay]
                 set diff [expr {$slack - $other}]
                 set worst [expr {max($worst, abs($diff))}]
-                puts [format "  %-6s %-6s %-8s %-5s %9.3f %9.3f %8.3f" $mode $corner $interface $delay $slack $other $diff]
+                puts [format "  %-6s %-6s %-8s %-5s %9.3f %9.3f %8.3f%s" $mode $corner $interface $delay $slack $other $diff \
+                          [memory_mark $reading $interface $delay]]
             }
         }
         set constraints {}
@@ -504,8 +526,9 @@ foreach {mode sdc} $modes {
                 if {abs($project_diff) > [dict get $allowed project]} {
                     lappend project_misses [format "%s %s %+.4f" $interface $delay $project_diff]
                 }
-                puts [format "  %-6s %-6s %-9s %-5s %9.4f %9.4f %+8.4f %8.4f %9.4f %+8.4f %8.4f" $mode $corner $interface $delay \
-                          $slack $handoff $diff [dict get $allowed handoff] $project $project_diff [dict get $allowed project]]
+                puts [format "  %-6s %-6s %-9s %-5s %9.4f %9.4f %+8.4f %8.4f %9.4f %+8.4f %8.4f%s" $mode $corner $interface $delay \
+                          $slack $handoff $diff [dict get $allowed handoff] $project $project_diff [dict get $allowed project] \
+                          [memory_mark $reading $interface $delay]]
             }
         }
         set paths [expr {[llength $interfaces] / 3 * 2}]
@@ -521,7 +544,7 @@ foreach {mode sdc} $modes {
 }
 
 if {$faults} {
-    puts "Hand-off $folder: $faults checks failed"
+    puts "Hand-off $folder at $grade_text: $faults checks failed"
     exit 1
 }
-puts "Hand-off $folder: every check passed"
+puts "Hand-off $folder at $grade_text: every check passed"

@@ -6,8 +6,9 @@ source flow/handoff_settings.tcl
 set out $::env(HANDOFF_OUT)
 set mode $::env(HANDOFF_MODE)
 set sdc $::env(HANDOFF_SDC)
+set name rsse_$mode[expr {[info exists ::env(HANDOFF_GRADE)] ? $::env(HANDOFF_GRADE) : ""}]
 set helper /opt/signoff/sdc.tcl
-puts "== rsse_$mode from $sdc"
+puts "== $name from $sdc"
 
 # Load every hand-off corner with its parasitics, so that the reference registers suit all three
 define_corners {*}[dict keys $handoff_corners]
@@ -97,8 +98,8 @@ interp delete $reader
 
 # Write the mode's constraints, and a copy without driving cells for the timing models
 file mkdir $out/work
-set block_sdc [open $out/rsse_$mode.sdc w]
-set model_sdc [open $out/work/rsse_$mode.sdc w]
+set block_sdc [open $out/$name.sdc w]
+set model_sdc [open $out/work/$name.sdc w]
 foreach file [list $block_sdc $model_sdc] {
     puts $file "# rsse $mode mode, from $sdc with the port budgets resolved on $::env(HANDOFF_DB)/final.odb"
 }
@@ -108,4 +109,4 @@ foreach line $lines {
 }
 close $block_sdc
 close $model_sdc
-puts "Wrote $out/rsse_$mode.sdc, [llength $lines] commands"
+puts "Wrote $out/$name.sdc, [llength $lines] commands"

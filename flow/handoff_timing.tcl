@@ -60,6 +60,14 @@ foreach {interface side ports} $interfaces {
         set start [get_full_name [get_property $path startpoint]]
         set end [get_full_name [get_property $path endpoint]]
         puts $out [list slack $interface $delay $slack $start $end]
+
+        # Mark a path that starts or ends at a memory, whose view is typical at every corner
+        foreach {side_name point} [list start [get_property $path startpoint] end [get_property $path endpoint]] {
+            if {[catch {get_cells -quiet -of_objects $point} cell]} { set cell {} }
+            if {[llength $cell] && [get_property $cell ref_name] eq $sram_master} {
+                puts $out [list memory $interface $delay $side_name [get_full_name $point]]
+            }
+        }
         if {$delay eq "max"} { report_checks $side [get_ports $ports] -path_delay max -digits 3 -format full_clock }
         puts [format "%-8s %s slack %8.3f ns  %s -> %s" $interface $delay $slack $start $end]
     }
