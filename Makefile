@@ -448,36 +448,57 @@ $(addprefix check-targets-,$(TARGET_PARTS)):
 check-handoff-base:
 	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func$(CHECK_GRADE).sdc,constraints/shift$(CHECK_GRADE).sdc,$(or $(CHECK_SIGNOFF),none),$(BUILD)/final.def,$(TOP)$(CHECK_GRADE),$(CHECK_GRADE))
 
-# Sign-off from a clean build: the four databases (revision 1 and revision 2 of each stepping) are signed off
-# four jobs each. Four started together ran out of memory in the routing check, and Magic's drc keeps each run
-# going for about three hours after its other checks, so revision 2's pair starts once revision 1's pair has
-# ended its mutation check, the last of its checks before drc, and only drc is left in it. Then the project's
-# own checks run on each routed database, and the hand-off views of all four are read back. Every
-# part runs, and the make fails if any part failed. The hand-off views are built before the sign-offs, since the
-# release fault handoff_missing_view reads the base's views (with SIGNOFF_FLAGS=--release its clean run failed
-# when they were built after).
+# Sign-off from a clean build: six sign-offs of four jobs each. Revision 1 and revision 2 of both steppings
+# are signed off at 75 MHz with Magic's full rules, and the two commercial databases again at the 85 MHz grade
+# without them, since the GDS is the same. No more than two sign-offs may be in their checks before drc at once,
+# because four started together ran out of the machine's 47 GB in the routing check (run signoff-four-2).
+# The order follows the memory of run release-2.1b, sampled every 30 s: two sign-offs before drc held 17 GB
+# and reached 22.5 GB, and each Magic run holds about 6.5 GB in its drc until its last 50 minutes, when it
+# grows to 9 or 10 GB (four Magic runs: 26 GB for about 80 minutes, then up to 37.3 GB). Magic takes about
+# three hours and sets the length of the run, so its four runs start first: revision 2's pair once revision
+# 1's pair has ended its mutation check, the last check before drc, and only drc is left in it. The grade
+# runs take 30 to 45 minutes each. They start once revision 2's pair has only drc left, one after the other,
+# so that only one grade run stands beside the four Magic runs (about 26 + 11 = 37 GB), and both end while
+# Magic is still in its flat part. Two grade runs together there would need about 48 GB, and after the Magic
+# runs they would make the whole run 30 to 45 minutes longer. Should a grade run be about to start where less
+# than 12 GB is free, as when Magic has reached its last part, it waits until a Magic run ends. Then the
+# project's own checks run on each routed database, the targets of both commercial databases at both grades,
+# each grade with its own sign-off run's parasitics, and the hand-off views of all four are read back, the
+# commercial ones at both grades. Every part runs, and the make fails if any part failed. The hand-off views
+# are built before the sign-offs, since the release fault handoff_missing_view reads the base's views (with
+# SIGNOFF_FLAGS=--release its clean run failed when they were built after).
 SIGNOFF_FLAGS ?=
+signoff_until_drc = for run in $(1); do \
+		while kill -0 $${run%%:*} 2>/dev/null && ! grep -Eq '^[A-Z/]+ +mutants ' $${run\#*:}; do sleep 20; done; \
+	done
+signoff_memory_free = until awk '/^MemAvailable:/ { exit !($$2 > 12 * 1024 * 1024) }' /proc/meminfo; do sleep 30; done
 signoff: SIGNOFF_JOBS = 4
 signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/images/eco.png r2 eco-r2 $(R2_NETLIST) \
 	$(foreach views,base eco r2 eco_r2,$(HANDOFF_VIEWS_$(views)) $(HANDOFF)/$(views)/$(TOP)_scan.stil)
 	@failed=0; \
-	echo "== sign-off of revision 1, both steppings side by side"; \
+	echo "== sign-off of revision 1 at 75 MHz, both steppings side by side"; \
 	{ $(call signoff_full,$(SIGNOFF_OUT)); } & base=$$!; \
 	{ $(call signoff_full,$(ECO_SIGNOFF_OUT),$(TOP)_eco); } & eco=$$!; \
-	for run in "$$base $(SIGNOFF_OUT).log" "$$eco $(ECO_SIGNOFF_OUT).log"; do \
-		set -- $$run; \
-		while kill -0 $$1 2>/dev/null && ! grep -Eq '^[A-Z/]+ +mutants ' $$2; do sleep 20; done; \
-	done; \
-	echo "== sign-off of revision 2, both steppings side by side, beside revision 1's drc"; \
+	$(call signoff_until_drc,$$base:$(SIGNOFF_OUT).log $$eco:$(ECO_SIGNOFF_OUT).log); \
+	echo "== sign-off of revision 2 at 75 MHz, both steppings side by side, beside revision 1's drc"; \
 	{ $(call signoff_full,$(R2_SIGNOFF_OUT),$(TOP)_r2); } & r2=$$!; \
 	{ $(call signoff_full,$(ECO_R2_SIGNOFF_OUT),$(TOP)_eco_r2); } & eco_r2=$$!; \
+	$(call signoff_until_drc,$$r2:$(R2_SIGNOFF_OUT).log $$eco_r2:$(ECO_R2_SIGNOFF_OUT).log); \
+	echo "== sign-off of revision 1, commercial, at the 85 MHz grade, beside the four drc runs"; \
+	$(signoff_memory_free); \
+	$(call signoff_full,$(SIGNOFF_OUT)_f85,$(TOP)_f85) || failed=1; \
+	echo "== sign-off of revision 2, commercial, at the 85 MHz grade, beside the four drc runs"; \
+	$(signoff_memory_free); \
+	$(call signoff_full,$(R2_SIGNOFF_OUT)_f85,$(TOP)_r2_f85) || failed=1; \
 	wait $$base || failed=1; wait $$eco || failed=1; wait $$r2 || failed=1; wait $$eco_r2 || failed=1; \
-	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(R2_SIGNOFF_OUT) $(ECO_R2_SIGNOFF_OUT); do \
+	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(R2_SIGNOFF_OUT) $(ECO_R2_SIGNOFF_OUT) $(SIGNOFF_OUT)_f85 $(R2_SIGNOFF_OUT)_f85; do \
 		echo "== $$out"; grep -v "^PASS\|^N/A" $$out.log | tail -30; done; \
 	echo "== checks of the base"; \
 	$(call xcheck_run,--netlist $(BUILD)/final.v,$(BUILD)/checks/xcheck_final) || failed=1; \
 	$(call scan_check_run,$(BUILD)/final.v,$(BUILD)/checks/scan_final,$(HANDOFF)/base/$(TOP)_scan.stil) || failed=1; \
 	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(SIGNOFF_OUT)/parasitics) || failed=1; \
+	echo "== clock targets of the base at the 85 MHz grade"; \
+	$(call targets_run,$(BUILD)/final.def,clocks,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(SIGNOFF_OUT)_f85/parasitics,$(BUILD)/checks/targets_f85,,_f85) || failed=1; \
 	echo "== checks of the flight ECO"; \
 	$(call xcheck_run,--netlist $(BUILD)/eco/final.v,$(BUILD)/checks/xcheck_eco) || failed=1; \
 	$(call scan_check_run,$(BUILD)/eco/final.v,$(BUILD)/checks/scan_eco,$(HANDOFF)/eco/$(TOP)_scan.stil) || failed=1; \
@@ -486,6 +507,8 @@ signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/ima
 	$(call xcheck_run,--netlist $(BUILD)/r2/final.v,$(BUILD)/checks/xcheck_r2) || failed=1; \
 	$(call scan_check_run,$(BUILD)/r2/final.v,$(BUILD)/checks/scan_r2,$(HANDOFF)/r2/$(TOP)_scan.stil) || failed=1; \
 	$(call targets_run,$(BUILD)/r2/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(R2_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_r2) || failed=1; \
+	echo "== clock targets of revision 2, commercial, at the 85 MHz grade"; \
+	$(call targets_run,$(BUILD)/r2/final.def,clocks,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(R2_SIGNOFF_OUT)_f85/parasitics,$(BUILD)/checks/targets_r2_f85,,_f85) || failed=1; \
 	echo "== checks of revision 2, flight"; \
 	$(call xcheck_run,--netlist $(BUILD)/eco_r2/final.v,$(BUILD)/checks/xcheck_eco_r2) || failed=1; \
 	$(call scan_check_run,$(BUILD)/eco_r2/final.v,$(BUILD)/checks/scan_eco_r2,$(HANDOFF)/eco_r2/$(TOP)_scan.stil) || failed=1; \
