@@ -197,9 +197,9 @@ set commands {
     set_disable_timing group_path
 }
 foreach {mode strap} {func 0 shift 1} {
-    set name rsse_$mode$grade
-    if {"$name.sdc" ni $present} continue
-    set sdc [slurp $folder/$name.sdc]
+    set sdc_name rsse_$mode$grade
+    if {"$sdc_name.sdc" ni $present} continue
+    set sdc [slurp $folder/$sdc_name.sdc]
     set bad {}
     foreach line [split $sdc "\n"] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -212,13 +212,13 @@ foreach {mode strap} {func 0 shift 1} {
     }
     set budgets [regexp -all -line {^set_(input|output)_delay } $sdc]
     set referenced [regexp -all -line {^set_(input|output)_delay -clock (clk|hclk) -reference_pin \[get_pins \{[^{}]+\}\] } $sdc]
-    check $name.sdc [expr {![llength $bad]}] "plain SDC commands only [lrange $bad 0 1]"
-    check $name.sdc [expr {[regexp {create_clock -name clk } $sdc] && [regexp {create_clock -name hclk } $sdc] && [regexp -line {^set_propagated_clock } $sdc]}] \
+    check $sdc_name.sdc [expr {![llength $bad]}] "plain SDC commands only [lrange $bad 0 1]"
+    check $sdc_name.sdc [expr {[regexp {create_clock -name clk } $sdc] && [regexp {create_clock -name hclk } $sdc] && [regexp -line {^set_propagated_clock } $sdc]}] \
         "clocks clk and hclk, propagated"
-    check $name.sdc [expr {$budgets > 0 && $referenced == $budgets}] "$referenced of $budgets port budgets count from a reference register"
-    check $name.sdc [regexp -line "^set_case_analysis $strap \\\[get_ports scan_en\\\]$" $sdc] "scan_en held at $strap"
-    set copy [expr {[file exists $folder/work/$name.sdc] ? [slurp $folder/work/$name.sdc] : ""}]
-    check work/$name.sdc [expr {[regexp -line {^set_driving_cell } $sdc] && $copy eq [regsub -all -line {^set_driving_cell .*\n} $sdc {}]}] \
+    check $sdc_name.sdc [expr {$budgets > 0 && $referenced == $budgets}] "$referenced of $budgets port budgets count from a reference register"
+    check $sdc_name.sdc [regexp -line "^set_case_analysis $strap \\\[get_ports scan_en\\\]$" $sdc] "scan_en held at $strap"
+    set copy [expr {[file exists $folder/work/$sdc_name.sdc] ? [slurp $folder/work/$sdc_name.sdc] : ""}]
+    check work/$sdc_name.sdc [expr {[regexp -line {^set_driving_cell } $sdc] && $copy eq [regsub -all -line {^set_driving_cell .*\n} $sdc {}]}] \
         "the block's SDC without its driving cells"
 }
 
@@ -541,6 +541,19 @@ foreach {mode sdc} $modes {
         check signoff_${mode}_$corner [expr {![llength $hidden]}] \
             "sign-off's worst path into each input interface's worst endpoint starts at the interface [join $hidden {; }]"
     }
+}
+
+# Count the worst port paths that the memory's typical view times at the grade
+if {$grade ne ""} {
+    set marked 0
+    dict for {mode by_corner} $readings {
+        dict for {corner reading} $by_corner {
+            if {[dict exists $reading handoff memory]} {
+                dict for {interface delays} [dict get $reading handoff memory] { incr marked [dict size $delays] }
+            }
+        }
+    }
+    puts "  note  $marked worst port paths at this grade start or end at a memory, each timed with its typical view"
 }
 
 if {$faults} {

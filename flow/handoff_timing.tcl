@@ -61,10 +61,12 @@ foreach {interface side ports} $interfaces {
         set end [get_full_name [get_property $path endpoint]]
         puts $out [list slack $interface $delay $slack $start $end]
 
-        # Mark a path that starts or ends at a memory, whose view is typical at every corner
+        # Mark a path that starts or ends at a memory, whose view is typical at every corner. A port is
+        # skipped, since its cells are those on its net.
         foreach {side_name point} [list start [get_property $path startpoint] end [get_property $path endpoint]] {
-            if {[catch {get_cells -quiet -of_objects $point} cell]} { set cell {} }
-            if {[llength $cell] && [get_property $cell ref_name] eq $sram_master} {
+            if {[string first / [get_full_name $point]] < 0} continue
+            set cell [get_cells -of_objects $point]
+            if {[get_property $cell ref_name] eq $sram_master} {
                 puts $out [list memory $interface $delay $side_name [get_full_name $point]]
             }
         }
