@@ -471,6 +471,9 @@ SIGNOFF_FLAGS ?=
 signoff_until_drc = for run in $(1); do \
 		while kill -0 $${run%%:*} 2>/dev/null && ! grep -Eq '^[A-Z/]+ +mutants ' $${run\#*:}; do sleep 20; done; \
 	done
+# Call the hand-off make through a variable. A recipe that names $(MAKE) runs even under make -n, which would
+# start all six sign-offs.
+signoff_handoff = $(MAKE) --no-print-directory handoff
 signoff_memory_free = until awk '/^MemAvailable:/ { exit !($$2 > 12 * 1024 * 1024) }' /proc/meminfo; do sleep 30; done
 signoff: SIGNOFF_JOBS = 4
 signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/images/eco.png r2 eco-r2 $(R2_NETLIST) \
@@ -514,7 +517,7 @@ signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/ima
 	$(call scan_check_run,$(BUILD)/eco_r2/final.v,$(BUILD)/checks/scan_eco_r2,$(HANDOFF)/eco_r2/$(TOP)_scan.stil) || failed=1; \
 	$(call targets_run,$(BUILD)/eco_r2/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(ECO_R2_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_eco_r2,eco_) || failed=1; \
 	echo "== hand-off views"; \
-	$(MAKE) --no-print-directory handoff || failed=1; \
+	$(signoff_handoff) || failed=1; \
 	test $$failed -eq 0
 
 # Sign-off's timing and electrical checks alone, between layouts
