@@ -166,18 +166,18 @@ content of its inputs changes.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff validate` of the four configurations, sign-off's function checks (bench, coverage, mutants) on the RTL and on revision 2's patched copy, the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
-| `make signoff` | rebuilds the four databases to GDS and their hand-off views, runs their whole sign-offs side by side (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`; `SIGNOFF_FLAGS=--release` makes each a release run, as in `release-2.1b`) with the reset check, the scan check and the targets on each, then reads back the hand-off views of all four and compares them with sign-off |
+| `make ci` | the test command: model checks, `signoff validate` of the six configurations (both grades), sign-off's function checks (bench, coverage, mutants) on the RTL and on revision 2's patched copy, the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
+| `make signoff` | rebuilds the four databases to GDS and their hand-off views, and runs six whole sign-offs: the four at 75 MHz with Magic (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`), two pairs side by side, then the two commercial databases at the 85 MHz grade without Magic (`rsse_f85.toml`, `rsse_r2_f85.toml`), one at a time beside the four drc runs (the order and its memory are given above the target in the Makefile; `SIGNOFF_FLAGS=--release` makes each a release run, as in `release-2.1b`). Then it runs the reset check, the scan check and the targets on each database, the clock targets of both commercial databases at the grade as well, and reads back the hand-off views of all four, the commercial ones at both grades, comparing them with the matching sign-off run |
 | `make route`, `make gds` | the revision-1 base through detailed routing, and its GDS |
 | `make eco`, `make eco-image` | the flight database, an ECO on the routed base, and the picture of its changed cells (see `doc/implementation.rst`) |
 | `make r2-source`, `make r2-synth` | revision 2's sources (the RTL and bench with the patches of `eco/` applied, in `build/rsse/r2/source/`) and their synthesis with the base's settings |
 | `make r2`, `make eco-r2` | revision 2 of each stepping, in metal only from the spares of its revision-1 database, with the comparison of the masks and timing before and after (see `runs/revision-2.rst`) |
 | `make bench-r2` | sign-off's function checks on revision 2's patched copy |
-| `make handoff` | the hand-off views of the four databases (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, scan chain description), read back in the chip-level timer, with each port interface's slack compared with the database's sign-off run; `make handoff-base`, `handoff-eco`, `handoff-r2` and `handoff-eco_r2` make one set (see `doc/integration.rst`) |
+| `make handoff` | the hand-off views of the four databases (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, scan chain description), read back in the chip-level timer, with each port interface's slack compared with the database's sign-off run. The commercial views also carry the SDC of each mode at the 85 MHz grade (`rsse_func_f85.sdc`, `rsse_shift_f85.sdc`) and are read back at that grade against `build/rsse/signoff_f85` and `build/rsse/signoff_r2_f85`; the flight views are at 75 MHz only. `make handoff-base`, `handoff-eco`, `handoff-r2` and `handoff-eco_r2` make one set (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck`, `make scan-check`, `make targets` | the project's own checks (see `doc/checks.rst`) |
 | `make clock-entry`, `make port-slack` | reports: the longest way from each candidate `clk` entry to its sinks, and the worst slack of each port interface at ss (see `doc/implementation.rst`, `doc/integration.rst`) |
-| `make check-reset`, `check-scan`, `check-floorplan-built`, `check-targets-PART`, `check-handoff-base` | one of the project's own checks on the files already built, with nothing rebuilt; sign-off's `faults` check plants a mistake for each (see `doc/checks.rst`) |
+| `make check-reset`, `check-scan`, `check-floorplan-built`, `check-targets-PART`, `check-handoff-base` | one of the project's own checks on the files already built, with nothing rebuilt; sign-off's `faults` check plants a mistake for each (see `doc/checks.rst`). `TARGETS_SDC_SUFFIX=_f85` judges the targets with the 85 MHz grade's constraints and design file, and `CHECK_GRADE=_f85` reads the base's hand-off views back at that grade; `CHECK_PARASITICS` and `CHECK_SIGNOFF` then name the grade's sign-off run |
 
 ## Base freeze
 
