@@ -188,7 +188,8 @@ foreach view [dict values $views] {
 }
 
 # SDC: plain commands on objects only, both clocks propagated, every port budget from a reference register,
-# and the mode's test straps. The copy for the timing models differs only by its driving cells.
+# and the mode's test straps. The copy for the timing models differs only by its driving cells. A reference
+# pin whose name needs no quoting, such as a spare flop's, is written without braces.
 set commands {
     create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
     set_propagated_clock set_clock_groups set_clock_sense set_case_analysis set_load set_driving_cell
@@ -211,7 +212,7 @@ foreach {mode strap} {func 0 shift 1} {
         }
     }
     set budgets [regexp -all -line {^set_(input|output)_delay } $sdc]
-    set referenced [regexp -all -line {^set_(input|output)_delay -clock (clk|hclk) -reference_pin \[get_pins \{[^{}]+\}\] } $sdc]
+    set referenced [regexp -all -line {^set_(input|output)_delay -clock (clk|hclk) -reference_pin \[get_pins (\{[^{}]+\}|[^\s{}\[\]]+)\] } $sdc]
     check $sdc_name.sdc [expr {![llength $bad]}] "plain SDC commands only [lrange $bad 0 1]"
     check $sdc_name.sdc [expr {[regexp {create_clock -name clk } $sdc] && [regexp {create_clock -name hclk } $sdc] && [regexp -line {^set_propagated_clock } $sdc]}] \
         "clocks clk and hclk, propagated"
