@@ -86,3 +86,6 @@ decks-1,2026-12-24,45b3089,sign-off drc with density and Magic (four rebuilt dat
 release-2.1,2026-12-24,19cf577,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone,0.753,,0.019,,0,,36811,"3 h 28 min, memory peak 43.5 GB; rsse_eco, rsse_r2, rsse_eco_r2 SIGNOFF PASS with the release bars; rsse SIGNOFF FAIL on faults: handoff_missing_view's clean run found no base views, which make signoff built after the sign-offs; Magic 150 to 169 min, 0 markers; clk insertion at ss missed as listed"
 release-2.1-rsse,2026-12-24,19cf577,signoff run signoff/rsse.toml --release (second clone; build copied from release-2.1 with the base hand-off views made by make),,,,,,,,"no verdict: ended with its session while Magic ran (started 15:12, Magic from 15:16); replaced by release-2.1b"
 release-2.1b,2026-12-24,02cc6b6,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 2.1),0.753,,0.019,,0,,36811,"3 h 46 min, memory peak 37.3 GB; SIGNOFF PASS with the release bars on rsse (32 passed, faults 9 of 9), rsse_eco, rsse_r2, rsse_eco_r2 (31 passed); Magic 166 to 177 min, 0 markers; DEFs and netlist byte for byte those of rebuild-2.1; make exits 2 for the clk insertion at ss alone"
+plumb-0,2026-12-24,343a34c,make -n signoff (by mistake) on the plumb-1 build,,,,,,,,"the recipe names $(MAKE), so -n ran it: the sign-offs started, Magic among them, and were ended after about 30 minutes with no verdict; make signoff now calls the hand-off make through a variable"
+plumb-1,2026-12-24,fa2682f,"make gds eco r2 THREADS=4 (built at 343a34c; r2 with the revision-2 scripts of e9d6004), sign-off --only timing, targets and hand-off read-back at 75 MHz",1.321,,0.008,,,,39515,"rsse, rsse_eco, rsse_r2 timing: electrical fails port_buffers (scan_in[7]); clk at ss 4.168 to 4.560 ns, skew 0.392 ns: missed; hand-off base, r2, eco every check passed; revision 2 failed to build with the scripts of 343a34c"
+plumb-1-f85,2026-12-24,fa2682f,"same build at the 85 MHz grade: sign-off --only timing of rsse_f85 and rsse_r2_f85, targets and hand-off read-back",-0.248,,0.008,,,,39515,"slack at ss misses on scan_in (-0.146) and scan_out (-0.248) alone; clk bounds 0.294 and 2.941 ns: missed at ss; hand-off base and r2 every check passed at the grade; ss timing model from the grade SDC byte for byte the 75 MHz one"
