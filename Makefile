@@ -462,9 +462,9 @@ check-handoff-base:
 # Magic is still in its flat part. Two grade runs together there would need about 48 GB, and after the Magic
 # runs they would make the whole run 30 to 45 minutes longer. Should a grade run be about to start where less
 # than 12 GB is free, as when Magic has reached its last part, it waits until a Magic run ends. Then the
-# project's own checks run on each routed database, the targets of both commercial databases at both grades,
-# each grade with its own sign-off run's parasitics, and the hand-off views of all four are read back, the
-# commercial ones at both grades. Every part runs, and the make fails if any part failed. The hand-off views
+# project's own checks run on each routed database. The clock targets, the only ones that follow the period,
+# run on both commercial databases at the grade too, with the grade run's parasitics. The hand-off views of all
+# four are read back, the commercial ones at both grades. Every part runs, and the make fails if any part failed. The hand-off views
 # are built before the sign-offs, since the release fault handoff_missing_view reads the base's views (with
 # SIGNOFF_FLAGS=--release its clean run failed when they were built after).
 SIGNOFF_FLAGS ?=
