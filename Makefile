@@ -142,16 +142,18 @@ handoff_extraction = $(call handoff_extract_run,HANDOFF_DB=$(2) HANDOFF_OUT=$(HA
 	|| { tail -20 $(HANDOFF)/$(1)/work/parasitics_$(3).log; exit 1; }
 
 # Views of one database and their read-back: $(1) name, $(2) folder of final.odb, final.def and final.gds, $(3)
-# functional SDC, $(4) shift SDC, $(5) the database's sign-off run, $(6) its configuration. The scan chain
-# description has a session and a stamp of its own, so that a change to its script leaves the timing models as
-# they are.
+# functional SDC, $(4) shift SDC, $(5) the database's sign-off run, $(6) its configuration, $(7) suffixes of
+# the further speed grades that the database is sold at. The scan chain description has a session and a stamp
+# of its own, so that a change to its script leaves the timing models as they are. Every grade is read back
+# against its own sign-off run, and each read-back runs even when one before it failed.
 define handoff_views
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach grade,$(7),_func$(grade).sdc _shift$(grade).sdc))
 $(BUILD)/stamps/handoff_$(1).sum: $(HANDOFF_SCRIPTS) $(FLOW_COMMON) $(3) $(4) \
 	$(SRAM_VIEW) $(SRAM_LEF) $(2)/final.odb $(2)/final.def $(2)/final.gds FORCE
 	$$(call stamp,$(call handoff_run,SCRIPT,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1),LOG) $(call handoff_extract_run,HANDOFF_DB=$(2),LOG))
-$$(HANDOFF_VIEWS_$(1)) &: $(BUILD)/stamps/handoff_$(1).sum
+$$(filter-out $(foreach grade,$(7),%_func$(grade).sdc %_shift$(grade).sdc),$$(HANDOFF_VIEWS_$(1))) &: $(BUILD)/stamps/handoff_$(1).sum
 	@mkdir -p $(HANDOFF)/$(1)/work
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(TOP).gds
 	$(call handoff_session,$(1),$(2),abstract,abstract)
@@ -160,8 +162,8 @@ $$(HANDOFF_VIEWS_$(1)) &: $(BUILD)/stamps/handoff_$(1).sum
 	$(call handoff_extraction,$(1),$(2),tt)
 	$(call handoff_extraction,$(1),$(2),ff)
 	@grep -h "^Wrote" $(HANDOFF)/$(1)/work/parasitics_*.log
-	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_func,HANDOFF_MODE=func HANDOFF_SDC=$(3))
-	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_shift,HANDOFF_MODE=shift HANDOFF_SDC=$(4))
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_func,HANDOFF_MODE=func HANDOFF_SDC=$(3) HANDOFF_GRADE=)
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_shift,HANDOFF_MODE=shift HANDOFF_SDC=$(4) HANDOFF_GRADE=)
 	$(call handoff_session,$(1),$(2),handoff,ss,HANDOFF_CORNER=ss)
 	$(call handoff_session,$(1),$(2),handoff,tt,HANDOFF_CORNER=tt)
 	$(call handoff_session,$(1),$(2),handoff,ff,HANDOFF_CORNER=ff)
@@ -171,12 +173,29 @@ $(HANDOFF)/$(1)/$(TOP)_scan.stil: $(BUILD)/stamps/handoff_scan_$(1).sum
 	@mkdir -p $(HANDOFF)/$(1)/work
 	$(call handoff_session,$(1),$(2),handoff_scan,scan)
 	@tail -1 $(HANDOFF)/$(1)/work/scan.log
+$(foreach grade,$(7),$(call handoff_grade,$(1),$(2),$(grade)))
 handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/$(TOP)_scan.stil
-	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4),$(5),$(2)/final.def,$(6))
+	@failed=0; \
+	$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,$(3),$(4),$(5),$(2)/final.def,$(6)) || failed=1; \
+	$(foreach grade,$(7),$(call handoff_check_run,$(HANDOFF)/$(1),$(2)/final.gds.log,constraints/func$(grade).sdc,constraints/shift$(grade).sdc,$(5)$(grade),$(2)/final.def,$(6)$(grade),$(grade)) || failed=1;) \
+	test $$$$failed -eq 0
 endef
-$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(TOP)))
+
+# The SDC of both modes at a further grade, written from the database and its parasitics in the views' folder
+# after the views: $(1) name, $(2) database folder, $(3) suffix of the grade. The timing models serve every
+# grade, since the port budgets are the same in ns.
+define handoff_grade
+$(BUILD)/stamps/handoff_$(1)$(3).sum: flow/handoff_settings.tcl flow/handoff_sdc.tcl $(FLOW_COMMON) $(SRAM_VIEW) $(2)/final.odb \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).spef) FORCE
+	$$(call stamp,$(call handoff_run,flow/handoff_sdc.tcl,HANDOFF_DB=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_GRADE=$(3),LOG))
+$(HANDOFF)/$(1)/$(TOP)_func$(3).sdc $(HANDOFF)/$(1)/$(TOP)_shift$(3).sdc &: $(BUILD)/stamps/handoff_$(1)$(3).sum
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_func$(3),HANDOFF_MODE=func HANDOFF_SDC=constraints/func$(3).sdc HANDOFF_GRADE=$(3))
+	$(call handoff_session,$(1),$(2),handoff_sdc,sdc_shift$(3),HANDOFF_MODE=shift HANDOFF_SDC=constraints/shift$(3).sdc HANDOFF_GRADE=$(3))
+endef
+GRADES := _f85
+$(eval $(call handoff_views,base,$(BUILD),constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT),$(TOP),$(GRADES)))
 $(eval $(call handoff_views,eco,$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_SIGNOFF_OUT),$(TOP)_eco))
-$(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc,$(R2_SIGNOFF_OUT),$(TOP)_r2))
+$(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc,$(R2_SIGNOFF_OUT),$(TOP)_r2,$(GRADES)))
 $(eval $(call handoff_views,eco_r2,$(BUILD)/eco_r2,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_R2_SIGNOFF_OUT),$(TOP)_eco_r2))
 handoff: handoff-base handoff-eco handoff-r2 handoff-eco_r2
 
@@ -349,12 +368,14 @@ endef
 $(eval $(call revision2,r2,$(BUILD),))
 $(eval $(call revision2,eco_r2,$(BUILD)/eco,eco_))
 
-# Every sign-off configuration read and checked, without running a check
+# Every sign-off configuration, both grades included, read and checked without running a check
 validate:
 	$(call signoff_validate,$(TOP))
 	$(call signoff_validate,$(TOP)_eco)
 	$(call signoff_validate,$(TOP)_r2)
 	$(call signoff_validate,$(TOP)_eco_r2)
+	$(call signoff_validate,$(TOP)_f85)
+	$(call signoff_validate,$(TOP)_r2_f85)
 
 # Sign-off's function checks on the RTL: design.json, the bench and its mutants
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -409,9 +430,12 @@ targets-final: $(BUILD)/final.odb
 # The project's own checks on the files already built, with nothing remade first, so that a copy of the
 # build can be checked as it is. The timed targets estimate parasitics from placement unless CHECK_PARASITICS
 # names a sign-off run's parasitics folder, and the hand-off check compares port slack with sign-off only when
-# CHECK_SIGNOFF names the base's sign-off run.
+# CHECK_SIGNOFF names the base's sign-off run. TARGETS_SDC_SUFFIX=_f85 and CHECK_GRADE=_f85 judge the targets
+# and the hand-off views at the 85 MHz grade, against that grade's sign-off run.
 CHECK_PARASITICS ?=
 CHECK_SIGNOFF ?=
+TARGETS_SDC_SUFFIX ?=
+CHECK_GRADE ?=
 TARGET_PARTS := outline clocks hold_buffers eco_forecast
 check-reset:
 	$(call xcheck_run,--rtl,$(BUILD)/checks/xcheck_rtl)
@@ -420,40 +444,64 @@ check-scan:
 check-floorplan-built:
 	$(call check_floorplan_run,$(BUILD)/1_floorplan.def,$(EARLY_DEF))
 $(addprefix check-targets-,$(TARGET_PARTS)):
-	$(call targets_run,$(BUILD)/final.def,$(@:check-targets-%=%),$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(CHECK_PARASITICS),$(BUILD)/checks/targets_$(@:check-targets-%=%))
+	$(call targets_run,$(BUILD)/final.def,$(@:check-targets-%=%),$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(CHECK_PARASITICS),$(BUILD)/checks/targets_$(@:check-targets-%=%)$(TARGETS_SDC_SUFFIX),,$(TARGETS_SDC_SUFFIX))
 check-handoff-base:
-	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func.sdc,constraints/shift.sdc,$(or $(CHECK_SIGNOFF),none),$(BUILD)/final.def,$(TOP))
+	$(call handoff_check_run,$(HANDOFF)/base,$(BUILD)/final.gds.log,constraints/func$(CHECK_GRADE).sdc,constraints/shift$(CHECK_GRADE).sdc,$(or $(CHECK_SIGNOFF),none),$(BUILD)/final.def,$(TOP)$(CHECK_GRADE),$(CHECK_GRADE))
 
-# Sign-off from a clean build: the four databases (revision 1 and revision 2 of each stepping) are signed off
-# four jobs each. Four started together ran out of memory in the routing check, and Magic's drc keeps each run
-# going for about three hours after its other checks, so revision 2's pair starts once revision 1's pair has
-# ended its mutation check, the last of its checks before drc, and only drc is left in it. Then the project's
-# own checks run on each routed database, and the hand-off views of all four are read back. Every
-# part runs, and the make fails if any part failed. The hand-off views are built before the sign-offs, since the
-# release fault handoff_missing_view reads the base's views (with SIGNOFF_FLAGS=--release its clean run failed
-# when they were built after).
+# Sign-off from a clean build: six sign-offs of four jobs each. Revision 1 and revision 2 of both steppings
+# are signed off at 75 MHz with Magic's full rules, and the two commercial databases again at the 85 MHz grade
+# without them, since the GDS is the same. No more than two sign-offs may be in their checks before drc at once,
+# because four started together ran out of the machine's 47 GB in the routing check (run signoff-four-2).
+# The order follows the memory of run release-2.1b, sampled every 30 s: two sign-offs before drc held 17 GB
+# and reached 22.5 GB, and each Magic run holds about 6.5 GB in its drc until its last 50 minutes, when it
+# grows to 9 or 10 GB (four Magic runs: 26 GB for about 80 minutes, then up to 37.3 GB). Magic takes about
+# three hours and sets the length of the run, so its four runs start first: revision 2's pair once revision
+# 1's pair has ended its mutation check, the last check before drc, and only drc is left in it. The grade
+# runs take 30 to 45 minutes each. They start once revision 2's pair has only drc left, one after the other,
+# so that only one grade run stands beside the four Magic runs (about 26 + 11 = 37 GB), and both end while
+# Magic is still in its flat part. Two grade runs together there would need about 48 GB, and after the Magic
+# runs they would make the whole run 30 to 45 minutes longer. Should a grade run be about to start where less
+# than 12 GB is free, as when Magic has reached its last part, it waits until a Magic run ends. Then the
+# project's own checks run on each routed database. The clock targets, the only ones that follow the period,
+# run on both commercial databases at the grade too, with the grade run's parasitics. The hand-off views of all
+# four are read back, the commercial ones at both grades. Every part runs, and the make fails if any part failed. The hand-off views
+# are built before the sign-offs, since the release fault handoff_missing_view reads the base's views (with
+# SIGNOFF_FLAGS=--release its clean run failed when they were built after).
 SIGNOFF_FLAGS ?=
+signoff_until_drc = for run in $(1); do \
+		while kill -0 $${run%%:*} 2>/dev/null && ! grep -Eq '^[A-Z/]+ +mutants ' $${run\#*:}; do sleep 20; done; \
+	done
+# Call the hand-off make through a variable. A recipe that names $(MAKE) runs even under make -n, which would
+# start all six sign-offs.
+signoff_handoff = $(MAKE) --no-print-directory handoff
+signoff_memory_free = until awk '/^MemAvailable:/ { exit !($$2 > 12 * 1024 * 1024) }' /proc/meminfo; do sleep 30; done
 signoff: SIGNOFF_JOBS = 4
 signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/images/eco.png r2 eco-r2 $(R2_NETLIST) \
 	$(foreach views,base eco r2 eco_r2,$(HANDOFF_VIEWS_$(views)) $(HANDOFF)/$(views)/$(TOP)_scan.stil)
 	@failed=0; \
-	echo "== sign-off of revision 1, both steppings side by side"; \
+	echo "== sign-off of revision 1 at 75 MHz, both steppings side by side"; \
 	{ $(call signoff_full,$(SIGNOFF_OUT)); } & base=$$!; \
 	{ $(call signoff_full,$(ECO_SIGNOFF_OUT),$(TOP)_eco); } & eco=$$!; \
-	for run in "$$base $(SIGNOFF_OUT).log" "$$eco $(ECO_SIGNOFF_OUT).log"; do \
-		set -- $$run; \
-		while kill -0 $$1 2>/dev/null && ! grep -Eq '^[A-Z/]+ +mutants ' $$2; do sleep 20; done; \
-	done; \
-	echo "== sign-off of revision 2, both steppings side by side, beside revision 1's drc"; \
+	$(call signoff_until_drc,$$base:$(SIGNOFF_OUT).log $$eco:$(ECO_SIGNOFF_OUT).log); \
+	echo "== sign-off of revision 2 at 75 MHz, both steppings side by side, beside revision 1's drc"; \
 	{ $(call signoff_full,$(R2_SIGNOFF_OUT),$(TOP)_r2); } & r2=$$!; \
 	{ $(call signoff_full,$(ECO_R2_SIGNOFF_OUT),$(TOP)_eco_r2); } & eco_r2=$$!; \
+	$(call signoff_until_drc,$$r2:$(R2_SIGNOFF_OUT).log $$eco_r2:$(ECO_R2_SIGNOFF_OUT).log); \
+	echo "== sign-off of revision 1, commercial, at the 85 MHz grade, beside the four drc runs"; \
+	$(signoff_memory_free); \
+	$(call signoff_full,$(SIGNOFF_OUT)_f85,$(TOP)_f85) || failed=1; \
+	echo "== sign-off of revision 2, commercial, at the 85 MHz grade, beside the four drc runs"; \
+	$(signoff_memory_free); \
+	$(call signoff_full,$(R2_SIGNOFF_OUT)_f85,$(TOP)_r2_f85) || failed=1; \
 	wait $$base || failed=1; wait $$eco || failed=1; wait $$r2 || failed=1; wait $$eco_r2 || failed=1; \
-	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(R2_SIGNOFF_OUT) $(ECO_R2_SIGNOFF_OUT); do \
+	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(R2_SIGNOFF_OUT) $(ECO_R2_SIGNOFF_OUT) $(SIGNOFF_OUT)_f85 $(R2_SIGNOFF_OUT)_f85; do \
 		echo "== $$out"; grep -v "^PASS\|^N/A" $$out.log | tail -30; done; \
 	echo "== checks of the base"; \
 	$(call xcheck_run,--netlist $(BUILD)/final.v,$(BUILD)/checks/xcheck_final) || failed=1; \
 	$(call scan_check_run,$(BUILD)/final.v,$(BUILD)/checks/scan_final,$(HANDOFF)/base/$(TOP)_scan.stil) || failed=1; \
 	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(SIGNOFF_OUT)/parasitics) || failed=1; \
+	echo "== clock targets of the base at the 85 MHz grade"; \
+	$(call targets_run,$(BUILD)/final.def,clocks,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(SIGNOFF_OUT)_f85/parasitics,$(BUILD)/checks/targets_f85,,_f85) || failed=1; \
 	echo "== checks of the flight ECO"; \
 	$(call xcheck_run,--netlist $(BUILD)/eco/final.v,$(BUILD)/checks/xcheck_eco) || failed=1; \
 	$(call scan_check_run,$(BUILD)/eco/final.v,$(BUILD)/checks/scan_eco,$(HANDOFF)/eco/$(TOP)_scan.stil) || failed=1; \
@@ -462,12 +510,14 @@ signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/ima
 	$(call xcheck_run,--netlist $(BUILD)/r2/final.v,$(BUILD)/checks/xcheck_r2) || failed=1; \
 	$(call scan_check_run,$(BUILD)/r2/final.v,$(BUILD)/checks/scan_r2,$(HANDOFF)/r2/$(TOP)_scan.stil) || failed=1; \
 	$(call targets_run,$(BUILD)/r2/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(R2_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_r2) || failed=1; \
+	echo "== clock targets of revision 2, commercial, at the 85 MHz grade"; \
+	$(call targets_run,$(BUILD)/r2/final.def,clocks,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(R2_SIGNOFF_OUT)_f85/parasitics,$(BUILD)/checks/targets_r2_f85,,_f85) || failed=1; \
 	echo "== checks of revision 2, flight"; \
 	$(call xcheck_run,--netlist $(BUILD)/eco_r2/final.v,$(BUILD)/checks/xcheck_eco_r2) || failed=1; \
 	$(call scan_check_run,$(BUILD)/eco_r2/final.v,$(BUILD)/checks/scan_eco_r2,$(HANDOFF)/eco_r2/$(TOP)_scan.stil) || failed=1; \
 	$(call targets_run,$(BUILD)/eco_r2/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(ECO_R2_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_eco_r2,eco_) || failed=1; \
 	echo "== hand-off views"; \
-	$(MAKE) --no-print-directory handoff || failed=1; \
+	$(signoff_handoff) || failed=1; \
 	test $$failed -eq 0
 
 # Sign-off's timing and electrical checks alone, between layouts
