@@ -1,3 +1,3 @@
 # Feed points for sign-off's IR drop, written by the power grid stage of the flow (flow/pdn.tcl)
-power.sources.VDD = [["met5", 1.000, 1180.480], ["met5", 1914.900, 1180.480], ["met5", 1.000, 1126.080], ["met5", 1914.900, 1126.080], ["met5", 1.000, 1071.680], ["met5", 1914.900, 1071.680], ["met5", 1.000, 1017.280], ["met5", 1914.900, 1017.280], ["met5", 1.000, 962.880], ["met5", 1914.900, 962.880], ["met5", 1.000, 908.480], ["met5", 1914.900, 908.480], ["met5", 1.000, 854.080], ["met5", 1914.900, 854.080], ["met5", 1.000, 799.680], ["met5", 1914.900, 799.680], ["met5", 1.000, 745.280], ["met5", 1914.900, 745.280], ["met5", 1.000, 690.880], ["met5", 1914.900, 690.880], ["met5", 1.000, 636.480], ["met5", 1914.900, 636.480], ["met5", 1.000, 582.080], ["met5", 1914.900, 582.080], ["met5", 1.000, 527.680], ["met5", 1914.900, 527.680], ["met5", 1.000, 473.280], ["met5", 1914.900, 473.280], ["met5", 1.000, 418.880], ["met5", 1914.900, 418.880], ["met5", 1.000, 364.480], ["met5", 1914.900, 364.480], ["met5", 1.000, 310.080], ["met5", 1914.900, 310.080], ["met5", 1.000, 255.680], ["met5", 1914.900, 255.680], ["met5", 1.000, 201.280], ["met5", 1914.900, 201.280], ["met5", 1.000, 146.880], ["met5", 1914.900, 146.880], ["met5", 1.000, 92.480], ["met5", 1914.900, 92.480], ["met5", 1.000, 38.080], ["met5", 1914.900, 38.080]]
-power.sources.VSS = [["met5", 1.000, 1153.280], ["met5", 1914.900, 1153.280], ["met5", 1.000, 1098.880], ["met5", 1914.900, 1098.880], ["met5", 1.000, 1044.480], ["met5", 1914.900, 1044.480], ["met5", 1.000, 990.080], ["met5", 1914.900, 990.080], ["met5", 1.000, 935.680], ["met5", 1914.900, 935.680], ["met5", 1.000, 881.280], ["met5", 1914.900, 881.280], ["met5", 1.000, 826.880], ["met5", 1914.900, 826.880], ["met5", 1.000, 772.480], ["met5", 1914.900, 772.480], ["met5", 1.000, 718.080], ["met5", 1914.900, 718.080], ["met5", 1.000, 663.680], ["met5", 1914.900, 663.680], ["met5", 1.000, 609.280], ["met5", 1914.900, 609.280], ["met5", 1.000, 554.880], ["met5", 1914.900, 554.880], ["met5", 1.000, 500.480], ["met5", 1914.900, 500.480], ["met5", 1.000, 446.080], ["met5", 1914.900, 446.080], ["met5", 1.000, 391.680], ["met5", 1914.900, 391.680], ["met5", 1.000, 337.280], ["met5", 1914.900, 337.280], ["met5", 1.000, 282.880], ["met5", 1914.900, 282.880], ["met5", 1.000, 228.480], ["met5", 1914.900, 228.480], ["met5", 1.000, 174.080], ["met5", 1914.900, 174.080], ["met5", 1.000, 119.680], ["met5", 1914.900, 119.680], ["met5", 1.000, 65.280], ["met5", 1914.900, 65.280]]
+power.sources.VDD = [["met5", 1.000, 1180.480], ["met5", 1904.320, 1180.480], ["met5", 1.000, 1126.080], ["met5", 1904.320, 1126.080], ["met5", 1.000, 1071.680], ["met5", 1904.320, 1071.680], ["met5", 1.000, 1017.280], ["met5", 1904.320, 1017.280], ["met5", 1.000, 962.880], ["met5", 1904.320, 962.880], ["met5", 1.000, 908.480], ["met5", 1904.320, 908.480], ["met5", 1.000, 854.080], ["met5", 1904.320, 854.080], ["met5", 1.000, 799.680], ["met5", 1904.320, 799.680], ["met5", 1.000, 745.280], ["met5", 1904.320, 745.280], ["met5", 1.000, 690.880], ["met5", 1904.320, 690.880], ["met5", 1.000, 636.480], ["met5", 1904.320, 636.480], ["met5", 1.000, 582.080], ["met5", 1904.320, 582.080], ["met5", 1.000, 527.680], ["met5", 1904.320, 527.680], ["met5", 1.000, 473.280], ["met5", 1904.320, 473.280], ["met5", 1.000, 418.880], ["met5", 1904.320, 418.880], ["met5", 1.000, 364.480], ["met5", 1904.320, 364.480], ["met5", 1.000, 310.080], ["met5", 1904.320, 310.080], ["met5", 1.000, 255.680], ["met5", 1904.320, 255.680], ["met5", 1.000, 201.280], ["met5", 1904.320, 201.280], ["met5", 1.000, 146.880], ["met5", 1904.320, 146.880], ["met5", 1.000, 92.480], ["met5", 1904.320, 92.480], ["met5", 1.000, 38.080], ["met5", 1904.320, 38.080]]
+power.sources.VSS = [["met5", 1.000, 1153.280], ["met5", 1904.320, 1153.280], ["met5", 1.000, 1098.880], ["met5", 1904.320, 1098.880], ["met5", 1.000, 1044.480], ["met5", 1904.320, 1044.480], ["met5", 1.000, 990.080], ["met5", 1904.320, 990.080], ["met5", 1.000, 935.680], ["met5", 1904.320, 935.680], ["met5", 1.000, 881.280], ["met5", 1904.320, 881.280], ["met5", 1.000, 826.880], ["met5", 1904.320, 826.880], ["met5", 1.000, 772.480], ["met5", 1904.320, 772.480], ["met5", 1.000, 718.080], ["met5", 1904.320, 718.080], ["met5", 1.000, 663.680], ["met5", 1904.320, 663.680], ["met5", 1.000, 609.280], ["met5", 1904.320, 609.280], ["met5", 1.000, 554.880], ["met5", 1904.320, 554.880], ["met5", 1.000, 500.480], ["met5", 1904.320, 500.480], ["met5", 1.000, 446.080], ["met5", 1904.320, 446.080], ["met5", 1.000, 391.680], ["met5", 1904.320, 391.680], ["met5", 1.000, 337.280], ["met5", 1904.320, 337.280], ["met5", 1.000, 282.880], ["met5", 1904.320, 282.880], ["met5", 1.000, 228.480], ["met5", 1904.320, 228.480], ["met5", 1.000, 174.080], ["met5", 1904.320, 174.080], ["met5", 1.000, 119.680], ["met5", 1904.320, 119.680], ["met5", 1.000, 65.280], ["met5", 1904.320, 65.280]]
