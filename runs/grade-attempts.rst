@@ -111,14 +111,15 @@ is kept among the attempts, and the flow went back to its scripts (commit
 Result
 ------
 
-At ss the grade is limited by the ``scan_in`` budget (the worst of six
-endpoints -0.200 ns on the kept base), so the highest clk frequency at which
-every path of the kept base passes is 1000 / (11.764 + 0.200) = 83.58 MHz.
-What limits it is the 10 ns budget of the scan inputs in the functional
-mode against the clk insertion delay, whose OCV share at ss and ff closes
-the window between setup and hold. A shallower tree needs the hypothesis
+At ss the grade is limited by the ``scan_in`` budget on the base of attempt 1
+(the worst of six endpoints -0.200 ns), so the highest clk frequency at which
+every path of that base passes is 1000 / (11.764 + 0.200) = 83.58 MHz. What
+limits it is the 10 ns budget of the scan inputs in the functional mode
+against the clk insertion delay, whose OCV share at ss and ff closes the
+window between setup and hold. A shallower tree needs the hypothesis
 registers and lanes kept together, which none of these attempts reached.
-The misses stand in ``signoff/pending``.
+That base was not released (below), so the misses in ``signoff/pending`` are
+those of 2.1's base: the trellis and the scan ports, and 79.49 MHz.
 
 Against release 2.1 at 75 MHz
 -----------------------------

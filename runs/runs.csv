@@ -91,7 +91,10 @@ bench-f85,2026-12-25,126153d,sign-off lock design bench of rsse_f85 (RTL bench a
 grade-1,2026-12-25,10d0cf0,routed base synthesized for 85 MHz with chain ends at their pins,-0.200,-1.129,0.024,0,0,424814,46302,"85 MHz: only 6 scan_in endpoints miss, trellis +0.177; 75 MHz +1.369; clk insertion ss 3.300 to 3.568; synthesis 351,605 um2 (+2.4%), die 2,308,563 um2; kept"
 grade-2,2026-12-25,90a6447,grade-1 with chain heads without a reset,-0.983,-6.703,0.047,0,0,,,"tree of 13 levels, insertion 4.476 to 4.765; hold repair made the scan_in buffer a dlygate4sd3_1; 75 MHz +0.586"
 grade-3,2026-12-25,3f25344,grade-2 with clock gates at their registers' middle,-0.256,-1.584,0.030,0,0,,,"insertion 4.566 to 4.853, hypothesis branches 9 levels and padding chains up to 14; 75 MHz +1.313"
-base-slew-40,2026-12-25,7500820,grade-1 with the base slew repair margin at 40% (a scratch checkout of that commit),-0.395,-2.371,0.022,0,0,434641,,"flight ECO 164 of 1,403 cells (+0.946 flight setup); insertion 4.178 to 4.510, skew 0.332; worst slew 1.158 ns; not kept"
+base-slew-40,2026-12-25,7500820,grade-1 with the base slew repair margin at 40% (scratch checkout),-0.395,-2.371,0.022,0,0,434641,,"flight ECO 164 of 1,403 cells (+0.946 flight setup); insertion 4.178 to 4.510, skew 0.332; worst slew 1.158 ns; not kept"
 plumb-0,2026-12-24,343a34c,make -n signoff (by mistake) on the plumb-1 build,,,,,,,,"the recipe names $(MAKE), so -n ran it: the sign-offs started, Magic among them, and were ended after about 30 minutes with no verdict; make signoff now calls the hand-off make through a variable"
 plumb-1,2026-12-24,fa2682f,"make gds eco r2 THREADS=4 (built at 343a34c; r2 with the revision-2 scripts of e9d6004), sign-off --only timing, targets and hand-off read-back at 75 MHz",1.321,,0.008,,,,39515,"rsse, rsse_eco, rsse_r2 timing: electrical fails port_buffers (scan_in[7]); clk at ss 4.168 to 4.560 ns, skew 0.392 ns: missed; hand-off base, r2, eco every check passed; revision 2 failed to build with the scripts of 343a34c"
 plumb-1-f85,2026-12-24,fa2682f,"same build at the 85 MHz grade: sign-off --only timing of rsse_f85 and rsse_r2_f85, targets and hand-off read-back",-0.248,,0.008,,,,39515,"slack at ss misses on scan_in (-0.146) and scan_out (-0.248) alone; clk bounds 0.294 and 2.941 ns: missed at ss; hand-off base and r2 every check passed at the grade; ss timing model from the grade SDC byte for byte the 75 MHz one"
+base-slew-20,2026-12-25,7500820,grade-1 with the base slew repair margin at 20% (scratch checkout),-1.108,,0.031,0,0,434359,,"75 MHz +0.461; worst slew 1.005 ns; flight ECO 176 of 1,382; not kept"
+base-slew-30,2026-12-25,7500820,grade-1 with the base slew repair margin at 30% (scratch checkout),-1.184,,0.047,0,0,436464,,"75 MHz +0.385; worst slew 1.038 ns; flight ECO 181 of 1,392; not kept"
+rebuild-3.0-base,2026-12-25,8915bd4,make gds eco r2 eco-r2 THREADS=8 from an empty build (flow back at 2.1's),,,,,,,36811,"the four DEFs and the netlist byte for byte those of release-2.1b (98787a41, 62be2458, f7a6c782, 5c80153b, 6377a450)"
