@@ -103,15 +103,16 @@ Clocking
 --------
 
 ``clk`` and ``hclk`` (20 ns) are asynchronous, and each has its own tree. The
-commercial base passes at both of its speed grades, ``clk`` at 13.333 ns
+commercial base is judged at both of its speed grades, ``clk`` at 13.333 ns
 (75 MHz) and 11.764 ns (85 MHz), and the flight stepping at 75 MHz only.
-Synthesis and every layout stage of the base work to the grade's
-constraints (``constraints/func_f85.sdc`` and ``shift_f85.sdc``), which are
-the tighter of the two, because every other figure is the same in ns at both.
-Synthesis builds its adders after the clock that it is given, so the
-path metric compare, a ripple of full-adder cells at 75 MHz, is a wider adder
-at 85 MHz (run record of the grade attempts). The ``clk`` tree reaches every flop of the datapath and both clock pins
-of all six macros. Port 1 of each macro is idle (``csb1`` high), but its
+Synthesis and every layout stage of the base work to the 75 MHz constraints
+(``flow/settings.tcl`` names the SDC files), because release 2.1's base is
+kept. A base built to the grade's constraints (``constraints/func_f85.sdc``
+and ``shift_f85.sdc``) passed the grade in the trellis but did not meet every
+75 MHz figure of 2.1 (run record of the grade attempts).
+
+The ``clk`` tree reaches every flop of the datapath and both clock pins of all
+six macros. Port 1 of each macro is idle (``csb1`` high), but its
 ``clk1`` stays on the tree because an unclocked register clock pin fails the
 constrained check. The ``hclk`` tree stays in the register bank's corner.
 
@@ -207,12 +208,8 @@ chain 0 holds the ``hclk`` domain (322 flops, 4 of them spares) and chains 1
 to 7 the ``clk`` domain (607 flops each, 62 spares among them). Flops are
 swapped to their scan twins after the floorplan and stitched by location after
 a first global placement. Each
-``clk`` chain starts and ends at the ungated flops nearest its own
-``scan_in`` and ``scan_out`` pins (23 to 58 um away), and runs out along one
-half of its band and back along the other in between. The scan ports keep
-their 10 ns budget in the functional mode, which leaves 1.364 ns between pin
-and flop at 85 MHz. The tail is a flop with a reset, so that ``scan_out`` is
-known in the functional mode. No chain ends on a synchronizer's
+chain runs out along one half of its band and back along the other, so both
+ends sit at the west, near the scan pins. No chain ends on a synchronizer's
 first stage. ``scan_en`` reaches its loads through a buffer tree.
 
 Spare cells
@@ -354,8 +351,7 @@ Timing budgets
    * - Transition
      - 1.5 ns on data (1.0 ns after the ECO), 1.0 ns on clocks
    * - Placed setup slack at ss
-     - no worse than 5% of the period before routing (-0.67 ns at 75 MHz,
-       -0.59 ns at 85 MHz)
+     - no worse than -0.67 ns (5% of the period) before routing
 
 Every port is registered at the boundary. The symbol port's flags reach only
 the input register, from which the tap set, the trellis and the counters take
