@@ -84,7 +84,7 @@ Speed grades
 The commercial stepping is sold at two speed grades, 75 MHz and 85 MHz, and
 the flight stepping at 75 MHz only. Both commercial grades ship from the same
 database in each revision, so the layout, abstract and pins are the same, and
-each grade is signed off with its own constraints.
+each grade is judged with its own constraints.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,12 @@ and ``eco/rsse_r2_f85.json`` and the grade's limits in
 ``signoff/rsse_f85.limits.toml``. They leave out Magic's full rules, which
 read the GDS that both grades share and run in the 75 MHz configuration of the
 same database.
+
+The 85 MHz grade is not met yet. On the commercial database, which is release
+2.1's, setup at ss misses at 11.764 ns in the trellis and at the scan ports,
+and the highest ``clk`` frequency at which every path passes is 79.49 MHz.
+``signoff/pending`` lists the misses with their figures, and the README gives
+the status of each database at each grade.
 
 Clock insertion
 ---------------
