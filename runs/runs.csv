@@ -98,3 +98,7 @@ plumb-1-f85,2026-12-24,fa2682f,"same build at the 85 MHz grade: sign-off --only 
 base-slew-20,2026-12-25,7500820,grade-1 with the base slew repair margin at 20% (scratch checkout),-1.108,,0.031,0,0,434359,,"75 MHz +0.461; worst slew 1.005 ns; flight ECO 176 of 1,382; not kept"
 base-slew-30,2026-12-25,7500820,grade-1 with the base slew repair margin at 30% (scratch checkout),-1.184,,0.047,0,0,436464,,"75 MHz +0.385; worst slew 1.038 ns; flight ECO 181 of 1,392; not kept"
 rebuild-3.0-base,2026-12-25,8915bd4,make gds eco r2 eco-r2 THREADS=8 from an empty build (flow back at 2.1's),,,,,,,36811,"the four DEFs and the netlist byte for byte those of release-2.1b (98787a41, 62be2458, f7a6c782, 5c80153b, 6377a450)"
+grade-f85-21,2026-12-25,3cb18a2,signoff run signoff/rsse_f85.toml --record (release 2.1's base at 85 MHz),-0.816,,0.019,,0,427839,36811,"SIGNOFF OPEN: 29 passed, open slack (setup 195 endpoints, scan_out 6 endpoints -0.686); IR 0.434% at 123.56 mW; 79.49 MHz at most"
+grade-r2-f85-21,2026-12-25,3cb18a2,signoff run signoff/rsse_r2_f85.toml --record (revision 2 of 2.1 at 85 MHz),-0.820,,0.019,,0,427839,37127,"SIGNOFF OPEN: 29 passed, open slack; IR 0.434% at 123.58 mW"
+handoff-3,2026-12-25,3cb18a2,make handoff-base handoff-r2 (release 2.1's databases at both grades),,,,,,,,"every check passed at 75 and 85 MHz on base and revision 2"
+grade-1-signoff,2026-12-25,4e6dee8,signoff run rsse.toml and rsse_eco.toml on the base of attempt grade-1,1.369,,0.024,,,424814,46302,"every check before drc passed on both; Magic not ended when recorded"

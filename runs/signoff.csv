@@ -64,3 +64,35 @@ rsse_r2,setup_slack_ns,0.748935
 rsse_r2,synth_cells,37127
 rsse_r2,timed_endpoints,19691
 rsse_r2,wire_length_um,2.40758e+06
+rsse_f85,bench_latency_cycles,266
+rsse_f85,bench_msym_per_s,85.005
+rsse_f85,cell_area_um2,427839
+rsse_f85,core_area_um2,2.2253e+06
+rsse_f85,die_area_um2,2.29065e+06
+rsse_f85,excepted_endpoints,1076
+rsse_f85,exceptions,10
+rsse_f85,hold_slack_ns,0.018525
+rsse_f85,latency_spread_cycles,0
+rsse_f85,max_delays_ns,11.764
+rsse_f85,period_ns,11.764
+rsse_f85,power_mw,123.558
+rsse_f85,setup_slack_ns,-0.815967
+rsse_f85,synth_cells,36811
+rsse_f85,timed_endpoints,19687
+rsse_f85,wire_length_um,2.40398e+06
+rsse_r2_f85,bench_latency_cycles,266
+rsse_r2_f85,bench_msym_per_s,85.005
+rsse_r2_f85,cell_area_um2,427839
+rsse_r2_f85,core_area_um2,2.2253e+06
+rsse_r2_f85,die_area_um2,2.29065e+06
+rsse_r2_f85,excepted_endpoints,1080
+rsse_r2_f85,exceptions,10
+rsse_r2_f85,hold_slack_ns,0.019097
+rsse_r2_f85,latency_spread_cycles,0
+rsse_r2_f85,max_delays_ns,11.764
+rsse_r2_f85,period_ns,11.764
+rsse_r2_f85,power_mw,123.582
+rsse_r2_f85,setup_slack_ns,-0.820063
+rsse_r2_f85,synth_cells,37127
+rsse_r2_f85,timed_endpoints,19691
+rsse_r2_f85,wire_length_um,2.40758e+06
