@@ -5,7 +5,8 @@ satellite downlink modem. It takes one faster-than-Nyquist QPSK sample per
 cycle from the prefilter, runs a four-state trellis whose survivors cancel the
 channel's tail from their own decision histories, and delivers two 6-bit LLRs
 per cycle to the LDPC decoder at 75 Msym/s, with a constant latency of 266
-cycles. Firmware sets the channel taps through a 32-bit AHB-Lite slave.
+cycles. The commercial stepping is also offered at an 85 MHz speed grade
+(85 Msym/s) from the same database, which is not met yet. Firmware sets the channel taps through a 32-bit AHB-Lite slave.
 Revision 2 adds a choice of LLR format (two's complement or sign and
 magnitude) in `CTRL.LLR_SM`, made in metal only from spare cells. The block
 is one flat level, `rsse`, on sky130hd with six SRAM macros, so there is no
@@ -15,15 +16,38 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 2.1 stands at commit `02cc6b6`. It is judged in one run of a clean
-checkout of that commit, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-(run `release-2.1b`, 3 h 46 min, `runs/release-2.1.rst`), in which each of
-the four whole sign-offs is a release run, with the release bars and the
-release-only faults.
+Release 2.1 stands at commit `02cc6b6` and is signed off at 75 MHz by the
+sign-off command, with the `clk` insertion target of the project's own
+missed. Release 3.0, which adds the 85 MHz grade of the commercial stepping,
+is in preparation: the grade's configurations are in place and have been run,
+and the grade is **not met**. No release run of 3.0 has been made.
+
+| Database | 75 MHz | 85 MHz |
+|---|---|---|
+| Revision 1, commercial | `SIGNOFF PASS rsse` with the release bars (`release-2.1b`) | `SIGNOFF OPEN rsse_f85`, open: setup at ss, -0.816 ns (`grade-f85-21`) |
+| Revision 1, flight | `SIGNOFF PASS rsse_eco` with the release bars (`release-2.1b`) | not sold |
+| Revision 2, commercial | `SIGNOFF PASS rsse_r2` with the release bars (`release-2.1b`) | `SIGNOFF OPEN rsse_r2_f85`, open: setup at ss, -0.820 ns (`grade-r2-f85-21`) |
+| Revision 2, flight | `SIGNOFF PASS rsse_eco_r2` with the release bars (`release-2.1b`) | not sold |
+
+At 85 MHz every check of the sign-off command passes on both commercial
+databases except setup at ss: 195 endpoints in the trellis and at the scan
+inputs, and six scan outputs, miss (`runs/grade-signoff.rst`). The highest
+`clk` frequency at which every path passes is 79.49 MHz. Three attempts
+rebuilt the base for the grade (`runs/grade-attempts.rst`). Synthesized for
+11.764 ns, the trellis passed (+0.177 ns) and the grade came within 0.200 ns,
+at the scan inputs, whose 10 ns budget in the functional mode leaves no
+window between setup at ss and hold at ff under the OCV share of the `clk`
+insertion. That base was better than 2.1 in setup (+1.369 against +0.753 ns
+at 75 MHz), hold and `clk` insertion, but worse in worst slew (0.998 against
+0.979 ns) and in flight ECO cells (381 against 185), so by the release rule
+that a new base must meet every 75 MHz figure of 2.1 at least as well, 2.1's
+databases stand. `signoff/pending` lists the grade's misses with their
+figures.
 
 | Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
 |---|---|---|---|---|
 | Sign-off command with the release bars (`release-2.1b`) | `SIGNOFF PASS rsse`, 32 passed | `SIGNOFF PASS rsse_eco`, 31 passed | `SIGNOFF PASS rsse_r2`, 31 passed | `SIGNOFF PASS rsse_eco_r2`, 31 passed |
+| Sign-off command at 85 MHz (`grade-f85-21`, `grade-r2-f85-21`) | `SIGNOFF OPEN rsse_f85`, 29 passed | | `SIGNOFF OPEN rsse_r2_f85`, 29 passed | |
 | drc: KLayout deck, density deck | no marker in either | no marker | no marker | no marker |
 | drc: Magic's full rules | no marker, 166 min | no marker, 174 min | no marker, 168 min | no marker, 177 min |
 | Faults planted by sign-off in the project's own checks | all 9 caught | none listed | none listed | none listed |
@@ -31,12 +55,14 @@ release-only faults.
 | Reset check, scan check against the scan description | pass | pass | pass | pass |
 | Outline, utilization, hold buffers | met | met | met | met |
 | ECO forecast | 87 cells of 900 | | | |
-| Hand-off views, read back and compared with sign-off | pass | pass | pass | pass |
-| `clk` insertion at ss, bound 3.333 ns | **missed**: 3.885 to 4.177 ns | **missed**: 3.885 to 4.181 ns | **missed**: 3.896 to 4.191 ns | **missed**: 3.891 to 4.201 ns |
+| Hand-off views, read back and compared with sign-off | pass at 75 and 85 MHz (`handoff-3`) | pass | pass at 75 and 85 MHz (`handoff-3`) | pass |
+| `clk` insertion at ss, bound 3.333 ns (2.941 ns at 85 MHz) | **missed**: 3.885 to 4.177 ns | **missed**: 3.885 to 4.181 ns | **missed**: 3.896 to 4.191 ns | **missed**: 3.891 to 4.201 ns |
 
-All four databases pass the sign-off command with the release bars. The
-project counts a database signed off only when, in addition, every target of
-its own is met, and the `clk` insertion at ss is not, after four attempts
+The databases are those of release 2.1: the flow, back at 2.1's settings,
+rebuilds them byte for byte (run `rebuild-3.0-base`). All four pass the
+sign-off command with the release bars at 75 MHz. The project counts a
+database signed off only when, in addition, every target of its own is met,
+and the `clk` insertion at ss is not, after four attempts
 (`runs/clock-tree-study.rst`). It stands in `signoff/pending`, and the block
 is therefore **not signed off**. `make signoff` exits with an error for that
 target alone.
@@ -77,6 +103,8 @@ cells and with the same layouts.
 | Revision 1, flight | 60 ps hold uncertainty, 1.0 ns transition | `make eco`: `build/rsse/eco/final.*`, an ECO on the routed base | `signoff/rsse_eco.toml` |
 | Revision 2, commercial | as revision 1, commercial | `make r2`: `build/rsse/r2/final.*`, metal only on the base | `signoff/rsse_r2.toml` |
 | Revision 2, flight | as revision 1, flight | `make eco-r2`: `build/rsse/eco_r2/final.*`, metal only on the flight database | `signoff/rsse_eco_r2.toml` |
+| Revision 1, commercial, 85 MHz grade | as revision 1, commercial, with `clk` at 11.764 ns | the revision-1 commercial database | `signoff/rsse_f85.toml` |
+| Revision 2, commercial, 85 MHz grade | as revision 2, commercial, with `clk` at 11.764 ns | the revision-2 commercial database | `signoff/rsse_r2_f85.toml` |
 
 `doc/integration.rst` gives the views of each, the clock insertion per corner,
 resets, scan, the masks that revision 2 changes and what was not checked.
@@ -98,41 +126,44 @@ the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Figures come from the whole sign-offs and the project's checks of run
-`release-2.1b` (clean clone of the release commit `02cc6b6`,
+Figures at 75 MHz come from the whole sign-offs and the project's checks of
+run `release-2.1b` (clean clone of the release commit `02cc6b6`,
 `runs/release-2.1.rst`), whose databases are byte for byte those of
-`rebuild-2.1`, unless the source column says otherwise; the runs
+`rebuild-2.1` and `rebuild-3.0-base`, unless the source column says otherwise.
+Figures at 85 MHz come from runs `grade-f85-21` and `grade-r2-f85-21`
+(`runs/grade-signoff.rst`), the grade's limits (`signoff/rsse_f85.limits.toml`)
+and the project's targets with the grade's SDC; the runs
 `release-2.1` and `v21-*` gave the same slack figures. Runs are listed in
 `runs/runs.csv`, with a record of each that decided something.
 
-| Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Source |
-|---|---|---|---|---|---|---|
-| Setup, func, ss / tt / ff | 13.333 ns, slack at least 0 | +0.753 / +1.815 / +2.237 ns | +0.319 / +1.599 / +2.110 ns | +0.749 / +1.813 / +2.236 ns | +0.312 / +1.595 / +2.108 ns | sign-off |
-| Setup, shift, ss / tt / ff | 40 ns | +11.160 / +12.225 / +12.673 ns | +11.160 / +12.226 / +12.674 ns | +10.297 / +11.869 / +12.461 ns | +10.278 / +11.863 / +12.456 ns | sign-off |
-| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.102 / +0.039 / +0.019 ns | +0.222 / +0.092 / +0.034 ns | +0.104 / +0.040 / +0.019 ns | +0.225 / +0.094 / +0.034 ns | sign-off |
-| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 0.979 ns (SRAM address pin) | 0.900 ns (SRAM address pin) | 0.979 ns | 0.900 ns | sign-off electrical |
-| Revision 2's new nets at ss, worst slew with its load | 1.5 ns, 1.0 ns | | | 0.592 ns (0.135 pF, the `LLR_SM` copy) | 0.658 ns (0.149 pF) | revision-2 timing report |
-| Revision 2's changed existing nets at ss | 1.5 ns, 1.0 ns | | | 0.822 ns (0.054 pF) | 0.841 ns (0.055 pF) | revision-2 timing report |
-| Clock transition (tt) | 150 ps | 115.8 ps | 115.7 ps | 116.0 ps | 115.9 ps | sign-off clocks |
-| ECO changes | at most 3% of 43,033 base cells, spares left out (1,290) | | 92 added, 81 resized, 12 moved: 185 | | none: metal only | ECO report, sign-off goal and frozen |
-| Spares used | | | | 29 of 598 | 29 of 598 | `runs/rebuild-2.1.rst` |
-| Frozen against the start | | ports, pins, pin order, outline, clock tree, logic: 0 changes | | base layers, clock tree, ports, pins, pin order, outline, met4, via3, met5: 0 changes; 56 nets changed | the same | sign-off frozen |
-| Equivalence | | netlist equal to synthesis (4,508 registers) | the same | equal to the patched synthesis (4,510 registers) | the same | sign-off equiv and rtl |
-| Hold buffers | under 8% of cell area | 22, 121 um2, 0.03% | 26, 136 um2, 0.03% | 22, 0.03% | 26, 0.03% | targets check |
-| ECO forecast at the base freeze | under 900 cells | 87 cells (4 hold endpoints, 83 slow nets) | | | | targets check |
-| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns | met | met | met | met | sign-off |
-| Latency | at most 290 cycles, constant | 266 | 266 | 266 | 266 | sign-off bench and gate-level runs |
-| Throughput | 75 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | sign-off bench |
-| LLR stream | bit-exact with the reference model | every case, stops included, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | sign-off bench and gatesim |
-| Cells | about 37,000 (ceiling 74,000) | 36,811 synthesized; 43,033 placed standard cells and 598 spares | 43,125 and 598 spares | 37,127 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | sign-off, targets check |
-| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,905.3 x 1,202.2 um (2,290,652 um2), 1.585 | same | same | same | sign-off, targets check |
-| Utilization | 45% at start | 45.01% at start, 56.07% placed | 56.13% | 56.07% | 56.13% | targets check |
-| `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.885 to 4.177 ns: **missed**; skew 0.292 ns | 3.885 to 4.181 ns: **missed**; 0.295 ns | 3.896 to 4.191 ns: **missed**; 0.295 ns | 3.891 to 4.201 ns: **missed**; 0.310 ns | targets check |
-| IR drop | 3% per rail | 0.384% (6.90 mV) at 109.2 mW | 0.384% at 109.2 mW | 0.384% at 109.2 mW | 0.385% at 109.3 mW | sign-off |
-| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off |
-| DRC, Magic's full rules | clean | 0 (166 min) | 0 (174 min) | 0 (168 min) | 0 (177 min) | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | sign-off |
-| Hand-off views | built, read back and within tolerance of sign-off | every check passed | every check passed | every check passed | every check passed | `make handoff` |
+| Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Rev. 1 commercial, 85 MHz | Rev. 2 commercial, 85 MHz | Source |
+|---|---|---|---|---|---|---|---|---|
+| Setup, func, ss / tt / ff | 13.333 ns, slack at least 0 | +0.753 / +1.815 / +2.237 ns | +0.319 / +1.599 / +2.110 ns | +0.749 / +1.813 / +2.236 ns | +0.312 / +1.595 / +2.108 ns | -0.816 / +0.246 / +0.668 ns at 11.764 ns: **missed** | -0.820 / +0.244 / +0.667 ns: **missed** | sign-off |
+| Setup, shift, ss / tt / ff | 40 ns | +11.160 / +12.225 / +12.673 ns | +11.160 / +12.226 / +12.674 ns | +10.297 / +11.869 / +12.461 ns | +10.278 / +11.863 / +12.456 ns | +9.591 / +10.656 / +11.104 ns | +8.729 / +10.300 / +10.892 ns | sign-off |
+| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.102 / +0.039 / +0.019 ns | +0.222 / +0.092 / +0.034 ns | +0.104 / +0.040 / +0.019 ns | +0.225 / +0.094 / +0.034 ns | +0.102 / +0.039 / +0.019 ns | +0.104 / +0.040 / +0.019 ns | sign-off |
+| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 0.979 ns (SRAM address pin) | 0.900 ns (SRAM address pin) | 0.979 ns | 0.900 ns | 0.979 ns | 0.979 ns | sign-off electrical |
+| Revision 2's new nets at ss, worst slew with its load | 1.5 ns, 1.0 ns | | | 0.592 ns (0.135 pF, the `LLR_SM` copy) | 0.658 ns (0.149 pF) |  |  | revision-2 timing report |
+| Revision 2's changed existing nets at ss | 1.5 ns, 1.0 ns | | | 0.822 ns (0.054 pF) | 0.841 ns (0.055 pF) |  |  | revision-2 timing report |
+| Clock transition (tt) | 150 ps | 115.8 ps | 115.7 ps | 116.0 ps | 115.9 ps | as at 75 MHz | as at 75 MHz | sign-off clocks |
+| ECO changes | at most 3% of 43,033 base cells, spares left out (1,290) | | 92 added, 81 resized, 12 moved: 185 | | none: metal only |  |  | ECO report, sign-off goal and frozen |
+| Spares used | | | | 29 of 598 | 29 of 598 |  |  | `runs/rebuild-2.1.rst` |
+| Frozen against the start | | ports, pins, pin order, outline, clock tree, logic: 0 changes | | base layers, clock tree, ports, pins, pin order, outline, met4, via3, met5: 0 changes; 56 nets changed | the same |  |  | sign-off frozen |
+| Equivalence | | netlist equal to synthesis (4,508 registers) | the same | equal to the patched synthesis (4,510 registers) | the same | as at 75 MHz | as at 75 MHz | sign-off equiv and rtl |
+| Hold buffers | under 8% of cell area | 22, 121 um2, 0.03% | 26, 136 um2, 0.03% | 22, 0.03% | 26, 0.03% | as at 75 MHz | as at 75 MHz | targets check |
+| ECO forecast at the base freeze | under 900 cells | 87 cells (4 hold endpoints, 83 slow nets) | | | |  |  | targets check |
+| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns | met | met | met | met | `scan_in` -0.816 ns, `scan_out` -0.686 ns: **missed**; others met | the same | sign-off |
+| Latency | at most 290 cycles, constant | 266 | 266 | 266 | 266 | 266 | 266 | sign-off bench and gate-level runs |
+| Throughput | 75 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 85.005 Msym/s (at least 85) | 85.005 Msym/s | sign-off bench |
+| LLR stream | bit-exact with the reference model | every case, stops included, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | as at 75 MHz | as at 75 MHz | sign-off bench and gatesim |
+| Cells | about 37,000 (ceiling 74,000) | 36,811 synthesized; 43,033 placed standard cells and 598 spares | 43,125 and 598 spares | 37,127 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | as at 75 MHz | as at 75 MHz | sign-off, targets check |
+| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,905.3 x 1,202.2 um (2,290,652 um2), 1.585 | same | same | same | as at 75 MHz | as at 75 MHz | sign-off, targets check |
+| Utilization | 45% at start | 45.01% at start, 56.07% placed | 56.13% | 56.07% | 56.13% | as at 75 MHz | as at 75 MHz | targets check |
+| `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.885 to 4.177 ns: **missed**; skew 0.292 ns | 3.885 to 4.181 ns: **missed**; 0.295 ns | 3.896 to 4.191 ns: **missed**; 0.295 ns | 3.891 to 4.201 ns: **missed**; 0.310 ns | 3.885 to 4.177 ns against 2.941 ns: **missed**; skew 0.292 ns (0.294) | 3.896 to 4.191 ns: **missed**; skew 0.295 ns: **missed** | targets check |
+| IR drop | 3% per rail | 0.384% (6.90 mV) at 109.2 mW | 0.384% at 109.2 mW | 0.384% at 109.2 mW | 0.385% at 109.3 mW | 0.434% at 123.56 mW (6.8 mW per SRAM) | 0.434% at 123.58 mW | sign-off |
+| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off |
+| DRC, Magic's full rules | clean | 0 (166 min) | 0 (174 min) | 0 (168 min) | 0 (177 min) | the same GDS as at 75 MHz | the same GDS | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
+| Hand-off views | built, read back and within tolerance of sign-off | every check passed | every check passed | every check passed | every check passed | as at 75 MHz | as at 75 MHz | `make handoff` |
 
 The synthesized count stays well under the specification's ceiling of 74,000
 and within 1% of the planned 37,000. Timing through the SRAMs rests on their
@@ -195,6 +226,18 @@ stop fix, commit `b5836f5`, whose failing bench run is its reason
 
 ## Open work
 
+- The 85 MHz grade is not met: on 2.1's commercial databases setup at ss
+  misses by 0.816 ns (revision 1) and 0.820 ns (revision 2) in the trellis and
+  at the scan ports, 79.49 MHz at most (`runs/grade-signoff.rst`). A base
+  synthesized for the grade passed in the trellis and missed by 0.200 ns at
+  the scan inputs (83.58 MHz) but did not meet every 75 MHz figure of 2.1
+  (`runs/grade-attempts.rst`). What remains is a shallower `clk` tree, which
+  needs the hypothesis registers and lanes kept together, and a base whose
+  flight ECO and worst slew are no worse than 2.1's.
+- At 85 MHz the `clk` insertion bound (2.941 ns) is missed on both commercial
+  databases, and on revision 2 the skew bound (0.294 ns) by 1 ps.
+- Release 3.0 has not been made: the new order of `make signoff`, with six
+  sign-offs, has not run, and neither has a release run.
 - The `clk` tree's insertion delay at ss misses the project's bound of
   3.333 ns on all four databases (3.885 to 4.201 ns after the rebuild with
   the stop fix, run `rebuild-2.1`), after four attempts on the release-1.1
