@@ -390,14 +390,15 @@ still open.
        ``clk`` chain starts and ends at the flops nearest its own pins. The
        scan budget stays at 10 ns.
      - Runs ``grade-reading`` (trellis -0.670 ns, ``scan_in`` -0.816 ns) and
-       ``grade-1`` (trellis +0.177 ns, ``scan_in`` -0.200 ns). The ``scan_in``
-       miss at the grade stays open in the pending list.
+       ``grade-1`` (trellis +0.177 ns, ``scan_in`` -0.200 ns). That base was
+       not released (R30), so the misses of 2.1's base at the grade stay open
+       in the pending list (run ``grade-f85-21``).
    * - R22
      - A denser trellis region takes the flight ECO's room, and shorter
        exchange nets cut their hold margin at ff with 60 ps.
      - Serious
      - The lane padding stays. No region was changed, because the trellis
-       passed at the grade without one. The kept base was read for
+       passed at the grade without one. The rebuilt base was read for
        global-route overflow, the ECO forecast and exchange-path hold at ff
        with the flight uncertainty.
      - Run ``grade-1``: 79 gcell edges over the adjusted capacity, all with
@@ -420,8 +421,10 @@ still open.
      - Serious
      - The targets check runs with each grade's SDC on both commercial
        databases.
-     - Run ``grade-1``: insertion 3.300 to 3.568 ns at ss, over both bounds
-       and listed as pending; skew 0.268 ns passes both
+     - Runs ``grade-f85-21`` and ``grade-r2-f85-21`` on 2.1's databases:
+       insertion 3.885 to 4.191 ns at ss against 2.941 ns, skew 0.292 and
+       0.295 ns against 0.294 ns, listed as pending (3.300 to 3.568 ns and
+       0.268 ns on the base of ``grade-1``)
    * - R25
      - Synthesis for speed can break the 45% rule or the die bound.
      - Serious
@@ -445,7 +448,8 @@ still open.
      - Four sign-offs side by side reached the machine's memory.
      - Minor
      - No more than two sign-offs run their checks before drc at once.
-     - ``make signoff``
+     - ``make signoff`` orders the six runs so (not yet run whole); the
+       grade runs of ``grade-f85-21`` ran one at a time beside two drc runs
    * - R29
      - Revision 2 at the grade needs its own design file.
      - Minor
