@@ -150,7 +150,13 @@ cells, and the forecast is held to about 900, well under that, because cells
 moved by legalization count too.
 
 Timing reads ``constraints/func.sdc`` (and ``constraints/shift.sdc`` for the
-forecast's second session, or whichever ``TARGETS_MODE`` names), the ss and ff
+forecast's second session, or whichever ``TARGETS_MODE`` names), or the 85 MHz
+grade's ``func_f85.sdc`` and ``shift_f85.sdc`` with ``TARGETS_SDC_SUFFIX=_f85``.
+At a grade the script first compares each clock's period in the SDC with the
+grade's design file and fails where they differ or the SDC is missing (seen
+failing on a grade SDC set to 13.333 ns and on a suffix with no SDC, run
+``plumb-1``). The skew and insertion bounds follow the SDC's period, so at
+85 MHz they are 0.294 and 2.941 ns. Timing also reads the ss and ff
 cell Liberty and the SRAM's typical Liberty (``TARGETS_SRAM_LIB``, by default
 the PDK's). Parasitics are estimated from placement, or read for each corner
 from the folder ``TARGETS_PARASITICS`` (``ss_100C_1v60.spef`` and
