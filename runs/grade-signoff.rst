@@ -74,8 +74,21 @@ Before the decision, ``signoff/rsse.toml`` and ``signoff/rsse_eco.toml`` were
 run whole on the base of attempt ``grade-1`` and its flight ECO (run
 ``grade-1-signoff``, commit ``4e6dee8``). Every check before drc passed on
 both, mutants and gate-level runs included, with setup +1.369 ns and hold
-+0.024 ns on the base and 381 ECO cells on the flight database. Magic's full
-rules on these two GDS files had not ended when this record was written.
++0.024 ns on the base and 381 ECO cells on the flight database. The verdicts
+were SIGNOFF FAIL on both, for three reasons beyond the figures that differ from
+2.1's in ``runs/signoff.csv`` (setup, synthesized cells, ECO cells)::
+
+   fail rule/npc.2: 3 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (1775.52, 594.52) in rsse, (154.02, 415.00) in rsse, (1716.34, 719.70) in rsse
+   fail hold_buffer_excess: the command exited with 2 and did not print 'targets: FAIL: 4022 hold buffers'
+
+- Magic's full rules found 3 npc.2 spacing markers on the base and 4 on the
+  flight database (191 and 193 minutes), where the KLayout deck found none.
+  The base of 2.1 has none. These would have needed a fix before that base
+  could be released.
+- The planted fault ``hold_buffer_excess`` expects the count of 2.1's base
+  (22 hold buffers and 4,000 planted). A new base needs its own count in
+  ``signoff/rsse.toml``.
+
 
 What was not run
 ----------------

@@ -101,4 +101,4 @@ rebuild-3.0-base,2026-12-25,8915bd4,make gds eco r2 eco-r2 THREADS=8 from an emp
 grade-f85-21,2026-12-25,3cb18a2,signoff run signoff/rsse_f85.toml --record (release 2.1's base at 85 MHz),-0.816,,0.019,,0,427839,36811,"SIGNOFF OPEN: 29 passed, open slack (setup 195 endpoints, scan_out 6 endpoints -0.686); IR 0.434% at 123.56 mW; 79.49 MHz at most"
 grade-r2-f85-21,2026-12-25,3cb18a2,signoff run signoff/rsse_r2_f85.toml --record (revision 2 of 2.1 at 85 MHz),-0.820,,0.019,,0,427839,37127,"SIGNOFF OPEN: 29 passed, open slack; IR 0.434% at 123.58 mW"
 handoff-3,2026-12-25,3cb18a2,make handoff-base handoff-r2 (release 2.1's databases at both grades),,,,,,,,"every check passed at 75 and 85 MHz on base and revision 2"
-grade-1-signoff,2026-12-25,4e6dee8,signoff run rsse.toml and rsse_eco.toml on the base of attempt grade-1,1.369,,0.024,,,424814,46302,"every check before drc passed on both; Magic not ended when recorded"
+grade-1-signoff,2026-12-25,4e6dee8,signoff run rsse.toml and rsse_eco.toml on the base of attempt grade-1,1.369,,0.024,,,424814,46302,"SIGNOFF FAIL on both: Magic npc.2 3 markers (base) and 4 (flight), fault hold_buffer_excess expects 2.1's count, record differs from 2.1; every other check passed"
