@@ -209,7 +209,9 @@ Decision
 No rebuilt base meets every 75 MHz figure of 2.1. The kept one is better in
 setup (+1.369 against +0.753 ns), hold (+0.024 against +0.019 ns) and clk
 insertion, and worse in worst slew (0.998 against 0.979 ns), flight ECO cells
-(381 against 185) and flight setup (+0.313 against +0.319 ns). Release 2.1's
+(381 against 185) and flight setup (+0.313 against +0.319 ns), and Magic's
+full rules later found 3 npc.2 markers on it (run ``grade-1-signoff``, record
+of the sign-off at the grade). Release 2.1's
 databases therefore stand, and the flow is back at 2.1's constraints, scan
 stitching and revision-2 patch (commit after ``4e6dee8``). The grade is
 judged on 2.1's base, where the reading gives -0.670 ns in the trellis and

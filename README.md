@@ -39,7 +39,8 @@ at the scan inputs, whose 10 ns budget in the functional mode leaves no
 window between setup at ss and hold at ff under the OCV share of the `clk`
 insertion. That base was better than 2.1 in setup (+1.369 against +0.753 ns
 at 75 MHz), hold and `clk` insertion, but worse in worst slew (0.998 against
-0.979 ns) and in flight ECO cells (381 against 185), so by the release rule
+0.979 ns) and in flight ECO cells (381 against 185), and Magic's full rules
+found 3 npc.2 spacing markers on it (`grade-1-signoff`), so by the release rule
 that a new base must meet every 75 MHz figure of 2.1 at least as well, 2.1's
 databases stand. `signoff/pending` lists the grade's misses with their
 figures.
