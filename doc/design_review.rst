@@ -421,7 +421,7 @@ still open.
      - Serious
      - The targets check runs with each grade's SDC on both commercial
        databases.
-     - Runs ``grade-f85-21`` and ``grade-r2-f85-21`` on 2.1's databases:
+     - Runs ``grade-f85-21``, ``grade-r2-f85-21`` and ``release-3.0`` on 2.1's databases:
        insertion 3.885 to 4.191 ns at ss against 2.941 ns, skew 0.292 and
        0.295 ns against 0.294 ns, listed as pending (3.300 to 3.568 ns and
        0.268 ns on the base of ``grade-1``)
@@ -448,8 +448,9 @@ still open.
      - Four sign-offs side by side reached the machine's memory.
      - Minor
      - No more than two sign-offs run their checks before drc at once.
-     - ``make signoff`` orders the six runs so (not yet run whole); the
-       grade runs of ``grade-f85-21`` ran one at a time beside two drc runs
+     - ``make signoff`` orders the six runs so. Run ``release-3.0`` ran
+       them whole in 3 h 47 min, with at most 39.8 GB of 47 GB in use, when
+       revision 2's grade run stood beside the four Magic runs
    * - R29
      - Revision 2 at the grade needs its own design file.
      - Minor

@@ -102,3 +102,6 @@ grade-f85-21,2026-12-25,3cb18a2,signoff run signoff/rsse_f85.toml --record (rele
 grade-r2-f85-21,2026-12-25,3cb18a2,signoff run signoff/rsse_r2_f85.toml --record (revision 2 of 2.1 at 85 MHz),-0.820,,0.019,,0,427839,37127,"SIGNOFF OPEN: 29 passed, open slack; IR 0.434% at 123.58 mW"
 handoff-3,2026-12-25,3cb18a2,make handoff-base handoff-r2 (release 2.1's databases at both grades),,,,,,,,"every check passed at 75 and 85 MHz on base and revision 2"
 grade-1-signoff,2026-12-25,4e6dee8,signoff run rsse.toml and rsse_eco.toml on the base of attempt grade-1,1.369,,0.024,,,424814,46302,"SIGNOFF FAIL on both: Magic npc.2 3 markers (base) and 4 (flight), fault hold_buffer_excess expects 2.1's count, record differs from 2.1; every other check passed"
+release-3.0-start,2026-12-25,69e4702,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (first start),,,,,,,,"ended by hand in the flow before any sign-off: it passed --release to the grade's configurations, which allow no open item there; replaced by release-3.0"
+release-3.0,2026-12-25,c5afc94,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 3.0; the grade's two runs without --release),0.753,,0.019,,0,,36811,"3 h 47 min, memory peak 39.8 GB; SIGNOFF PASS with the release bars on rsse (32 passed, faults 9 of 9), rsse_eco, rsse_r2, rsse_eco_r2 (31 passed), Magic 167 to 178 min, no error; SIGNOFF OPEN on rsse_f85 and rsse_r2_f85 (30 passed, open slack: -0.816 and -0.820 at ss); DEFs and netlist byte for byte those of release-2.1b; make exits 2 for the clk insertion at ss at both grades"
+split-3.0,2026-12-25,c5afc94,slack split at ss of the six databases and grades of release-3.0 with their sign-off parasitics,-0.820,,,,,,,"register to register +0.899/+0.535/+0.897/+0.551 at 75 MHz (base/flight/r2/flight r2), -0.670/-0.672 at 85 MHz; ports scan_in +0.753/+0.319/+0.749/+0.312 at 75 MHz, -0.816/-0.820 at 85 MHz"

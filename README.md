@@ -16,18 +16,20 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 2.1 stands at commit `02cc6b6` and is signed off at 75 MHz by the
-sign-off command, with the `clk` insertion target of the project's own
-missed. Release 3.0, which adds the 85 MHz grade of the commercial stepping,
-is in preparation: the grade's configurations are in place and have been run,
-and the grade is **not met**. No release run of 3.0 has been made.
+Release 3.0 stands at commit `c5afc94` (run `release-3.0`, record
+`runs/release-3.0.rst`). It keeps release 2.1's four databases, which the
+flow rebuilds byte for byte, and adds the 85 MHz grade of the commercial
+stepping. At 75 MHz all four databases are signed off by the sign-off
+command with the release bars, with the `clk` insertion target of the
+project's own missed. At 85 MHz the grade is **not met**: both commercial
+databases give SIGNOFF OPEN, with setup at ss as the only open item.
 
 | Database | 75 MHz | 85 MHz |
 |---|---|---|
-| Revision 1, commercial | `SIGNOFF PASS rsse` with the release bars (`release-2.1b`) | `SIGNOFF OPEN rsse_f85`, open: setup at ss, -0.816 ns (`grade-f85-21`) |
-| Revision 1, flight | `SIGNOFF PASS rsse_eco` with the release bars (`release-2.1b`) | not sold |
-| Revision 2, commercial | `SIGNOFF PASS rsse_r2` with the release bars (`release-2.1b`) | `SIGNOFF OPEN rsse_r2_f85`, open: setup at ss, -0.820 ns (`grade-r2-f85-21`) |
-| Revision 2, flight | `SIGNOFF PASS rsse_eco_r2` with the release bars (`release-2.1b`) | not sold |
+| Revision 1, commercial | `SIGNOFF PASS rsse` with the release bars (`release-3.0`) | `SIGNOFF OPEN rsse_f85`, open: setup at ss, -0.816 ns (`release-3.0`) |
+| Revision 1, flight | `SIGNOFF PASS rsse_eco` with the release bars (`release-3.0`) | not sold |
+| Revision 2, commercial | `SIGNOFF PASS rsse_r2` with the release bars (`release-3.0`) | `SIGNOFF OPEN rsse_r2_f85`, open: setup at ss, -0.820 ns (`release-3.0`) |
+| Revision 2, flight | `SIGNOFF PASS rsse_eco_r2` with the release bars (`release-3.0`) | not sold |
 
 At 85 MHz every check of the sign-off command passes on both commercial
 databases except setup at ss: 195 endpoints in the trellis and at the scan
@@ -47,28 +49,36 @@ figures.
 
 | Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
 |---|---|---|---|---|
-| Sign-off command with the release bars (`release-2.1b`) | `SIGNOFF PASS rsse`, 32 passed | `SIGNOFF PASS rsse_eco`, 31 passed | `SIGNOFF PASS rsse_r2`, 31 passed | `SIGNOFF PASS rsse_eco_r2`, 31 passed |
-| Sign-off command at 85 MHz (`grade-f85-21`, `grade-r2-f85-21`) | `SIGNOFF OPEN rsse_f85`, 29 passed | | `SIGNOFF OPEN rsse_r2_f85`, 29 passed | |
+| Sign-off command with the release bars (`release-3.0`) | `SIGNOFF PASS rsse`, 32 passed | `SIGNOFF PASS rsse_eco`, 31 passed | `SIGNOFF PASS rsse_r2`, 31 passed | `SIGNOFF PASS rsse_eco_r2`, 31 passed |
+| Sign-off command at 85 MHz (`release-3.0`) | `SIGNOFF OPEN rsse_f85`, 30 passed | | `SIGNOFF OPEN rsse_r2_f85`, 30 passed | |
 | drc: KLayout deck, density deck | no marker in either | no marker | no marker | no marker |
-| drc: Magic's full rules | no marker, 166 min | no marker, 174 min | no marker, 168 min | no marker, 177 min |
+| drc: Magic's full rules (`release-3.0`) | no error, 172 min | no error, 167 min | no error, 178 min | no error, 177 min |
 | Faults planted by sign-off in the project's own checks | all 9 caught | none listed | none listed | none listed |
 | Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins, outline, met4, via3, met5 | the same |
 | Reset check, scan check against the scan description | pass | pass | pass | pass |
 | Outline, utilization, hold buffers | met | met | met | met |
 | ECO forecast | 87 cells of 900 | | | |
-| Hand-off views, read back and compared with sign-off | pass at 75 and 85 MHz (`handoff-3`) | pass | pass at 75 and 85 MHz (`handoff-3`) | pass |
+| Hand-off views, read back and compared with sign-off (`release-3.0`) | pass at 75 and 85 MHz | pass | pass at 75 and 85 MHz | pass |
 | `clk` insertion at ss, bound 3.333 ns (2.941 ns at 85 MHz) | **missed**: 3.885 to 4.177 ns | **missed**: 3.885 to 4.181 ns | **missed**: 3.896 to 4.191 ns | **missed**: 3.891 to 4.201 ns |
 
 The databases are those of release 2.1: the flow, back at 2.1's settings,
-rebuilds them byte for byte (run `rebuild-3.0-base`). All four pass the
-sign-off command with the release bars at 75 MHz. The project counts a
+rebuilds them byte for byte (runs `rebuild-3.0-base` and `release-3.0`). All
+four pass the sign-off command with the release bars at 75 MHz. The project counts a
 database signed off only when, in addition, every target of its own is met,
 and the `clk` insertion at ss is not, after four attempts
 (`runs/clock-tree-study.rst`). It stands in `signoff/pending`, and the block
 is therefore **not signed off**. `make signoff` exits with an error for that
-target alone.
+target alone, at both grades.
 
-Release 2.1 answers four findings on release 2.0 (review rows F7 to F10 in
+Release 3.0 adds the grade's configurations, constraints, targets and
+hand-off views to 2.1 (review rows R21 to R30). It changes no RTL, test or
+database. `make signoff` now runs six sign-offs in one
+overlapped order, and in `release-3.0` it took 3 h 47 min with at most
+39.8 GB of memory in use.
+
+
+
+Release 2.1 (commit `02cc6b6`, run `release-2.1b`) answers four findings on release 2.0 (review rows F7 to F10 in
 `doc/design_review.rst`):
 
 - A stream stop is now specified pair by pair, with the least restart
@@ -127,14 +137,15 @@ the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Figures at 75 MHz come from the whole sign-offs and the project's checks of
-run `release-2.1b` (clean clone of the release commit `02cc6b6`,
-`runs/release-2.1.rst`), whose databases are byte for byte those of
-`rebuild-2.1` and `rebuild-3.0-base`, unless the source column says otherwise.
-Figures at 85 MHz come from runs `grade-f85-21` and `grade-r2-f85-21`
-(`runs/grade-signoff.rst`), the grade's limits (`signoff/rsse_f85.limits.toml`)
-and the project's targets with the grade's SDC; the runs
-`release-2.1` and `v21-*` gave the same slack figures. Runs are listed in
+Figures at 75 MHz and 85 MHz come from the whole sign-offs and the
+project's checks of run `release-3.0` (clean clone of the release commit
+`c5afc94`, `runs/release-3.0.rst`), unless the source column says otherwise.
+Its databases are byte for byte those of `release-2.1b` (commit `02cc6b6`,
+`runs/release-2.1.rst`), `rebuild-2.1` and `rebuild-3.0-base`, and its slack
+figures equal theirs and those of `grade-f85-21` and `grade-r2-f85-21`
+(`runs/grade-signoff.rst`). The grade is judged by its own limits
+(`signoff/rsse_f85.limits.toml`) and the project's targets with the grade's
+SDC. Runs are listed in
 `runs/runs.csv`, with a record of each that decided something.
 
 | Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Rev. 1 commercial, 85 MHz | Rev. 2 commercial, 85 MHz | Source |
@@ -237,8 +248,9 @@ stop fix, commit `b5836f5`, whose failing bench run is its reason
   flight ECO and worst slew are no worse than 2.1's.
 - At 85 MHz the `clk` insertion bound (2.941 ns) is missed on both commercial
   databases, and on revision 2 the skew bound (0.294 ns) by 1 ps.
-- Release 3.0 has not been made: the new order of `make signoff`, with six
-  sign-offs, has not run, and neither has a release run.
+- At 85 MHz the grade's configurations run without the release bars, since
+  a release run allows no open item. They list no fault, so the release bars
+  would add only that rule (`runs/release-3.0.rst`).
 - The `clk` tree's insertion delay at ss misses the project's bound of
   3.333 ns on all four databases (3.885 to 4.201 ns after the rebuild with
   the stop fix, run `rebuild-2.1`), after four attempts on the release-1.1
@@ -273,10 +285,11 @@ stop fix, commit `b5836f5`, whose failing bench run is its reason
   readers, not by an outside STIL tool.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
-- A whole sign-off takes about three hours with Magic (166 to 177 minutes
-  of it in `release-2.1b`, under `patience = 5`), so `make signoff` takes
-  nearly four hours. It starts revision 2's pair once revision 1's pair has
-  only drc left; its memory peaked at 37.3 GB of the machine's 47 GB in
-  `release-2.1b` and at 43.5 GB in `release-2.1` (`runs/release-2.1.rst`).
+- A whole sign-off takes about three hours with Magic (167 to 178 minutes
+  of it in `release-3.0`, under `patience = 5`), so `make signoff` takes
+  nearly four hours (3 h 47 min in `release-3.0`). It starts revision 2's
+  pair once revision 1's pair has only drc left, and the grade's two runs
+  one at a time beside the four Magic runs; its memory peaked at 39.8 GB of
+  the machine's 47 GB in `release-3.0` (`runs/release-3.0.rst`).
 - SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run (`doc/integration.rst`).
