@@ -57,12 +57,8 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func", "shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
+# Every port in scan shift, the scan ports included. In the functional mode the scan enable is 0, so no scan flop
+# selects its scan input and no scan output is read: the scan ports have no functional budget.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -20,7 +20,7 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 6.8
 max_slew_ns = 1.5
 max_delay_ns = 11.764
 
-# 11.764 ns is 85.006 MHz (11.765 ns would be 84.998 MHz)
+# 11.764 ns is 85.005 MHz (11.765 ns would be 84.998 MHz)
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
@@ -62,12 +62,8 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func", "shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
+# Every port in scan shift, the scan ports included. In the functional mode the scan enable is 0, so no scan flop
+# selects its scan input and no scan output is read: the scan ports have no functional budget.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
