@@ -74,6 +74,11 @@ set_input_delay {*}$hclk_outside -max 10.0 [get_ports {scan_in[0]}]
 set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[0]}]
 set_output_delay {*}$hclk_outside -max 10.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[0]}]
+if {$mode eq "func"} {
+    # Scan ports carry nothing in the functional mode. With scan_en at 0 no scan flop selects its scan input, and scan_out is not sampled, so their setup is false here. The cells' setup check on SCD ignores the enable, which is why the timer still charges these paths. Hold stays timed.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # Symbol clock reset
 if {$mode eq "func"} {

@@ -299,7 +299,10 @@ registers, so the chip's clock tree must deliver ``clk`` to the block with the
 same insertion delay as to the prefilter and the decoder, within the skew that
 the chip's own timing allows. The budgets are 5.3 ns of input delay on
 ``sym_*``, 6.0 ns of output delay on ``llr_*`` and 10 ns each way on the AHB
-port and on the scan ports, the same in ns at both grades. The delays of the
+port, the same in ns at both grades. The scan ports have 10 ns each way in
+scan shift only. In functional mode their setup is not timed and their hold
+is, so the chip must not sample ``scan_out`` there, and may let ``scan_in``
+toggle. The delays of the
 prefilter and the decoder do not shrink with the block's clock, so at 85 MHz
 the block's own share of each ``sym_*`` and ``llr_*`` path is 1.569 ns
 shorter.

@@ -118,6 +118,10 @@ In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In scan
 shift both are 1 and the tester drives ``clk`` and ``hclk`` at 25 MHz, at
 either grade.
 
+In functional mode ``scan_out`` carries no defined value, and ``scan_in`` is
+not read: with ``scan_en`` at 0 no flop selects its scan input. The scan ports
+have a timing budget in scan shift only.
+
 Symbol stream
 -------------
 
