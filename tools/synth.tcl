@@ -37,7 +37,9 @@ set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp
 puts "Keeping [llength $gates] clock gates"
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# Build for area beside the clock. The base is built at the 85 MHz grade's period, and the die bound leaves
+# room for about 2.5% more cells than the 75 MHz build had; the balanced build of one attempt came out 4% over.
+synthesize -effort $::env(SYNTH_EFFORT) -goal area -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
