@@ -9,15 +9,15 @@ SRAM_VIEW := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(BUILD)/views/$(SRAM).lef
 NETLIST := $(BUILD)/synth/$(TOP).v
 SDC := constraints/func.sdc constraints/shift.sdc constraints/func_f85.sdc constraints/shift_f85.sdc constraints/rsse.sdc
-# The base is synthesized for 75 MHz, as at release 2.1 (flow/settings.tcl says why)
-SYNTH_SDC := constraints/func.sdc
+# The base is synthesized for the 85 MHz grade, the tighter of its two
+SYNTH_SDC := constraints/func_f85.sdc
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(SDC) $(wildcard tools/hooks/*.tcl)
 EARLY_DEF ?= $(BUILD)/5_scan_stitch.def
 EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep xcheck scan-check targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
+.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep xcheck scan-check scan-reach targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
 	check-reset check-scan check-floorplan-built check-targets-outline check-targets-clocks check-targets-hold_buffers \
 	check-targets-eco_forecast check-handoff-base
 .DELETE_ON_ERROR:
@@ -417,6 +417,11 @@ xcheck: $(NETLIST) $(BUILD)/7_place_detail.odb
 scan-check: $(BUILD)/5_scan_stitch.odb
 	$(call scan_check_run,$(BUILD)/5_scan_stitch.v,$(BUILD)/checks/scan)
 
+# Each scan input of the routed netlist reaches one scan flop's SCD pin and nothing else, which is half of the
+# reason why the functional mode times no setup from the scan inputs (constraints/rsse.sdc)
+scan-reach: $(BUILD)/final.odb
+	python3 scripts/scan_reach.py $(BUILD)/final.v
+
 # Targets that sign-off does not measure, on the placed layout
 targets: $(BUILD)/7_place_detail.odb
 	$(call targets_run,$(BUILD)/7_place_detail.def,outline eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/5_scan_stitch.def)
@@ -441,6 +446,7 @@ check-reset:
 	$(call xcheck_run,--rtl,$(BUILD)/checks/xcheck_rtl)
 check-scan:
 	$(call scan_check_run,$(BUILD)/final.v,$(BUILD)/checks/scan_final,$(HANDOFF)/base/$(TOP)_scan.stil)
+	python3 scripts/scan_reach.py $(BUILD)/final.v
 check-floorplan-built:
 	$(call check_floorplan_run,$(BUILD)/1_floorplan.def,$(EARLY_DEF))
 $(addprefix check-targets-,$(TARGET_PARTS)):
@@ -504,22 +510,26 @@ signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/ima
 	echo "== checks of the base"; \
 	$(call xcheck_run,--netlist $(BUILD)/final.v,$(BUILD)/checks/xcheck_final) || failed=1; \
 	$(call scan_check_run,$(BUILD)/final.v,$(BUILD)/checks/scan_final,$(HANDOFF)/base/$(TOP)_scan.stil) || failed=1; \
+	python3 scripts/scan_reach.py $(BUILD)/final.v || failed=1; \
 	$(call targets_run,$(BUILD)/final.def,outline clocks hold_buffers eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(SIGNOFF_OUT)/parasitics) || failed=1; \
 	echo "== clock targets of the base at the 85 MHz grade"; \
 	$(call targets_run,$(BUILD)/final.def,clocks,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(SIGNOFF_OUT)_f85/parasitics,$(BUILD)/checks/targets_f85,,_f85) || failed=1; \
 	echo "== checks of the flight ECO"; \
 	$(call xcheck_run,--netlist $(BUILD)/eco/final.v,$(BUILD)/checks/xcheck_eco) || failed=1; \
 	$(call scan_check_run,$(BUILD)/eco/final.v,$(BUILD)/checks/scan_eco,$(HANDOFF)/eco/$(TOP)_scan.stil) || failed=1; \
+	python3 scripts/scan_reach.py $(BUILD)/eco/final.v || failed=1; \
 	$(call targets_run,$(BUILD)/eco/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(ECO_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_eco,eco_) || failed=1; \
 	echo "== checks of revision 2, commercial"; \
 	$(call xcheck_run,--netlist $(BUILD)/r2/final.v,$(BUILD)/checks/xcheck_r2) || failed=1; \
 	$(call scan_check_run,$(BUILD)/r2/final.v,$(BUILD)/checks/scan_r2,$(HANDOFF)/r2/$(TOP)_scan.stil) || failed=1; \
+	python3 scripts/scan_reach.py $(BUILD)/r2/final.v || failed=1; \
 	$(call targets_run,$(BUILD)/r2/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(R2_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_r2) || failed=1; \
 	echo "== clock targets of revision 2, commercial, at the 85 MHz grade"; \
 	$(call targets_run,$(BUILD)/r2/final.def,clocks,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(R2_SIGNOFF_OUT)_f85/parasitics,$(BUILD)/checks/targets_r2_f85,,_f85) || failed=1; \
 	echo "== checks of revision 2, flight"; \
 	$(call xcheck_run,--netlist $(BUILD)/eco_r2/final.v,$(BUILD)/checks/xcheck_eco_r2) || failed=1; \
 	$(call scan_check_run,$(BUILD)/eco_r2/final.v,$(BUILD)/checks/scan_eco_r2,$(HANDOFF)/eco_r2/$(TOP)_scan.stil) || failed=1; \
+	python3 scripts/scan_reach.py $(BUILD)/eco_r2/final.v || failed=1; \
 	$(call targets_run,$(BUILD)/eco_r2/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(ECO_R2_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_eco_r2,eco_) || failed=1; \
 	echo "== hand-off views"; \
 	$(signoff_handoff) || failed=1; \

@@ -175,7 +175,7 @@ foreach iterm [$ctrl_select getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(inv|clkinv)_} [master_name $inst]]} { set ctrl_select_n [pin_net $inst Y] }
 }
-if {$ctrl_select_n eq ""} { puts "Nets: no inverter on the CTRL select [$ctrl_select getName], so a mux2 forms the read term" }
+if {$ctrl_select_n eq ""} { puts "Nets: no inverter on the CTRL select [$ctrl_select getName], so a spare inverter makes one" }
 
 # ID read select: the term that alone sets the hrdata bits where ID holds a one (16 and 17)
 set id_read ""
@@ -477,11 +477,14 @@ if {$ctrl_select_n ne ""} {
     connect $read_term B $read_n
     set read_output Y
 } else {
-    set read_term [take_spare $revision2_muxes [center $flop] $revision2_gate_cap]
-    connect $read_term S $read_n
-    connect $read_term A0 $ctrl_select
-    connect $read_term A1 [tie_net $read_term LO]
-    set read_output X
+    # Make the CTRL select's inverse with a spare inverter. A mux2 read term would need a fourth mux2 beside
+    # the hrdata flops, and the register bank's two clusters hold four, one of them over 150 um away.
+    set select_inverter [take_spare $revision2_inverters [center $flop] $revision2_gate_cap]
+    connect $select_inverter A $ctrl_select
+    set read_term [take_spare $revision2_nors [center $flop] $revision2_gate_cap]
+    drive $select_inverter Y $read_term A ctrl_select_n
+    connect $read_term B $read_n
+    set read_output Y
 }
 set term [take_spare $revision2_and_or_inverts [center $flop] $revision2_gate_cap]
 drive $read_term $read_output $term A1 hrdata_ctrl_3
@@ -491,13 +494,23 @@ set inverter [take_spare $revision2_inverters [center $flop] $revision2_gate_cap
 drive $term Y $inverter A hrdata_term_3
 drive $inverter Y $flop D hrdata_d_3
 
-# ID[15:8] reads 2: while ID is read, bit 8 takes the cluster's low tie and bit 9 its high tie
+# ID[15:8] reads 2: while ID is read, bit 8 takes the cluster's low tie and bit 9 its high tie. Where the
+# mux stands more than 80 um from the old D logic, a spare buf_4 beside that logic drives the way, since a
+# single-drive a31oi_1 read 1.067 ns at ss over 128 um on one flight base, against 1.0 ns.
 foreach bit {8 9} level {LO HI} {
     set flop [hrdata_flop $bit]
     set old_d [pin_net $flop D]
     set mux [take_spare $revision2_muxes [center $flop] $revision2_gate_cap]
     connect $mux A1 [tie_net $mux $level]
-    connect $mux A0 $old_d
+    set source_cell [[driver $old_d] getInst]
+    if {[distance [center $mux] [center $source_cell]] > $revision2_weak_reach * $dbu} {
+        set repeater [take_spare $revision2_repeaters [center $source_cell] $revision2_gate_cap]
+        connect $repeater A $old_d
+        drive $repeater X $mux A0 "hrdata_old_$bit"
+        puts "Patch: hrdata\[$bit\] old D logic [$source_cell getName] drives the mux through [$repeater getName]"
+    } else {
+        connect $mux A0 $old_d
+    }
     connect $mux S $id_read
     drive $mux X $flop D "hrdata_d_$bit"
 }

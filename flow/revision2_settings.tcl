@@ -26,6 +26,7 @@ set revision2_inverters {inv_1}
 # An xnor2_1 at 110 um from its register read 1.09 ns at ss, over the flight limit, so an XOR cell drives
 # the D pin from at most 80 um. A mux2, which drives harder, serves as the XOR from up to 150 um.
 set revision2_xor_caps {xnor2_1 80 xor2_1 80 mux2_1 150}
+set revision2_weak_reach 80
 
 set revision2_and_or_inverts {a21oi_1}
 set revision2_repeaters {buf_4}

@@ -197,11 +197,62 @@ proc stitch_free_output {net} {
     }
 }
 
+# Place of a port's pin
+proc port_place {name} {
+    global dbu
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Take the lone flop nearest a pin out of the units. Only flops on the ungated clk net qualify, since a
+# gated branch arrives later than the mean that the port budgets count from, and a tail needs a reset.
+proc take_nearest {units_name pin with_reset} {
+    upvar $units_name units
+    global sync_pattern
+    lassign [port_place $pin] pin_x pin_y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach unit $units {
+        set inst [lindex $unit 0]
+        if {[llength $unit] == 1 && ![string match $sync_pattern [$inst getName]]
+            && [[[$inst findITerm CLK] getNet] getName] eq "clk" && (!$with_reset || [stitch_has_reset $inst])} {
+            lassign [unit_place $unit] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} { error "no flop on the ungated clk net is left for $pin" }
+    set inst [lindex $units $best 0]
+    set units [lreplace $units $best $best]
+    puts [format "Scan: %s takes %s, %.0f um away" $pin [$inst getName] $best_distance]
+    return $inst
+}
+
+# Start and end each clk chain at the flops nearest its own scan_in and scan_out pins, so that the port wires
+# stay short, and order the rest of the chain by location between them
+set units(hclk) [stitch_units $flops(hclk)]
+set units(clk) [stitch_units $flops(clk)]
+set heads {}
+set tails {}
+for {set index $chains(hclk)} {$index < $scan_chains} {incr index} {
+    lappend heads [take_nearest units(clk) "scan_in\[$index\]" 0]
+    lappend tails [take_nearest units(clk) "scan_out\[$index\]" 1]
+}
+
 # Stitch: scan_in to the first SCD, each Q to the next SCD, the last Q to scan_out
 set report [open $reports/scan_chains.txt w]
 set index 0
 foreach clock {hclk clk} {
-    foreach chain [stitch_order [stitch_units $flops($clock)] $chains($clock)] {
+    set order [stitch_order $units($clock) $chains($clock)]
+    if {$clock eq "clk"} {
+        set order [lmap chain $order head $heads tail $tails { concat [list $head] $chain [list $tail] }]
+    }
+    foreach chain $order {
         set head [lindex $chain 0]
         set tail [lindex $chain end]
         set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]

@@ -23,10 +23,13 @@ set corners {
 }
 
 # Cells kept out of synthesis and repair. bufinv is an inverter that the scan check does not trace, and
-# repair put three of them on chains.
+# repair put three of them on chains. and2_0 has an npc tab 0.16 um inside its west edge, so an abutting
+# neighbour whose npc rises above the common band leaves a notch under the 0.27 um npc.2 spacing; and2_1
+# has the same footprint without the tab.
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__bufinv_*
+    sky130_fd_sc_hd__and2_0
 }
 
 # Synthesis. Scan and enable flops are barred, so that every flop has a scan twin for the swap. The extra
@@ -50,10 +53,10 @@ set pdn_met4_pitch 27.2
 set pdn_met5_width 3.2
 set pdn_met5_pitch 54.4
 
-# Constraints of the base. Release 2.1's base is kept, so the flow works to the 75 MHz constraints: the base
-# rebuilt against the 85 MHz grade's did not meet every 75 MHz figure of 2.1 (record of the grade attempts).
-set flow_func_sdc constraints/func.sdc
-set flow_shift_sdc constraints/shift.sdc
+# Constraints of the base. It is built for the 85 MHz grade, whose clk period and crossing bound are the
+# tighter of the commercial stepping's two grades; every other figure is the same at both.
+set flow_func_sdc constraints/func_f85.sdc
+set flow_shift_sdc constraints/shift_f85.sdc
 
 # Constraint checks: inputs bounded by set_max_delay instead of a budget
 set asynchronous_inputs {rst_n}

@@ -52,7 +52,9 @@ module rsse_branch_hypothesis (
         end
     end
 
-    // Load only taken samples, with one clock gate for the entries of each lane, which sit by that lane
+    // Load only taken samples, with one clock gate for the entries that each lane reloads
+    // Entry D(b, lane, p) is the hyp_reload input of this lane and the hyp_next input of lane p. Placement puts
+    // it beside this lane, so grouping by the reloading lane keeps each gate's registers together.
     for (genvar lane = 0; lane < 4; lane++) begin : g_group
         logic group_clk;
         logic [16*22-1:0] group_next;
@@ -66,8 +68,9 @@ module rsse_branch_hypothesis (
         );
 
         for (genvar index = 0; index < 16; index++) begin : g_entry
-            assign group_next[22*index +: 22] = hypothesis_next[22*(4*index+lane) +: 22];
-            assign hypothesis[22*(4*index+lane) +: 22] = group_value[22*index +: 22];
+            localparam int ENTRY = 16 * (index / 4) + 4 * lane + index % 4;
+            assign group_next[22*index +: 22] = hypothesis_next[22*ENTRY +: 22];
+            assign hypothesis[22*ENTRY +: 22] = group_value[22*index +: 22];
         end
 
         always_ff @(posedge group_clk) begin
