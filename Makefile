@@ -474,11 +474,7 @@ check-handoff-base:
 # are built before the sign-offs, since the release fault handoff_missing_view reads the base's views (with
 # SIGNOFF_FLAGS=--release its clean run failed when they were built after).
 SIGNOFF_FLAGS ?=
-# A run with --release allows no open item, while the 85 MHz grade's misses stand in signoff/pending. So
-# the grade's configurations, which hold no release-only fault, run without --release and give SIGNOFF OPEN
-# while their listed misses stand. Drop this filter once the grade passes.
-GRADE_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
-signoff_grade = $(SIGNOFF) run signoff/$(2).toml --out $(1) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) > $(1).log 2>&1
+signoff_grade = $(SIGNOFF) run signoff/$(2).toml --out $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(1).log 2>&1
 signoff_until_drc = for run in $(1); do \
 		while kill -0 $${run%%:*} 2>/dev/null && ! grep -Eq '^[A-Z/]+ +mutants ' $${run\#*:}; do sleep 20; done; \
 	done

@@ -312,6 +312,20 @@ flow_read_sdc constraints/eco_func.sdc
 eco_count slew
 eco_route slew $round 0
 
+# Repair slew once more where the routed wires still read over the limit. On one base a buffer of the first
+# round, put under its margin, drove the next one at 1.07 ns once routed. This round times those nets as routed.
+if {[eco_slew_violations]} {
+    set round [eco_snapshot]
+    global_route -start_incremental
+    flow_free_test_straps
+    flow_hold_spare_flops
+    repair_design -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin
+    flow_release_spare_flops
+    flow_read_sdc constraints/eco_func.sdc
+    eco_count slew_routed
+    eco_route slew_routed $round 0
+}
+
 # Win back the setup that slew buffers on a long lane net can take, by sizing cells alone. Every net keeps
 # its extracted wire, so the repair times the buffers as routed, where new buffers would be timed without
 # wires. In one base a chain of three slew buffers on a 750 um net cost a lane path 0.62 ns at ss.

@@ -161,6 +161,33 @@ place_pins -hor_layers met3 -ver_layers met2
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# Fence the tap set in a band across the west region, between the register bank in its north-west corner,
+# whose tap registers it copies, and the lanes along the channel, which read the copies. Its staged shift
+# otherwise follows its reader into the channel, 1,000 um east of the other staged registers, and the
+# branch behind its clock gate then sets the depth of the whole clk tree. The band is sized for two and a half
+# times the tap set's synthesized area, to leave room for the scan flops and the placement density.
+set tap_cells {}
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_tap_set.* [$inst getName]]} {
+        lappend tap_cells $inst
+        set master [$inst getMaster]
+        set tap_area [expr {$tap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+if {![llength $tap_cells]} { error "no cell of u_tap_set found for its fence" }
+set tap_rows [expr {int(ceil(2.5 * $tap_area / ($west_x1 - $core_x0) / $row_height))}]
+set tap_middle [expr {$core_y0 + $row_height * round((($channel_y1 + $core_y1) / 2 - $core_y0) / $row_height)}]
+set tap_y0 [expr {$tap_middle - $row_height * ($tap_rows / 2)}]
+set tap_y1 [expr {$tap_y0 + $row_height * $tap_rows}]
+set tap_region [odb::dbRegion_create $block tap_set]
+odb::dbBox_create $tap_region [expr {round($core_x0 * $dbu)}] [expr {round($tap_y0 * $dbu)}] \
+    [expr {round($west_x1 * $dbu)}] [expr {round($tap_y1 * $dbu)}]
+set tap_group [odb::dbGroup_create $tap_region tap_set]
+foreach inst $tap_cells { $tap_group addInst $inst }
+puts [format "Fence tap_set: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f um" [llength $tap_cells] $tap_area \
+    $core_x0 $west_x1 $tap_y0 $tap_y1]
+
 flow_check_macros
 flow_save
 set flow_timed 0

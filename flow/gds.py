@@ -42,8 +42,10 @@ lefdef.lef_files = [tech_lef, cell_lef, sram_lef]
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 
-# Leave the placement blockages out: the platform's file puts them on layer 14/0, which the kit does not have
+# Leave the placement blockages and fences out: the platform's file puts them on layer 14/0, which the kit
+# does not have
 lefdef.produce_placement_blockages = False
+lefdef.produce_regions = False
 
 # Put metal fill on the kit's fill datatype, which the platform's map leaves out
 fill_layers = {"met1": 36, "met2": 41, "met3": 34, "met4": 51, "met5": 59}

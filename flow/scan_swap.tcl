@@ -33,7 +33,9 @@ foreach inst [$block getInsts] {
         [$scan findITerm [[$iterm getMTerm] getName]] connect $net
     }
     [$scan findITerm SCE] connect $scan_enable
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
+    if {$group ne "NULL"} { $group addInst $scan }
     $scan rename $name
     incr swapped
 }

@@ -170,7 +170,7 @@ release = true
 name = "hold_buffer_excess"
 build = "python3 tests/faults/damage_def.py build/rsse/final.def add hold_extra sky130_fd_sc_hd__dlygate4sd3_1 4000"
 command = "make check-targets-hold_buffers"
-says = "targets: FAIL: 4022 hold buffers"
+says = "targets: FAIL: 4007 hold buffers"
 needs = ["build/rsse/final.def", "build/rsse/7_place_detail.def"]
 
 [[fault]]
