@@ -56,21 +56,21 @@ macros and their keep-outs leave free:
 
    * - Quantity
      - Value
-   * - Synthesized cell area (36,811 cells)
-     - 343,483 um2
+   * - Synthesized cell area (39,620 cells)
+     - 352,572 um2
    * - Macro halo, gap between macro columns, outer routing margin
      - 30 um, 60 um, 20 um
    * - Free row area (core less macros, halos, gaps and margins)
-     - 763,097 um2
+     - 783,020 um2
    * - Start utilization of the free rows
      - 45.0%
-   * - Core, 434 rows of 4,098 sites
-     - 1,885.08 x 1,180.48 um (2,225,299 um2), aspect 1.60
+   * - Core, 435 rows of 4,109 sites
+     - 1,890.14 x 1,183.20 um (2,236,414 um2), aspect 1.60
    * - Die (core plus a ring of about 10 um for pins and strap ends)
-     - 1,905.32 x 1,202.24 um
+     - 1,910.38 x 1,204.96 um (2,301,931 um2, under the 2,310,000 um2 bound)
 
 The flow computes these figures from the netlist on every run, so they follow
-the RTL. Those above are from run ``release-2.0``
+the RTL. Those above are from run ``base-3.1``
 (``build/rsse/1_floorplan.log``). Each macro row's top edge lies 0.8 um above
 a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly.
 Between each row's outer edge and the core edge a 20 um margin stays under a
@@ -99,17 +99,31 @@ Pins
 
 Signals route on met1 to met4 only. met5 carries power.
 
+Cell placement rules
+~~~~~~~~~~~~~~~~~~~~
+
+Two cells of the library break Magic's npc.2 rule (nitride poly cut spacing
+of 0.27 um) when they abut some neighbours, because their npc shapes leave a
+notch at the common edge. Every pair of the cells that the block uses,
+abutted in each flip in a scratch session, showed it only beside ``and2_0`` and
+``conb_1`` (run record of the release 3.1 base). ``and2_0`` is
+kept out of synthesis and repair (``and2_1`` has the same footprint), and each
+``conb_1`` gets one site of padding on each side in every legalization, the
+flight ECO's included. The base of attempt ``grade-1`` had three such markers,
+each at an ``and2_0``, and its flight database a fourth.
+
 Clocking
 --------
 
 ``clk`` and ``hclk`` (20 ns) are asynchronous, and each has its own tree. The
 commercial base is judged at both of its speed grades, ``clk`` at 13.333 ns
 (75 MHz) and 11.764 ns (85 MHz), and the flight stepping at 75 MHz only.
-Synthesis and every layout stage of the base work to the 75 MHz constraints
-(``flow/settings.tcl`` names the SDC files), because release 2.1's base is
-kept. A base built to the grade's constraints (``constraints/func_f85.sdc``
-and ``shift_f85.sdc``) passed the grade in the trellis but did not meet every
-75 MHz figure of 2.1 (run record of the grade attempts).
+Synthesis and every layout stage of the base work to the 85 MHz grade's
+constraints (``constraints/func_f85.sdc`` and ``shift_f85.sdc``, named in
+``flow/settings.tcl``), the tighter of the two, and sign-off judges the base
+at both grades. Synthesis builds for area beside the clock, so that the
+outline's 45% rule stays inside the die bound (run record of the release 3.1
+base).
 
 The ``clk`` tree reaches every flop of the datapath and both clock pins of all
 six macros. Port 1 of each macro is idle (``csb1`` high), but its
@@ -120,6 +134,18 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
 wrapper, with their test enable on ``scan_en``. They gate the tap registers by
 byte lane, the staged tap copy, the branch hypothesis register and the trellis
 registers, which hold during a gap in the stream.
+
+Each of the four hypothesis gates drives 352 registers, and the tree builder
+must reach all of them from the gate before it can balance the other
+branches, so their spread sets the depth of the tree. The hypothesis entries
+D(b, a, p) are grouped by a, the lane that reloads them. Placement puts each
+entry beside that lane, so the registers of one gate lie within about
+450 x 380 um. Grouped by p, as before release 3.1, each gate's registers
+spread over 1,020 x 640 um. The tap set's 213 cells are fenced in a band across
+the west region below the register bank (``flow/floorplan.tcl``), because its
+staged shift otherwise follows its reader 1,000 um into the channel, and the
+staged copy's gate then drives a branch across the die. The tree of run
+``base-3.1`` is 11 levels deep.
 
 The ``clk`` pin enters at x = 277 um on the north edge, the east end of the
 pin region and the last point of the edge with rows under it, so the tree's
@@ -207,9 +233,10 @@ chains that never mix the two domains. The split follows the flop counts:
 chain 0 holds the ``hclk`` domain (322 flops, 4 of them spares) and chains 1
 to 7 the ``clk`` domain (607 flops each, 62 spares among them). Flops are
 swapped to their scan twins after the floorplan and stitched by location after
-a first global placement. Each
-chain runs out along one half of its band and back along the other, so both
-ends sit at the west, near the scan pins. No chain ends on a synchronizer's
+a first global placement. Each ``clk`` chain starts and ends at the
+ungated flops nearest its own ``scan_in`` and ``scan_out`` pins (18 to 64 um
+away in run ``base-3.1``), and the rest of the chain runs by location between
+them. No chain ends on a synchronizer's
 first stage. ``scan_en`` reaches its loads through a buffer tree.
 
 Spare cells
@@ -382,11 +409,14 @@ signed off with ``signoff/rsse_eco.toml``, whose own limits in
 ``signoff/rsse_eco.limits.toml`` bind the 60 ps ahead of the locked 40 ps.
 
 The stage times both modes at both corners on wires that it extracts with the
-kit's rules, max RC at ss and min RC at ff, and works in two or three rounds:
+kit's rules, max RC at ss and min RC at ff, and works in up to four rounds:
 
 1. Slew and load are repaired against 1.0 ns, with a 12% margin. With 5%, a
    new buffer's input that the repair had put at 0.95 ns read 1.03 ns once
-   routed, extracted and filled (run ``eco-1``).
+   routed, extracted and filled (run ``eco-1``). Where a pin still reads
+   over 1.0 ns once the round is routed, the repair runs once more on the
+   routed wires. On the release 3.1 base a buffer of the first round drove
+   the next one at 1.07 ns (run ``base-3.1-b``).
 2. Where setup at ss ends under 50 ps after the first round, cells are sized
    on the routed and extracted wires (``repair_timing -sequence size``). The
    slew repair times a new buffer's net without its wire, so a chain of slew

@@ -105,3 +105,8 @@ grade-1-signoff,2026-12-25,4e6dee8,signoff run rsse.toml and rsse_eco.toml on th
 release-3.0-start,2026-12-25,69e4702,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (first start),,,,,,,,"ended by hand in the flow before any sign-off: it passed --release to the grade's configurations, which allow no open item there; replaced by release-3.0"
 release-3.0,2026-12-25,c5afc94,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 3.0; the grade's two runs without --release),0.753,,0.019,,0,,36811,"3 h 47 min, memory peak 39.8 GB; SIGNOFF PASS with the release bars on rsse (32 passed, faults 9 of 9), rsse_eco, rsse_r2, rsse_eco_r2 (31 passed), Magic 167 to 178 min, no error; SIGNOFF OPEN on rsse_f85 and rsse_r2_f85 (30 passed, open slack: -0.816 and -0.820 at ss); DEFs and netlist byte for byte those of release-2.1b; make exits 2 for the clk insertion at ss at both grades"
 split-3.0,2026-12-25,c5afc94,slack split at ss of the six databases and grades of release-3.0 with their sign-off parasitics,-0.820,,,,,,,"register to register +0.899/+0.535/+0.897/+0.551 at 75 MHz (base/flight/r2/flight r2), -0.670/-0.672 at 85 MHz; ports scan_in +0.753/+0.319/+0.749/+0.312 at 75 MHz, -0.816/-0.820 at 85 MHz"
+base-3.1-a,2026-12-25,9db4dea,make gds eco THREADS=8 (tree of 9db4dea with the balanced synthesis of acf4cb3: hypothesis gates regrouped by reloading lane; and2_0 kept out),0.349,,0.054,0,,357311,40547,"85 MHz setup at ss by sign-off's slack (+1.918 at 75 MHz); die 2,317,127 um2 over the 2,310,000 bound; clk tree 12 levels, builder's estimate 3.434 to 3.609 ns; flight ECO 165 of 1,389; revision 2 stopped: no CTRL word select"
+base-3.1-b,2026-12-25,9db4dea,make gds eco THREADS=8 (synthesis for area beside the clock),,,,0,,352572,39620,"die 2,301,931 um2; clk tree 13 levels, estimate 3.554 to 3.784 ns, the staged tap copy's branch 12 stages (staged_shift at x = 1,211 to 1,217 um); flight ECO stopped with 4 pins over 1.0 ns"
+base-3.1-c,2026-12-25,9db4dea,make gds THREADS=8 (tap set fenced in the whole west region),,,,,,352572,39620,"global placement stopped, GPL-0301: a fence with cells is closed to all others, 103.7% outside"
+base-3.1-d,2026-12-25,9db4dea,make gds THREADS=8 (tap set fenced in a band of 15 rows),,,,,,352572,39620,"the scan swap dropped the fenced flops from the fence; clk tree 12 levels, estimate 4.147 to 4.392 ns; GDS stopped on the fence shape on layer 14/0"
+base-3.1,2026-12-25,d252a21,make gds eco r2 eco-r2 THREADS=8 and readings with sign-off's slack electrical clocks at both grades,0.235,,0.048,0,,352572,39620,"adopted; 85 MHz +0.235 ns, 75 MHz +1.804 ns at ss; hold at ff +0.048 (60 ps: +0.028, exchange +0.217); clk insertion 3.621 to 3.865 ns at ss, skew 0.243; 11 levels; flight ECO 117 of 1,369; ECO forecast 60; hold buffers 7; no npc notch (scratch reading); scan_reach 8 of 8; scan_en to hclk -5.631/-7.200 ns"
