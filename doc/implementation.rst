@@ -162,8 +162,9 @@ against 3.245 to 3.503 ns from here, so the pin stays (fourth attempt of the
 clock tree study). The base with spare cells gave 3.641 to 3.887 ns from the
 same pin (run ``release-2.0``), and the base rebuilt with the stop fix 3.885
 to 4.177 ns (run ``rebuild-2.1``), since its ``clk`` tree came out deeper
-after the placement and repair that follow the spares, and the bound of
-3.333 ns stays missed (run record Spare cells in the base, section Clock insertion).
+after the placement and repair that follow the spares. The base of release
+3.1, with its gated registers kept together, gives 3.621 to 3.865 ns with
+0.243 ns of skew (run ``base-3.1``), and the bound of 3.333 ns stays missed.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +232,7 @@ Scan
 Every flop except the two of the reset synchronizer is a scan flop, in eight
 chains that never mix the two domains. The split follows the flop counts:
 chain 0 holds the ``hclk`` domain (322 flops, 4 of them spares) and chains 1
-to 7 the ``clk`` domain (607 flops each, 62 spares among them). Flops are
+to 7 the ``clk`` domain (606 or 607 flops each, 60 spares among them). Flops are
 swapped to their scan twins after the floorplan and stitched by location after
 a first global placement. Each ``clk`` chain starts and ends at the
 ungated flops nearest its own ``scan_in`` and ``scan_out`` pins (18 to 64 um
@@ -345,15 +346,15 @@ before it saves if a spare is not locked or a spare flop is still
    * - Figure
      - Value
    * - Clusters
-     - 33
+     - 32
    * - Spare cells
-     - 598 (66 flops, 35 XOR and 35 XNOR, 66 diodes, 33 ties)
+     - 580 (64 flops, 34 XOR and 34 XNOR, 64 diodes, 32 ties)
    * - Spare cell area
-     - 5,031 um2
-   * - Share of the routed base's standard cells (43,033)
-     - 1.39% by count, 1.2% by area
+     - 4,880 um2
+   * - Share of the routed base's standard cells (45,661)
+     - 1.27% by count, 1.2% by area
    * - Utilization of the free rows, routed base
-     - 56.1% with the spares, 55.4% without
+     - 54.3% with the spares, 53.7% without
 
 Timing budgets
 --------------
@@ -460,7 +461,7 @@ and moved counts twice, as in sign-off's frozen figures. The spare cells are
 not counted either, because they serve no function until a metal-only change
 uses them, and the ECO may not use them: it stops if a spare is added,
 removed, resized or moved, and it holds the spare flops out of its repairs by
-name. The base with spares, rebuilt with the stop fix, holds 43,033 standard
-cells, which gives a budget of 1,290. The stage prints the count as ``base_cells`` in ``eco.rpt``, and the
+name. The base of release 3.1 holds 45,661 standard cells, which gives a
+budget of 1,369. The stage prints the count as ``base_cells`` in ``eco.rpt``, and the
 goal in ``signoff/rsse_eco.toml`` must be set from it again whenever the base
 changes.

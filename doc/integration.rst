@@ -70,11 +70,12 @@ revision that the chip is built for.
      - ``build/rsse/handoff/eco/``; ``signoff/rsse_eco.toml`` (level
        ``rsse_eco``)
 
-The flight database differs from the base only by 92 added cells, 81
-resized cells and 12 moved cells, 185 changes against a budget of 1,290
-(``build/rsse/eco/reports/eco.rpt``, run ``rebuild-2.1``). Ports, pins,
+The flight database differs from the base only by 66 added cells, 48
+resized cells and 3 moved cells, 117 changes against a budget of 1,369
+(``build/rsse/eco/reports/eco.rpt``, run ``base-3.1``). Ports, pins,
 outline, clock tree and logic are the same, which sign-off's frozen check
-confirms with 0 changes in each (run ``v21-rsse-eco``). The pin positions and
+confirms with 0 changes in each (run ``base-3.1``, record run of
+``rsse_eco``). The pin positions and
 the abstract are therefore the same for both, and a chip floorplan made with
 one fits the other.
 
@@ -316,7 +317,7 @@ any of the four routed netlists (run ``release-2.0``).
 
 In scan shift, hold ``scan_mode`` and ``scan_en`` at 1 and drive both clocks
 at 25 MHz, at either grade. Chain 0 shifts on ``hclk`` and chains 1 to 7 on
-``clk``. Chain 0 holds 322 flops and the others 607 each, spare flops
+``clk``. Chain 0 holds 322 flops and the others 606 or 607 each, spare flops
 included, in all four databases. In run ``release-2.0`` the project's scan
 check shifted a pattern through every chain of the four routed netlists, with
 the resets released and asserted, and found each chain in the order of its

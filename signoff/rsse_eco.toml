@@ -27,15 +27,15 @@ sdc = ["constraints/eco_shift.sdc"]
 start = "build/rsse/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
-# The ECO may add, resize or move 3% of the base's standard cells. The base with spare cells holds 43,033
+# The ECO may add, resize or move 3% of the base's standard cells. The base of release 3.1 holds 45,661
 # standard cells in build/rsse/final.def, counted as flow/eco.tcl counts them (base_cells in its eco.rpt),
-# without fill, tap, decap and antenna diode cells and without the 598 spares, so the bound is 1,290. The
+# without fill, tap, decap and antenna diode cells and without the 580 spares, so the bound is 1,369. The
 # spares serve no function in this revision, so they are no part of the count, and the ECO may not add,
 # remove, resize or move one: it stops if it does. A cell that is resized and moved counts twice.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 1290
+max = 1369
 
 # The layout reads a copy of the memory LEF whose inputs carry an antenna gate area, so that antenna repair
 # protects the nets into them. Size, pins and obstructions are the kit's.
