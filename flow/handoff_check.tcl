@@ -395,6 +395,8 @@ foreach {mode sdc} $modes {
                     dict set readings $mode $corner $from latency [lindex $line 1] [lrange $line 2 3]
                 } elseif {[lindex $line 0] in {reference signoff_reference}} {
                     dict set readings $mode $corner $from [lindex $line 0] [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
+                } elseif {[lindex $line 0] eq "untimed"} {
+                    dict set readings $mode $corner $from untimed [lindex $line 1] [lindex $line 2] 1
                 } elseif {[lindex $line 0] eq "memory"} {
                     dict set readings $mode $corner $from memory [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
                 } else {
@@ -444,6 +446,12 @@ foreach {mode sdc} $modes {
             set file $readback/${mode}_${corner}_$from.sdc
             lappend constraints [regsub -all {\-reference_pin \[get_pins \{[^{}]*\}\]} [slurp $file] {-reference_pin REGISTER}]
         }
+        set untimed_pairs {}
+        foreach from {handoff project} {
+            lappend untimed_pairs [expr {[dict exists $reading $from untimed] ? [dict get $reading $from untimed] : {}}]
+        }
+        check ${mode}_$corner [expr {[lindex $untimed_pairs 0] eq [lindex $untimed_pairs 1]}] \
+            "the same interfaces untimed as with the project's constraints ([join [dict keys [lindex $untimed_pairs 0]]])"
         check ${mode}_$corner [expr {[dict get $reading handoff latency] eq [dict get $reading project latency]}] \
             "clock latency as with the project's constraints"
         # How far apart the references of the two readings lie: for each clock, the largest difference of
@@ -504,10 +512,21 @@ foreach {mode sdc} $modes {
         set misses {}
         set project_misses {}
         set hidden {}
+        set untimed 0
         foreach {interface side ports} $interfaces {
             foreach delay {max min} {
                 set role [dict get $roles $side $delay]
                 set theirs [signoff_worst $facts $delay $role $side $ports]
+                # An interface that the constraints leave untimed in this mode must be so in all three
+                if {[dict exists $reading handoff untimed $interface $delay] && [dict exists $reading project untimed $interface $delay]} {
+                    if {[llength $theirs]} {
+                        lappend misses "$interface $delay untimed here but timed by sign-off"
+                    } else {
+                        incr untimed
+                        puts [format "  %-6s %-6s %-9s %-5s %9s" $mode $corner $interface $delay untimed]
+                    }
+                    continue
+                }
                 if {![llength $theirs] || ![dict exists $reading handoff slack $interface $delay]
                     || ![dict exists $reading project slack $interface $delay]} {
                     lappend misses "$interface $delay missing"
@@ -532,7 +551,7 @@ foreach {mode sdc} $modes {
                           [memory_mark $reading $interface $delay]]
             }
         }
-        set paths [expr {[llength $interfaces] / 3 * 2}]
+        set paths [expr {[llength $interfaces] / 3 * 2 - $untimed}]
         check signoff_${mode}_$corner [expr {![llength $misses]}] \
             [format "%d of %d interface paths from the hand-off SDC within %.4f ns of sign-off's %s" \
                  [expr {$paths - [llength $misses]}] $paths [dict get $allowed handoff] [join $misses {; }]]

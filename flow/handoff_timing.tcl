@@ -51,9 +51,17 @@ set interfaces {
     scan_in  -from {scan_in[*] scan_en scan_mode}
     scan_out -to   {scan_out[*]}
 }
+# The scan ports' setup is false in the functional mode, so there they must have no max path at all
+set untimed {func {scan_in max scan_out max}}
 foreach {interface side ports} $interfaces {
     foreach delay {max min} {
         set paths [find_timing_paths $side [get_ports $ports] -path_delay $delay -sort_by_slack]
+        if {[dict exists $untimed $mode] && [list $interface $delay] in [lmap {name kind} [dict get $untimed $mode] {list $name $kind}]} {
+            if {[llength $paths]} { error "$interface has a $delay path in the $mode mode, whose constraints make it false" }
+            puts $out [list untimed $interface $delay]
+            puts [format "%-8s %s untimed in the %s mode" $interface $delay $mode]
+            continue
+        }
         if {![llength $paths]} { error "$interface has no $delay path" }
         set path [lindex $paths 0]
         set slack [get_property $path slack]

@@ -28,6 +28,8 @@ puts "ports: $design with $sdc and $spef at ss"
 # the paths of all groups by slack.
 proc worst {delay args} {
     set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    # The scan ports' setup is false in the functional mode
+    if {![llength $paths] && $delay eq "max" && [regexp {scan_} $args] && [string match *func* $::sdc]} { return "untimed" }
     if {![llength $paths]} { error "no timed path for $args" }
     return [format "%+.3f" [get_property [lindex $paths 0] slack]]
 }
