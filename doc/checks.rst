@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-Sign-off judges timing, layout, the testbench and equivalence. Four short
+Sign-off judges timing, layout, the testbench and equivalence. Five short
 checks of the project's own cover what it does not: outputs that stay unknown
-after reset, the scan chains in shift, the targets of the specification that
-sign-off does not measure, and the mutants of the RTL that no port shows. Each
+after reset, the scan chains in shift, the reach of the scan inputs, the
+targets of the specification that sign-off does not measure, and the mutants
+of the RTL that no port shows. Each
 prints its progress, ends with a verdict line and exits non-zero on a miss or
 when it cannot run. The make include in ``tools/`` gives the simulator's
 command to the three simulations through ``SIMULATE``, a command template in
@@ -88,6 +89,36 @@ Run it as follows::
     scripts/scan_check.py --netlist build/rsse/5_scan_stitch.v --out build/checks/scan
     scripts/scan_check.py --netlist build/rsse/final.v --out build/checks/scan_final \
         --chains build/rsse/handoff/base/rsse_scan.stil
+
+Scan input reach
+----------------
+
+``scripts/scan_reach.py`` traces each ``scan_in`` port of a routed netlist
+forward through every combinational cell, and stops at registers, clock gates,
+macros and output ports. Each port must reach exactly one pin, the ``SCD``
+input of a scan flop, the head of its chain. Antenna diodes drive nothing and
+are passed over. With the equivalence of the netlist under ``scan_en`` = 0,
+in which the scan inputs are free, this is the reason why the functional
+mode's setup from the scan inputs is false. ``make scan-reach`` runs it on the
+base, and ``make signoff`` on all four databases. It fails when a flop's D pin
+also reads a scan input (run ``base-3.1``)::
+
+    scan_reach: FAIL: scan_in[6] reaches \u_stream_control.symbol_count[20]$_DFF_PP0_/SCD (sdfrtp_1), \u_sova1.rival_state[1]$_DFF_P_/D (sdfxtp_1), ...
+
+Scan enable in scan shift
+-------------------------
+
+``scripts/scan_enable_paths.tcl`` is a reading, not a pass or fail check. It
+times ``scan_en`` as a ``clk`` input with its 10 ns shift budget in place of
+its case analysis, at ss with a sign-off run's parasitics, and prints the
+worst setup and hold slack to each clock and the number of endpoints below
+zero. It fails only when no path from ``scan_en`` is timed at all. Run it as
+follows::
+
+    SCAN_ENABLE_DEF=build/rsse/final.def SCAN_ENABLE_PARASITICS=build/rsse/signoff/parasitics \
+    SCAN_ENABLE_SDC=constraints/shift.sdc SCAN_ENABLE_OUT=build/checks/scan_enable \
+    SCAN_ENABLE_SRAM_LIB=build/rsse/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+        openroad -exit scripts/scan_enable_paths.tcl
 
 Targets outside sign-off
 ------------------------
@@ -201,7 +232,12 @@ from the netlist, SPEF and hand-off SDC in either mode at ss, tt or ff,
 differs from the database's sign-off run by more than the arrival separation
 of the two reference registers plus 1 ps, and when sign-off's report or timer
 facts are missing, unreadable, of another layout or without an interface. The
-Integration notes derive that tolerance (section Hand-off views).
+Integration notes derive that tolerance (section Hand-off views). In the
+functional mode the scan ports' setup is false, so there each reading must
+find no setup path from ``scan_in`` or to ``scan_out`` and writes them as
+untimed. The check passes an untimed interface only when both readings and
+sign-off's facts agree, and a hand-off SDC that lost the false path fails it
+(run ``base-3.1``).
 
 Checks on a finished build
 --------------------------
