@@ -10,7 +10,8 @@ branch hypothesis register, and E1 and E2 from the flight ECO. F1 to F10 came fr
 releases. R11 to R20 come from the review of the metal-only change of
 revision 2. R13, R15, R16 and R20 are answered by the revision-1 base with
 spare cells, the others by revision 2 itself. R21 to R30 come from the review of
-the 85 MHz speed grade. Every finding below held for the plan or the layout
+the 85 MHz speed grade. F11 to F15 come from reading release 3.0, and R31 to
+R39 from the review of the plan change that followed it. Every finding below held for the plan or the layout
 as it stood, and the specification, RTL or flow carries the fix. The last
 column names the test or run that covers the case, and says so where that is
 still open.
@@ -465,3 +466,105 @@ still open.
      - Record of the grade attempts: the rebuilt base is better in setup,
        hold and clk insertion, and worse in worst slew (0.998 against 0.979
        ns) and flight ECO cells (381 against 185)
+   * - F11
+     - The scan ports kept their 10 ns budget in the functional mode, where
+       ``scan_en`` is 0 and no scan flop selects its scan input; on the base of
+       ``grade-1`` ``scan_in[6]`` missed the grade by 0.200 ns on a path that
+       carries nothing.
+     - Serious
+     - The locked limits budget the scan ports in scan shift only. In the
+       functional mode the SDC keeps their delays and hold checks and declares
+       their setup false. ``scripts/scan_reach.py`` shows each ``scan_in``
+       reaching one SCD pin, and the equivalence under ``scan_en`` = 0 shows
+       that the scan inputs change no register.
+     - Run ``base-3.1``: 8 of 8 scan inputs reach one SCD pin; the grade's
+       setup at ss +0.235 ns; run ``release-3.1``
+   * - F12
+     - The release rule compared figures, not targets, and kept a better
+       base out for 19 ps of worst slew under a 1.5 ns limit.
+     - Serious
+     - The rule of R32 below.
+     - Record of run ``release-3.1``, comparison with 2.1
+   * - F13
+     - Magic's npc.2 markers on the rebuilt base had no cause.
+     - Serious
+     - Each marker lies where an ``and2_0`` abuts a cell whose npc rises
+       above the common band, leaving a 0.16 um notch. ``and2_0`` is kept out
+       of synthesis and every repair; ``conb_1``, the only other such cell,
+       keeps its padding.
+     - Run ``base-3.1`` (scratch npc reading: none); Magic's full rules in
+       run ``release-3.1``
+   * - F14
+     - The ``clk`` tree fell into 11 or 13 to 14 levels after small upstream
+       changes, padded to the branches behind the hypothesis gates.
+     - Serious
+     - The hypothesis gates group their entries by the lane that reloads them,
+       so each gate's registers lie within about 450 x 380 um, and the tap set
+       is fenced in the west region, so that its staged copy stays together.
+     - Run ``base-3.1``: 11 levels, 3.621 to 3.865 ns at ss, skew 0.243 ns;
+       insertion still listed
+   * - F15
+     - ``scan_en`` is timed in no mode.
+     - Minor
+     - Read in scan shift first (R33). Its ``hclk`` endpoints miss the
+       crossing bound by 5.6 and 7.2 ns, so it stays held, and the finding
+       stays open.
+     - Run ``base-3.1``, ``scripts/scan_enable_paths.tcl``
+   * - R31
+     - A looser tree target would raise measured skew over both bounds.
+     - Serious
+     - The builder's 0.15 ns target stays; the depth is attacked at the
+       spread of the gated registers (F14).
+     - Run ``base-3.1``: skew 0.243 ns at ss, under 0.294 and 0.333 ns
+   * - R32
+     - The rule of F12 could admit a worse base.
+     - Serious
+     - A rebuilt base replaces 2.1's only when the four 75 MHz configurations
+       pass with the release bars, the project's target scripts pass apart
+       from the listed insertion, each listed miss is no worse than 2.1's,
+       skew meets its bound, setup at the grade is no worse, Magic is clean,
+       the flight ECO stays within half its budget and hold buffers under 8%.
+     - Record of run ``release-3.1``
+   * - R33
+     - Timing ``scan_en`` in shift meets the ``clk`` to ``hclk`` crossing
+       bound, not the shift period.
+     - Serious
+     - Its paths were read under both shift SDCs before any change (F15).
+     - Run ``base-3.1``
+   * - R34
+     - The release's base must be a new attempt, read before adoption.
+     - Serious
+     - Five attempts were built; the adopted one was read for its slack
+       split at both grades, tree, ECO forecast and exchange hold at ff with
+       60 ps.
+     - Record of the release 3.1 base
+   * - R35
+     - The 2% growth is a guide; the die bound and the 45% rule are the bars.
+     - Minor
+     - Synthesis builds for area beside the clock: 352,572 um2 of cells,
+       2.6% over 2.1, and 2,301,931 um2 of die at 45.03%.
+     - Run ``base-3.1``
+   * - R36
+     - The project's copies of the limits must be replaced by the locked ones.
+     - Minor
+     - Done in the first commit of the release.
+     - Check ``lock`` in CI
+   * - R37
+     - The pending rows described 2.1's base.
+     - Minor
+     - Rewritten for the new base; the grade's slack rows removed.
+     - ``signoff/pending``, run ``release-3.1``
+   * - R38
+     - The npc.2 fix must hold in the flight ECO too.
+     - Minor
+     - ``and2_0`` is kept out of the ECO's repairs, and its legalization
+       pads ``conb_1``.
+     - Run ``base-3.1``: no npc notch on the flight database (scratch
+       reading); Magic in run ``release-3.1``
+   * - R39
+     - Timing ``scan_en`` in shift adds hold checks at ff from a 0 ns minimum
+       delay.
+     - Minor
+     - ``scan_en`` stays held (F15), so no check is added.
+     - Run ``base-3.1``, read at ss only: its ``clk`` endpoints would hold
+       +1.082 ns there

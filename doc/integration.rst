@@ -119,10 +119,11 @@ and ``eco/rsse_r2_f85.json`` and the grade's limits in
 read the GDS that both grades share and run in the 75 MHz configuration of the
 same database.
 
-The 85 MHz grade is not met yet. On the commercial database, which is release
-2.1's, setup at ss misses at 11.764 ns in the trellis and at the scan ports,
-and the highest ``clk`` frequency at which every path passes is 79.49 MHz.
-``signoff/pending`` lists the misses with their figures, and the README gives
+Both commercial databases of release 3.1 pass sign-off at the 85 MHz grade
+with the release bars (run ``release-3.1``). Setup at ss leaves +0.235 ns at
+11.764 ns on the base and +0.234 ns on revision 2, in the branch hypothesis
+register, and every port budget is met. Only the project's own ``clk``
+insertion bound of 2.941 ns is missed (``signoff/pending``). The README gives
 the status of each database at each grade.
 
 Clock insertion

@@ -6,7 +6,7 @@ cycle from the prefilter, runs a four-state trellis whose survivors cancel the
 channel's tail from their own decision histories, and delivers two 6-bit LLRs
 per cycle to the LDPC decoder at 75 Msym/s, with a constant latency of 266
 cycles. The commercial stepping is also offered at an 85 MHz speed grade
-(85 Msym/s) from the same database, which is not met yet. Firmware sets the channel taps through a 32-bit AHB-Lite slave.
+(85 Msym/s) from the same database. Firmware sets the channel taps through a 32-bit AHB-Lite slave.
 Revision 2 adds a choice of LLR format (two's complement or sign and
 magnitude) in `CTRL.LLR_SM`, made in metal only from spare cells. The block
 is one flat level, `rsse`, on sky130hd with six SRAM macros, so there is no
@@ -16,95 +16,57 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 3.0 stands at commit `c5afc94` (run `release-3.0`, record
-`runs/release-3.0.rst`). It keeps release 2.1's four databases, which the
-flow rebuilds byte for byte, and adds the 85 MHz grade of the commercial
-stepping. At 75 MHz all four databases are signed off by the sign-off
-command with the release bars, with the `clk` insertion target of the
-project's own missed. At 85 MHz the grade is **not met**: both commercial
-databases give SIGNOFF OPEN, with setup at ss as the only open item.
+Main holds the base built for release 3.1 (commit `45c7763`, record
+`runs/base-3.1.rst`): the commercial base is built again for the 85 MHz
+grade, and the flight ECO and revision 2 are made again on it by their
+scripts. Its release run, `release-3.1` (`runs/release-3.1.rst`), is one
+clean-checkout `make signoff` with the release bars. When this README was
+written, both commercial databases had passed at the 85 MHz grade, and the
+four 75 MHz sign-offs had passed every check before Magic's full rules, which
+were still running. Release 3.0 (commit `c5afc94`) therefore still stands as
+the last completed release.
 
 | Database | 75 MHz | 85 MHz |
 |---|---|---|
-| Revision 1, commercial | `SIGNOFF PASS rsse` with the release bars (`release-3.0`) | `SIGNOFF OPEN rsse_f85`, open: setup at ss, -0.816 ns (`release-3.0`) |
-| Revision 1, flight | `SIGNOFF PASS rsse_eco` with the release bars (`release-3.0`) | not sold |
-| Revision 2, commercial | `SIGNOFF PASS rsse_r2` with the release bars (`release-3.0`) | `SIGNOFF OPEN rsse_r2_f85`, open: setup at ss, -0.820 ns (`release-3.0`) |
-| Revision 2, flight | `SIGNOFF PASS rsse_eco_r2` with the release bars (`release-3.0`) | not sold |
+| Revision 1, commercial | 28 checks passed, none failed; Magic, faults, goals and record still running (`release-3.1`) | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed (`release-3.1`) |
+| Revision 1, flight | 28 passed, none failed; the same four still running | not sold |
+| Revision 2, commercial | 28 passed, none failed; the same four still running | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed (`release-3.1`) |
+| Revision 2, flight | 28 passed, none failed; the same four still running | not sold |
 
-At 85 MHz every check of the sign-off command passes on both commercial
-databases except setup at ss: 195 endpoints in the trellis and at the scan
-inputs, and six scan outputs, miss (`runs/grade-signoff.rst`). The highest
-`clk` frequency at which every path passes is 79.49 MHz. Three attempts
-rebuilt the base for the grade (`runs/grade-attempts.rst`). Synthesized for
-11.764 ns, the trellis passed (+0.177 ns) and the grade came within 0.200 ns,
-at the scan inputs, whose 10 ns budget in the functional mode leaves no
-window between setup at ss and hold at ff under the OCV share of the `clk`
-insertion. That base was better than 2.1 in setup (+1.369 against +0.753 ns
-at 75 MHz), hold and `clk` insertion, but worse in worst slew (0.998 against
-0.979 ns) and in flight ECO cells (381 against 185), and Magic's full rules
-found 3 npc.2 spacing markers on it (`grade-1-signoff`), so by the release rule
-that a new base must meet every 75 MHz figure of 2.1 at least as well, 2.1's
-databases stand. `signoff/pending` lists the grade's misses with their
-figures.
+What changed from release 3.0, which kept release 2.1's databases:
 
-| Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
-|---|---|---|---|---|
-| Sign-off command with the release bars (`release-3.0`) | `SIGNOFF PASS rsse`, 32 passed | `SIGNOFF PASS rsse_eco`, 31 passed | `SIGNOFF PASS rsse_r2`, 31 passed | `SIGNOFF PASS rsse_eco_r2`, 31 passed |
-| Sign-off command at 85 MHz (`release-3.0`) | `SIGNOFF OPEN rsse_f85`, 30 passed | | `SIGNOFF OPEN rsse_r2_f85`, 30 passed | |
-| drc: KLayout deck, density deck | no marker in either | no marker | no marker | no marker |
-| drc: Magic's full rules (`release-3.0`) | no error, 172 min | no error, 167 min | no error, 178 min | no error, 177 min |
-| Faults planted by sign-off in the project's own checks | all 9 caught | none listed | none listed | none listed |
-| Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins, outline, met4, via3, met5 | the same |
-| Reset check, scan check against the scan description | pass | pass | pass | pass |
-| Outline, utilization, hold buffers | met | met | met | met |
-| ECO forecast | 87 cells of 900 | | | |
-| Hand-off views, read back and compared with sign-off (`release-3.0`) | pass at 75 and 85 MHz | pass | pass at 75 and 85 MHz | pass |
-| `clk` insertion at ss, bound 3.333 ns (2.941 ns at 85 MHz) | **missed**: 3.885 to 4.177 ns | **missed**: 3.885 to 4.181 ns | **missed**: 3.896 to 4.191 ns | **missed**: 3.891 to 4.201 ns |
+- The scan ports are budgeted in scan shift only, as the locked limits now
+  say. In the functional mode their setup is false and their hold is timed.
+  `scripts/scan_reach.py` shows that each `scan_in` reaches one chain head's
+  scan input, and the equivalence under `scan_en` = 0 that the scan inputs
+  change no register (review row F11).
+- Each hypothesis clock gate gates the entries that one lane reloads, and the
+  tap set is fenced beside the register bank, so the registers behind each
+  gate lie together. The `clk` tree came out 11 levels deep with 3.621 to
+  3.865 ns of insertion at ss and 0.243 ns of skew, against 14 levels and
+  3.885 to 4.177 ns on 2.1's base (F14, R31).
+- `and2_0` is kept out of synthesis and every repair. Its npc tab left the
+  npc.2 notches that Magic found on the base of attempt `grade-1` (F13, R38).
+- Synthesis builds for area beside the clock, at the grade's period, so the
+  45% outline stays inside the die bound: 352,572 um2 of cells and
+  2,301,931 um2 of die (R35).
+- The flight ECO repairs slew once more on routed wires where its own buffers
+  still read over 1.0 ns. It changed 117 cells of its budget of 1,369.
+- The hand-off read-back accepts the scan ports as untimed in the functional
+  mode only where both readings and sign-off agree.
 
-The databases are those of release 2.1: the flow, back at 2.1's settings,
-rebuilds them byte for byte (runs `rebuild-3.0-base` and `release-3.0`). All
-four pass the sign-off command with the release bars at 75 MHz. The project counts a
-database signed off only when, in addition, every target of its own is met,
-and the `clk` insertion at ss is not, after four attempts
-(`runs/clock-tree-study.rst`). It stands in `signoff/pending`, and the block
-is therefore **not signed off**. `make signoff` exits with an error for that
-target alone, at both grades.
+The project's own `clk` insertion bound is still missed at both grades
+(`signoff/pending`), so even with six SIGNOFF PASS verdicts the block is
+**not signed off** by the project's rule, and `make signoff` exits with an
+error for that target alone. The release rule of review row R32 is judged in
+`runs/release-3.1.rst` once Magic has spoken.
 
-Release 3.0 adds the grade's configurations, constraints, targets and
-hand-off views to 2.1 (review rows R21 to R30). It changes no RTL, test or
-database. `make signoff` now runs six sign-offs in one
-overlapped order, and in `release-3.0` it took 3 h 47 min with at most
-39.8 GB of memory in use.
-
-
-
-Release 2.1 (commit `02cc6b6`, run `release-2.1b`) answers four findings on release 2.0 (review rows F7 to F10 in
-`doc/design_review.rst`):
-
-- A stream stop is now specified pair by pair, with the least restart
-  distance. The RTL changed for it: a stop within two windows of the last
-  sample had primed the traceback and given that sample a sign it did not
-  support (`runs/stop-1.rst`, `runs/stop-2.rst`).
-- Every surviving mutant of three draws is answered: seven are killed by
-  new tests, five reach no port in lockstep runs (`runs/mutants-1.rst`,
-  `runs/mutants-2.rst`).
-- The hand-off SPEF is extracted as sign-off extracts it, and `make handoff`
-  compares every port interface with sign-off (`runs/handoff-1.rst`).
-- Sign-off's density deck and Magic's full rules are on in all four
-  configurations (`runs/decks-1.rst`).
-
-Because the RTL changed, the four databases were built again (run
-`rebuild-2.1`, `runs/rebuild-2.1.rst`); `release-2.1b` made them byte for
-byte the same. A first candidate, commit `19cf577` (run `release-2.1`), failed
-the faults check of `rsse`, because `make signoff` then built the hand-off
-views after the sign-offs; commit `6a0b98d` builds them first.
-
-Release 2.0 stands at commit `ffee985` with the databases from before the
-stop fix: all four passed the sign-off command with the release bars in a
-clean-checkout run (`runs/release-2.0.rst`), with the `clk` insertion at ss
-missed. Release 1.1 stands at commit `40db04e` (`runs/release-1.1.rst`) and
-release 1.0 at commit `79be97c` (`runs/release-1.0.rst`), both without spare
-cells and with the same layouts.
+Release 3.0 stands at commit `c5afc94` (run `release-3.0`,
+`runs/release-3.0.rst`) with release 2.1's databases, signed off at 75 MHz
+with the release bars and open at 85 MHz (setup at ss -0.816 ns, counted with
+the scan ports' former functional budget). Release 2.1 stands at commit
+`02cc6b6` (run `release-2.1b`), release 2.0 at `ffee985`, release 1.1 at
+`40db04e` and release 1.0 at `79be97c`, each with its record in `runs/`.
 
 ## Steppings and revisions
 
@@ -124,63 +86,58 @@ resets, scan, the masks that revision 2 changes and what was not checked.
 
 | Figure | Value |
 |---|---|
-| Clusters | 33 (28 on a 160 um grid, 5 beside the register bank, the tap copy, `llr_data` and the output banks' read-out) |
-| Cells | 598: per cluster two `sdfrtp_1` flops, two each of `nand2`, `nor2`, `inv`, `mux2` and `diode_2`, one each of `xor2`, `xnor2`, `a21oi`, `o21ai`, `buf_4` and `conb_1`; two more `xor2` and `xnor2` in each of the two clusters at the output |
-| Area | 5,031 um2, 1.2% of the standard cell area |
-| Share of the standard cells | 598 against 43,033 others (1.39%) |
-| Utilization of the free rows, routed base | 56.1% with the spares, 55.4% without |
-| Used by revision 2 | 29 of 598 (`runs/rebuild-2.1.rst`) |
+| Clusters | 32 (on a 160 um grid, and beside the register bank, the tap copy, `llr_data` and the output banks' read-out) |
+| Cells | 580: per cluster two `sdfrtp_1` flops, two each of `nand2`, `nor2`, `inv`, `mux2` and `diode_2`, one each of `xor2`, `xnor2`, `a21oi`, `o21ai`, `buf_4` and `conb_1`; two more `xor2` and `xnor2` in each of the two clusters at the output |
+| Area | 4,880 um2, 1.2% of the standard cell area |
+| Share of the standard cells | 580 against 45,661 others (1.27%) |
+| Utilization of the free rows, routed base | 54.3% with the spares, 53.7% without |
+| Used by revision 2 | 30 on the release 3.1 base: a spare inverter and NOR form the CTRL read term, and a spare `buf_4` drives one ID bit's mux (`runs/base-3.1.rst`) |
 
-The synthesized count (36,811 cells) is the function's alone. Spares count
+The synthesized count (39,614 cells) is the function's alone. Spares count
 neither among the base's standard cells nor in the flight ECO's 3% budget, and
 the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Figures at 75 MHz and 85 MHz come from the whole sign-offs and the
-project's checks of run `release-3.0` (clean clone of the release commit
-`c5afc94`, `runs/release-3.0.rst`), unless the source column says otherwise.
-Its databases are byte for byte those of `release-2.1b` (commit `02cc6b6`,
-`runs/release-2.1.rst`), `rebuild-2.1` and `rebuild-3.0-base`, and its slack
-figures equal theirs and those of `grade-f85-21` and `grade-r2-f85-21`
-(`runs/grade-signoff.rst`). The grade is judged by its own limits
+Figures come from the base's readings of run `base-3.1` (commit `d252a21`,
+`runs/base-3.1.rst`), its record runs at 75 MHz on the same layouts, and the
+two grade sign-offs of run `release-3.1` (commit `45c7763`), unless the
+source column says otherwise. The release run rebuilt the four databases byte
+for byte as in `base-3.1`. The grade is judged by its own limits
 (`signoff/rsse_f85.limits.toml`) and the project's targets with the grade's
-SDC. Runs are listed in
-`runs/runs.csv`, with a record of each that decided something.
+SDC. Runs are listed in `runs/runs.csv`, with a record of each that decided
+something.
 
 | Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Rev. 1 commercial, 85 MHz | Rev. 2 commercial, 85 MHz | Source |
 |---|---|---|---|---|---|---|---|---|
-| Setup, func, ss / tt / ff | 13.333 ns, slack at least 0 | +0.753 / +1.815 / +2.237 ns | +0.319 / +1.599 / +2.110 ns | +0.749 / +1.813 / +2.236 ns | +0.312 / +1.595 / +2.108 ns | -0.816 / +0.246 / +0.668 ns at 11.764 ns: **missed** | -0.820 / +0.244 / +0.667 ns: **missed** | sign-off |
-| Setup, shift, ss / tt / ff | 40 ns | +11.160 / +12.225 / +12.673 ns | +11.160 / +12.226 / +12.674 ns | +10.297 / +11.869 / +12.461 ns | +10.278 / +11.863 / +12.456 ns | +9.591 / +10.656 / +11.104 ns | +8.729 / +10.300 / +10.892 ns | sign-off |
-| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.102 / +0.039 / +0.019 ns | +0.222 / +0.092 / +0.034 ns | +0.104 / +0.040 / +0.019 ns | +0.225 / +0.094 / +0.034 ns | +0.102 / +0.039 / +0.019 ns | +0.104 / +0.040 / +0.019 ns | sign-off |
-| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 0.979 ns (SRAM address pin) | 0.900 ns (SRAM address pin) | 0.979 ns | 0.900 ns | 0.979 ns | 0.979 ns | sign-off electrical |
-| Revision 2's new nets at ss, worst slew with its load | 1.5 ns, 1.0 ns | | | 0.592 ns (0.135 pF, the `LLR_SM` copy) | 0.658 ns (0.149 pF) |  |  | revision-2 timing report |
-| Revision 2's changed existing nets at ss | 1.5 ns, 1.0 ns | | | 0.822 ns (0.054 pF) | 0.841 ns (0.055 pF) |  |  | revision-2 timing report |
-| Clock transition (tt) | 150 ps | 115.8 ps | 115.7 ps | 116.0 ps | 115.9 ps | as at 75 MHz | as at 75 MHz | sign-off clocks |
-| ECO changes | at most 3% of 43,033 base cells, spares left out (1,290) | | 92 added, 81 resized, 12 moved: 185 | | none: metal only |  |  | ECO report, sign-off goal and frozen |
-| Spares used | | | | 29 of 598 | 29 of 598 |  |  | `runs/rebuild-2.1.rst` |
-| Frozen against the start | | ports, pins, pin order, outline, clock tree, logic: 0 changes | | base layers, clock tree, ports, pins, pin order, outline, met4, via3, met5: 0 changes; 56 nets changed | the same |  |  | sign-off frozen |
-| Equivalence | | netlist equal to synthesis (4,508 registers) | the same | equal to the patched synthesis (4,510 registers) | the same | as at 75 MHz | as at 75 MHz | sign-off equiv and rtl |
-| Hold buffers | under 8% of cell area | 22, 121 um2, 0.03% | 26, 136 um2, 0.03% | 22, 0.03% | 26, 0.03% | as at 75 MHz | as at 75 MHz | targets check |
-| ECO forecast at the base freeze | under 900 cells | 87 cells (4 hold endpoints, 83 slow nets) | | | |  |  | targets check |
-| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns | met | met | met | met | `scan_in` -0.816 ns, `scan_out` -0.686 ns: **missed**; others met | the same | sign-off |
+| Setup, func, ss / tt / ff | 13.333 ns (11.764 ns), slack at least 0 | +1.804 / +4.939 / +5.274 ns | +0.676 ns at ss | +1.803 ns at ss | +0.675 ns at ss | +0.235 / +4.155 / +4.490 ns | +0.234 / +4.155 / +4.490 ns | sign-off slack (record runs, `release-3.1`), slack split |
+| Setup, shift, ss / tt / ff | 40 ns | +10.886 / +12.157 / +12.615 ns | | | | +9.317 / +10.588 / +11.046 ns | +9.059 / +10.518 / +11.040 ns | sign-off |
+| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.238 / +0.108 / +0.048 ns | | | | +0.238 / +0.108 / +0.048 ns | +0.238 / +0.107 / +0.048 ns | sign-off |
+| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 1.033 ns (SRAM address pin) | under 1.0 ns (flight ECO report: no pin over) | | | 1.033 ns | 1.033 ns | sign-off electrical |
+| Clock transition (tt) | 150 ps | 116.2 ps | | | | 116.2 ps | 116.2 ps | sign-off clocks |
+| ECO changes | at most 3% of 45,661 base cells, spares left out (1,369) | | 66 added, 48 resized, 3 moved: 117 | | none: metal only | | | ECO report, sign-off goal and frozen |
+| Frozen against the start | | | ports, pins, pin order, outline, clock tree, logic: 0 changes | base layers, clock tree, ports, pins, pin order: 0 changes; 58 nets rerouted | | | the same as at 75 MHz | sign-off frozen |
+| Equivalence | | netlist equal to synthesis (4,508 registers) | | | | the same | equal to the patched synthesis | sign-off equiv and rtl |
+| Hold buffers | under 8% of cell area | 7, 53 um2, 0.01% | | | | as at 75 MHz | as at 75 MHz | targets check |
+| ECO forecast at the base freeze | under 900 cells | 60 cells (0 hold endpoints, 60 slow nets) | | | | | | targets check |
+| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns; scan ports 10 ns in scan shift | met: `sym_` +5.462, `llr_` +5.368, AHB +3.535 ns | met | met | met | met: `sym_` +3.893, `llr_` +3.799 ns | met | sign-off, slack split |
 | Latency | at most 290 cycles, constant | 266 | 266 | 266 | 266 | 266 | 266 | sign-off bench and gate-level runs |
-| Throughput | 75 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 85.005 Msym/s (at least 85) | 85.005 Msym/s | sign-off bench |
-| LLR stream | bit-exact with the reference model | every case, stops included, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | as at 75 MHz | as at 75 MHz | sign-off bench and gatesim |
-| Cells | about 37,000 (ceiling 74,000) | 36,811 synthesized; 43,033 placed standard cells and 598 spares | 43,125 and 598 spares | 37,127 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | as at 75 MHz | as at 75 MHz | sign-off, targets check |
-| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,905.3 x 1,202.2 um (2,290,652 um2), 1.585 | same | same | same | as at 75 MHz | as at 75 MHz | sign-off, targets check |
-| Utilization | 45% at start | 45.01% at start, 56.07% placed | 56.13% | 56.07% | 56.13% | as at 75 MHz | as at 75 MHz | targets check |
-| `clk` insertion at ss | under 3.333 ns, skew under 0.333 ns | 3.885 to 4.177 ns: **missed**; skew 0.292 ns | 3.885 to 4.181 ns: **missed**; 0.295 ns | 3.896 to 4.191 ns: **missed**; 0.295 ns | 3.891 to 4.201 ns: **missed**; 0.310 ns | 3.885 to 4.177 ns against 2.941 ns: **missed**; skew 0.292 ns (0.294) | 3.896 to 4.191 ns: **missed**; skew 0.295 ns: **missed** | targets check |
-| IR drop | 3% per rail | 0.384% (6.90 mV) at 109.2 mW | 0.384% at 109.2 mW | 0.384% at 109.2 mW | 0.385% at 109.3 mW | 0.434% at 123.56 mW (6.8 mW per SRAM) | 0.434% at 123.58 mW | sign-off |
+| Throughput | 75 Msym/s (85 at the grade) | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 85.005 Msym/s | 85.005 Msym/s | sign-off bench |
+| Cells | about 37,000 (ceiling 74,000) | 39,614 synthesized; 45,661 placed standard cells and 580 spares | | 40,619 synthesized (patched copy) | | as at 75 MHz | as at 75 MHz | sign-off, targets check |
+| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,910.4 x 1,205.0 um (2,301,931 um2), 1.585 | same | same | same | same | same | sign-off goal, targets check |
+| Utilization | 45% at start | 45.03% at start, 54.34% placed | | | | as at 75 MHz | as at 75 MHz | targets check |
+| `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | | | | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | | targets check (`base-3.1`) |
+| IR drop | 3% per rail | 0.354% (6.36 mV, VSS) at 106.6 mW | | | | 0.400% at 120.6 mW (6.8 mW per SRAM) | 0.400% at 120.6 mW | sign-off |
 | DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off |
-| DRC, Magic's full rules | clean | 0 (166 min) | 0 (174 min) | 0 (168 min) | 0 (177 min) | the same GDS as at 75 MHz | the same GDS | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
-| Hand-off views | built, read back and within tolerance of sign-off | every check passed | every check passed | every check passed | every check passed | as at 75 MHz | as at 75 MHz | `make handoff` |
+| DRC, Magic's full rules | clean | still running in `release-3.1` | still running | still running | still running | the same GDS as at 75 MHz | the same GDS | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | | the same | the same | sign-off |
+| Hand-off views | built, read back and within tolerance of sign-off | every check passed at 75 and 85 MHz against the record runs (`base-3.1`) | | | | | | `make check-handoff-base` |
 
-The synthesized count stays well under the specification's ceiling of 74,000
-and within 1% of the planned 37,000. Timing through the SRAMs rests on their
-typical-only view with a 10% derate, and the SRAM power on their Liberty, so
-those figures are estimates.
+Empty cells are not yet read on this base: the four 75 MHz whole sign-offs
+and the project's checks of the flight and revision-2 databases finish in run
+`release-3.1`. Timing through the SRAMs rests on their typical-only view with
+a 10% derate, and the SRAM power on their Liberty, so those figures are
+estimates.
 
 ## Layout of the repository
 
@@ -210,7 +167,7 @@ content of its inputs changes.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model checks, `signoff validate` of the six configurations (both grades), sign-off's function checks (bench, coverage, mutants) on the RTL and on revision 2's patched copy, the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
-| `make signoff` | rebuilds the four databases to GDS and their hand-off views, and runs six whole sign-offs: the four at 75 MHz with Magic (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`), two pairs side by side, then the two commercial databases at the 85 MHz grade without Magic (`rsse_f85.toml`, `rsse_r2_f85.toml`), one at a time beside the four drc runs (the order and its memory are given above the target in the Makefile; `SIGNOFF_FLAGS=--release` makes the four at 75 MHz release runs, as in `release-2.1b`, while the two at the grade run without it, since a release run allows no open item and the grade's misses stand in `signoff/pending`). Then it runs the reset check, the scan check and the targets on each database, the clock targets of both commercial databases at the grade as well, and reads back the hand-off views of all four, the commercial ones at both grades, comparing them with the matching sign-off run |
+| `make signoff` | rebuilds the four databases to GDS and their hand-off views, and runs six whole sign-offs: the four at 75 MHz with Magic (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`), two pairs side by side, then the two commercial databases at the 85 MHz grade without Magic (`rsse_f85.toml`, `rsse_r2_f85.toml`), one at a time beside the four drc runs (the order and its memory are given above the target in the Makefile; `SIGNOFF_FLAGS=--release` makes all six release runs, as in `release-3.1`). Then it runs the reset check, the scan check, the scan input reach and the targets on each database, the clock targets of both commercial databases at the grade as well, and reads back the hand-off views of all four, the commercial ones at both grades, comparing them with the matching sign-off run |
 | `make route`, `make gds` | the revision-1 base through detailed routing, and its GDS |
 | `make eco`, `make eco-image` | the flight database, an ECO on the routed base, and the picture of its changed cells (see `doc/implementation.rst`) |
 | `make r2-source`, `make r2-synth` | revision 2's sources (the RTL and bench with the patches of `eco/` applied, in `build/rsse/r2/source/`) and their synthesis with the base's settings |
@@ -218,47 +175,46 @@ content of its inputs changes.
 | `make bench-r2` | sign-off's function checks on revision 2's patched copy |
 | `make handoff` | the hand-off views of the four databases (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, scan chain description), read back in the chip-level timer, with each port interface's slack compared with the database's sign-off run. The commercial views also carry the SDC of each mode at the 85 MHz grade (`rsse_func_f85.sdc`, `rsse_shift_f85.sdc`) and are read back at that grade against `build/rsse/signoff_f85` and `build/rsse/signoff_r2_f85`; the flight views are at 75 MHz only. `make handoff-base`, `handoff-eco`, `handoff-r2` and `handoff-eco_r2` make one set (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make xcheck`, `make scan-check`, `make targets` | the project's own checks (see `doc/checks.rst`) |
+| `make xcheck`, `make scan-check`, `make scan-reach`, `make targets` | the project's own checks (see `doc/checks.rst`) |
 | `make clock-entry`, `make port-slack` | reports: the longest way from each candidate `clk` entry to its sinks, and the worst slack of each port interface at ss (see `doc/implementation.rst`, `doc/integration.rst`) |
 | `make check-reset`, `check-scan`, `check-floorplan-built`, `check-targets-PART`, `check-handoff-base` | one of the project's own checks on the files already built, with nothing rebuilt; sign-off's `faults` check plants a mistake for each (see `doc/checks.rst`). `TARGETS_SDC_SUFFIX=_f85` judges the targets with the 85 MHz grade's constraints and design file, and `CHECK_GRADE=_f85` reads the base's hand-off views back at that grade; `CHECK_PARASITICS` and `CHECK_SIGNOFF` then name the grade's sign-off run |
 
 ## Base freeze
 
-The revision-1 base, with its spare cells, was frozen at release 2.0 and
-built again from the stop fix (run `rebuild-2.1`). Revision 2 of each
-stepping is made from that base and from its flight ECO. A change to the
-base after this point needs new base masks for both revisions.
+The revision-1 base, with its spare cells, was built again for release 3.1
+(run `base-3.1`). Revision 2 of each stepping is made from that base and from
+its flight ECO. A change to the base after this point needs new base masks
+for both revisions.
 
 ## RTL freeze
 
-The revision-1 RTL was frozen at commit `43d0bbe`. Its last change is the
+The revision-1 RTL was frozen at commit `43d0bbe`. Its changes since are the
 stop fix, commit `b5836f5`, whose failing bench run is its reason
-(`runs/stop-1.rst`). Revision 2's RTL and bench changes are the patches
-`eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
+(`runs/stop-1.rst`), and the regrouping of the hypothesis clock gates by the
+lane that reloads each entry, commit `9db4dea`, which keeps every register,
+its function and the latency, and passed the locked bench unchanged. Revision
+2's RTL and bench changes are the patches `eco/rtl.patch` and `eco/tb.patch`,
+applied to a copy.
 
 ## Open work
 
-- The 85 MHz grade is not met: on 2.1's commercial databases setup at ss
-  misses by 0.816 ns (revision 1) and 0.820 ns (revision 2) in the trellis and
-  at the scan ports, 79.49 MHz at most (`runs/grade-signoff.rst`). A base
-  synthesized for the grade passed in the trellis and missed by 0.200 ns at
-  the scan inputs (83.58 MHz) but did not meet every 75 MHz figure of 2.1
-  (`runs/grade-attempts.rst`). What remains is a shallower `clk` tree, which
-  needs the hypothesis registers and lanes kept together, and a base whose
-  flight ECO and worst slew are no worse than 2.1's.
-- At 85 MHz the `clk` insertion bound (2.941 ns) is missed on both commercial
-  databases, and on revision 2 the skew bound (0.294 ns) by 1 ps.
-- At 85 MHz the grade's configurations run without the release bars, since
-  a release run allows no open item. They list no fault, so the release bars
-  would add only that rule (`runs/release-3.0.rst`).
+- Release 3.1's run was still in Magic's full rules on the four GDS when this
+  README was written, after more than 3 h 40 min against 167 to 178 minutes
+  in release 3.0. The 75 MHz verdicts, the release rule of review row R32 and
+  the npc.2 fix under Magic are therefore still open (`runs/release-3.1.rst`).
 - The `clk` tree's insertion delay at ss misses the project's bound of
-  3.333 ns on all four databases (3.885 to 4.201 ns after the rebuild with
-  the stop fix, run `rebuild-2.1`), after four attempts on the release-1.1
-  base (`runs/clock-tree-study.rst`). It grew with the spare cells and again
-  with the rebuild: the spare flops themselves are not the cause, but the
-  placement and repair that follow came out differently and the tree is
-  deeper (`runs/spares.rst`). Sign-off's own clock checks and all slack
-  pass. Because of it `make signoff` ends with an error.
+  3.333 ns, and 2.941 ns at the grade: 3.621 to 3.865 ns on the release 3.1
+  base (run `base-3.1`), after the regrouped gates and the fenced tap set took
+  it from 14 levels to 11. What is left is distance: the ungated sinks reach
+  the east edge about 2,400 um from the pin, and each gated branch adds its
+  gate and a local tree. Skew and sign-off's own clock checks pass. Because
+  of it `make signoff` ends with an error.
+- `scan_en` is timed in no mode (review row F15). Timed as a `clk` input with
+  its shift budget, its paths to chain 0 and the register bank's clock gates
+  on `hclk` miss the crossing bound by 5.6 ns at 75 MHz and 7.2 ns at 85 MHz
+  (run `base-3.1`), so it stays held in both modes.
+- The base's worst transition at ss is 1.033 ns on an SRAM address pin,
+  within 1.5 ns but above 2.1's 0.979 ns.
 - Five mutants of the three draws reach no port in a lockstep run of every
   bench run beside the changed copy (`u_trellis.d_valid` and
   `u_traceback.access_step` without reset, the output and decision bank
@@ -286,8 +242,9 @@ stop fix, commit `b5836f5`, whose failing bench run is its reason
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
 - A whole sign-off takes about three hours with Magic (167 to 178 minutes
-  of it in `release-3.0`, under `patience = 5`), so `make signoff` takes
-  nearly four hours (3 h 47 min in `release-3.0`). It starts revision 2's
+  of it in `release-3.0`, over 3 h 40 min in `release-3.1`, under
+  `patience = 5`, a time-out of 300 minutes), so `make signoff` takes
+  four hours or more (3 h 47 min in `release-3.0`). It starts revision 2's
   pair once revision 1's pair has only drc left, and the grade's two runs
   one at a time beside the four Magic runs; its memory peaked at 39.8 GB of
   the machine's 47 GB in `release-3.0` (`runs/release-3.0.rst`).
