@@ -415,13 +415,12 @@ take about a minute or more each and are planted only at a release
 Latest figures
 --------------
 
-These come from ``make signoff`` on the four databases rebuilt with the stop
-fix (run ``rebuild-2.1``, commit ``e8f09f8``), which runs the checks on each
-with each database's own sign-off parasitics for the clock and forecast
-parts, and from the sign-offs of those databases without drc (runs ``v21-*``,
-commit ``45b3089``). The targets reports are in
-``build/rsse/checks/targets*/``. Timing through the SRAMs rests on their
-typical view, so the timing figures are estimates.
+These come from ``make signoff`` of release 3.1 (run ``release-3.1``, commit
+``45c7763``), which runs the checks on each database with its own sign-off
+parasitics for the clock and forecast parts, after six whole sign-offs with
+the release bars. The targets reports are in ``build/rsse/checks/targets*/``.
+Timing through the SRAMs rests on their typical view, so the timing figures
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -430,67 +429,50 @@ typical view, so the timing figures are estimates.
    * - Check
      - Database
      - Result
-   * - Sign-off without drc, base
-     - ``signoff/rsse.toml``
-     - ``SIGNOFF PARTIAL rsse: 30 passed; not applicable: frozen, levels,
-       record; not run: drc``
-   * - Sign-off without drc, flight
-     - ``signoff/rsse_eco.toml``
-     - ``SIGNOFF PARTIAL rsse_eco: 29 passed; not applicable: rebuilt,
-       levels, faults, record; not run: drc``
-   * - Sign-off without drc, revision 2, commercial
-     - ``signoff/rsse_r2.toml``
-     - ``SIGNOFF PARTIAL rsse_r2: 29 passed``, the same
-   * - Sign-off without drc, revision 2, flight
-     - ``signoff/rsse_eco_r2.toml``
-     - ``SIGNOFF PARTIAL rsse_eco_r2: 29 passed``, the same
+   * - Sign-off with the release bars
+     - the six configurations
+     - ``SIGNOFF PASS rsse: 32 passed``; ``rsse_eco``, ``rsse_r2``,
+       ``rsse_eco_r2``, ``rsse_f85`` and ``rsse_r2_f85``: 31 passed each
    * - Reset check
      - ``final.v``, ``eco/final.v``, ``r2/final.v``, ``eco_r2/final.v``
      - pass on each: no control output unknown from the first edge in reset
        on, over 318 ``clk`` and 212 ``hclk`` samples
    * - Scan shift
      - the same four netlists
-     - pass on each: chain 0 on ``hclk`` with 322 flops, chains 1 to 7 on
-       ``clk`` with 607 or 608, every chain equal to its database's
-       ``rsse_scan.stil``, and every bit back after its chain's length, with
-       the resets released and asserted
+     - pass on each: every chain equal to its database's ``rsse_scan.stil``,
+       and every bit back after its chain's length, with the resets released
+       and asserted
+   * - Scan input reach
+     - the same four netlists
+     - pass on each: 8 of 8 scan inputs reach one SCD pin only
    * - Outline
-     - ``final.def``, ``r2/final.def``
-     - pass: 1,905.3 x 1,202.2 um, aspect 1.585, start utilization 45.01%,
-       placed 56.07%
-   * - Outline
-     - ``eco/final.def``, ``eco_r2/final.def``
-     - pass: the same, placed 56.13%
+     - all four
+     - pass: 1,910.4 x 1,205.0 um, aspect 1.585, start utilization 45.03%,
+       placed 54.34% (flight 54.38%)
    * - Clock tree, ``clk``
      - all four
      - **fail** at ss on each, with the insertion over its bound of 3.333 ns
-       (base 3.885 to 4.177 ns, skew 0.292 ns). tt and ff pass. Every figure
-       is in the integration notes, section Clock insertion.
+       (base 3.621 to 3.865 ns, skew 0.243 ns), and over 2.941 ns at the
+       grade on both commercial databases. tt and ff pass.
    * - Clock tree, ``hclk``
      - all four
-     - pass: base ss 1.783 to 1.908 ns, skew 0.124 ns; tt 0.973 to 1.027 ns;
-       ff 0.646 to 0.682 ns
+     - pass: base ss 1.598 to 1.680 ns, skew 0.082 ns
    * - Hold buffers
      - all four
-     - pass: 22 cells, 121 um2, 0.03% of the cell area on the commercial
-       databases, 26 cells and 136 um2 on the flight ones
+     - pass: 7 cells, 53 um2, 0.01% of the cell area
    * - ECO forecast
      - ``final.def``
-     - pass: 87 cells against 900 (4 hold endpoints under 60 ps at ff, 83
-       nets over 0.88 ns at ss with the test straps free or held, 8 of them
-       over 1.0 ns, 32 on the test straps' trees)
+     - pass: 60 cells against 900 (0 hold endpoints under 60 ps at ff, 60
+       nets over 0.88 ns at ss)
    * - Hand-off read-back
      - all four sets of views
-     - pass in run ``handoff-2``, every interface within the separation of
-       the reference registers plus 1 ps of sign-off at every corner
+     - pass, the commercial ones at both grades, every interface within the
+       separation of the reference registers plus 1 ps of sign-off at every
+       corner
    * - Planted faults
      - copies of the project
-     - the six quick faults caught in ``v21-rsse``; all nine, the three
-       release-only ones (``hclk_leaf_delay``, ``eco_forecast_over``,
-       ``handoff_missing_view``) included, caught in the release run
-       ``release-2.1b`` (``runs/release-2.1.rst``)
+     - all nine caught in ``rsse`` with the release bars
 
-``make signoff`` ends with an error in run ``rebuild-2.1``, because the
-``clk`` part of the targets check fails on every database, and because its
-sign-offs read committed files that still held the old base's figures
-(``runs/rebuild-2.1.rst``). Every other part passed.
+``make signoff`` ends with an error in run ``release-3.1`` because the
+``clk`` part of the targets check fails on every database. Every other part
+passed.

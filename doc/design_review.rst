@@ -477,14 +477,16 @@ still open.
        their setup false. ``scripts/scan_reach.py`` shows each ``scan_in``
        reaching one SCD pin, and the equivalence under ``scan_en`` = 0 shows
        that the scan inputs change no register.
-     - Run ``base-3.1``: 8 of 8 scan inputs reach one SCD pin; the grade's
-       setup at ss +0.235 ns; run ``release-3.1``
+     - Runs ``base-3.1`` and ``release-3.1``: 8 of 8 scan inputs reach one
+       SCD pin on all four databases; both grade configurations SIGNOFF PASS
+       with the release bars, setup at ss +0.235 and +0.234 ns
    * - F12
      - The release rule compared figures, not targets, and kept a better
        base out for 19 ps of worst slew under a 1.5 ns limit.
      - Serious
      - The rule of R32 below.
-     - Record of run ``release-3.1``, comparison with 2.1
+     - Record of run ``release-3.1``: every bar met, the rebuilt base
+       replaces 2.1's
    * - F13
      - Magic's npc.2 markers on the rebuilt base had no cause.
      - Serious
@@ -492,8 +494,8 @@ still open.
        above the common band, leaving a 0.16 um notch. ``and2_0`` is kept out
        of synthesis and every repair; ``conb_1``, the only other such cell,
        keeps its padding.
-     - Run ``base-3.1`` (scratch npc reading: none); Magic's full rules in
-       run ``release-3.1``
+     - Run ``release-3.1``: Magic's full rules find no error on any of the
+       four GDS
    * - F14
      - The ``clk`` tree fell into 11 or 13 to 14 levels after small upstream
        changes, padded to the branches behind the hypothesis gates.
@@ -524,7 +526,7 @@ still open.
        from the listed insertion, each listed miss is no worse than 2.1's,
        skew meets its bound, setup at the grade is no worse, Magic is clean,
        the flight ECO stays within half its budget and hold buffers under 8%.
-     - Record of run ``release-3.1``
+     - Record of run ``release-3.1``: the comparison table, every bar met
    * - R33
      - Timing ``scan_en`` in shift meets the ``clk`` to ``hclk`` crossing
        bound, not the shift period.
@@ -559,8 +561,8 @@ still open.
      - Minor
      - ``and2_0`` is kept out of the ECO's repairs, and its legalization
        pads ``conb_1``.
-     - Run ``base-3.1``: no npc notch on the flight database (scratch
-       reading); Magic in run ``release-3.1``
+     - Run ``release-3.1``: Magic clean on both flight databases; the ECO
+       changed 117 cells of 1,369
    * - R39
      - Timing ``scan_en`` in shift adds hold checks at ff from a 0 ns minimum
        delay.

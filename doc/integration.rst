@@ -132,9 +132,8 @@ Clock insertion
 Insertion delay from the clock port to the register clock pins, without the
 on-chip-variation derates, and the spread between the earliest and latest
 pin (skew), from the targets check with sign-off's extracted parasitics of
-each database (``make signoff`` of the databases rebuilt with the stop fix,
-commit ``e8f09f8``, run ``rebuild-2.1``, reports in
-``build/rsse/checks/targets*/``). Figures in ns.
+each database (``make signoff`` of release 3.1, commit ``45c7763``, run
+``release-3.1``, reports in ``build/rsse/checks/targets*/``). Figures in ns.
 
 .. list-table::
    :header-rows: 1
@@ -145,61 +144,33 @@ commit ``e8f09f8``, run ``rebuild-2.1``, reports in
      - ss (100 C, 1.60 V)
      - tt (25 C, 1.80 V)
      - ff (-40 C, 1.95 V)
-   * - Base
+   * - Base, revision 2 commercial
      - ``clk``
-     - 3.885 to 4.177, skew 0.292
-     - 2.152 to 2.318, skew 0.166
-     - 1.424 to 1.524, skew 0.100
-   * - Base
+     - 3.621 to 3.865, skew 0.243
+     - 2.012 to 2.131, skew 0.119
+     - 1.322 to 1.415, skew 0.093
+   * - Base, revision 2 commercial
      - ``hclk``
-     - 1.783 to 1.908, skew 0.124
-     - 0.973 to 1.027, skew 0.054
-     - 0.646 to 0.682, skew 0.036
-   * - Flight ECO
+     - 1.598 to 1.680, skew 0.082
+     - 0.885 to 0.918, skew 0.034
+     - 0.588 to 0.611, skew 0.024
+   * - Flight, revision 2 flight
      - ``clk``
-     - 3.885 to 4.181, skew 0.295
-     - 2.152 to 2.320, skew 0.168
-     - 1.425 to 1.526, skew 0.101
-   * - Flight ECO
-     - ``hclk``
-     - 1.784 to 1.908, skew 0.124
-     - 0.973 to 1.027, skew 0.054
-     - 0.646 to 0.683, skew 0.036
-   * - Revision 2, commercial
-     - ``clk``
-     - 3.896 to 4.191, skew 0.295
-     - 2.158 to 2.326, skew 0.169
-     - 1.426 to 1.528, skew 0.103
-   * - Revision 2, commercial
-     - ``hclk``
-     - 1.784 to 1.908, skew 0.124
-     - 0.973 to 1.027, skew 0.054
-     - 0.646 to 0.683, skew 0.037
-   * - Revision 2, flight
-     - ``clk``
-     - 3.891 to 4.201, skew 0.310
-     - 2.155 to 2.332, skew 0.177
-     - 1.425 to 1.531, skew 0.106
-   * - Revision 2, flight
-     - ``hclk``
-     - 1.784 to 1.909, skew 0.124
-     - 0.973 to 1.027, skew 0.054
-     - 0.646 to 0.683, skew 0.037
+     - 3.611 to 3.855, skew 0.244
+     - 2.004 to 2.127, skew 0.123
+     - 1.317 to 1.411, skew 0.093
 
 The project bounds the ``clk`` insertion at ss to 25% of the period and the
 skew to 2.5% of it, which gives 3.333 ns and 0.333 ns at 75 MHz and 2.941 ns
-and 0.294 ns at 85 MHz. The ``clk`` insertion at ss exceeds the 75 MHz bound
-on all four databases, which stays open. On release 1.1's base it was 3.245 to
-3.503 ns. The base with spare cells came out with a deeper ``clk`` tree after
-the placement and repair that follow the spares, 13 levels against 10, and the
-spare flops as sinks are not the cause (run record Spare cells in the base,
-section Clock insertion). The rebuild with the stop fix added 0.25 to 0.30 ns
-more at ss with its new placement. The revision-2 databases keep the clock
-tree of their revision-1 database, and their figures lie within 20 ps of that
-database's.
+and 0.294 ns at 85 MHz. The insertion at ss exceeds both bounds on all four
+databases, which stays open, and the skew meets both. Release 2.1's base read
+3.885 to 4.177 ns with a tree of 14 levels; the release 3.1 base has 11, since
+the registers behind each clock gate now lie together (run record of the
+release 3.1 base). The revision-2 databases keep the clock tree of their
+revision-1 database, and their figures equal that database's.
 
 The chip's tree must balance the block's ``clk`` against the prefilter and
-the decoder at each corner. The latest arrival moves by 2.653 ns between ss
+the decoder at each corner. The latest arrival moves by 2.450 ns between ss
 and ff on the base, so balance with a tree whose delay tracks the corners, or
 check the crossing paths at each corner. The hand-off views carry the same
 latency: their read-back prints it at each corner, with the derates.
@@ -210,10 +181,10 @@ Port paths
 Worst slack of each interface's paths at ss in the functional mode at 75 MHz,
 against the port budgets of each stepping's constraints
 (``constraints/func.sdc`` or ``constraints/eco_func.sdc``), from each
-database's sign-off run as ``make handoff`` reads it (run ``handoff-2``, on
-the databases rebuilt with the stop fix and the sign-off runs of
-``rebuild-2.1``). Figures in ns, setup then hold. ``make port-slack`` gives
-the same figures from sign-off's parasitics.
+database's sign-off run as ``make handoff`` reads it (run ``release-3.1``).
+Figures in ns, setup then hold. The scan ports have no setup check in the
+functional mode. ``make port-slack`` gives the same figures from sign-off's
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -225,37 +196,41 @@ the same figures from sign-off's parasitics.
      - Revision 2, commercial
      - Revision 2, flight
    * - ``sym_*`` in
-     - +4.870, +0.102
-     - +4.868, +0.222
-     - +4.867, +0.104
-     - +4.862, +0.225
+     - +5.462, +0.238
+     - +5.462, +0.220
+     - +5.462, +0.238
+     - +5.462, +0.221
    * - AHB in
-     - +3.840, +0.245
-     - +3.839, +0.226
-     - +3.026, +0.245
-     - +3.026, +0.226
+     - +3.535, +0.305
+     - +3.529, +0.285
+     - +2.768, +0.305
+     - +2.764, +0.285
    * - ``scan_in``, ``scan_en``, ``scan_mode``
-     - +0.753, +0.359
-     - +0.319, +0.341
-     - +0.749, +0.359
-     - +0.312, +0.341
+     - untimed, +0.260
+     - untimed, +0.240
+     - untimed, +0.260
+     - untimed, +0.240
    * - ``llr_*`` out
-     - +5.390, +0.895
-     - +5.388, +0.875
-     - +5.387, +0.901
-     - +5.379, +0.888
+     - +5.368, +0.895
+     - +5.368, +0.875
+     - +5.351, +0.895
+     - +5.367, +0.874
    * - AHB out
-     - +7.913, +0.954
-     - +7.913, +0.934
-     - +7.913, +0.954
-     - +7.913, +0.934
+     - +7.840, +0.981
+     - +7.840, +0.961
+     - +7.840, +0.981
+     - +7.840, +0.961
    * - ``scan_out`` out
-     - +0.883, +1.150
-     - +0.897, +1.130
-     - +0.877, +1.151
-     - +0.884, +1.128
+     - untimed, +0.864
+     - untimed, +0.843
+     - untimed, +0.868
+     - untimed, +0.847
 
-Revision 2 leaves the AHB inputs 0.814 ns less setup slack on both
+At 85 MHz the commercial databases read ``sym_*`` +3.893 ns and ``llr_*``
++3.799 ns (revision 2 +3.782 ns) of setup, and every other figure as at
+75 MHz.
+
+Revision 2 leaves the AHB inputs 0.767 ns less setup slack on both
 steppings. The AHB inputs here leave out ``hresetn``, whose paths end in recovery and
 removal checks.
 

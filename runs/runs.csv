@@ -110,3 +110,6 @@ base-3.1-b,2026-12-25,9db4dea,make gds eco THREADS=8 (synthesis for area beside 
 base-3.1-c,2026-12-25,9db4dea,make gds THREADS=8 (tap set fenced in the whole west region),,,,,,352572,39620,"global placement stopped, GPL-0301: a fence with cells is closed to all others, 103.7% outside"
 base-3.1-d,2026-12-25,9db4dea,make gds THREADS=8 (tap set fenced in a band of 15 rows),,,,,,352572,39620,"the scan swap dropped the fenced flops from the fence; clk tree 12 levels, estimate 4.147 to 4.392 ns; GDS stopped on the fence shape on layer 14/0"
 base-3.1,2026-12-25,d252a21,make gds eco r2 eco-r2 THREADS=8 and readings with sign-off's slack electrical clocks at both grades,0.235,,0.048,0,,352572,39620,"adopted; 85 MHz +0.235 ns, 75 MHz +1.804 ns at ss; hold at ff +0.048 (60 ps: +0.028, exchange +0.217); clk insertion 3.621 to 3.865 ns at ss, skew 0.243; 11 levels; flight ECO 117 of 1,369; ECO forecast 60; hold buffers 7; no npc notch (scratch reading); scan_reach 8 of 8; scan_en to hclk -5.631/-7.200 ns"
+base-3.1-record,2026-12-25,bd95f58,signoff run --record of all six configurations (bench size placement routing power ir slack sdc constrained exceptions frozen rebuilt; frozen and goals again for rsse_eco),1.804,,0.048,,,425454,39614,"runs/signoff.csv written for the base-3.1 layouts; the revision-2 runs first failed bench size power ir for want of the patched copy and its synthesis (make r2-source r2-synth), then passed them"
+release-3.1,2026-12-25,45c7763,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 3.1),0.235,,0.028,,0,425454,39614,"4 h 45 min, available memory down to 5.9 GB; SIGNOFF PASS with the release bars on all six: rsse 32 passed (faults 9 of 9), rsse_eco rsse_r2 rsse_eco_r2 rsse_f85 rsse_r2_f85 31 passed; Magic about 220 min on each GDS, no error; DEFs byte for byte those of base-3.1; make exits 2 for the clk insertion at ss at both grades only"
+split-3.1,2026-12-25,45c7763,slack split at ss of the six databases and grades of release-3.1 with their sign-off parasitics,0.234,,,,,,,"register to register +1.804/+0.676/+1.803/+0.675 at 75 MHz (base/flight/r2/flight r2), +0.235/+0.234 at 85 MHz; worst port haddr +3.535/+3.529/+2.767/+2.764; scan ports untimed in the functional mode"

@@ -16,22 +16,22 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Main holds the base built for release 3.1 (commit `45c7763`, record
-`runs/base-3.1.rst`): the commercial base is built again for the 85 MHz
-grade, and the flight ECO and revision 2 are made again on it by their
-scripts. Its release run, `release-3.1` (`runs/release-3.1.rst`), is one
-clean-checkout `make signoff` with the release bars. When this README was
-written, both commercial databases had passed at the 85 MHz grade, and the
-four 75 MHz sign-offs had passed every check before Magic's full rules, which
-were still running. Release 3.0 (commit `c5afc94`) therefore still stands as
-the last completed release.
+Release 3.1 stands at commit `45c7763` (run `release-3.1`, record
+`runs/release-3.1.rst`). Its commercial base is built again for the 85 MHz
+grade (`runs/base-3.1.rst`), and the flight ECO and revision 2 are made again
+on it by their scripts. All six sign-off configurations give SIGNOFF PASS with
+the release bars in one clean-checkout `make signoff`: the four databases at
+75 MHz, and both commercial databases at the 85 MHz grade, which is now met.
+The project's own `clk` insertion target is missed at both grades, so by the
+project's rule the block is **not signed off**, and `make signoff` exits with
+an error for that target alone.
 
 | Database | 75 MHz | 85 MHz |
 |---|---|---|
-| Revision 1, commercial | 28 checks passed, none failed; Magic, faults, goals and record still running (`release-3.1`) | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed (`release-3.1`) |
-| Revision 1, flight | 28 passed, none failed; the same four still running | not sold |
-| Revision 2, commercial | 28 passed, none failed; the same four still running | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed (`release-3.1`) |
-| Revision 2, flight | 28 passed, none failed; the same four still running | not sold |
+| Revision 1, commercial | `SIGNOFF PASS rsse` with the release bars, 32 passed, faults 9 of 9 | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
+| Revision 1, flight | `SIGNOFF PASS rsse_eco` with the release bars, 31 passed | not sold |
+| Revision 2, commercial | `SIGNOFF PASS rsse_r2` with the release bars, 31 passed | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
+| Revision 2, flight | `SIGNOFF PASS rsse_eco_r2` with the release bars, 31 passed | not sold |
 
 What changed from release 3.0, which kept release 2.1's databases:
 
@@ -55,11 +55,25 @@ What changed from release 3.0, which kept release 2.1's databases:
 - The hand-off read-back accepts the scan ports as untimed in the functional
   mode only where both readings and sign-off agree.
 
-The project's own `clk` insertion bound is still missed at both grades
-(`signoff/pending`), so even with six SIGNOFF PASS verdicts the block is
-**not signed off** by the project's rule, and `make signoff` exits with an
-error for that target alone. The release rule of review row R32 is judged in
-`runs/release-3.1.rst` once Magic has spoken.
+The rebuilt base replaced 2.1's by the release rule of review row R32: it is
+no worse in any listed miss, its skew meets both bounds, setup at the grade
+went from -0.670 to +0.235 ns under the same constraints, Magic is clean on
+all four GDS, the flight ECO used 117 of 1,369 cells and hold buffers are 7.
+The figures beside 2.1's are in `runs/release-3.1.rst`.
+
+| Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
+|---|---|---|---|---|
+| Sign-off command with the release bars at 75 MHz (`release-3.1`) | `SIGNOFF PASS rsse`, 32 passed | `SIGNOFF PASS rsse_eco`, 31 passed | `SIGNOFF PASS rsse_r2`, 31 passed | `SIGNOFF PASS rsse_eco_r2`, 31 passed |
+| Sign-off command with the release bars at 85 MHz (`release-3.1`) | `SIGNOFF PASS rsse_f85`, 31 passed | | `SIGNOFF PASS rsse_r2_f85`, 31 passed | |
+| drc: KLayout deck, density deck | no marker in either | no marker | no marker | no marker |
+| drc: Magic's full rules (`release-3.1`) | no error | no error | no error | no error |
+| Faults planted by sign-off in the project's own checks | all 9 caught | none listed | none listed | none listed |
+| Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins | the same |
+| Reset check, scan check against the scan description, scan input reach | pass | pass | pass | pass |
+| Outline, utilization, hold buffers | met | met | met | met |
+| ECO forecast | 60 cells of 900 | | | |
+| Hand-off views, read back and compared with sign-off | pass at 75 and 85 MHz | pass | pass at 75 and 85 MHz | pass |
+| `clk` insertion at ss, bound 3.333 ns (2.941 ns at 85 MHz) | **missed**: 3.621 to 3.865 ns | **missed**: 3.611 to 3.855 ns | **missed**: 3.621 to 3.865 ns | **missed**: 3.611 to 3.855 ns |
 
 Release 3.0 stands at commit `c5afc94` (run `release-3.0`,
 `runs/release-3.0.rst`) with release 2.1's databases, signed off at 75 MHz
@@ -99,45 +113,46 @@ the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Figures come from the base's readings of run `base-3.1` (commit `d252a21`,
-`runs/base-3.1.rst`), its record runs at 75 MHz on the same layouts, and the
-two grade sign-offs of run `release-3.1` (commit `45c7763`), unless the
-source column says otherwise. The release run rebuilt the four databases byte
-for byte as in `base-3.1`. The grade is judged by its own limits
+Figures at 75 MHz and 85 MHz come from the six whole sign-offs and the
+project's checks of run `release-3.1` (clean clone of the release commit
+`45c7763`, `runs/release-3.1.rst`), unless the source column says otherwise.
+Its databases are byte for byte those of run `base-3.1`
+(`runs/base-3.1.rst`). The grade is judged by its own limits
 (`signoff/rsse_f85.limits.toml`) and the project's targets with the grade's
 SDC. Runs are listed in `runs/runs.csv`, with a record of each that decided
 something.
 
 | Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Rev. 1 commercial, 85 MHz | Rev. 2 commercial, 85 MHz | Source |
 |---|---|---|---|---|---|---|---|---|
-| Setup, func, ss / tt / ff | 13.333 ns (11.764 ns), slack at least 0 | +1.804 / +4.939 / +5.274 ns | +0.676 ns at ss | +1.803 ns at ss | +0.675 ns at ss | +0.235 / +4.155 / +4.490 ns | +0.234 / +4.155 / +4.490 ns | sign-off slack (record runs, `release-3.1`), slack split |
-| Setup, shift, ss / tt / ff | 40 ns | +10.886 / +12.157 / +12.615 ns | | | | +9.317 / +10.588 / +11.046 ns | +9.059 / +10.518 / +11.040 ns | sign-off |
-| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.238 / +0.108 / +0.048 ns | | | | +0.238 / +0.108 / +0.048 ns | +0.238 / +0.107 / +0.048 ns | sign-off |
-| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 1.033 ns (SRAM address pin) | under 1.0 ns (flight ECO report: no pin over) | | | 1.033 ns | 1.033 ns | sign-off electrical |
-| Clock transition (tt) | 150 ps | 116.2 ps | | | | 116.2 ps | 116.2 ps | sign-off clocks |
+| Setup, func, ss / tt / ff | 13.333 ns (11.764 ns), slack at least 0 | +1.804 / +4.939 / +5.274 ns | +0.676 / +4.941 / +5.275 ns | +1.803 / +4.940 / +5.275 ns | +0.675 / +4.941 / +5.276 ns | +0.235 / +4.155 / +4.490 ns | +0.234 / +4.155 / +4.490 ns | sign-off |
+| Setup, shift, ss / tt / ff | 40 ns | +10.886 / +12.157 / +12.615 ns | +10.889 / +12.157 / +12.616 ns | +10.628 / +12.087 / +12.609 ns | +10.630 / +12.088 / +12.610 ns | +9.317 / +10.588 / +11.046 ns | +9.059 / +10.518 / +11.040 ns | sign-off |
+| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.238 / +0.108 / +0.048 ns | +0.220 / +0.088 / +0.028 ns | +0.238 / +0.107 / +0.048 ns | +0.221 / +0.087 / +0.028 ns | +0.238 / +0.108 / +0.048 ns | +0.238 / +0.107 / +0.048 ns | sign-off |
+| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 1.033 ns (SRAM address pin) | 0.801 ns (SRAM address pin) | 1.033 ns | 0.801 ns | 1.033 ns | 1.033 ns | sign-off electrical |
+| Clock transition (tt) | 150 ps | 116.2 ps | 116.2 ps | 116.2 ps | 116.2 ps | 116.2 ps | 116.2 ps | sign-off clocks |
 | ECO changes | at most 3% of 45,661 base cells, spares left out (1,369) | | 66 added, 48 resized, 3 moved: 117 | | none: metal only | | | ECO report, sign-off goal and frozen |
-| Frozen against the start | | | ports, pins, pin order, outline, clock tree, logic: 0 changes | base layers, clock tree, ports, pins, pin order: 0 changes; 58 nets rerouted | | | the same as at 75 MHz | sign-off frozen |
-| Equivalence | | netlist equal to synthesis (4,508 registers) | | | | the same | equal to the patched synthesis | sign-off equiv and rtl |
-| Hold buffers | under 8% of cell area | 7, 53 um2, 0.01% | | | | as at 75 MHz | as at 75 MHz | targets check |
+| Spares used | | | | 30 of 580 | 30 of 580 | | | revision-2 patch log |
+| Frozen against the start | | | ports, pins, pin order, outline, clock tree, logic: 0 changes | base layers, clock tree, ports, pins, pin order: 0 changes; 58 nets rerouted | the same | | the same | sign-off frozen |
+| Equivalence | | netlist equal to synthesis (4,508 registers) | the same | equal to the patched synthesis (4,510 registers) | the same | as at 75 MHz | as at 75 MHz | sign-off equiv and rtl |
+| Hold buffers | under 8% of cell area | 7, 53 um2, 0.01% | 7, 0.01% | 7, 0.01% | 7, 0.01% | as at 75 MHz | as at 75 MHz | targets check |
 | ECO forecast at the base freeze | under 900 cells | 60 cells (0 hold endpoints, 60 slow nets) | | | | | | targets check |
-| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns; scan ports 10 ns in scan shift | met: `sym_` +5.462, `llr_` +5.368, AHB +3.535 ns | met | met | met | met: `sym_` +3.893, `llr_` +3.799 ns | met | sign-off, slack split |
+| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns; scan ports 10 ns in scan shift | met | met | met | met | met | met | sign-off, slack split |
 | Latency | at most 290 cycles, constant | 266 | 266 | 266 | 266 | 266 | 266 | sign-off bench and gate-level runs |
 | Throughput | 75 Msym/s (85 at the grade) | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 85.005 Msym/s | 85.005 Msym/s | sign-off bench |
-| Cells | about 37,000 (ceiling 74,000) | 39,614 synthesized; 45,661 placed standard cells and 580 spares | | 40,619 synthesized (patched copy) | | as at 75 MHz | as at 75 MHz | sign-off, targets check |
+| LLR stream | bit-exact with the reference model | every case, stops included, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | as at 75 MHz | as at 75 MHz | sign-off bench and gatesim |
+| Cells | about 37,000 (ceiling 74,000) | 39,614 synthesized; 45,661 placed standard cells and 580 spares | 46,368 placed | 40,619 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | as at 75 MHz | as at 75 MHz | sign-off, targets check |
 | Outline | at most 2,310,000 um2, about 1.6:1 | die 1,910.4 x 1,205.0 um (2,301,931 um2), 1.585 | same | same | same | same | same | sign-off goal, targets check |
-| Utilization | 45% at start | 45.03% at start, 54.34% placed | | | | as at 75 MHz | as at 75 MHz | targets check |
-| `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | | | | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | | targets check (`base-3.1`) |
-| IR drop | 3% per rail | 0.354% (6.36 mV, VSS) at 106.6 mW | | | | 0.400% at 120.6 mW (6.8 mW per SRAM) | 0.400% at 120.6 mW | sign-off |
+| Utilization | 45% at start | 45.03% at start, 54.34% placed | 54.38% | 54.34% | 54.38% | as at 75 MHz | as at 75 MHz | targets check |
+| `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | 3.611 to 3.855 ns: **missed**; 0.244 ns | 3.621 to 3.865 ns: **missed**; 0.243 ns | 3.611 to 3.855 ns: **missed**; 0.244 ns | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | the same | targets check |
+| IR drop | 3% per rail | 0.354% (6.36 mV, VSS) at 106.6 mW | 0.354% | 0.354% | 0.354% | 0.400% at 120.6 mW (6.8 mW per SRAM) | 0.400% at 120.6 mW | sign-off |
 | DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off |
-| DRC, Magic's full rules | clean | still running in `release-3.1` | still running | still running | still running | the same GDS as at 75 MHz | the same GDS | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | | the same | the same | sign-off |
-| Hand-off views | built, read back and within tolerance of sign-off | every check passed at 75 and 85 MHz against the record runs (`base-3.1`) | | | | | | `make check-handoff-base` |
+| DRC, Magic's full rules | clean | 0 | 0 | 0 | 0 | the same GDS as at 75 MHz | the same GDS | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
+| Hand-off views | built, read back and within tolerance of sign-off | every check passed, at both grades | every check passed | every check passed, at both grades | every check passed | | | `make handoff` |
 
-Empty cells are not yet read on this base: the four 75 MHz whole sign-offs
-and the project's checks of the flight and revision-2 databases finish in run
-`release-3.1`. Timing through the SRAMs rests on their typical-only view with
-a 10% derate, and the SRAM power on their Liberty, so those figures are
-estimates.
+The synthesized count stays well under the specification's ceiling of 74,000,
+7% over the planned 37,000, because the base is synthesized at the grade's
+period. Timing through the SRAMs rests on their typical-only view with a 10%
+derate, and the SRAM power on their Liberty, so those figures are estimates.
 
 ## Layout of the repository
 
@@ -198,10 +213,6 @@ applied to a copy.
 
 ## Open work
 
-- Release 3.1's run was still in Magic's full rules on the four GDS when this
-  README was written, after more than 3 h 40 min against 167 to 178 minutes
-  in release 3.0. The 75 MHz verdicts, the release rule of review row R32 and
-  the npc.2 fix under Magic are therefore still open (`runs/release-3.1.rst`).
 - The `clk` tree's insertion delay at ss misses the project's bound of
   3.333 ns, and 2.941 ns at the grade: 3.621 to 3.865 ns on the release 3.1
   base (run `base-3.1`), after the regrouped gates and the fenced tap set took
@@ -242,11 +253,11 @@ applied to a copy.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
 - A whole sign-off takes about three hours with Magic (167 to 178 minutes
-  of it in `release-3.0`, over 3 h 40 min in `release-3.1`, under
+  of it in `release-3.0`, about 220 in `release-3.1`, under
   `patience = 5`, a time-out of 300 minutes), so `make signoff` takes
-  four hours or more (3 h 47 min in `release-3.0`). It starts revision 2's
+  four to five hours (4 h 45 min in `release-3.1`). It starts revision 2's
   pair once revision 1's pair has only drc left, and the grade's two runs
-  one at a time beside the four Magic runs; its memory peaked at 39.8 GB of
-  the machine's 47 GB in `release-3.0` (`runs/release-3.0.rst`).
+  one at a time beside the four Magic runs; the machine's available memory
+  fell to 5.9 GB of 47 GB in `release-3.1` (`runs/release-3.1.rst`).
 - SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run (`doc/integration.rst`).
