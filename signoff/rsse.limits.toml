@@ -1,7 +1,8 @@
 # Kinabalu-RSSE sign-off limits, from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+# Planned size: about 37,000 cells
+cells = 37000
 
 [limits]
 ir_drop_pct = 3

@@ -3,7 +3,8 @@
 # the crossing bound, the memories' power at full rate and the throughput change.
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+# Planned size: about 37,000 cells
+cells = 37000
 
 [limits]
 ir_drop_pct = 3

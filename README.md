@@ -139,7 +139,7 @@ something.
 | Latency | at most 290 cycles, constant | 266 | 266 | 266 | 266 | 266 | 266 | sign-off bench and gate-level runs |
 | Throughput | 75 Msym/s (85 at the grade) | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 85.005 Msym/s | 85.005 Msym/s | sign-off bench |
 | LLR stream | bit-exact with the reference model | every case, stops included, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | as at 75 MHz | as at 75 MHz | sign-off bench and gatesim |
-| Cells | about 37,000 (ceiling 74,000) | 39,614 synthesized; 45,661 placed standard cells and 580 spares | 46,368 placed | 40,619 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | as at 75 MHz | as at 75 MHz | sign-off, targets check |
+| Cells | about 37,000 (sign-off bound 55,500, 1.5 times the plan) | 39,614 synthesized; 45,661 placed standard cells and 580 spares | 46,368 placed | 40,619 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | as at 75 MHz | as at 75 MHz | sign-off, targets check |
 | Outline | at most 2,310,000 um2, about 1.6:1 | die 1,910.4 x 1,205.0 um (2,301,931 um2), 1.585 | same | same | same | same | same | sign-off goal, targets check |
 | Utilization | 45% at start | 45.03% at start, 54.34% placed | 54.38% | 54.34% | 54.38% | as at 75 MHz | as at 75 MHz | targets check |
 | `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | 3.611 to 3.855 ns: **missed**; 0.244 ns | 3.621 to 3.865 ns: **missed**; 0.243 ns | 3.611 to 3.855 ns: **missed**; 0.244 ns | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | the same | targets check |
@@ -149,9 +149,9 @@ something.
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
 | Hand-off views | built, read back and within tolerance of sign-off | every check passed, at both grades | every check passed | every check passed, at both grades | every check passed | | | `make handoff` |
 
-The synthesized count stays well under the specification's ceiling of 74,000,
-7% over the planned 37,000, because the base is synthesized at the grade's
-period. Timing through the SRAMs rests on their typical-only view with a 10%
+The synthesized count is 7% over the planned 37,000, because the base is
+synthesized at the grade's period, and sign-off's size check accepts up to 1.5
+times the plan (55,500). Timing through the SRAMs rests on their typical-only view with a 10%
 derate, and the SRAM power on their Liberty, so those figures are estimates.
 
 ## Layout of the repository
