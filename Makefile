@@ -17,7 +17,7 @@ EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep xcheck scan-check scan-reach targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
+.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep probes xcheck scan-check scan-reach targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
 	check-reset check-scan check-floorplan-built check-targets-outline check-targets-clocks check-targets-hold_buffers \
 	check-targets-eco_forecast check-handoff-base
 .DELETE_ON_ERROR:
@@ -407,6 +407,11 @@ lockstep: r2-source
 		tail -1 $(BUILD)/lockstep_r2_$$change.log; \
 	done; exit $$failed
 
+# Bench runs under a top that watches the status copy and the apply request inside the design. Each
+# crossing mend is first taken back in a copy of the RTL, where its run must fail.
+probes:
+	SIMULATE="$(SIMULATE)" python3 scripts/probes.py --out $(BUILD)/probes
+
 # Four-state reset check on the RTL, the synthesized and the placed netlist
 xcheck: $(NETLIST) $(BUILD)/7_place_detail.odb
 	$(call xcheck_run,--rtl,$(BUILD)/checks/xcheck_rtl)
@@ -537,7 +542,7 @@ signoff-quick: $(BUILD)/final.gds
 	status=$$?; tail -30 $(SIGNOFF_OUT)-quick.log; exit $$status
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test validate bench bench-r2 ci-flow scan-check
+CI_STEPS := model-test validate bench bench-r2 probes ci-flow scan-check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -60,11 +60,11 @@
       "+test=workload",
       "+test=gaps,copy_window +seed=2",
       "+test=apply +seed=3",
-      "+test=gap_hazards,apply_start,apply_gap,late_wdata,scan_hold +seed=4",
+      "+test=gap_hazards,apply_start,apply_gap,apply_enable,late_wdata,scan_hold +seed=4",
       "+test=cases +seed=5",
       "+test=first_cycle +seed=6 +llr_sm_a=1",
       "+test=ahb +seed=7",
-      "+test=reset_clk +seed=8",
+      "+test=reset_clk,reset_copy +seed=8",
       "+test=reset_ahb +seed=9",
       "+test=reset_both +seed=10 +llr_sm_a=1 +llr_sm_b=0",
       "+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+5 +llr_sm_a=1",

@@ -68,15 +68,15 @@ diff -ru a/rtl/rsse_regbank.sv b/rtl/rsse_regbank.sv
  
      logic ack_seen;
      logic stream_active;
-@@ -66,6 +67,7 @@
+@@ -67,6 +68,7 @@
      logic request_next;
      logic at_frame_next;
      logic [3:0] shift_next;
 +    logic llr_sm_next;
      logic pending_next;
- 
-     logic [15:0] tap_read;
-@@ -135,6 +137,7 @@
+     logic [1:0] request_age;
+     logic enable_hold;
+@@ -140,6 +142,7 @@
      assign enable_next = ctrl_write ? hwdata[0] : enable;
      assign at_frame_next = (ctrl_write && !pending) ? hwdata[2] : at_frame;
      assign shift_next = (ctrl_write && !pending) ? hwdata[7:4] : shift;
@@ -84,7 +84,7 @@ diff -ru a/rtl/rsse_regbank.sv b/rtl/rsse_regbank.sv
      assign pending_next = request_next | ack_seen;
  
      always_comb begin
-@@ -163,6 +166,11 @@
+@@ -192,6 +195,11 @@
          shift <= shift_next;
      end
  
@@ -96,7 +96,7 @@ diff -ru a/rtl/rsse_regbank.sv b/rtl/rsse_regbank.sv
      // Tap registers, one clock gate per byte lane
      for (genvar n = 0; n < TAP_COUNT; n++) begin : g_tap
          for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-@@ -230,7 +238,7 @@
+@@ -265,7 +273,7 @@
      always_comb begin
          case (word)
              WORD_ID: read_value = ID_VALUE;

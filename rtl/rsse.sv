@@ -38,7 +38,7 @@ module rsse #(
     logic rst_n_sync;
     logic hresetn_active;
 
-    logic ctrl_enable;
+    logic stream_enable;
     logic apply_request;
     logic at_frame;
     logic [TAP_BITS-1:0] register_taps;
@@ -121,7 +121,7 @@ module rsse #(
         .hreadyout(hreadyout),
         .hrdata(hrdata),
         .hresp(hresp),
-        .enable(ctrl_enable),
+        .stream_enable(stream_enable),
         .apply_request(apply_request),
         .at_frame(at_frame),
         .taps(register_taps),
@@ -159,7 +159,7 @@ module rsse #(
     rsse_stream_control u_stream_control (
         .clk(clk),
         .rst_n(rst_n_sync),
-        .enable(ctrl_enable),
+        .enable(stream_enable),
         .in_valid(in_valid),
         .in_frame(in_frame),
         .take(take),

@@ -18,7 +18,7 @@ module rsse_regbank #(
     output logic [31:0] hrdata,
     output logic hresp,
 
-    output logic enable,
+    output logic stream_enable,
     output logic apply_request,
     output logic at_frame,
     output logic [(TAIL_LEN+2)*16-1:0] taps,
@@ -61,12 +61,17 @@ module rsse_regbank #(
     logic [1:0] write_lanes;
     logic ctrl_write;
 
+    logic enable;
     logic pending;
     logic enable_next;
     logic request_next;
     logic at_frame_next;
     logic [3:0] shift_next;
     logic pending_next;
+    logic [1:0] request_age;
+    logic enable_hold;
+    logic [1:0] snapshot_filled;
+    logic snapshot_armed;
 
     logic [15:0] tap_read;
     logic [15:0] tap_merged;
@@ -158,6 +163,30 @@ module rsse_regbank #(
         end
     end
 
+    // Count the cycles for which the apply request has been up
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            request_age <= 2'd0;
+        end else if (!apply_request) begin
+            request_age <= 2'd0;
+        end else if (request_age != 2'd2) begin
+            request_age <= request_age + 2'd1;
+        end
+    end
+
+    // Pass ENABLE on only once a request raised with it or before it has been up for three cycles. The clk
+    // side then sees the request at least one edge before ENABLE, even when the request takes its whole
+    // crossing bound and its synchronizer resolves one edge late, and takes it before the stream starts.
+    assign enable_hold = request_next && (!apply_request || request_age != 2'd2);
+
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            stream_enable <= 1'b0;
+        end else begin
+            stream_enable <= enable_next && (stream_enable || !enable_hold);
+        end
+    end
+
     // Hold SHIFT without a reset, like the taps
     always_ff @(posedge hclk) begin
         shift <= shift_next;
@@ -187,16 +216,22 @@ module rsse_regbank #(
         end
     end
 
-    // Capture the status snapshot while its request is up
+    // Capture the status snapshot while its request is up. A request already up when hresetn ends is answered
+    // without a capture, because the clk side raises it on rst_n without loading a copy. The request counts as
+    // seen low only once the synchronizer has refilled after the reset.
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             snapshot_ack <= 1'b0;
+            snapshot_filled <= 2'b00;
+            snapshot_armed <= 1'b0;
             symbol_count <= 32'd0;
             frame_count <= 32'd0;
             tap_set <= 1'b0;
         end else begin
             snapshot_ack <= snapshot_seen;
-            if (snapshot_seen && !snapshot_ack) begin
+            snapshot_filled <= {snapshot_filled[0], 1'b1};
+            snapshot_armed <= snapshot_armed || (snapshot_filled[1] && !snapshot_seen);
+            if (snapshot_seen && !snapshot_ack && snapshot_armed) begin
                 symbol_count <= snapshot_symbol_count;
                 frame_count <= snapshot_frame_count;
                 tap_set <= snapshot_tap_set;

@@ -78,15 +78,17 @@ module rsse_stream_control (
     // Raise the snapshot request whenever the acknowledge is low, and drop it when the acknowledge is seen
     assign snapshot_load = !snapshot_request && !ack_seen;
 
+    // Set the request on rst_n instead of clearing it. The hclk side may still take over the copy in hand, so
+    // the copy must not be loaded again until that handshake has run out, and a set request loads nothing.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            snapshot_request <= 1'b0;
+            snapshot_request <= 1'b1;
         end else begin
             snapshot_request <= !ack_seen;
         end
     end
 
-    // Hold the snapshot while the request is up. It has no reset, so an rst_n during a copy never changes the data under the hclk side.
+    // Load the snapshot only at the edge that raises the request
     always_ff @(posedge clk) begin
         if (snapshot_load) begin
             snapshot_symbol_count <= symbol_count;

@@ -10,7 +10,7 @@ module rsse_tb;
   localparam int FIRST_TAKE = 9;
   localparam int STOP_CYCLES = 3;
   localparam int RST_N_CYCLES = 3;
-  localparam int HRESETN_CYCLES = 2;
+  localparam int HRESETN_CYCLES = 4;
   localparam int COPY_NEWEST_HCLK = 3;
   localparam int COPY_NEWEST_CLK = 2;
   localparam int COPY_OLDEST_HCLK = 9;
@@ -30,6 +30,15 @@ module rsse_tb;
   localparam int SWEEP_READS = 30;
   localparam int COUNT_LOG = 64;
   localparam int WINDOW_READS = 240;
+  localparam int START_AFTER_COPY = 8;
+  localparam int START_AFTER_ENABLE = 3;
+  localparam int ENABLE_HOLD_HCLK = 3;
+  localparam int ENABLE_LATE_HCLK = 6;
+  localparam int LONG_STOP = 300;
+  localparam int ENABLE_ATTEMPTS = 6;
+  localparam int COPY_RESETS = 24;
+  localparam int COPY_RESET_GAP = 280;
+  localparam int COPY_RESET_READS = 12;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -128,6 +137,7 @@ module rsse_tb;
   real watchdog_us = 4000.0;
   bit configured = 1'b0;
   bit trace_ahb = 1'b0;
+  bit request_late = 1'b0;
 
   // Generic random numbers, the same in every simulator
   int unsigned random_state = 32'h2545f491;
@@ -2494,6 +2504,199 @@ module rsse_tb;
       check_counters("apply at the stream start");
     endtask
 
+    // ENABLE with an apply after a long stop: in one CTRL write, with APPLY in
+    // the transfer before, or with ENABLE six hclk cycles after APPLY while its
+    // request is still up. The set is copied at edge c, the third after the first
+    // clk edge that follows the end of the APPLY write (one more with
+    // +request_late, where a probe delays the request's synchronizer by an edge).
+    // ENABLE is passed on at the end of its write, or three hclk cycles after the
+    // end of an APPLY write less than three cycles before it. The first sample
+    // taken is the one at the later of c + 8 and the third edge after the first
+    // clk edge that follows the pass. Every sample offered before it must be
+    // dropped, and the case must match bit for bit from that sample on.
+    static function longint first_edge_after(input realtime moment);
+      longint edge_index;
+      edge_index = clk_edge;
+      while (clk_edge_time(edge_index) <= moment)
+        edge_index++;
+      return edge_index;
+    endfunction
+
+    static function bit clear_of_clk(input realtime moment);
+      longint edge_index;
+      edge_index = first_edge_after(moment);
+      return clk_edge_time(edge_index) - moment > 1.0 && moment - clk_edge_time(edge_index - 1) > 1.0;
+    endfunction
+
+    static task test_apply_enable();
+      ahb_op_t apply_op;
+      ahb_op_t enable_op;
+      realtime write_end;
+      realtime enable_end;
+      realtime pass_time;
+      longint start_edge;
+      longint copy_edge;
+      int mode;
+      int enable_delay;
+      bit at_frame;
+      bit found;
+      bit toggle_before;
+      bit toggle_after;
+      logic [15:0] old_taps [0:31];
+      logic [3:0] old_shift;
+
+      load_case(case_b);
+      old_taps = case_taps[0];
+      old_shift = case_shift[0];
+      for (int attempt = 0; attempt < ENABLE_ATTEMPTS; attempt++) begin
+        mode = attempt % 3;
+        at_frame = (attempt / 3) % 2;
+        enable_delay = mode == 0 ? 0 : (mode == 1 ? 1 : ENABLE_LATE_HCLK);
+
+        // Old set in use, the case's set written but not applied, then a long stop
+        load_case(case_a);
+        quiet_stream();
+        apply_idle(old_taps, old_shift, "old set");
+        write_taps(case_taps[0], tap_count);
+        tap_set_bit(toggle_before);
+        wait_clk(LONG_STOP);
+
+        // Place the writes on hclk edges clear of clk edges, so that the case's
+        // first sample falls on its slot phase
+        write_end = hclk_rise_after(clk_edge_time(clk_edge + 24));
+        found = 1'b0;
+        for (int step = 0; step < 8 * WINDOW && !found; step++) begin
+          enable_end = write_end + enable_delay * HCLK_PERIOD_NS;
+          pass_time = enable_delay < ENABLE_HOLD_HCLK ? write_end + ENABLE_HOLD_HCLK * HCLK_PERIOD_NS : enable_end;
+          copy_edge = first_edge_after(write_end) + 3 + request_late;
+          start_edge = copy_edge + START_AFTER_COPY;
+          if (first_edge_after(pass_time) + START_AFTER_ENABLE > start_edge)
+            start_edge = first_edge_after(pass_time) + START_AFTER_ENABLE;
+          found = clear_of_clk(write_end) && (start_edge - e0_edge) % WINDOW == case_phase &&
+                  (first_edge_after(pass_time) + START_AFTER_ENABLE < copy_edge + START_AFTER_COPY - 1 ||
+                   clear_of_clk(pass_time));
+          if (!found)
+            write_end = write_end + HCLK_PERIOD_NS;
+        end
+        if (!found)
+          fail("bench: no hclk edge fits the APPLY write");
+        while ($realtime < write_end - 2.5 * HCLK_PERIOD_NS - 0.001)
+          @(hclk_fell);
+        if (ahb_queue.size() != 0)
+          fail("bench: AHB queue not empty at the APPLY write");
+
+        // Random samples up to the start, all to be dropped, then the case
+        traffic_valid_percent = 100;
+        traffic_frame_percent = 25;
+        random_traffic = 1'b1;
+        start_hold_edge = start_edge;
+        stream_belief = STREAM_ON;
+        queue_case(start_edge);
+        if (mode == 0) begin
+          apply_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b1, 1'b1, at_frame, case_shift[0]), 3'd2, 1'b0);
+          ahb_submit(apply_op);
+        end else begin
+          apply_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b0, 1'b1, at_frame, case_shift[0]), 3'd2, 1'b0);
+          enable_op = make_op(1'b1, ADDR_CTRL, ctrl_word(1'b1, 1'b0, ~at_frame, ~case_shift[0]), 3'd2,
+                              1'b0);
+          ahb_submit(apply_op);
+          if (mode == 1)
+            ahb_submit(enable_op);
+        end
+        ahb_wait(apply_op.id);
+        if (ahb_time_log[apply_op.id % LOG_SIZE] < write_end - 0.001 ||
+            ahb_time_log[apply_op.id % LOG_SIZE] > write_end + 0.001)
+          fail($sformatf("bench: APPLY write ended at %0.3f ns, planned %0.3f ns",
+                         ahb_time_log[apply_op.id % LOG_SIZE], write_end));
+        if (mode == 2) begin
+          while ($realtime < enable_end - 2.5 * HCLK_PERIOD_NS - 0.001)
+            @(hclk_fell);
+          ahb_submit(enable_op);
+        end
+        enable_model = 1'b1;
+        at_frame_model = at_frame;
+        shift_model = case_shift[0];
+        shift_known = 1'b1;
+        note($sformatf("%s with the stream stopped, APPLY ending at %0.3f ns: copy edge %0d, first sample at edge %0d",
+                       mode == 0 ? "ENABLE and APPLY in one CTRL write" :
+                       (mode == 1 ? "APPLY and then ENABLE in the next transfer" :
+                        "APPLY and then ENABLE six hclk cycles later"),
+                       write_end, copy_edge, start_edge));
+        if (mode != 0) begin
+          ahb_wait(enable_op.id);
+          if (ahb_time_log[enable_op.id % LOG_SIZE] < enable_end - 0.001 ||
+              ahb_time_log[enable_op.id % LOG_SIZE] > enable_end + 0.001)
+            fail($sformatf("bench: ENABLE write ended at %0.3f ns, planned %0.3f ns",
+                           ahb_time_log[enable_op.id % LOG_SIZE], enable_end));
+        end
+        wait_edge(start_edge - 2);
+        random_traffic = 1'b0;
+        finish_case();
+        start_hold_edge = -1;
+
+        // The apply completed and the registers kept what the writes set
+        poll_status(0, 1'b0, POLL_LIMIT, "APPLY_PENDING after the start");
+        tap_set_bit(toggle_after);
+        if (toggle_after === toggle_before)
+          fail("STATUS.TAP_SET did not toggle after the apply with ENABLE");
+        read_check(ADDR_CTRL, ctrl_model(), ctrl_mask(), "CTRL after the apply with ENABLE", 1'b1);
+        stop_stream();
+        check_counters("apply with ENABLE");
+      end
+      note($sformatf("check apply with ENABLE: %0d starts, each with the new set from its first sample",
+                     ENABLE_ATTEMPTS));
+    endtask
+
+    // rst_n alone at random points of the status copy handshake while samples
+    // flow. Until the copies settle, a read may return a count from the copy
+    // window before the reset or a count since it, and never a count from before
+    // once one from after has been read.
+    static task test_reset_copy();
+      logic [31:0] value;
+      longint before_low;
+      longint before_high;
+      bit cleared;
+      int old_reads;
+      int new_reads;
+
+      load_case(case_a);
+      quiet_stream();
+      apply_idle(case_taps[0], case_shift[0], "set A");
+      start_stream();
+      traffic_valid_percent = 90;
+      traffic_frame_percent = 5;
+      random_traffic = 1'b1;
+      old_reads = 0;
+      new_reads = 0;
+      for (int point = 0; point < COPY_RESETS; point++) begin
+        wait_clk(COPY_RESET_GAP);
+        before_low = symbols_low;
+        wait_hclk(COPY_OLDEST_HCLK);
+        wait_clk(COPY_OLDEST_CLK + random_below(24));
+        before_high = symbols_high;
+        pulse_reset(RESET_CLK, STREAM_ON);
+        cleared = 1'b0;
+        for (int i = 0; i < COPY_RESET_READS; i++) begin
+          ahb_read(ADDR_SYMBOL_COUNT, value);
+          if (value <= symbols_high && value < before_low) begin
+            cleared = 1'b1;
+            new_reads++;
+          end else if (!cleared && value >= before_low && value <= before_high)
+            old_reads++;
+          else
+            fail($sformatf("rst_n, point %0d: SYMBOL_COUNT reads %0d, neither a count since the reset (up to %0d) nor, before any such count, one from the window before it (%0d to %0d)",
+                           point, value, symbols_high, before_low, before_high));
+        end
+      end
+      note($sformatf("check SYMBOL_COUNT after %0d rst_n pulses in mid-stream: %0d reads of the copy from before, %0d of counts since",
+                     COPY_RESETS, old_reads, new_reads));
+      if (old_reads == 0 || new_reads == 0)
+        fail("bench: the reads never saw both the copy from before a reset and a count after it");
+      random_traffic = 1'b0;
+      quiet_stream();
+      check_counters("after rst_n pulses in mid-stream");
+    endtask
+
     // The acknowledge waits until sample m + 3 is estimated with the new set,
     // however long the stream pauses after sample m + 2.
     static task test_apply_gap();
@@ -2669,6 +2872,7 @@ module rsse_tb;
     if ($value$plusargs("period_ns=%s", text))
       clk_period_ns = text.atoreal();
     trace_ahb = $test$plusargs("trace_ahb");
+    request_late = $test$plusargs("request_late");
     if ($value$plusargs("watchdog_us=%s", text))
       watchdog_us = text.atoreal();
     clk_period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
@@ -2711,6 +2915,8 @@ module rsse_tb;
         "reset_random": steps::test_reset_random();
         "apply_start": steps::test_apply_start();
         "apply_gap": steps::test_apply_gap();
+        "apply_enable": steps::test_apply_enable();
+        "reset_copy": steps::test_reset_copy();
         "late_wdata": steps::test_late_wdata();
         "scan_hold": steps::test_scan_hold();
         "stop": steps::test_stop();
