@@ -344,11 +344,13 @@ connect $mode_mux A0 $mode_q
 connect $mode_mux A1 $hwdata_bit
 set mode_next [drive $mode_mux X $mode_flop D llr_sm_next]
 
-# LLR_SM copy on the clk side, loaded through a mux that the take selects. The mux stands near the take's
-# driver and the tap copy's clock gate, so that the take net grows little, and the flop is the nearest clk
-# spare flop to it. The flop drives only the repeater beside it, which also feeds the mux back.
-set copy_mux [take_spare $revision2_muxes [place_of [[driver $take] getInst] $tap_gate] $revision2_gate_cap]
-set copy_flop [take_spare $revision2_flops [center $copy_mux] $revision2_flop_cap clk]
+# LLR_SM copy on the clk side, loaded through a mux that the take selects. The flop is the clk spare flop
+# nearest the take's driver and the tap copy's clock gate, and the mux the spare mux nearest the flop, so
+# that both come from a clk cluster and the take net grows little. A mux taken first could come from the
+# register bank's corner, whose spare flops are all on hclk. The flop drives only the repeater beside it,
+# which also feeds the mux back.
+set copy_flop [take_spare $revision2_flops [place_of [[driver $take] getInst] $tap_gate] $revision2_flop_cap clk]
+set copy_mux [take_spare $revision2_muxes [center $copy_flop] $revision2_gate_cap]
 connect $copy_mux S $take
 
 # The hclk copy reaches the clk side through repeaters where the way is longer than a new net may run: the
@@ -515,21 +517,6 @@ foreach bit {8 9} level {LO HI} {
     drive $mux X $flop D "hrdata_d_$bit"
 }
 
-# Protect the gate pins that an earlier round found over the antenna ratio with the nearest spare diode
-if {[info exists ::env(R2_DIODES)] && [file exists $::env(R2_DIODES)]} {
-    set in [open $::env(R2_DIODES)]
-    foreach line [split [string trim [read $in]] "\n"] {
-        if {$line eq ""} continue
-        lassign [regexp -all -inline {\S+} $line] name instance pin
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "no net $name for a diode" }
-        set diode [take_spare $revision2_diodes [center [$block findInst $instance]] $revision2_gate_cap]
-        connect $diode DIODE $net
-        puts "Diode: [$diode getName] on $name for $instance/$pin"
-    }
-    close $in
-}
-
 # Name the outputs of the new registers as the RTL names the registers, so that checks and reports can
 # name them without the spares that hold them
 set renamed [open $out/renamed.txt w]
@@ -543,6 +530,22 @@ foreach {flop name} [list $mode_flop u_regbank.llr_sm $copy_flop u_tap_set.stage
     puts "Rename: [$flop getName] drives $name"
 }
 close $renamed
+
+# Protect the gate pins that an earlier round found over the antenna ratio with the nearest spare diode. This
+# comes after the renames, since the rounds name the nets as the routed database does.
+if {[info exists ::env(R2_DIODES)] && [file exists $::env(R2_DIODES)]} {
+    set in [open $::env(R2_DIODES)]
+    foreach line [split [string trim [read $in]] "\n"] {
+        if {$line eq ""} continue
+        lassign [regexp -all -inline {\S+} $line] name instance pin
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no net $name for a diode" }
+        set diode [take_spare $revision2_diodes [center [$block findInst $instance]] $revision2_gate_cap]
+        connect $diode DIODE $net
+        puts "Diode: [$diode getName] on $name for $instance/$pin"
+    }
+    close $in
+}
 
 # Report the spares used, by kind, with their distance from the pins they serve
 set report [open $out/spares.rpt w]

@@ -149,11 +149,17 @@ set in [open $reports/antenna.rpt]
 set list [open $reports/antenna_pins.txt w]
 set net ""
 set pin ""
+set listed {}
 foreach line [split [read $in] "\n"] {
     if {[regexp {^Net: (\S+)} $line -> net]} continue
     if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
     if {[string match *VIOLATED* $line] && $pin ne ""} {
-        puts $list "$net [string map {/ " "} $pin]"
+        # List each pin once, since one diode serves every layer that a pin fails on
+        set entry "$net [string map {/ " "} $pin]"
+        if {$entry ni $listed} {
+            lappend listed $entry
+            puts $list $entry
+        }
         set pin ""
     }
 }
