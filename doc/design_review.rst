@@ -11,7 +11,8 @@ releases. R11 to R20 come from the review of the metal-only change of
 revision 2. R13, R15, R16 and R20 are answered by the revision-1 base with
 spare cells, the others by revision 2 itself. R21 to R30 come from the review of
 the 85 MHz speed grade. F11 to F15 come from reading release 3.0, and R31 to
-R39 from the review of the plan change that followed it. Every finding below held for the plan or the layout
+R39 from the review of the plan change that followed it. C1 to C5 come from the review of the repair of two
+crossings, the stream start against a pending apply and the status copy under ``rst_n``. Every finding below held for the plan or the layout
 as it stood, and the specification, RTL or flow carries the fix. The last
 column names the test or run that covers the case, and says so where that is
 still open.
@@ -570,3 +571,55 @@ still open.
      - ``scan_en`` stays held (F15), so no check is added.
      - Run ``base-3.1``, read at ss only: its ``clk`` endpoints would hold
        +1.082 ns there
+   * - C1
+     - ``ENABLE`` and ``APPLY`` in one ``CTRL`` write after a long stop: the
+       two synchronizers resolve on the same edge, the stream starts one edge
+       before the take is armed, and samples *m* to *m* + 2 of the first
+       window use the old taps and ``SHIFT``. With ``APPLY`` one transfer
+       before ``ENABLE``, a late resolution does the same.
+     - Serious
+     - ``ENABLE`` is passed to the ``clk`` side only once a request raised
+       with it or before it has been up for three ``hclk`` cycles, so the
+       request is always seen first and taken with the stream stopped.
+     - Bench test ``apply_enable`` (bit for bit, first sample at *c* + 8),
+       and its probe run with the request resolved one edge late
+   * - C2
+     - ``rst_n`` alone while the ``hclk`` side is taking over the status
+       copy: the reset cleared the request, the copy was loaded again at the
+       next edge, and the take-over could read a mix of old counts and zeros.
+     - Serious
+     - ``rst_n`` sets the snapshot request without a load, so the copy in
+       hand stays until the handshake has run out. After ``hresetn`` the
+       ``hclk`` side answers a request that it has not seen low without
+       taking the copy, which was never loaded at power-up.
+     - Probe run of bench test ``reset_copy``: no copy change while the
+       ``hclk`` side is busy, no take-over within a ``clk`` period of one
+   * - C3
+     - A ``hresetn`` of 2 ``hclk`` cycles lets the acknowledge of an apply
+       taken before it reach the ``hclk`` side after the release, when both
+       crossings take about 11 ns or more at 75 MHz. It cancels a request
+       written in the first cycle after the release, and ``ENABLE`` then
+       passes after one cycle, so the stream starts with the old set.
+     - Serious
+     - The minimum length of ``hresetn`` is 4 ``hclk`` cycles. The stale
+       acknowledge reaches the ``hclk`` side at most 66.7 ns after the
+       assertion at 75 MHz, and the first edge that samples it after a
+       release of at least 80 ns comes later.
+     - By reasoning and by a scratch simulation with crossing delays up to
+       the bound; the bench holds ``hresetn`` for 4 cycles
+   * - C4
+     - The copy edge after the ``APPLY`` write is the third ``clk`` edge
+       after the first one that follows the write only when the crossing has
+       no delay; with the delay it comes up to two edges later.
+     - Minor
+     - The interface page gives that edge as the earliest, and the first
+       sample at *c* + 8 from the real copy edge.
+     - Interface page, Resets
+   * - C5
+     - The hold on ``ENABLE`` was argued with 40 ns for the request's
+       crossing, which counts a metastable edge twice. The request is held by
+       its first stage within 26.7 ns at 75 MHz and 23.5 ns at 85 MHz.
+     - Minor
+     - The three cycles stay, with 33.3 and 36.5 ns of margin, and the
+       implementation page gives the corrected figures.
+     - Implementation page, Crossings and resets

@@ -181,7 +181,9 @@ Every crossing between the domains goes through a two-flop synchronizer
      - Scheme
    * - ``CTRL.ENABLE``
      - hclk to clk
-     - synchronizer
+     - synchronizer; the level passed on rises three ``hclk`` cycles after
+       an apply request raised with it or before it, so the ``clk`` side
+       sees the request first
    * - Apply request, acknowledge
      - both
      - four-phase level handshake, a synchronizer each way
@@ -198,7 +200,10 @@ Every crossing between the domains goes through a two-flop synchronizer
      - four-phase level handshake, a synchronizer each way
    * - Counters, ``TAP_SET``
      - clk to hclk
-     - held while the snapshot request is up
+     - loaded only at the edge that raises the snapshot request and held
+       until the acknowledge has returned to idle; ``rst_n`` sets the request
+       without a load, and after ``hresetn`` the ``hclk`` side answers a
+       request that it has not seen low without taking the copy
    * - Stream run state
      - clk to hclk
      - synchronizer
@@ -207,7 +212,13 @@ Every crossing between the domains goes through a two-flop synchronizer
      - reset synchronizer (``reset_sync``)
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
-one ``clk`` period. ``hresetn`` is the AHB system reset and is used directly,
+one ``clk`` period. The hold of three ``hclk`` cycles (60 ns) on ``ENABLE``
+rests on that bound. The request reaches its synchronizer at most one ``clk``
+period after it rises, and the first stage holds it one period later at the
+most, within 26.7 ns at 75 MHz and 23.5 ns at 85 MHz, whether or not an
+earlier edge went metastable on it. ``ENABLE``'s first stage cannot capture
+before 60 ns, so the request is seen first with 33.3 ns (36.5 ns) to spare.
+Two cycles would be enough, and the third is margin. ``hresetn`` is the AHB system reset and is used directly,
 its release timed against ``hclk`` with the AHB input budget. ``scan_mode``
 holds both internal resets inactive.
 

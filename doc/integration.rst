@@ -268,7 +268,7 @@ Clocks and resets
      - low for 3 ``clk`` cycles or more
      - may be asserted and released asynchronously
    * - ``hresetn``
-     - low for 2 ``hclk`` cycles or more
+     - low for 4 ``hclk`` cycles or more
      - must be released synchronously to ``hclk``, as an AHB system reset
 
 Port budgets count from the mean arrival of the block's clock at its

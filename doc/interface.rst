@@ -411,10 +411,17 @@ plus 12 ``clk`` cycles or more after the later of the two resets is released
 (480.0 ns at 75 MHz, 461.2 ns at 85 MHz). This allows two full rounds of the
 handshake after the release and the take-over of the second copy, because the
 first round can carry a copy made before the reset. ``hresetn`` clears the
-copies, so they read 0 until the next copy arrives. ``rst_n`` clears the
-counters and ``TAP_SET`` at their source, and a copy from before it can still
-arrive until the greatest age of the window has passed since the domain left
-reset. ``APPLY_PENDING`` and ``STREAM_ACTIVE`` cross by their own
+copies, so they read 0 until the next copy arrives, and a copy that the
+``clk`` side offered before the release is not taken. ``rst_n`` clears the
+counters and ``TAP_SET`` at their source but leaves the copy in hand as it is,
+and raises its request again, so the ``hclk`` side takes it over and the next
+copy is loaded only once the handshake has returned to idle. A copy from
+before the reset can therefore still arrive until the greatest age of the
+window has passed since the domain left reset, and a read returns a copy from
+before the reset or one made after it. The one exception is an ``rst_n``
+asserted inside the setup and hold window of the ``clk`` edge that loads a
+copy: each bit of that copy may then keep its value, take the count from
+before the reset or take 0. ``APPLY_PENDING`` and ``STREAM_ACTIVE`` cross by their own
 synchronizers and lag by 2 to 3 cycles.
 
 Tap apply
@@ -443,8 +450,10 @@ are estimated with the old set, and sample *m* + 3 is the first estimated
 entirely with the new one. The copy is made at the edge after the one that
 takes sample *m*. A ``clk``-domain reset before that edge cancels the take,
 and the request, if still up, is taken again after the reset (see `Reset in
-the cycle of a take`_). The ``clk`` side acknowledges once the whole set is in
-use, and ``APPLY_PENDING`` clears when the acknowledge has returned to idle.
+the cycle of a take`_). The ``clk`` side acknowledges once sample *m* + 3 has
+been taken, or once the stream has stopped, so ``APPLY_PENDING`` stays set
+while no sample arrives. ``APPLY_PENDING`` clears when the acknowledge has
+returned to idle.
 The request never stalls the bus, and an apply that waits for a frame marker
 waits for as long as the marker takes.
 
@@ -529,7 +538,8 @@ fixed as follows, or the order is stated to be free.
      - The format changes from the pair that leaves two edges after the
        copy edge, see `Format change`_
    * - ``ENABLE`` cleared while an apply waits for a frame marker
-     - The stream stops and the apply is taken at once
+     - The stream stops and the apply is taken at once, with the stop edge
+       *T* as its copy edge
    * - A write, then a read of the same register in the next transfer
      - The read returns the written value
    * - Reads of ``FRAME_COUNT`` and ``SYMBOL_COUNT`` one after the other
@@ -543,14 +553,25 @@ fixed as follows, or the order is stated to be free.
    * - ``rst_n`` between the edge that takes sample *m* and the copy edge
      - The take is cancelled, and a request that is still up is taken after
        the reset
+   * - ``rst_n`` while the acknowledge of a taken apply is crossing
+     - The order is free: the request may be taken again after the reset
+       with the same values, and ``TAP_SET`` then toggles
+   * - ``APPLY`` written in the same ``CTRL`` write as ``ENABLE``, or in a
+       transfer before it, with the stream stopped
+     - The set is taken before the stream starts, and the stream uses it
+       from its first sample (see `Resets`_ for the first sample)
+   * - ``APPLY`` written after the write that sets ``ENABLE``
+     - The order is free: the set is taken before the first sample, or at a
+       sample of the running stream as in `Tap apply`_
    * - ``rst_n`` or ``hresetn`` asserted in the cycle of a take
      - See `Reset in the cycle of a take`_
 
 Resets
 ------
 
-Each domain has its own reset, and a reset of one domain alone returns only
-that domain's half of each crossing to idle.
+Each domain has its own reset. A reset of one domain alone returns only that
+domain's half of each crossing to idle, except that ``rst_n`` raises the
+request of the status copy (see `Registers`_).
 
 .. list-table::
    :header-rows: 1
@@ -567,13 +588,14 @@ that domain's half of each crossing to idle.
        its ``SHIFT`` and ``LLR_SM``, is kept (no reset). An apply that is
        still requested is taken again after the reset and completed.
    * - ``hresetn``
-     - 2 ``hclk`` cycles
+     - 4 ``hclk`` cycles
      - Clears ``CTRL.ENABLE``, ``CTRL.APPLY`` and ``CTRL.AT_FRAME``, so the
        stream stops. An apply that the ``clk`` side has not yet taken is
        cancelled. One already taken completes without an acknowledge, and
-       ``APPLY_PENDING`` reads 0 right after the reset. Tap registers,
-       ``CTRL.SHIFT`` and ``CTRL.LLR_SM`` keep their values, so a later
-       apply keeps the format.
+       ``APPLY_PENDING`` reads 0 right after the reset, and
+       ``STREAM_ACTIVE`` reads 0 until 2 to 3 ``hclk`` cycles after the
+       release. Tap registers, ``CTRL.SHIFT`` and ``CTRL.LLR_SM`` keep
+       their values, so a later apply keeps the format.
    * - both
      - the longer of the two
      - As both rows above
@@ -588,11 +610,33 @@ the first sample that can be taken is the one at edge *e0* + 9; samples
 offered earlier are dropped. A transfer on the AHB port in the first cycle
 after ``hresetn`` rises is served normally.
 
-When ``ENABLE`` is set, or an apply is taken while the stream is not active,
-the stream starts once the ``clk`` side has been idle for 6 cycles with a
-stable tap set. ``STATUS.STREAM_ACTIVE`` shows when it has started. Clearing
-``ENABLE`` stops the stream after the synchronizer's delay of 2 to 3 cycles,
-and the samples already taken leave as `Stream stop and restart`_ describes.
+The stream starts once ``ENABLE`` has reached the ``clk`` side and that side
+has been idle for 6 cycles with a stable tap set. ``ENABLE`` is passed on at
+the ``hclk`` edge that ends its write. If ``APPLY`` was written in the same
+write, or less than three ``hclk`` cycles before that edge, it is passed on
+three ``hclk`` cycles after the end of the ``APPLY`` write instead, so that the
+``clk`` side always sees the request first and takes the set before the start.
+The first sample that can be taken is the one at the latest of these edges:
+
+- *e0* + 9 after ``rst_n``;
+- the third ``clk`` edge after the first one that follows the moment at
+  which ``ENABLE`` is passed on;
+- *T* + 7 after a stop edge *T*;
+- *c* + 8 after a copy edge *c*.
+
+Samples offered earlier are dropped. After ``ENABLE`` and ``APPLY`` in one
+write, or ``APPLY`` and then ``ENABLE`` in the next transfer, the copy edge is
+the third ``clk`` edge after the first one that follows the end of the
+``APPLY`` write at the earliest, and up to two edges later with the delay of
+the crossing, and the first sample is the one at the copy edge + 8. A
+request still up across ``rst_n`` is taken again with copy edge *e0* + 5, so
+that stream's first sample is the one at *e0* + 13. ``STATUS.STREAM_ACTIVE``
+shows when the stream has started.
+
+Clearing ``ENABLE`` stops the stream. The stop edge *T* is the third ``clk``
+edge after the first ``clk`` edge that follows the end of the write, or the
+assertion of ``hresetn``. The samples already taken leave as `Stream stop and
+restart`_ describes.
 
 Reset in the cycle of a take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -139,8 +139,11 @@ Tap sets
 A step uses one tap set for its whole branch metric. When an apply is taken
 at sample *m* (see :doc:`interface`, Tap apply), steps up to *m* + 2 use the
 old set and steps from *m* + 3 the new set, for all taps and for ``SHIFT``.
-When a set is taken while the stream is not active, the next stream uses it
-from its first sample. ``LLR_SM``, the third part of a set in revision 2,
+If the stream stops before sample *m* + 3, the next stream uses the new set
+from its first sample. When a set is taken while the stream is not active,
+the next stream uses it from its first sample, and a set whose apply is
+requested in the ``CTRL`` write that sets ``ENABLE``, or in a transfer before
+it, is always taken before that stream starts. ``LLR_SM``, the third part of a set in revision 2,
 changes no step. It selects the output format by the output edge, as given
 below.
 
