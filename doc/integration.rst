@@ -9,7 +9,7 @@ Implementation page.
 Placing the block
 -----------------
 
-The block is a rectangle of 1,907.62 x 1,199.52 um, long west to east. The
+The block is a rectangle of 1,914.98 x 1,204.96 um, long west to east. The
 symbol port enters on the west edge and the LLR port leaves on the east edge,
 along the central channel between the two macro rows, so place the prefilter
 to the west and the LDPC decoder to the east. The AHB port, both clocks, both
@@ -24,15 +24,17 @@ from the die's south-west corner:
      - x (um)
      - y (um)
    * - ``clk``
-     - 277.150
-     - 1,199.277
+     - 284.510
+     - 1,204.717
    * - ``hclk``
-     - 180.550
-     - 1,199.277
+     - 187.910
+     - 1,204.717
 
 ``clk`` sits at the east end of the pin region, over the last rows under the
-north edge, so the first buffer of its tree (``clkbuf_0_clk``) stands about 95
-um below the pin. Drive it from the chip's clock tree at that point.
+north edge, and the first buffer of its tree (``clkbuf_0_clk``) stands about
+110 um below the pin and 60 um west of it. Drive the pin from the chip's clock
+tree at that point. The outline and pins are those of all four databases,
+read from the routed DEF of the base.
 
 Signals use met1 to met4 inside the block. Its supply nets ``VDD`` and ``VSS``
 run on met5 straps across the whole width, and the block expects to be fed at
