@@ -27,15 +27,15 @@ sdc = ["constraints/eco_shift.sdc"]
 start = "build/rsse/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
-# The ECO may add, resize or move 3% of the base's standard cells. The base of release 3.1 holds 45,661
+# The ECO may add, resize or move 3% of the base's standard cells. The base of release 3.2 holds 45,922
 # standard cells in build/rsse/final.def, counted as flow/eco.tcl counts them (base_cells in its eco.rpt),
-# without fill, tap, decap and antenna diode cells and without the 580 spares, so the bound is 1,369. The
+# without fill, tap, decap and antenna diode cells and without the 580 spares, so the bound is 1,377. The
 # spares serve no function in this revision, so they are no part of the count, and the ECO may not add,
 # remove, resize or move one: it stops if it does. A cell that is resized and moved counts twice.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 1369
+max = 1377
 
 # The layout reads a copy of the memory LEF whose inputs carry an antenna gate area, so that antenna repair
 # protects the nets into them. Size, pins and obstructions are the kit's.
@@ -64,9 +64,9 @@ reason = "Apply acknowledge, a level held until the request is seen low"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regbank.enable"]
+from = ["u_regbank.stream_enable"]
 to = ["u_stream_control.u_sync_enable.*"]
-reason = "CTRL enable bit, a static level that software changes rarely"
+reason = "CTRL enable bit as passed to the clk side, a level that software changes rarely. It rises at least three hclk cycles after an apply request raised with it or before it, so the request synchronizer shows that request first."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,7 +102,7 @@ reason = "AT_FRAME bit, held with the apply request and sampled once, in the cyc
 scheme = "qualified"
 from = ["u_stream_control.snapshot_symbol_count", "u_stream_control.snapshot_frame_count", "u_stream_control.snapshot_tap_set"]
 to = ["u_regbank.symbol_count", "u_regbank.frame_count", "u_regbank.tap_set"]
-reason = "Status snapshot, held while the snapshot request is up and loaded when u_regbank.u_sync_snapshot_request shows the request and no acknowledge has been sent"
+reason = "Status snapshot, loaded only at the clk edge that raises the snapshot request, when the acknowledge has been seen low, and held until the next such edge. rst_n sets the request instead of clearing it, so no reset loads the snapshot under a take-over. The hclk side takes it over when u_regbank.u_sync_snapshot_request shows the request and no acknowledge has been sent, and after hresetn only once it has seen the request low."
 
 # The asynchronous reset of the clk domain
 [[crossing]]

@@ -56,9 +56,9 @@ reason = "Apply acknowledge, a level held until the request is seen low"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regbank.enable"]
+from = ["u_regbank.stream_enable"]
 to = ["u_stream_control.u_sync_enable.*"]
-reason = "CTRL enable bit, a static level that software changes rarely"
+reason = "CTRL enable bit as passed to the clk side, a level that software changes rarely. It rises at least three hclk cycles after an apply request raised with it or before it, so the request synchronizer shows that request first."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,7 +100,7 @@ reason = "AT_FRAME bit, held with the apply request and sampled once, in the cyc
 scheme = "qualified"
 from = ["u_stream_control.snapshot_symbol_count", "u_stream_control.snapshot_frame_count", "u_stream_control.snapshot_tap_set"]
 to = ["u_regbank.symbol_count", "u_regbank.frame_count", "u_regbank.tap_set"]
-reason = "Status snapshot, held while the snapshot request is up and loaded when u_regbank.u_sync_snapshot_request shows the request and no acknowledge has been sent"
+reason = "Status snapshot, loaded only at the clk edge that raises the snapshot request, when the acknowledge has been seen low, and held until the next such edge. rst_n sets the request instead of clearing it, so no reset loads the snapshot under a take-over. The hclk side takes it over when u_regbank.u_sync_snapshot_request shows the request and no acknowledge has been sent, and after hresetn only once it has seen the request low."
 
 # The asynchronous reset of the clk domain
 [[crossing]]
