@@ -1,14 +1,14 @@
 Project checks
 ==============
 
-Sign-off judges timing, layout, the testbench and equivalence. Five short
+Sign-off judges timing, layout, the testbench and equivalence. Six short
 checks of the project's own cover what it does not: outputs that stay unknown
 after reset, the scan chains in shift, the reach of the scan inputs, the
-targets of the specification that sign-off does not measure, and the mutants
-of the RTL that no port shows. Each
+targets of the specification that sign-off does not measure, the mutants of
+the RTL that no port shows, and two crossings watched inside the design. Each
 prints its progress, ends with a verdict line and exits non-zero on a miss or
 when it cannot run. The make include in ``tools/`` gives the simulator's
-command to the three simulations through ``SIMULATE``, a command template in
+command to the four simulations through ``SIMULATE``, a command template in
 which ``{files}`` and ``{top}`` stand for the file list and the bench.
 
 Reset check
@@ -20,7 +20,7 @@ supply the clock gate, and the SRAM model from ``tb/models``. Every register
 starts unknown. Both clocks run at their functional periods with ``hclk``
 offset by 3.1 ns, ``scan_en`` and ``scan_mode`` are 0, and the bus and the
 symbol port are idle. ``rst_n`` is asserted from power-up across exactly 3
-rising edges of ``clk`` and ``hresetn`` across exactly 2 rising edges of
+rising edges of ``clk`` and ``hresetn`` across exactly 4 rising edges of
 ``hclk``, their minimum lengths on the interface page.
 
 Both resets clear their flops as soon as they are asserted, so the outputs are
@@ -350,11 +350,64 @@ with the answer that decides it. The counts before and after are in runs
    * - 3
      - ``'shift_pending && !shift_load'`` stuck at 0
      - Killed by test ``apply_gap``
+   * - default, after the crossing repair
+     - ``u_stream_control.snapshot_request`` never reset
+     - ``make probes``, copy ``snapshot_request_without_reset``: the copy
+       monitor sees the copy loaded while the ``hclk`` side still holds its
+       acknowledge. No port shows it without delays.
    * - 3
      - ``in_run`` stuck at 1 in the clear of ``u_trellis.tag_valid``
      - Lockstep ``tag_kept_after_stop``. A tag left after a stop only makes a
        tap group load the staged set, which the idle stream has already
        loaded.
+
+Probe runs
+----------
+
+Two crossing repairs cannot be seen at the ports in a simulation without
+delays: the stream start that waits for an apply written with ``ENABLE``, and
+the status copy that ``rst_n`` leaves in hand. ``make probes`` runs
+``scripts/probes.py``, which simulates the bench tests ``apply_enable`` and
+``reset_copy`` under ``tests/probe_tb.sv``, a top that instantiates the bench
+and reads the design inside. Sign-off's bench may not reach inside the
+design, so it does not read this top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Fails when
+   * - Copy monitor, in every run
+     - the ``clk`` side's copy of the counters and ``TAP_SET`` changes while
+       the ``hclk`` side's synchronizer or acknowledge is not idle, or the
+       ``hclk`` side takes the copy over less than one ``clk`` period after
+       it changed, or no take-over was checked
+   * - Late request, with ``+request_late``
+     - no request was delayed. Each rise of the apply request reaches the
+       ``clk`` side's first stage one edge late, as a late resolution would,
+       and the bench then expects the copy edge one edge later.
+
+A run passes when the bench passes and no probe fails. Before the three runs
+on the RTL, the script takes each repair back in a copy of the RTL and
+requires the run beside it to fail there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run that must fail
+   * - ``snapshot_cleared_on_reset``: ``rst_n`` clears the snapshot request
+     - ``reset_copy``
+   * - ``snapshot_request_without_reset``: the request keeps its value
+       through ``rst_n``
+     - ``reset_copy``
+   * - ``enable_hold_one_cycle``: ``ENABLE`` held one ``hclk`` cycle only
+     - ``apply_enable +request_late``
+   * - ``enable_without_hold``: ``ENABLE`` passed on at once
+     - ``apply_enable +request_late``
+
+It runs in ``make ci``. Run ``probes-3.2`` saw every copy fail and the three
+runs pass (``runs/release-3.2.rst``).
 
 Planted faults
 --------------

@@ -8,7 +8,7 @@ module xcheck_tb;
   localparam real CLK_PERIOD_NS = 13.333;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam int RST_N_CYCLES = 3;
-  localparam int HRESETN_CYCLES = 2;
+  localparam int HRESETN_CYCLES = 4;
   localparam int LATENCY = 266;
   localparam int FIRST_TAKE = 9;
 
