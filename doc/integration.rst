@@ -313,6 +313,9 @@ Bringing the block up
 4. Set ``CTRL.ENABLE`` and wait for ``STATUS.STREAM_ACTIVE``.
 5. Start the symbol stream. LLRs follow 266 cycles after each sample.
 
+You can also set ``ENABLE`` in the ``APPLY`` write of step 2. The block then
+takes the set before the stream starts, and the first sample uses it.
+
 To change the channel profile later, follow the apply sequence of the
 Interface page, section Tap apply. Never write a tap while ``APPLY_PENDING``
 is set: the write gets an ERROR response and is dropped.

@@ -591,7 +591,7 @@ request of the status copy (see `Registers`_).
      - 4 ``hclk`` cycles
      - Clears ``CTRL.ENABLE``, ``CTRL.APPLY`` and ``CTRL.AT_FRAME``, so the
        stream stops. An apply that the ``clk`` side has not yet taken is
-       cancelled. One already taken completes without an acknowledge, and
+       cancelled. One already taken completes without an acknowledge.
        ``APPLY_PENDING`` reads 0 right after the reset, and
        ``STREAM_ACTIVE`` reads 0 until 2 to 3 ``hclk`` cycles after the
        release. Tap registers, ``CTRL.SHIFT`` and ``CTRL.LLR_SM`` keep

@@ -113,3 +113,7 @@ base-3.1,2026-12-25,d252a21,make gds eco r2 eco-r2 THREADS=8 and readings with s
 base-3.1-record,2026-12-25,bd95f58,signoff run --record of all six configurations (bench size placement routing power ir slack sdc constrained exceptions frozen rebuilt; frozen and goals again for rsse_eco),1.804,,0.048,,,425454,39614,"runs/signoff.csv written for the base-3.1 layouts; the revision-2 runs first failed bench size power ir for want of the patched copy and its synthesis (make r2-source r2-synth), then passed them"
 release-3.1,2026-12-25,45c7763,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 3.1),0.235,,0.028,,0,425454,39614,"4 h 45 min, available memory down to 5.9 GB; SIGNOFF PASS with the release bars on all six: rsse 32 passed (faults 9 of 9), rsse_eco rsse_r2 rsse_eco_r2 rsse_f85 rsse_r2_f85 31 passed; Magic about 220 min on each GDS, no error; DEFs byte for byte those of base-3.1; make exits 2 for the clk insertion at ss at both grades only"
 split-3.1,2026-12-25,45c7763,slack split at ss of the six databases and grades of release-3.1 with their sign-off parasitics,0.234,,,,,,,"register to register +1.804/+0.676/+1.803/+0.675 at 75 MHz (base/flight/r2/flight r2), +0.235/+0.234 at 85 MHz; worst port haddr +3.535/+3.529/+2.767/+2.764; scan ports untimed in the functional mode"
+repair-tests,2026-12-25,5e8bd38,bench tests apply_enable and reset_copy and make probes on the RTL before and after the crossing repairs,,,,,,,,"before: apply_enable fails (a sample taken at edge 713, 8 before the stated first sample), probe runs fail on reset_copy (16 copy changes while the hclk side was busy) and reset_clk (44, and 4 take-overs 5.5 to 12.6 ns after a change); after: all pass; four RTL copies with a repair taken back each fail their probe run"
+mutants-3,2026-12-25,5e8bd38,signoff run --only design bench coverage mutants on the mended RTL,,,,,,,,"coverage 3 of 3, mutants 2 of 2 items passed; survivor snapshot_request never reset, answered by make probes"
+base-3.2,2026-12-25,49043be,make gds eco r2 eco-r2 THREADS=8 of the mended RTL,1.879,,0.046,,,,39330,"die 1,914.98 x 1,204.96 um (2,307,473 um2); clk tree 12 levels, 3.540 to 3.853 ns at ss, skew 0.314 (three unused spare flops early; functional sinks 0.271); flight ECO 103 of 1,377; hold buffers 4; revision 2 first failed (no clk spare flop within 150 um of the copy mux, then a diode on a renamed net) and was mended in its script; release 3.1's commit built here gave 39,620 cells against 39,614"
+base-3.2-record,2026-12-25,49043be,signoff run --record of all six configurations (bench size placement routing power ir slack sdc constrained exceptions frozen rebuilt; goals for rsse_eco),1.879,,0.046,,,428676,39330,"runs/signoff.csv written; setup at ss +1.879/+1.865/+1.878/+1.864 at 75 MHz (base/flight/r2/flight r2), +0.310/+0.309 at 85 MHz; hold at ff +0.046, flight +0.026 with 60 ps"
