@@ -56,22 +56,23 @@ macros and their keep-outs leave free:
 
    * - Quantity
      - Value
-   * - Synthesized cell area (39,620 cells)
-     - 352,572 um2
+   * - Synthesized cell area (39,336 cells)
+     - 350,987 um2
    * - Macro halo, gap between macro columns, outer routing margin
      - 30 um, 60 um, 20 um
    * - Free row area (core less macros, halos, gaps and margins)
-     - 783,020 um2
+     - 788,462 um2
    * - Start utilization of the free rows
-     - 45.0%
-   * - Core, 435 rows of 4,109 sites
-     - 1,890.14 x 1,183.20 um (2,236,414 um2), aspect 1.60
+     - 44.5%
+   * - Core, 435 rows of 4,119 sites
+     - 1,894.74 x 1,183.20 um (2,241,856 um2), aspect 1.60
    * - Die (core plus a ring of about 10 um for pins and strap ends)
-     - 1,910.38 x 1,204.96 um (2,301,931 um2, under the 2,310,000 um2 bound)
+     - 1,914.98 x 1,204.96 um (2,307,473 um2, under the 2,310,000 um2 bound)
 
 The flow computes these figures from the netlist on every run, so they follow
-the RTL. Those above are from run ``base-3.1``
-(``build/rsse/1_floorplan.log``). Each macro row's top edge lies 0.8 um above
+the RTL. Those above are from run ``base-3.2``
+(``build/rsse/1_floorplan.log``). The sizing loop settles on whole rows and
+sites, which left the start at 44.5% on this netlist. Each macro row's top edge lies 0.8 um above
 a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly.
 Between each row's outer edge and the core edge a 20 um margin stays under a
 placement blockage, so that ``clk1`` and ``addr1[0]`` on the macro top edges
@@ -145,11 +146,11 @@ spread over 1,020 x 640 um. The tap set's 213 cells are fenced in a band across
 the west region below the register bank (``flow/floorplan.tcl``), because its
 staged shift otherwise follows its reader 1,000 um into the channel, and the
 staged copy's gate then drives a branch across the die. The tree of run
-``base-3.1`` is 11 levels deep.
+``base-3.1`` was 11 levels deep, and that of run ``base-3.2`` is 12.
 
-The ``clk`` pin enters at x = 277 um on the north edge, the east end of the
-pin region and the last point of the edge with rows under it, so the tree's
-first buffer sits about 95 um below the pin. The ungated sinks centre at
+The ``clk`` pin enters at x = 285 um on the north edge, the east end of the
+pin region and the last point of the edge with rows under it, and the tree's
+first buffer sits about 110 um below the pin. The ungated sinks centre at
 x = 1,441 um, and the longest way from this entry to a sink is 2,729 um
 (``make clock-entry`` gives it for each candidate entry). An entry over the
 gap between the first two macro columns would shorten that way to 2,188 um,
@@ -163,8 +164,12 @@ clock tree study). The base with spare cells gave 3.641 to 3.887 ns from the
 same pin (run ``release-2.0``), and the base rebuilt with the stop fix 3.885
 to 4.177 ns (run ``rebuild-2.1``), since its ``clk`` tree came out deeper
 after the placement and repair that follow the spares. The base of release
-3.1, with its gated registers kept together, gives 3.621 to 3.865 ns with
-0.243 ns of skew (run ``base-3.1``), and the bound of 3.333 ns stays missed.
+3.1, with its gated registers kept together, gave 3.621 to 3.865 ns with
+0.243 ns of skew (run ``base-3.1``). The base of release 3.2, built again from
+the repaired RTL, gives 3.540 to 3.853 ns with 0.314 ns of skew (run
+``base-3.2``), and the bound of 3.333 ns stays missed. Its three earliest sinks
+are unused spare flops at the west edge, and the functional sinks span
+0.271 ns.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -362,10 +367,10 @@ before it saves if a spare is not locked or a spare flop is still
      - 580 (64 flops, 34 XOR and 34 XNOR, 64 diodes, 32 ties)
    * - Spare cell area
      - 4,880 um2
-   * - Share of the routed base's standard cells (45,661)
-     - 1.27% by count, 1.2% by area
+   * - Share of the routed base's standard cells (45,922)
+     - 1.26% by count, 1.2% by area
    * - Utilization of the free rows, routed base
-     - 54.3% with the spares, 53.7% without
+     - 54.4% with the spares, 53.8% without
 
 Timing budgets
 --------------
@@ -472,7 +477,7 @@ and moved counts twice, as in sign-off's frozen figures. The spare cells are
 not counted either, because they serve no function until a metal-only change
 uses them, and the ECO may not use them: it stops if a spare is added,
 removed, resized or moved, and it holds the spare flops out of its repairs by
-name. The base of release 3.1 holds 45,661 standard cells, which gives a
-budget of 1,369. The stage prints the count as ``base_cells`` in ``eco.rpt``, and the
+name. The base of release 3.2 holds 45,922 standard cells, which gives a
+budget of 1,377. The stage prints the count as ``base_cells`` in ``eco.rpt``, and the
 goal in ``signoff/rsse_eco.toml`` must be set from it again whenever the base
 changes.
