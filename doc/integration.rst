@@ -72,12 +72,11 @@ revision that the chip is built for.
      - ``build/rsse/handoff/eco/``; ``signoff/rsse_eco.toml`` (level
        ``rsse_eco``)
 
-The flight database differs from the base only by 66 added cells, 48
-resized cells and 3 moved cells, 117 changes against a budget of 1,369
-(``build/rsse/eco/reports/eco.rpt``, run ``base-3.1``). Ports, pins,
+The flight database differs from the base only by 68 added cells, 34
+resized cells and 1 moved cell, 103 changes against a budget of 1,377
+(``build/rsse/eco/reports/eco.rpt``, run ``base-3.2``). Ports, pins,
 outline, clock tree and logic are the same, which sign-off's frozen check
-confirms with 0 changes in each (run ``base-3.1``, record run of
-``rsse_eco``). The pin positions and
+confirms with 0 changes in each (run ``base-3.2-record``, ``rsse_eco``). The pin positions and
 the abstract are therefore the same for both, and a chip floorplan made with
 one fits the other.
 
@@ -121,11 +120,11 @@ and ``eco/rsse_r2_f85.json`` and the grade's limits in
 read the GDS that both grades share and run in the 75 MHz configuration of the
 same database.
 
-Both commercial databases of release 3.1 pass sign-off at the 85 MHz grade
-with the release bars (run ``release-3.1``). Setup at ss leaves +0.235 ns at
-11.764 ns on the base and +0.234 ns on revision 2, in the branch hypothesis
-register, and every port budget is met. Only the project's own ``clk``
-insertion bound of 2.941 ns is missed (``signoff/pending``). The README gives
+Both commercial databases of release 3.2 are signed off at the 85 MHz grade
+with the release bars (run ``release-3.2``). Setup at ss leaves +0.310 ns at
+11.764 ns on the base and +0.309 ns on revision 2, and every port budget is
+met. The project's own ``clk`` insertion bound of 2.941 ns and skew bound of
+0.294 ns are missed (``signoff/pending``). The README gives
 the status of each database at each grade.
 
 Clock insertion
@@ -182,11 +181,11 @@ Port paths
 
 Worst slack of each interface's paths at ss in the functional mode at 75 MHz,
 against the port budgets of each stepping's constraints
-(``constraints/func.sdc`` or ``constraints/eco_func.sdc``), from each
-database's sign-off run as ``make handoff`` reads it (run ``release-3.1``).
+(``constraints/func.sdc`` or ``constraints/eco_func.sdc``), from ``make
+port-slack`` with the parasitics of each database's sign-off record run (run
+``base-3.2-record``, whose layouts the release run rebuilt byte for byte).
 Figures in ns, setup then hold. The scan ports have no setup check in the
-functional mode. ``make port-slack`` gives the same figures from sign-off's
-parasitics.
+functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -198,42 +197,42 @@ parasitics.
      - Revision 2, commercial
      - Revision 2, flight
    * - ``sym_*`` in
-     - +5.462, +0.238
-     - +5.462, +0.220
-     - +5.462, +0.238
-     - +5.462, +0.221
+     - +5.026, +0.465
+     - +5.027, +0.444
+     - +5.025, +0.466
+     - +5.025, +0.445
    * - AHB in
-     - +3.535, +0.305
-     - +3.529, +0.285
-     - +2.768, +0.305
-     - +2.764, +0.285
+     - +3.591, +0.295
+     - +3.589, +0.275
+     - +2.888, +0.296
+     - +2.910, +0.277
    * - ``scan_in``, ``scan_en``, ``scan_mode``
-     - untimed, +0.260
-     - untimed, +0.240
-     - untimed, +0.260
-     - untimed, +0.240
+     - untimed, +0.385
+     - untimed, +0.365
+     - untimed, +0.386
+     - untimed, +0.366
    * - ``llr_*`` out
-     - +5.368, +0.895
-     - +5.368, +0.875
-     - +5.351, +0.895
-     - +5.367, +0.874
+     - +5.590, +0.987
+     - +5.590, +0.966
+     - +5.583, +0.988
+     - +5.582, +0.968
    * - AHB out
-     - +7.840, +0.981
-     - +7.840, +0.961
-     - +7.840, +0.981
-     - +7.840, +0.961
+     - +7.921, +0.958
+     - +7.921, +0.938
+     - +7.921, +0.958
+     - +7.920, +0.939
    * - ``scan_out`` out
-     - untimed, +0.864
-     - untimed, +0.843
-     - untimed, +0.868
-     - untimed, +0.847
+     - untimed, +0.833
+     - untimed, +0.814
+     - untimed, +0.840
+     - untimed, +0.821
 
-At 85 MHz the commercial databases read ``sym_*`` +3.893 ns and ``llr_*``
-+3.799 ns (revision 2 +3.782 ns) of setup, and every other figure as at
-75 MHz.
+At 85 MHz the commercial databases read ``sym_*`` +3.457 ns and ``llr_*``
++4.021 ns (revision 2 +3.456 and +4.014 ns) of setup, and every other figure
+as at 75 MHz.
 
-Revision 2 leaves the AHB inputs 0.767 ns less setup slack on both
-steppings. The AHB inputs here leave out ``hresetn``, whose paths end in recovery and
+Revision 2 leaves the AHB inputs 0.70 ns less setup slack on the commercial
+stepping and 0.68 ns less on the flight stepping. The AHB inputs here leave out ``hresetn``, whose paths end in recovery and
 removal checks.
 
 The hand-off views give these figures within a few picoseconds (section

@@ -26,12 +26,15 @@ puts "ports: $design with $sdc and $spef at ss"
 
 # Report the worst setup and hold path of each interface. The scan inputs reach both clocks' groups, so sort
 # the paths of all groups by slack.
-proc worst {delay args} {
-    set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+proc worst {delay side ports} {
+    set paths [find_timing_paths -path_delay $delay -$side [get_ports $ports] -group_path_count 1 \
+                   -endpoint_path_count 1 -sort_by_slack]
     # The scan ports' setup is false in the functional mode
-    if {![llength $paths] && $delay eq "max" && [regexp {scan_} $args] && [string match *func* $::sdc]} { return "untimed" }
-    if {![llength $paths]} { error "no timed path for $args" }
-    return [format "%+.3f" [get_property [lindex $paths 0] slack]]
+    if {![llength $paths] && $delay eq "max" && [string match scan_* [lindex $ports 0]] && [string match *func* $::sdc]} {
+        return "untimed"
+    }
+    if {![llength $paths]} { error "no timed path -$side $ports" }
+    return [format "%+.3f ns" [get_property [lindex $paths 0] slack]]
 }
 set interfaces {
     sym_*                                                   from
@@ -42,7 +45,5 @@ set interfaces {
     scan_out*                                               to
 }
 foreach {ports side} $interfaces {
-    set objects [get_ports $ports]
-    puts [format "ports: %-50s setup %s ns, hold %s ns" $ports \
-              [worst max -$side $objects] [worst min -$side $objects]]
+    puts [format "ports: %-50s setup %s, hold %s" $ports [worst max $side $ports] [worst min $side $ports]]
 }
