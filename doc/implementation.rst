@@ -72,8 +72,8 @@ macros and their keep-outs leave free:
 The flow computes these figures from the netlist on every run, so they follow
 the RTL. Those above are from run ``base-3.2``
 (``build/rsse/1_floorplan.log``). The sizing loop settles on whole rows and
-sites, which left the start at 44.5% on this netlist. Each macro row's top edge lies 0.8 um above
-a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly.
+sites, which left the start at 44.5% on this netlist. Each macro row's top
+edge lies 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly.
 Between each row's outer edge and the core edge a 20 um margin stays under a
 placement blockage, so that ``clk1`` and ``addr1[0]`` on the macro top edges
 can be routed (design review R5). The gaps between macro columns are blocked
@@ -150,10 +150,11 @@ staged copy's gate then drives a branch across the die. The tree of run
 
 The ``clk`` pin enters at x = 285 um on the north edge, the east end of the
 pin region and the last point of the edge with rows under it, and the tree's
-first buffer sits about 110 um below the pin. The ungated sinks centre at
-x = 1,441 um, and the longest way from this entry to a sink is 2,729 um
-(``make clock-entry`` gives it for each candidate entry). An entry over the
-gap between the first two macro columns would shorten that way to 2,188 um,
+first buffer sits about 110 um below the pin. On the base of release 3.2 the
+ungated sinks centre at x = 932 um, and the longest way from this entry to a
+sink is 2,734 um (``make clock-entry`` gives it for each candidate entry). An
+entry over the gap between the first two macro columns would shorten that way
+to 2,193 um,
 but no cell can sit in the gap or above the macros, so the first buffer would
 stand 460 um down the gap at the channel mouth. The port's specified driver,
 a ``buf_2``, then charges 0.108 pF of trunk with a 0.82 ns edge at ss, and the
@@ -223,8 +224,10 @@ period after it rises, and the first stage holds it one period later at the
 most, within 26.7 ns at 75 MHz and 23.5 ns at 85 MHz, whether or not an
 earlier edge went metastable on it. ``ENABLE``'s first stage cannot capture
 before 60 ns, so the request is seen first with 33.3 ns (36.5 ns) to spare.
-Two cycles would be enough, and the third is margin. ``hresetn`` is the AHB system reset and is used directly,
-its release timed against ``hclk`` with the AHB input budget. ``scan_mode``
+Two cycles would be enough, and the third is margin.
+
+``hresetn`` is the AHB system reset and is used directly, its release timed
+against ``hclk`` with the AHB input budget. ``scan_mode``
 holds both internal resets inactive.
 
 Power

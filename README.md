@@ -16,71 +16,57 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 3.1 stands at commit `45c7763` (run `release-3.1`, record
-`runs/release-3.1.rst`). Its commercial base is built again for the 85 MHz
-grade (`runs/base-3.1.rst`), and the flight ECO and revision 2 are made again
-on it by their scripts. All six sign-off configurations give SIGNOFF PASS with
-the release bars in one clean-checkout `make signoff`: the four databases at
-75 MHz, and both commercial databases at the 85 MHz grade, which is now met.
-The project's own `clk` insertion target is missed at both grades, so by the
-project's rule the block is **not signed off**, and `make signoff` exits with
-an error for that target alone.
+Release 3.2 stands at commit `49043be` (run `release-3.2`, record
+`runs/release-3.2.rst`). It repairs two faults of the crossings between the
+clock domains, found in release 3.1's RTL (`runs/repair-3.2.rst`):
 
-| Database | 75 MHz | 85 MHz |
-|---|---|---|
-| Revision 1, commercial | `SIGNOFF PASS rsse` with the release bars, 32 passed, faults 9 of 9 | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
-| Revision 1, flight | `SIGNOFF PASS rsse_eco` with the release bars, 31 passed | not sold |
-| Revision 2, commercial | `SIGNOFF PASS rsse_r2` with the release bars, 31 passed | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
-| Revision 2, flight | `SIGNOFF PASS rsse_eco_r2` with the release bars, 31 passed | not sold |
+- `ENABLE` and `APPLY` in one `CTRL` write after a stop, or `APPLY` one
+  transfer before `ENABLE`, could start the stream before the set was taken,
+  so its first samples used the old taps. `ENABLE` now reaches the `clk` side
+  only once such a request has been up for three `hclk` cycles, and the first
+  sample uses the new set.
+- `rst_n` alone reloaded the status copy while the `hclk` side could still
+  take it over, so a read of `SYMBOL_COUNT` or `FRAME_COUNT` could return a
+  mix of old counts and zeros. `rst_n` now keeps the copy in hand until its
+  handshake has run out.
 
-What changed from release 3.0, which kept release 2.1's databases:
+The four databases are built again from the repaired RTL by their scripts
+(run `base-3.2`), and all six sign-off configurations were run with the
+release bars in one clean-checkout `make signoff`. Release 3.1's databases
+carry both faults and are replaced. The project's own `clk` insertion target
+is missed at both grades, and its `clk` skew target at the 85 MHz grade, so
+by the project's rule the block is **not signed off**, and `make signoff`
+exits with an error for those targets alone.
 
-- The scan ports are budgeted in scan shift only, as the locked limits now
-  say. In the functional mode their setup is false and their hold is timed.
-  `scripts/scan_reach.py` shows that each `scan_in` reaches one chain head's
-  scan input, and the equivalence under `scan_en` = 0 that the scan inputs
-  change no register (review row F11).
-- Each hypothesis clock gate gates the entries that one lane reloads, and the
-  tap set is fenced beside the register bank, so the registers behind each
-  gate lie together. The `clk` tree came out 11 levels deep with 3.621 to
-  3.865 ns of insertion at ss and 0.243 ns of skew, against 14 levels and
-  3.885 to 4.177 ns on 2.1's base (F14, R31).
-- `and2_0` is kept out of synthesis and every repair. Its npc tab left the
-  npc.2 notches that Magic found on the base of attempt `grade-1` (F13, R38).
-- Synthesis builds for area beside the clock, at the grade's period, so the
-  45% outline stays inside the die bound: 352,572 um2 of cells and
-  2,301,931 um2 of die (R35).
-- The flight ECO repairs slew once more on routed wires where its own buffers
-  still read over 1.0 ns. It changed 117 cells of its budget of 1,369.
-- The hand-off read-back accepts the scan ports as untimed in the functional
-  mode only where both readings and sign-off agree.
+RELEASE_VERDICTS
 
-The rebuilt base replaced 2.1's by the release rule of review row R32: it is
-no worse in any listed miss, its skew meets both bounds, setup at the grade
-went from -0.670 to +0.235 ns under the same constraints, Magic is clean on
-all four GDS, the flight ECO used 117 of 1,369 cells and hold buffers are 7.
-The figures beside 2.1's are in `runs/release-3.1.rst`.
+What changed from release 3.1:
 
-| Judged by | Revision 1, commercial | Revision 1, flight | Revision 2, commercial | Revision 2, flight |
-|---|---|---|---|---|
-| Sign-off command with the release bars at 75 MHz (`release-3.1`) | `SIGNOFF PASS rsse`, 32 passed | `SIGNOFF PASS rsse_eco`, 31 passed | `SIGNOFF PASS rsse_r2`, 31 passed | `SIGNOFF PASS rsse_eco_r2`, 31 passed |
-| Sign-off command with the release bars at 85 MHz (`release-3.1`) | `SIGNOFF PASS rsse_f85`, 31 passed | | `SIGNOFF PASS rsse_r2_f85`, 31 passed | |
-| drc: KLayout deck, density deck | no marker in either | no marker | no marker | no marker |
-| drc: Magic's full rules (`release-3.1`) | no error | no error | no error | no error |
-| Faults planted by sign-off in the project's own checks | all 9 caught | none listed | none listed | none listed |
-| Frozen against its start | | ports, pins, outline, clock tree, logic | base layers, clock tree, ports, pins | the same |
-| Reset check, scan check against the scan description, scan input reach | pass | pass | pass | pass |
-| Outline, utilization, hold buffers | met | met | met | met |
-| ECO forecast | 60 cells of 900 | | | |
-| Hand-off views, read back and compared with sign-off | pass at 75 and 85 MHz | pass | pass at 75 and 85 MHz | pass |
-| `clk` insertion at ss, bound 3.333 ns (2.941 ns at 85 MHz) | **missed**: 3.621 to 3.865 ns | **missed**: 3.611 to 3.855 ns | **missed**: 3.621 to 3.865 ns | **missed**: 3.611 to 3.855 ns |
+- The RTL changes are the two repairs above, in `rsse_regbank` and
+  `rsse_stream_control`, and revision 2's patches are ported to them. The
+  interface page gives the first sample of a stream after the repair, and
+  `hresetn`'s minimum length is now 4 `hclk` cycles: after 2, an old
+  acknowledge could cancel an `APPLY` written right after the release (review
+  row C3).
+- The bench gained `apply_enable` (six starts with an apply, bit for bit from
+  the stated first sample) and `reset_copy` (24 `rst_n` pulses in mid-stream).
+  `make probes`, part of `make ci`, runs both under a top that watches the
+  copy and the request inside the design, with the request's synchronizer
+  resolving one edge late, and first sees each repair taken back fail.
+- The revision-2 script takes the `LLR_SM` copy's spare flop before its mux,
+  since the mux nearest the take came from the register bank's corner, whose
+  spare flops are on `hclk`.
+- The rebuilt base's tree is 12 levels deep (11 in release 3.1), with 3.540
+  to 3.853 ns of insertion at ss and 0.314 ns of skew. Three unused spare
+  flops at the west edge are its earliest sinks; the functional sinks span
+  0.271 ns. The skew is under 0.333 ns at 75 MHz and over the grade's
+  0.294 ns.
 
-Release 3.0 stands at commit `c5afc94` (run `release-3.0`,
-`runs/release-3.0.rst`) with release 2.1's databases, signed off at 75 MHz
-with the release bars and open at 85 MHz (setup at ss -0.816 ns, counted with
-the scan ports' former functional budget). Release 2.1 stands at commit
-`02cc6b6` (run `release-2.1b`), release 2.0 at `ffee985`, release 1.1 at
-`40db04e` and release 1.0 at `79be97c`, each with its record in `runs/`.
+Release 3.1 stands at commit `45c7763` (run `release-3.1`,
+`runs/release-3.1.rst`), release 3.0 at `c5afc94` (run `release-3.0`),
+release 2.1 at `02cc6b6` (run `release-2.1b`), release 2.0 at `ffee985`,
+release 1.1 at `40db04e` and release 1.0 at `79be97c`, each with its record
+in `runs/`. Every one of them carries both faults.
 
 ## Steppings and revisions
 
@@ -196,10 +182,10 @@ content of its inputs changes.
 
 ## Base freeze
 
-The revision-1 base, with its spare cells, was built again for release 3.1
-(run `base-3.1`). Revision 2 of each stepping is made from that base and from
-its flight ECO. A change to the base after this point needs new base masks
-for both revisions.
+The revision-1 base, with its spare cells, was built again for release 3.2
+from the repaired RTL (run `base-3.2`). Revision 2 of each stepping is made
+from that base and from its flight ECO. A change to the base after this point
+needs new base masks for both revisions.
 
 ## RTL freeze
 
@@ -207,19 +193,31 @@ The revision-1 RTL was frozen at commit `43d0bbe`. Its changes since are the
 stop fix, commit `b5836f5`, whose failing bench run is its reason
 (`runs/stop-1.rst`), and the regrouping of the hypothesis clock gates by the
 lane that reloads each entry, commit `9db4dea`, which keeps every register,
-its function and the latency, and passed the locked bench unchanged. Revision
-2's RTL and bench changes are the patches `eco/rtl.patch` and `eco/tb.patch`,
-applied to a copy.
+its function and the latency, and passed the locked bench unchanged, and the
+crossing repairs, commit `5e8bd38`, whose failing bench and probe runs are
+their reason (`runs/repair-3.2.rst`). Revision 2's RTL and bench changes are
+the patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
 
 ## Open work
 
 - The `clk` tree's insertion delay at ss misses the project's bound of
-  3.333 ns, and 2.941 ns at the grade: 3.621 to 3.865 ns on the release 3.1
-  base (run `base-3.1`), after the regrouped gates and the fenced tap set took
-  it from 14 levels to 11. What is left is distance: the ungated sinks reach
-  the east edge about 2,400 um from the pin, and each gated branch adds its
-  gate and a local tree. Skew and sign-off's own clock checks pass. Because
+  3.333 ns, and 2.941 ns at the grade: 3.540 to 3.853 ns on the release 3.2
+  base (run `base-3.2`), 12 levels deep. The latest sinks are the decision
+  banks' `clk0` pins and the flag delay line at the east end, about 2,400 um
+  from the pin, and each gated branch adds its gate and a local tree. Because
   of it `make signoff` ends with an error.
+- The `clk` skew at ss, 0.314 ns, misses the 85 MHz grade's bound of
+  0.294 ns (release 3.1: 0.243 ns). Its three earliest sinks are unused spare
+  flops of the clusters at the west edge; the functional sinks span 0.271 ns
+  (a scratch reading, `runs/repair-3.2.rst`). The tree builder's 0.15 ns
+  target does not bind them closer.
+- The stale acknowledge after a short `hresetn` (review row C3) and the
+  three-cycle hold on `ENABLE` rest on the crossing bound. They were checked
+  by reasoning and by scratch simulations with crossing delays, not by a
+  committed test, and the probe runs simulate the RTL only.
+- Release 3.1's commit, built on this machine, gave 39,620 synthesized cells
+  against the 39,614 of its release, and other layouts, so results are
+  reproduced exactly only on one machine (`runs/repair-3.2.rst`).
 - `scan_en` is timed in no mode (review row F15). Timed as a `clk` input with
   its shift budget, its paths to chain 0 and the register bank's clock gates
   on `hclk` miss the crossing bound by 5.6 ns at 75 MHz and 7.2 ns at 85 MHz
