@@ -31,14 +31,17 @@ clock domains, found in release 3.1's RTL (`runs/repair-3.2.rst`):
   handshake has run out.
 
 The four databases are built again from the repaired RTL by their scripts
-(run `base-3.2`), and all six sign-off configurations were run with the
+(run `base-3.2`), and all six sign-off configurations are being run with the
 release bars in one clean-checkout `make signoff`. Release 3.1's databases
 carry both faults and are replaced. The project's own `clk` insertion target
 is missed at both grades, and its `clk` skew target at the 85 MHz grade, so
 by the project's rule the block is **not signed off**, and `make signoff`
 exits with an error for those targets alone.
 
-RELEASE_VERDICTS
+The release run was still going when this README was written: the base and
+flight sign-offs had passed every check before drc, and the tables below still
+give release 3.1's figures, on its databases.
+
 
 What changed from release 3.1:
 
