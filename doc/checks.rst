@@ -406,8 +406,8 @@ requires the run beside it to fail there:
    * - ``enable_without_hold``: ``ENABLE`` passed on at once
      - ``apply_enable +request_late``
 
-It runs in ``make ci``. Run ``probes-3.2`` saw every copy fail and the three
-runs pass (``runs/release-3.2.rst``).
+It runs in ``make ci``. Run ``repair-tests`` saw every copy fail and the three
+runs pass (``runs/repair-3.2.rst``).
 
 Planted faults
 --------------
@@ -468,12 +468,12 @@ take about a minute or more each and are planted only at a release
 Latest figures
 --------------
 
-These come from ``make signoff`` of release 3.1 (run ``release-3.1``, commit
-``45c7763``), which runs the checks on each database with its own sign-off
-parasitics for the clock and forecast parts, after six whole sign-offs with
-the release bars. The targets reports are in ``build/rsse/checks/targets*/``.
-Timing through the SRAMs rests on their typical view, so the timing figures
-are estimates.
+These come from the checks run in the main checkout on the layouts of run
+``base-3.2``, which the release run ``release-3.2`` (commit ``49043be``)
+rebuilt byte for byte, with the parasitics of each database's sign-off record
+run for the clock and forecast parts (``runs/release-3.2.rst``). The release
+run itself was stopped before its project checks. Timing through the SRAMs
+rests on their typical view, so the timing figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -484,48 +484,47 @@ are estimates.
      - Result
    * - Sign-off with the release bars
      - the six configurations
-     - ``SIGNOFF PASS rsse: 32 passed``; ``rsse_eco``, ``rsse_r2``,
-       ``rsse_eco_r2``, ``rsse_f85`` and ``rsse_r2_f85``: 31 passed each
+     - ``SIGNOFF PASS`` for ``rsse_f85`` and ``rsse_r2_f85``, 31 passed
+       each; the four 75 MHz runs passed every check but drc, where Magic
+       had not finished after 300 minutes (README, Status)
    * - Reset check
      - ``final.v``, ``eco/final.v``, ``r2/final.v``, ``eco_r2/final.v``
      - pass on each: no control output unknown from the first edge in reset
-       on, over 318 ``clk`` and 212 ``hclk`` samples
+       on, with ``hresetn`` held 4 ``hclk`` cycles
    * - Scan shift
      - the same four netlists
-     - pass on each: every chain equal to its database's ``rsse_scan.stil``,
-       and every bit back after its chain's length, with the resets released
-       and asserted
+     - pass on each: every chain equal to the ``rsse_scan.stil`` that the
+       release run wrote for its database, and every bit back after its
+       chain's length
    * - Scan input reach
      - the same four netlists
      - pass on each: 8 of 8 scan inputs reach one SCD pin only
    * - Outline
      - all four
-     - pass: 1,910.4 x 1,205.0 um, aspect 1.585, start utilization 45.03%,
-       placed 54.34% (flight 54.38%)
+     - pass: 1,915.0 x 1,205.0 um, aspect 1.589, start utilization 44.52%,
+       placed 54.37% (flight 54.41%)
    * - Clock tree, ``clk``
      - all four
      - **fail** at ss on each, with the insertion over its bound of 3.333 ns
-       (base 3.621 to 3.865 ns, skew 0.243 ns), and over 2.941 ns at the
-       grade on both commercial databases. tt and ff pass.
+       (base 3.540 to 3.853 ns, skew 0.314 ns), and over 2.941 ns with the
+       skew over 0.294 ns at the grade on both commercial databases. tt and
+       ff pass.
    * - Clock tree, ``hclk``
      - all four
-     - pass: base ss 1.598 to 1.680 ns, skew 0.082 ns
+     - pass: base ss 1.439 to 1.530 ns, skew 0.091 ns
    * - Hold buffers
      - all four
-     - pass: 7 cells, 53 um2, 0.01% of the cell area
+     - pass: 4 cells, 33 um2, 0.01% of the cell area
    * - ECO forecast
      - ``final.def``
-     - pass: 60 cells against 900 (0 hold endpoints under 60 ps at ff, 60
+     - pass: 35 cells against 900 (0 hold endpoints under 60 ps at ff, 35
        nets over 0.88 ns at ss)
+   * - Probe runs
+     - the RTL
+     - pass: four copies with a repair taken back fail, three runs pass
    * - Hand-off read-back
      - all four sets of views
-     - pass, the commercial ones at both grades, every interface within the
-       separation of the reference registers plus 1 ps of sign-off at every
-       corner
+     - not run on release 3.2's views
    * - Planted faults
      - copies of the project
-     - all nine caught in ``rsse`` with the release bars
-
-``make signoff`` ends with an error in run ``release-3.1`` because the
-``clk`` part of the targets check fails on every database. Every other part
-passed.
+     - not finished in ``release-3.2`` when this was written

@@ -16,9 +16,11 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 3.2 stands at commit `49043be` (run `release-3.2`, record
-`runs/release-3.2.rst`). It repairs two faults of the crossings between the
-clock domains, found in release 3.1's RTL (`runs/repair-3.2.rst`):
+Release 3.2 is commit `49043be` (run `release-3.2`, record
+`runs/release-3.2.rst`), and it is **not signed off**: Magic's full rules did
+not finish within sign-off's time-out on the 75 MHz runs. It repairs two
+faults of the crossings between the clock domains, found in release 3.1's RTL
+(`runs/repair-3.2.rst`):
 
 - `ENABLE` and `APPLY` in one `CTRL` write after a stop, or `APPLY` one
   transfer before `ENABLE`, could start the stream before the set was taken,
@@ -31,16 +33,24 @@ clock domains, found in release 3.1's RTL (`runs/repair-3.2.rst`):
   handshake has run out.
 
 The four databases are built again from the repaired RTL by their scripts
-(run `base-3.2`), and all six sign-off configurations are being run with the
-release bars in one clean-checkout `make signoff`. Release 3.1's databases
-carry both faults and are replaced. The project's own `clk` insertion target
-is missed at both grades, and its `clk` skew target at the 85 MHz grade, so
-by the project's rule the block is **not signed off**, and `make signoff`
-exits with an error for those targets alone.
+(run `base-3.2`), and all six sign-off configurations were run with the
+release bars in one clean-checkout `make signoff`. Both commercial databases
+give SIGNOFF PASS at the 85 MHz grade. The four 75 MHz runs passed every
+check but drc, whose Magic part had not finished after 300 minutes
+(`patience = 5`) and so failed; the KLayout deck and the density deck left no
+marker on any of the four GDS. Magic took about 220 minutes per GDS in
+release 3.1, on another machine. The project's own `clk` insertion target is
+missed at both grades, and its `clk` skew target at the 85 MHz grade. Release
+3.1's databases carry both faults, so these databases replace them, but the
+block is not signed off until Magic's full rules have run to the end on all
+four GDS.
 
-The release run was still going when this README was written: the base and
-flight sign-offs had passed every check before drc, and the tables below still
-give release 3.1's figures, on its databases.
+| Database | 75 MHz (`release-3.2`) | 85 MHz (`release-3.2`) |
+|---|---|---|
+| Revision 1, commercial | `SIGNOFF FAIL rsse`: every check passed but drc, where Magic had not finished after 300 min | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
+| Revision 1, flight | `SIGNOFF FAIL rsse_eco: 30 passed; failed: drc`, Magic as above | not sold |
+| Revision 2, commercial | every check passed but drc, whose Magic run was still going after 270 minutes when this was written | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
+| Revision 2, flight | ECOevery check passed but drc, whose Magic run was still going after 270 minutes when this was written | not sold |
 
 
 What changed from release 3.1:
@@ -102,46 +112,50 @@ the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Figures at 75 MHz and 85 MHz come from the six whole sign-offs and the
-project's checks of run `release-3.1` (clean clone of the release commit
-`45c7763`, `runs/release-3.1.rst`), unless the source column says otherwise.
-Its databases are byte for byte those of run `base-3.1`
-(`runs/base-3.1.rst`). The grade is judged by its own limits
-(`signoff/rsse_f85.limits.toml`) and the project's targets with the grade's
-SDC. Runs are listed in `runs/runs.csv`, with a record of each that decided
-something.
+Figures at 75 MHz and 85 MHz come from run `release-3.2` (`make signoff` of a
+clean clone of commit `49043be`, `runs/release-3.2.rst`), whose layouts are
+byte for byte those of run `base-3.2` (`runs/repair-3.2.rst`). The timing of
+the four 75 MHz databases comes from the record runs of `base-3.2` on the same
+layouts (`runs/signoff.csv`), which the release runs' `record` check matched,
+and the targets, reset, scan and reach figures from the project's checks run
+in the main checkout on those layouts, since the release run was stopped
+before its own project checks (`runs/release-3.2.rst`).
+The grade is judged by its own limits (`signoff/rsse_f85.limits.toml`) and the
+project's targets with the grade's SDC. Runs are listed in `runs/runs.csv`,
+with a record of each that decided something.
 
 | Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Rev. 1 commercial, 85 MHz | Rev. 2 commercial, 85 MHz | Source |
 |---|---|---|---|---|---|---|---|---|
-| Setup, func, ss / tt / ff | 13.333 ns (11.764 ns), slack at least 0 | +1.804 / +4.939 / +5.274 ns | +0.676 / +4.941 / +5.275 ns | +1.803 / +4.940 / +5.275 ns | +0.675 / +4.941 / +5.276 ns | +0.235 / +4.155 / +4.490 ns | +0.234 / +4.155 / +4.490 ns | sign-off |
-| Setup, shift, ss / tt / ff | 40 ns | +10.886 / +12.157 / +12.615 ns | +10.889 / +12.157 / +12.616 ns | +10.628 / +12.087 / +12.609 ns | +10.630 / +12.088 / +12.610 ns | +9.317 / +10.588 / +11.046 ns | +9.059 / +10.518 / +11.040 ns | sign-off |
-| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.238 / +0.108 / +0.048 ns | +0.220 / +0.088 / +0.028 ns | +0.238 / +0.107 / +0.048 ns | +0.221 / +0.087 / +0.028 ns | +0.238 / +0.108 / +0.048 ns | +0.238 / +0.107 / +0.048 ns | sign-off |
-| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 1.033 ns (SRAM address pin) | 0.801 ns (SRAM address pin) | 1.033 ns | 0.801 ns | 1.033 ns | 1.033 ns | sign-off electrical |
-| Clock transition (tt) | 150 ps | 116.2 ps | 116.2 ps | 116.2 ps | 116.2 ps | 116.2 ps | 116.2 ps | sign-off clocks |
-| ECO changes | at most 3% of 45,661 base cells, spares left out (1,369) | | 66 added, 48 resized, 3 moved: 117 | | none: metal only | | | ECO report, sign-off goal and frozen |
-| Spares used | | | | 30 of 580 | 30 of 580 | | | revision-2 patch log |
-| Frozen against the start | | | ports, pins, pin order, outline, clock tree, logic: 0 changes | base layers, clock tree, ports, pins, pin order: 0 changes; 58 nets rerouted | the same | | the same | sign-off frozen |
-| Equivalence | | netlist equal to synthesis (4,508 registers) | the same | equal to the patched synthesis (4,510 registers) | the same | as at 75 MHz | as at 75 MHz | sign-off equiv and rtl |
-| Hold buffers | under 8% of cell area | 7, 53 um2, 0.01% | 7, 0.01% | 7, 0.01% | 7, 0.01% | as at 75 MHz | as at 75 MHz | targets check |
-| ECO forecast at the base freeze | under 900 cells | 60 cells (0 hold endpoints, 60 slow nets) | | | | | | targets check |
-| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns; scan ports 10 ns in scan shift | met | met | met | met | met | met | sign-off, slack split |
+| Setup, func, ss / tt / ff | 13.333 ns (11.764 ns), slack at least 0 | +1.879 / +5.003 / +5.299 ns | +1.865 / +5.004 / +5.300 ns | +1.878 / +5.003 / +5.299 ns | +1.864 / +5.005 / +5.300 ns | +0.310 / +4.219 / +4.515 ns | +0.309 / +4.219 / +4.515 ns | sign-off |
+| Setup, shift, ss / tt / ff | 40 ns | +11.120 / +12.224 / +12.683 ns | +11.120 / +12.224 / +12.683 ns | +10.580 / +12.065 / +12.593 ns | +10.629 / +12.089 / +12.608 ns | +9.551 / +10.655 / +11.114 ns | +9.011 / +10.496 / +11.024 ns | sign-off |
+| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.295 / +0.109 / +0.046 ns | +0.275 / +0.089 / +0.026 ns | +0.296 / +0.109 / +0.046 ns | +0.277 / +0.089 / +0.026 ns | +0.295 / +0.109 / +0.046 ns | +0.296 / +0.109 / +0.046 ns | sign-off |
+| Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 0.923 ns (SRAM address pin) | 0.881 ns (SRAM address pin) | 0.923 ns | 0.881 ns | 0.923 ns | 0.923 ns | sign-off electrical |
+| Clock transition (tt) | 150 ps | 113.7 ps | 113.7 ps | 113.8 ps | under 150 ps (clocks passed) | 113.7 ps | 113.8 ps | sign-off clocks |
+| ECO changes | at most 3% of 45,922 base cells, spares left out (1,377) | | 68 added, 34 resized, 1 moved: 103 | | none: metal only | | | ECO report, sign-off goal and frozen |
+| Spares used | | | | 29 of 580 | 28 of 580 | | | revision-2 patch log |
+| Frozen against the start | | | ports, pins, pin order, outline, clock tree, logic: 0 changes | base layers, clock tree, ports, pins, pin order: 0 changes | the same | | the same | sign-off frozen |
+| Equivalence | | netlist equal to synthesis (4,514 registers) | the same | equal to the patched synthesis (4,516 registers) | the same | as at 75 MHz | as at 75 MHz | sign-off equiv and rtl |
+| Hold buffers | under 8% of cell area | 4, 33 um2, 0.01% | 4, 0.01% | 4, 0.01% | 4, 0.01% | as at 75 MHz | as at 75 MHz | targets check |
+| ECO forecast at the base freeze | under 900 cells | 35 cells (0 hold endpoints, 35 slow nets) | | | | | | targets check |
+| Port budgets | `sym_*` 5.3 ns in, `llr_*` 6.0 ns out, AHB 10 ns; scan ports 10 ns in scan shift | met | met | met | met | met | met | sign-off, `make port-slack` |
 | Latency | at most 290 cycles, constant | 266 | 266 | 266 | 266 | 266 | 266 | sign-off bench and gate-level runs |
 | Throughput | 75 Msym/s (85 at the grade) | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 75.002 Msym/s | 85.005 Msym/s | 85.005 Msym/s | sign-off bench |
-| LLR stream | bit-exact with the reference model | every case, stops included, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | as at 75 MHz | as at 75 MHz | sign-off bench and gatesim |
-| Cells | about 37,000 (sign-off bound 55,500, 1.5 times the plan) | 39,614 synthesized; 45,661 placed standard cells and 580 spares | 46,368 placed | 40,619 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | as at 75 MHz | as at 75 MHz | sign-off, targets check |
-| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,910.4 x 1,205.0 um (2,301,931 um2), 1.585 | same | same | same | same | same | sign-off goal, targets check |
-| Utilization | 45% at start | 45.03% at start, 54.34% placed | 54.38% | 54.34% | 54.38% | as at 75 MHz | as at 75 MHz | targets check |
-| `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | 3.611 to 3.855 ns: **missed**; 0.244 ns | 3.621 to 3.865 ns: **missed**; 0.243 ns | 3.611 to 3.855 ns: **missed**; 0.244 ns | 3.621 to 3.865 ns: **missed**; skew 0.243 ns | the same | targets check |
-| IR drop | 3% per rail | 0.354% (6.36 mV, VSS) at 106.6 mW | 0.354% | 0.354% | 0.354% | 0.400% at 120.6 mW (6.8 mW per SRAM) | 0.400% at 120.6 mW | sign-off |
-| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off |
-| DRC, Magic's full rules | clean | 0 | 0 | 0 | 0 | the same GDS as at 75 MHz | the same GDS | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 20 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
-| Hand-off views | built, read back and within tolerance of sign-off | every check passed, at both grades | every check passed | every check passed, at both grades | every check passed | | | `make handoff` |
+| LLR stream | bit-exact with the reference model | every case, stops and starts with an apply included, RTL and netlists | every case | both formats, patched RTL and both netlists | both formats | as at 75 MHz | as at 75 MHz | sign-off bench and gatesim |
+| Cells | about 37,000 (sign-off bound 55,500, 1.5 times the plan) | 39,330 synthesized; 45,922 placed standard cells and 580 spares | placed as the base with 68 added | 39,662 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | as at 75 MHz | as at 75 MHz | sign-off, targets check |
+| Outline | at most 2,310,000 um2, about 1.6:1 | die 1,915.0 x 1,205.0 um (2,307,473 um2), 1.589 | same | same | same | same | same | sign-off goal, targets check |
+| Utilization | 45% at start | 44.52% at start, 54.37% placed | 54.41% | 54.37% | 54.41% | as at 75 MHz | as at 75 MHz | targets check |
+| `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.540 to 3.853 ns: **missed**; skew 0.314 ns | 3.544 to 3.858 ns: **missed**; 0.313 ns | 3.541 to 3.856 ns: **missed**; 0.315 ns | 3.550 to 3.863 ns: **missed**; 0.313 ns | 3.540 to 3.853 ns: **missed**; skew 0.314 ns: **missed** | 3.541 to 3.856 ns: **missed**; skew 0.315 ns: **missed** | targets check |
+| IR drop | 3% per rail | 0.367% (6.61 mV) at 107.3 mW | 0.367% | 0.367% | 0.368% | 0.415% at 121.5 mW (6.8 mW per SRAM) | 0.416% at 121.5 mW | sign-off |
+| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off (the 75 MHz deck counts read from its marker files) |
+| DRC, Magic's full rules | clean | not finished in 300 min: **failed** | not finished in 300 min: **failed** | still running when this was written | still running when this was written | the same GDS as at 75 MHz | the same GDS as at 75 MHz | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 19 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
+| Hand-off views | built, read back and within tolerance of sign-off | built; not read back in `release-3.2` | built; not read back | built; not read back | built; not read back | | | `make handoff` |
 
-The synthesized count is 7% over the planned 37,000, because the base is
+The synthesized count is 6% over the planned 37,000, because the base is
 synthesized at the grade's period, and sign-off's size check accepts up to 1.5
-times the plan (55,500). Timing through the SRAMs rests on their typical-only view with a 10%
-derate, and the SRAM power on their Liberty, so those figures are estimates.
+times the plan (55,500). Timing through the SRAMs rests on their typical-only
+view with a 10% derate, and the SRAM power on their Liberty, so those figures
+are estimates.
 
 ## Layout of the repository
 
@@ -225,8 +239,6 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
   its shift budget, its paths to chain 0 and the register bank's clock gates
   on `hclk` miss the crossing bound by 5.6 ns at 75 MHz and 7.2 ns at 85 MHz
   (run `base-3.1`), so it stays held in both modes.
-- The base's worst transition at ss is 1.033 ns on an SRAM address pin,
-  within 1.5 ns but above 2.1's 0.979 ns.
 - Five mutants of the three draws reach no port in a lockstep run of every
   bench run beside the changed copy (`u_trellis.d_valid` and
   `u_traceback.access_step` without reset, the output and decision bank
@@ -253,12 +265,13 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
   readers, not by an outside STIL tool.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
-- A whole sign-off takes about three hours with Magic (167 to 178 minutes
-  of it in `release-3.0`, about 220 in `release-3.1`, under
-  `patience = 5`, a time-out of 300 minutes), so `make signoff` takes
-  four to five hours (4 h 45 min in `release-3.1`). It starts revision 2's
-  pair once revision 1's pair has only drc left, and the grade's two runs
-  one at a time beside the four Magic runs; the machine's available memory
-  fell to 5.9 GB of 47 GB in `release-3.1` (`runs/release-3.1.rst`).
+- Magic's full rules did not finish within sign-off's time-out of 300 minutes
+  (`patience = 5`) on the base and flight GDS of release 3.2 (run
+  `release-3.2`), where they took about 220 minutes per GDS on release 3.1's
+  layouts and another machine, so those sign-offs fail their drc check and
+  the block is not signed off. still running when this was written_OPEN A longer time-out makes
+  `make signoff` longer than about six hours, which it already nearly was
+  (4 h 45 min in `release-3.1`); the drc check cannot be run apart from a
+  whole run with the release bars.
 - SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run (`doc/integration.rst`).
