@@ -527,4 +527,5 @@ rests on their typical view, so the timing figures are estimates.
      - not run on release 3.2's views
    * - Planted faults
      - copies of the project
-     - not finished in ``release-3.2`` when this was written
+     - all nine caught in ``rsse`` with the release bars (run
+       ``release-3.2``)

@@ -28,8 +28,9 @@ Verdicts
      - Hold ss / tt / ff (ns)
      - drc, Magic included (min)
    * - ``rsse``
-     - ``SIGNOFF FAIL``: every check passed but drc (``error run: magic had not
-       finished after 300 minutes``)
+     - ``SIGNOFF FAIL rsse (not signed off): 31 passed; failed: drc; not
+       applicable: frozen, levels``, faults 9 of 9 (``error run: magic had
+       not finished after 300 minutes``)
      - +1.879 / +5.003 / +5.299
      - +0.295 / +0.109 / +0.046
      - 310, Magic not finished

@@ -47,7 +47,7 @@ four GDS.
 
 | Database | 75 MHz (`release-3.2`) | 85 MHz (`release-3.2`) |
 |---|---|---|
-| Revision 1, commercial | `SIGNOFF FAIL rsse`: every check passed but drc, where Magic had not finished after 300 min | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
+| Revision 1, commercial | `SIGNOFF FAIL rsse: 31 passed; failed: drc`, where Magic had not finished after 300 min; faults 9 of 9 | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
 | Revision 1, flight | `SIGNOFF FAIL rsse_eco: 30 passed; failed: drc`, Magic as above | not sold |
 | Revision 2, commercial | every check passed but drc, whose Magic run was still going after 270 minutes when this was written | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
 | Revision 2, flight | ECOevery check passed but drc, whose Magic run was still going after 270 minutes when this was written | not sold |
