@@ -46,10 +46,10 @@ Verdicts
      - +0.296 / +0.109 / +0.046
      - running
    * - ``rsse_eco_r2``
-     - ECOevery check passed but drc, whose Magic run was still going after 270 minutes when this was written
+     - the same as ``rsse_r2``
      - +1.864 / +5.005 / +5.300
      - +0.277 / +0.089 / +0.026
-     - ECOrunning
+     - running
    * - ``rsse_f85``
      - ``SIGNOFF PASS rsse_f85: 31 passed; not applicable: frozen, levels,
        faults``

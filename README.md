@@ -50,7 +50,7 @@ four GDS.
 | Revision 1, commercial | `SIGNOFF FAIL rsse: 31 passed; failed: drc`, where Magic had not finished after 300 min; faults 9 of 9 | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
 | Revision 1, flight | `SIGNOFF FAIL rsse_eco: 30 passed; failed: drc`, Magic as above | not sold |
 | Revision 2, commercial | every check passed but drc, whose Magic run was still going after 270 minutes when this was written | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
-| Revision 2, flight | ECOevery check passed but drc, whose Magic run was still going after 270 minutes when this was written | not sold |
+| Revision 2, flight | the same as revision 2, commercial | not sold |
 
 
 What changed from release 3.1:
@@ -102,11 +102,11 @@ resets, scan, the masks that revision 2 changes and what was not checked.
 | Clusters | 32 (on a 160 um grid, and beside the register bank, the tap copy, `llr_data` and the output banks' read-out) |
 | Cells | 580: per cluster two `sdfrtp_1` flops, two each of `nand2`, `nor2`, `inv`, `mux2` and `diode_2`, one each of `xor2`, `xnor2`, `a21oi`, `o21ai`, `buf_4` and `conb_1`; two more `xor2` and `xnor2` in each of the two clusters at the output |
 | Area | 4,880 um2, 1.2% of the standard cell area |
-| Share of the standard cells | 580 against 45,661 others (1.27%) |
-| Utilization of the free rows, routed base | 54.3% with the spares, 53.7% without |
-| Used by revision 2 | 30 on the release 3.1 base: a spare inverter and NOR form the CTRL read term, and a spare `buf_4` drives one ID bit's mux (`runs/base-3.1.rst`) |
+| Share of the standard cells | 580 against 45,922 others (1.26%) |
+| Utilization of the free rows, routed base | 54.4% with the spares, 53.8% without |
+| Used by revision 2 | 29 on the release 3.2 base and 28 on its flight database, two of them spare diodes on the `LLR_SM` register's output (`runs/repair-3.2.rst`) |
 
-The synthesized count (39,614 cells) is the function's alone. Spares count
+The synthesized count (39,330 cells) is the function's alone. Spares count
 neither among the base's standard cells nor in the flight ECO's 3% budget, and
 the ECO stops if it would add, remove, resize or move one.
 
