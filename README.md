@@ -104,7 +104,7 @@ resets, scan, the masks that revision 2 changes and what was not checked.
 | Area | 4,880 um2, 1.2% of the standard cell area |
 | Share of the standard cells | 580 against 45,922 others (1.26%) |
 | Utilization of the free rows, routed base | 54.4% with the spares, 53.8% without |
-| Used by revision 2 | 29 on the release 3.2 base and 28 on its flight database, two of them spare diodes on the `LLR_SM` register's output (`runs/repair-3.2.rst`) |
+| Used by revision 2 | 29 on the release 3.2 base, two spare diodes among them, and 28 on its flight database, one diode among them (`runs/repair-3.2.rst`) |
 
 The synthesized count (39,330 cells) is the function's alone. Spares count
 neither among the base's standard cells nor in the flight ECO's 3% budget, and
