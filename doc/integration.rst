@@ -132,9 +132,10 @@ Clock insertion
 
 Insertion delay from the clock port to the register clock pins, without the
 on-chip-variation derates, and the spread between the earliest and latest
-pin (skew), from the targets check with sign-off's extracted parasitics of
-each database (``make signoff`` of release 3.1, commit ``45c7763``, run
-``release-3.1``, reports in ``build/rsse/checks/targets*/``). Figures in ns.
+pin (skew), from the targets check with the parasitics of each database's
+sign-off record run (run ``base-3.2-record``; the layouts are those of run
+``release-3.2``, reports in ``build/rsse/checks/targets*/`` of a build).
+Figures in ns.
 
 .. list-table::
    :header-rows: 1
@@ -145,33 +146,43 @@ each database (``make signoff`` of release 3.1, commit ``45c7763``, run
      - ss (100 C, 1.60 V)
      - tt (25 C, 1.80 V)
      - ff (-40 C, 1.95 V)
-   * - Base, revision 2 commercial
+   * - Base
      - ``clk``
-     - 3.621 to 3.865, skew 0.243
-     - 2.012 to 2.131, skew 0.119
-     - 1.322 to 1.415, skew 0.093
+     - 3.540 to 3.853, skew 0.314
+     - 1.933 to 2.102, skew 0.169
+     - 1.278 to 1.378, skew 0.100
+   * - Revision 2 commercial
+     - ``clk``
+     - 3.541 to 3.856, skew 0.315
+     - 1.933 to 2.103, skew 0.170
+     - 1.278 to 1.378, skew 0.100
    * - Base, revision 2 commercial
      - ``hclk``
-     - 1.598 to 1.680, skew 0.082
-     - 0.885 to 0.918, skew 0.034
-     - 0.588 to 0.611, skew 0.024
-   * - Flight, revision 2 flight
+     - 1.439 to 1.530, skew 0.091
+     - 0.784 to 0.834, skew 0.050
+     - 0.520 to 0.552, skew 0.032
+   * - Flight
      - ``clk``
-     - 3.611 to 3.855, skew 0.244
-     - 2.004 to 2.127, skew 0.123
-     - 1.317 to 1.411, skew 0.093
+     - 3.544 to 3.858, skew 0.313
+     - 1.935 to 2.104, skew 0.169
+     - 1.280 to 1.380, skew 0.101
+   * - Revision 2 flight
+     - ``clk``
+     - 3.550 to 3.863, skew 0.313
+     - 1.939 to 2.108, skew 0.169
+     - 1.282 to 1.382, skew 0.101
 
 The project bounds the ``clk`` insertion at ss to 25% of the period and the
 skew to 2.5% of it, which gives 3.333 ns and 0.333 ns at 75 MHz and 2.941 ns
 and 0.294 ns at 85 MHz. The insertion at ss exceeds both bounds on all four
-databases, which stays open, and the skew meets both. Release 2.1's base read
-3.885 to 4.177 ns with a tree of 14 levels; the release 3.1 base has 11, since
-the registers behind each clock gate now lie together (run record of the
-release 3.1 base). The revision-2 databases keep the clock tree of their
-revision-1 database, and their figures equal that database's.
+databases, which stays open. The skew meets the 75 MHz bound and misses the
+grade's on both commercial databases, because three unused spare flops at the
+west edge switch early on leaf buffers of their own; the functional sinks span
+0.271 ns. Release 3.1's base read 3.621 to 3.865 ns with 0.243 ns of skew and
+a tree of 11 levels; the release 3.2 base has 12.
 
 The chip's tree must balance the block's ``clk`` against the prefilter and
-the decoder at each corner. The latest arrival moves by 2.450 ns between ss
+the decoder at each corner. The latest arrival moves by 2.475 ns between ss
 and ff on the base, so balance with a tree whose delay tracks the corners, or
 check the crossing paths at each corner. The hand-off views carry the same
 latency: their read-back prints it at each corner, with the derates.
