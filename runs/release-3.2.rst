@@ -11,10 +11,11 @@ The machine's available memory stayed above 6.8 GB of 47 GB.
 
 The run does not sign the block off. Magic's full rules, part of the drc
 check of the four 75 MHz configurations, had not finished after sign-off's
-time-out of 300 minutes (``patience = 5``) on the base and the flight GDS,
-where release 3.1 took about 220 minutes per GDS on another machine. The run
-was stopped at about 05:35, before ``make signoff`` reached its own project
-checks and the read-back of the hand-off views, so that the work could land.
+time-out of 300 minutes (``patience = 5``) on any of the four GDS, where
+release 3.1 took about 220 minutes per GDS on another machine. The run was
+stopped at 06:16, once the last of them had ended, before ``make signoff``
+reached its own project checks and the read-back of the hand-off views, so
+that the work could land.
 
 Verdicts
 --------
@@ -41,15 +42,17 @@ Verdicts
      - +0.275 / +0.089 / +0.026
      - 310, Magic not finished
    * - ``rsse_r2``
-     - every check passed but drc, whose Magic run was still going after 270 minutes when this was written
+     - ``SIGNOFF FAIL rsse_r2 (not signed off): 30 passed; failed: drc; not
+       applicable: rebuilt, levels, faults``
      - +1.878 / +5.003 / +5.299
      - +0.296 / +0.109 / +0.046
-     - running
+     - 311, Magic not finished
    * - ``rsse_eco_r2``
-     - the same as ``rsse_r2``
+     - ``SIGNOFF FAIL rsse_eco_r2 (not signed off): 30 passed; failed: drc;
+       not applicable: rebuilt, levels, faults``
      - +1.864 / +5.005 / +5.300
      - +0.277 / +0.089 / +0.026
-     - running
+     - 320, Magic not finished
    * - ``rsse_f85``
      - ``SIGNOFF PASS rsse_f85: 31 passed; not applicable: frozen, levels,
        faults``

@@ -117,4 +117,4 @@ repair-tests,2026-12-25,5e8bd38,bench tests apply_enable and reset_copy and make
 mutants-3,2026-12-25,5e8bd38,signoff run --only design bench coverage mutants on the mended RTL,,,,,,,,"coverage 3 of 3, mutants 2 of 2 items passed; survivor snapshot_request never reset, answered by make probes"
 base-3.2,2026-12-25,49043be,make gds eco r2 eco-r2 THREADS=8 of the mended RTL,1.879,,0.046,,,,39330,"die 1,914.98 x 1,204.96 um (2,307,473 um2); clk tree 12 levels, 3.540 to 3.853 ns at ss, skew 0.314 (three unused spare flops early; functional sinks 0.271); flight ECO 103 of 1,377; hold buffers 4; revision 2 first failed (no clk spare flop within 150 um of the copy mux, then a diode on a renamed net) and was mended in its script; release 3.1's commit built here gave 39,620 cells against 39,614"
 base-3.2-record,2026-12-25,49043be,signoff run --record of all six configurations (bench size placement routing power ir slack sdc constrained exceptions frozen rebuilt; goals for rsse_eco),1.879,,0.046,,,428676,39330,"runs/signoff.csv written; setup at ss +1.879/+1.865/+1.878/+1.864 at 75 MHz (base/flight/r2/flight r2), +0.310/+0.309 at 85 MHz; hold at ff +0.046, flight +0.026 with 60 ps"
-release-3.2,2026-12-26,49043be,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 3.2),0.310,,0.026,,,428676,39330,"SIGNOFF PASS with the release bars for rsse_f85 and rsse_r2_f85 (31 passed each); rsse and rsse_eco passed every check but drc, where Magic had not finished after 300 minutes (KLayout and density decks: no marker); revision 2's Magic runs still going at the time of writing; DEFs and netlist byte for byte those of base-3.2; available memory down to 6.8 GB"
+release-3.2,2026-12-26,49043be,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 3.2),0.310,,0.026,,,428676,39330,"SIGNOFF PASS with the release bars for rsse_f85 and rsse_r2_f85 (31 passed each); rsse (31 passed, faults 9 of 9), rsse_eco, rsse_r2 and rsse_eco_r2 (30 passed each) SIGNOFF FAIL on drc alone, where Magic had not finished after 300 minutes on any GDS (KLayout and density decks: no marker); stopped at 06:16 before its project checks; DEFs and netlist byte for byte those of base-3.2; available memory down to 6.8 GB"

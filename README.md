@@ -43,14 +43,15 @@ release 3.1, on another machine. The project's own `clk` insertion target is
 missed at both grades, and its `clk` skew target at the 85 MHz grade. Release
 3.1's databases carry both faults, so these databases replace them, but the
 block is not signed off until Magic's full rules have run to the end on all
-four GDS.
+four GDS. The run was stopped at 06:16, after the last Magic time-out and
+before its own project checks.
 
 | Database | 75 MHz (`release-3.2`) | 85 MHz (`release-3.2`) |
 |---|---|---|
 | Revision 1, commercial | `SIGNOFF FAIL rsse: 31 passed; failed: drc`, where Magic had not finished after 300 min; faults 9 of 9 | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
 | Revision 1, flight | `SIGNOFF FAIL rsse_eco: 30 passed; failed: drc`, Magic as above | not sold |
-| Revision 2, commercial | every check passed but drc, whose Magic run was still going after 270 minutes when this was written | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
-| Revision 2, flight | the same as revision 2, commercial | not sold |
+| Revision 2, commercial | `SIGNOFF FAIL rsse_r2: 30 passed; failed: drc`, Magic as above | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
+| Revision 2, flight | `SIGNOFF FAIL rsse_eco_r2: 30 passed; failed: drc`, Magic as above | not sold |
 
 
 What changed from release 3.1:
@@ -147,7 +148,7 @@ with a record of each that decided something.
 | `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.540 to 3.853 ns: **missed**; skew 0.314 ns | 3.544 to 3.858 ns: **missed**; 0.313 ns | 3.541 to 3.856 ns: **missed**; 0.315 ns | 3.550 to 3.863 ns: **missed**; 0.313 ns | 3.540 to 3.853 ns: **missed**; skew 0.314 ns: **missed** | 3.541 to 3.856 ns: **missed**; skew 0.315 ns: **missed** | targets check |
 | IR drop | 3% per rail | 0.367% (6.61 mV) at 107.3 mW | 0.367% | 0.367% | 0.368% | 0.415% at 121.5 mW (6.8 mW per SRAM) | 0.416% at 121.5 mW | sign-off |
 | DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off (the 75 MHz deck counts read from its marker files) |
-| DRC, Magic's full rules | clean | not finished in 300 min: **failed** | not finished in 300 min: **failed** | still running when this was written | still running when this was written | the same GDS as at 75 MHz | the same GDS as at 75 MHz | sign-off |
+| DRC, Magic's full rules | clean | not finished in 300 min: **failed** | not finished in 300 min: **failed** | not finished in 300 min: **failed** | not finished in 300 min: **failed** | the same GDS as at 75 MHz | the same GDS as at 75 MHz | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 19 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
 | Hand-off views | built, read back and within tolerance of sign-off | built; not read back in `release-3.2` | built; not read back | built; not read back | built; not read back | | | `make handoff` |
 
@@ -266,10 +267,10 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
 - Magic's full rules did not finish within sign-off's time-out of 300 minutes
-  (`patience = 5`) on the base and flight GDS of release 3.2 (run
-  `release-3.2`), where they took about 220 minutes per GDS on release 3.1's
-  layouts and another machine, so those sign-offs fail their drc check and
-  the block is not signed off. still running when this was written_OPEN A longer time-out makes
+  (`patience = 5`) on the GDS of release 3.2 (run `release-3.2`), where they
+  took about 220 minutes per GDS on release 3.1's layouts and another
+  machine, so those sign-offs fail their drc check and the block is not
+  signed off. A longer time-out makes
   `make signoff` longer than about six hours, which it already nearly was
   (4 h 45 min in `release-3.1`); the drc check cannot be run apart from a
   whole run with the release bars.
