@@ -93,8 +93,9 @@ $(eval $(call layout_step,8_clock_tree,clock_tree,7_place_detail))
 $(eval $(call layout_step,9_global_route,global_route,8_clock_tree))
 $(eval $(call layout_step,10_detail_route,detail_route,9_global_route))
 $(eval $(call layout_step,11_fill,fill,10_detail_route))
+$(eval $(call layout_step,12_clock_balance,clock_balance,11_fill))
 $(BUILD)/stamps/1_floorplan.sum: $(NETLIST) $(SRAM_VIEW) $(SRAM_LEF)
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/11_fill.odb
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/12_clock_balance.odb
 
 # GDS: the routed DEF streamed with the cells' and memories' layouts
 $(BUILD)/stamps/gds.sum: flow/gds.py flow/settings.tcl $(BUILD)/final.def $(SRAM_LEF) FORCE
@@ -310,13 +311,17 @@ $(R2_NETLIST): $(BUILD)/stamps/r2_synth.sum
 # mode SDC files
 R2_FLOW := flow/settings.tcl flow/revision2_settings.tcl flow/revision2.tcl flow/trim_def.py flow/scratch_route.tcl \
 	flow/splice_def.py flow/revision2_finish.tcl
-r2_round = R2_START=$(2) R2_OUT=$(1) R2_DIODES=$(1)/diodes.txt $(call pnr_run,flow/revision2.tcl,$(1)/patch.log) \
+r2_round = R2_START=$(2) R2_OUT=$(1) R2_DIODES=$(1)/diodes.txt R2_UNREACHABLE=$(1)/unreachable.txt \
+		$(call pnr_run,flow/revision2.tcl,$(1)/patch.log) \
 		|| { tail -20 $(1)/patch.log; exit 1; }; \
 	grep -E "^(Nets|Spares|Patch|Diode|Rename):" $(1)/patch.log; \
 	python3 flow/trim_def.py $(1)/patched.def $(1)/pins.txt $(1)/trimmed.def > $(1)/trim.log || exit 1; \
 	tail -1 $(1)/trim.log; \
 	ROUTE_DEF=$(1)/trimmed.def ROUTE_PINS=$(1)/pins.txt ROUTE_CUTS=$(1)/trimmed_cuts.txt ROUTE_OUT=$(1) \
-		$(call pnr_run,flow/scratch_route.tcl,$(1)/scratch.log) || { tail -20 $(1)/scratch.log; exit 1; }; \
+		$(call pnr_run,flow/scratch_route.tcl,$(1)/scratch.log) || { \
+		unreachable=$$$$(sed -n 's/.*No access point for \(spare_[^/ ]*\)\/.*/\1/p' $(1)/scratch.log); \
+		test -n "$$$$unreachable" || { tail -20 $(1)/scratch.log; exit 1; }; \
+		echo "$$$$unreachable" >> $(1)/unreachable.txt; echo "Spares: the router reaches no pin of $$$$unreachable"; continue; }; \
 	grep "^Scratch route:" $(1)/scratch.log; \
 	python3 flow/splice_def.py $(1)/trimmed.def $(1)/scratch.def $(1)/scratch_nets.txt $(1)/spliced.def || exit 1; \
 	R2_OUT=$(1) $(call pnr_run,flow/revision2_finish.tcl,$(1)/finish.log) || { tail -20 $(1)/finish.log; exit 1; }; \
@@ -326,14 +331,14 @@ $(BUILD)/stamps/$(1).sum: $(2)/final.def $(2)/final.odb $(R2_FLOW) $(SRAM_LEF) F
 	$$(call stamp,revision2 $(1) $(2) $(THREADS))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/pins.txt &: $(BUILD)/stamps/$(1).sum
 	@mkdir -p $(BUILD)/$(1)
-	@rm -f $(BUILD)/$(1)/diodes.txt
-	@for round in 1 2 3; do \
+	@rm -f $(BUILD)/$(1)/diodes.txt $(BUILD)/$(1)/unreachable.txt
+	@for round in 1 2 3 4 5; do \
 		echo "== round $$$$round"; \
 		$(call r2_round,$(BUILD)/$(1),$(2)); \
 		test -s $(BUILD)/$(1)/reports/antenna_pins.txt || exit 0; \
 		cat $(BUILD)/$(1)/reports/antenna_pins.txt >> $(BUILD)/$(1)/diodes.txt; \
 	done; \
-	echo "antenna violations are left after three rounds"; exit 1
+	echo "antenna violations or unreachable spares are left after five rounds"; exit 1
 $(BUILD)/stamps/$(1)_metal.sum: $(2)/final.def $(BUILD)/$(1)/final.def scripts/check_metal_patch.py FORCE
 	$$(call stamp,metal_patch)
 $(BUILD)/$(1)/metal_patch.pass: $(BUILD)/stamps/$(1)_metal.sum

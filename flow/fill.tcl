@@ -16,7 +16,4 @@ global_connect
 flow_check_supplies
 flow_check_constraints
 flow_save 1
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
 flow_report

@@ -5,5 +5,3 @@ set handoff_corners [dict create \
     ss [dict get $corners ss] tt sky130_fd_sc_hd__tt_025C_1v80.lib ff [dict get $corners ff]]
 set handoff_rules {ss max tt nom ff min}
 
-# Resistance of one cut in ohms, from the contact resistances of sky130A's Magic technology file
-set handoff_cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}

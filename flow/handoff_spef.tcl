@@ -13,8 +13,8 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(HANDOFF_DB)/final.def
 
-# Give the cuts the kit's resistance. The technology LEF has none, and sign-off extracts with them.
-dict for {layer ohms} $handoff_cut_ohms {
+# Give the cuts the kit's resistance
+dict for {layer ohms} $cut_ohms {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 

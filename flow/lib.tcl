@@ -357,7 +357,7 @@ proc flow_clock_tree {clock} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
-            if {[regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_[0-9]+$} $master] && $pin in {A CLK}} {
+            if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|clkinv|buf|inv|sdlclkp|dlclkp)_[0-9]+$} $master] && $pin in {A CLK}} {
                 lappend tree $inst
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }

@@ -137,6 +137,18 @@ set cts_cluster_size 30
 set cts_cluster_diameter 100
 set cts_setup_margin 0.10
 
+# Resistance of one cut in ohms, from the contact resistances of sky130A's Magic technology file. The
+# technology LEF has none, and sign-off extracts with them.
+set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# Clock balance on the routed tree. A leaf that drives spare flops alone and switches before every
+# functional sink may take another clock buffer in its place, or a delay buffer after it, whichever leaves
+# the least skew.
+set balance_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+set balance_delay_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+
 # Hold repair, in both modes and at both corners. Sign-off's extraction read the fast corner 27 ps worse
 # than the repair's last estimate on the same layout, so the repair works to 40 ps of hold uncertainty, as
 # the constraints give, and 30 ps more.
