@@ -221,11 +221,19 @@ proc distance {first second} {
     return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
 }
 
+# Leave out the spares whose pins an earlier round's router could not reach
+set unreachable {}
+if {[info exists ::env(R2_UNREACHABLE)] && [file exists $::env(R2_UNREACHABLE)]} {
+    set in [open $::env(R2_UNREACHABLE)]
+    set unreachable [regexp -all -inline {\S+} [read $in]]
+    close $in
+}
 set spares {}
 foreach inst [$block getInsts] {
+    if {[$inst getName] in $unreachable} continue
     if {[string match spare_* [$inst getName]] && [free_spare $inst]} { lappend spares $inst }
 }
-puts "Spares: [llength $spares] free"
+puts "Spares: [llength $spares] free, [llength $unreachable] left out as unreachable"
 
 # Take the free spare of one of the given cells nearest to a place, within a distance cap in um
 set used {}
