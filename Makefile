@@ -17,9 +17,9 @@ EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep probes xcheck scan-check scan-reach targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
+.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep probes xcheck scan-check scan-reach magic-tiles targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
 	check-reset check-scan check-floorplan-built check-targets-outline check-targets-clocks check-targets-hold_buffers \
-	check-targets-eco_forecast check-handoff-base
+	check-targets-eco_forecast check-handoff-base check-magic-tiles
 .DELETE_ON_ERROR:
 
 all: place equivalence early check-floorplan image
@@ -432,6 +432,18 @@ scan-check: $(BUILD)/5_scan_stitch.odb
 scan-reach: $(BUILD)/final.odb
 	python3 scripts/scan_reach.py $(BUILD)/final.v
 
+# Magic's full rules on each GDS in overlapping tiles, in place of sign-off's flat run, which reads the whole
+# layout into one cell and had not finished in 300 minutes (signoff/pending). Each tile is checked with a
+# halo of its neighbours' shapes, and only the markers inside the tile itself count.
+MAGIC_TILES_JOBS ?= 8
+MAGIC_TILES_AREA ?=
+magic_tiles_run = python3 scripts/magic_tiles.py $(1) $(2) --jobs $(MAGIC_TILES_JOBS) $(if $(MAGIC_TILES_AREA),--area $(MAGIC_TILES_AREA))
+magic-tiles: $(BUILD)/final.gds $(BUILD)/eco/final.gds $(BUILD)/r2/final.gds $(BUILD)/eco_r2/final.gds
+	@failed=0; for part in . eco r2 eco_r2; do \
+		echo "== Magic's full rules in tiles: $(BUILD)/$$part/final.gds"; \
+		$(call magic_tiles_run,$(BUILD)/$$part/final.gds,$(BUILD)/checks/magic_$$(echo $$part | tr . base)) || failed=1; \
+	done; test $$failed -eq 0
+
 # Targets that sign-off does not measure, on the placed layout
 targets: $(BUILD)/7_place_detail.odb
 	$(call targets_run,$(BUILD)/7_place_detail.def,outline eco_forecast,$(BUILD)/1_floorplan.def,$(BUILD)/5_scan_stitch.def)
@@ -454,6 +466,8 @@ CHECK_GRADE ?=
 TARGET_PARTS := outline clocks hold_buffers eco_forecast
 check-reset:
 	$(call xcheck_run,--rtl,$(BUILD)/checks/xcheck_rtl)
+check-magic-tiles:
+	$(call magic_tiles_run,$(BUILD)/final.gds,$(BUILD)/checks/magic_base)
 check-scan:
 	$(call scan_check_run,$(BUILD)/final.v,$(BUILD)/checks/scan_final,$(HANDOFF)/base/$(TOP)_scan.stil)
 	python3 scripts/scan_reach.py $(BUILD)/final.v

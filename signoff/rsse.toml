@@ -189,6 +189,15 @@ says = "FAIL  rsse_tt_025C_1v80.lib: 0 bytes"
 needs = ["build/rsse/handoff/base/rsse.gds", "build/rsse/handoff/base/rsse.v", "build/rsse/handoff/base/*.spef"]
 release = true
 
+# A met1 sliver under the minimum width, planted over the first decision bank, where the macro keeps only
+# its upper metals in the tiles
+[[fault]]
+name = "magic_tiles_narrow_metal"
+build = "python3 tests/faults/damage_gds.py build/rsse/final.gds 556 976"
+command = "make check-magic-tiles MAGIC_TILES_AREA=555,975,557,979"
+says = "magic tiles: FAIL: 1 markers"
+needs = ["build/rsse/final.gds"]
+
 # Density rules after fill, and Magic's full rule set beside the KLayout deck
 [decks]
 density = true
