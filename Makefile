@@ -17,7 +17,7 @@ EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep probes xcheck scan-check scan-reach magic-tiles targets targets-tree targets-final signoff signoff-quick handoff handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
+.PHONY: all synth floorplan place route gds eco equivalence early check-floorplan clock-entry port-slack image layout-image eco-image ci-flow ci cases model-test validate bench lockstep probes xcheck scan-check scan-reach magic-tiles targets targets-tree targets-final signoff signoff-quick handoff handoff-views handoff-base handoff-eco handoff-r2 handoff-eco_r2 r2-source bench-r2 r2-synth r2 eco-r2 clean FORCE \
 	check-reset check-scan check-floorplan-built check-targets-outline check-targets-clocks check-targets-hold_buffers \
 	check-targets-eco_forecast check-handoff-base check-magic-tiles
 .DELETE_ON_ERROR:
@@ -199,6 +199,7 @@ $(eval $(call handoff_views,eco,$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(
 $(eval $(call handoff_views,r2,$(BUILD)/r2,constraints/func.sdc,constraints/shift.sdc,$(R2_SIGNOFF_OUT),$(TOP)_r2,$(GRADES)))
 $(eval $(call handoff_views,eco_r2,$(BUILD)/eco_r2,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_R2_SIGNOFF_OUT),$(TOP)_eco_r2))
 handoff: handoff-base handoff-eco handoff-r2 handoff-eco_r2
+handoff-views: $(foreach views,base eco r2 eco_r2,$(HANDOFF_VIEWS_$(views)) $(HANDOFF)/$(views)/$(TOP)_scan.stil)
 
 # Timing at the slow and fast corners of the functional mode
 $(BUILD)/stamps/timing.sum: flow/timing.tcl $(FLOW_COMMON) $(BUILD)/7_place_detail.odb FORCE
@@ -439,9 +440,10 @@ MAGIC_TILES_JOBS ?= 8
 MAGIC_TILES_AREA ?=
 magic_tiles_run = python3 scripts/magic_tiles.py $(1) $(2) --jobs $(MAGIC_TILES_JOBS) $(if $(MAGIC_TILES_AREA),--area $(MAGIC_TILES_AREA))
 magic-tiles: $(BUILD)/final.gds $(BUILD)/eco/final.gds $(BUILD)/r2/final.gds $(BUILD)/eco_r2/final.gds
-	@failed=0; for part in . eco r2 eco_r2; do \
-		echo "== Magic's full rules in tiles: $(BUILD)/$$part/final.gds"; \
-		$(call magic_tiles_run,$(BUILD)/$$part/final.gds,$(BUILD)/checks/magic_$$(echo $$part | tr . base)) || failed=1; \
+	@failed=0; for part in base eco r2 eco_r2; do \
+		gds=$(BUILD)/$$(test $$part = base || echo $$part/)final.gds; \
+		echo "== Magic's full rules in tiles: $$gds"; \
+		$(call magic_tiles_run,$$gds,$(BUILD)/checks/magic_$$part) || failed=1; \
 	done; test $$failed -eq 0
 
 # Targets that sign-off does not measure, on the placed layout
@@ -484,15 +486,17 @@ check-handoff-base:
 # because four started together ran out of the machine's 47 GB in the routing check (run signoff-four-2).
 # The order follows the memory of run release-2.1b, sampled every 30 s: two sign-offs before drc held 17 GB
 # and reached 22.5 GB, and each Magic run holds about 6.5 GB in its drc until its last 50 minutes, when it
-# grows to 9 or 10 GB (four Magic runs: 26 GB for about 80 minutes, then up to 37.3 GB). Magic takes about
-# three hours and sets the length of the run, so its four runs start first: revision 2's pair once revision
+# grows to 9 or 10 GB (four Magic runs: 26 GB for about 80 minutes, then up to 37.3 GB). Magic took about
+# three hours on another machine and here reads the flat GDS alone for about six (runs/magic-3.3.rst), past
+# its time-out, so Magic's full rules also run in tiles among the project's checks. Magic sets the length of
+# the run, so its four runs start first: revision 2's pair once revision
 # 1's pair has ended its mutation check, the last check before drc, and only drc is left in it. The grade
 # runs take 30 to 45 minutes each. They start once revision 2's pair has only drc left, one after the other,
 # so that only one grade run stands beside the four Magic runs (about 26 + 11 = 37 GB), and both end while
 # Magic is still in its flat part. Two grade runs together there would need about 48 GB, and after the Magic
 # runs they would make the whole run 30 to 45 minutes longer. Should a grade run be about to start where less
 # than 12 GB is free, as when Magic has reached its last part, it waits until a Magic run ends. Then the
-# project's own checks run on each routed database. The clock targets, the only ones that follow the period,
+# project's own checks run on each routed database and GDS. The clock targets, the only ones that follow the period,
 # run on both commercial databases at the grade too, with the grade run's parasitics. The hand-off views of all
 # four are read back, the commercial ones at both grades. Every part runs, and the make fails if any part failed. The hand-off views
 # are built before the sign-offs, since the release fault handoff_missing_view reads the base's views (with
@@ -505,6 +509,7 @@ signoff_until_drc = for run in $(1); do \
 # Call the hand-off make through a variable. A recipe that names $(MAKE) runs even under make -n, which would
 # start all six sign-offs.
 signoff_handoff = $(MAKE) --no-print-directory handoff
+signoff_magic_tiles = $(MAKE) --no-print-directory magic-tiles
 signoff_memory_free = until awk '/^MemAvailable:/ { exit !($$2 > 12 * 1024 * 1024) }' /proc/meminfo; do sleep 30; done
 signoff: SIGNOFF_JOBS = 4
 signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/images/eco.png r2 eco-r2 $(R2_NETLIST) \
@@ -551,6 +556,8 @@ signoff: $(BUILD)/final.gds doc/images/layout.png $(BUILD)/eco/final.gds doc/ima
 	$(call scan_check_run,$(BUILD)/eco_r2/final.v,$(BUILD)/checks/scan_eco_r2,$(HANDOFF)/eco_r2/$(TOP)_scan.stil) || failed=1; \
 	python3 scripts/scan_reach.py $(BUILD)/eco_r2/final.v || failed=1; \
 	$(call targets_run,$(BUILD)/eco_r2/final.def,outline clocks hold_buffers,$(BUILD)/1_floorplan.def,$(BUILD)/7_place_detail.def,$(ECO_R2_SIGNOFF_OUT)/parasitics,$(BUILD)/checks/targets_eco_r2,eco_) || failed=1; \
+	echo "== Magic's full rules in tiles"; \
+	$(signoff_magic_tiles) || failed=1; \
 	echo "== hand-off views"; \
 	$(signoff_handoff) || failed=1; \
 	test $$failed -eq 0

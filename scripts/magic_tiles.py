@@ -22,7 +22,8 @@ arguments = parser.parse_args()
 pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
 magic_rc = f"{pdk_root}/sky130A/libs.tech/magic/sky130A.magicrc"
 macro_prefix = "sky130_sram_"
-os.makedirs(arguments.folder, exist_ok=True)
+folder = os.path.abspath(arguments.folder)
+os.makedirs(folder, exist_ok=True)
 
 
 def fail(text):
@@ -88,7 +89,7 @@ for number, core in enumerate(tiles):
     cell.flatten(True)
     name = f"tile{number}"
     cell.name = name
-    path = os.path.join(arguments.folder, f"{name}.gds")
+    path = os.path.join(folder, f"{name}.gds")
     options = db.SaveLayoutOptions()
     options.select_cell(index)
     layout.write(path, options)
@@ -120,14 +121,14 @@ quit -noprompt
 # Run Magic on one tile and return its markers inside the tile's own area
 def check(job):
     name, path, core = job
-    tcl = os.path.join(arguments.folder, f"{name}.tcl")
+    tcl = os.path.join(folder, f"{name}.tcl")
     with open(tcl, "w") as out:
         out.write(script.format(path=path, name=name))
-    log = os.path.join(arguments.folder, f"{name}.log")
+    log = os.path.join(folder, f"{name}.log")
     try:
         with open(log, "w") as out:
             subprocess.run(["magic", "-dnull", "-noconsole", "-rcfile", magic_rc, tcl], stdout=out,
-                           stderr=subprocess.STDOUT, cwd=arguments.folder, timeout=arguments.minutes * 60)
+                           stderr=subprocess.STDOUT, cwd=folder, timeout=arguments.minutes * 60)
     except subprocess.TimeoutExpired:
         return name, None, f"no end after {arguments.minutes:.0f} minutes"
     text = open(log).read()
@@ -153,7 +154,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         found += markers
         print(f"magic tiles: {name} checked ({done} of {len(jobs)}), {len(markers)} markers", flush=True)
 
-report = os.path.join(arguments.folder, "markers.txt")
+report = os.path.join(folder, "markers.txt")
 with open(report, "w") as out:
     for why, x0, y0, x1, y1 in sorted(found, key=lambda marker: (marker[0], marker[1], marker[2])):
         out.write(f"{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} {why}\n")
