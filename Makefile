@@ -487,7 +487,7 @@ check-handoff-base:
 # The order follows the memory of run release-2.1b, sampled every 30 s: two sign-offs before drc held 17 GB
 # and reached 22.5 GB, and each Magic run holds about 6.5 GB in its drc until its last 50 minutes, when it
 # grows to 9 or 10 GB (four Magic runs: 26 GB for about 80 minutes, then up to 37.3 GB). Magic took about
-# three hours on another machine and here reads the flat GDS alone for about six (runs/magic-3.3.rst), past
+# three hours on another machine and here would read the flat GDS alone for about six (runs/magic-3.3.rst), past
 # its time-out, so Magic's full rules also run in tiles among the project's checks. Magic sets the length of
 # the run, so its four runs start first: revision 2's pair once revision
 # 1's pair has ended its mutation check, the last check before drc, and only drc is left in it. The grade

@@ -146,11 +146,11 @@ spread over 1,020 x 640 um. The tap set's 213 cells are fenced in a band across
 the west region below the register bank (``flow/floorplan.tcl``), because its
 staged shift otherwise follows its reader 1,000 um into the channel, and the
 staged copy's gate then drives a branch across the die. The tree of run
-``base-3.1`` was 11 levels deep, and that of run ``base-3.2`` is 12.
+``base-3.1`` was 11 levels deep, and that of release 3.3 is 12.
 
 The ``clk`` pin enters at x = 285 um on the north edge, the east end of the
 pin region and the last point of the edge with rows under it, and the tree's
-first buffer sits about 110 um below the pin. On the base of release 3.2 the
+first buffer sits about 110 um below the pin. On the base of release 3.3 the
 ungated sinks centre at x = 932 um, and the longest way from this entry to a
 sink is 2,734 um (``make clock-entry`` gives it for each candidate entry). An
 entry over the gap between the first two macro columns would shorten that way
@@ -166,11 +166,26 @@ same pin (run ``release-2.0``), and the base rebuilt with the stop fix 3.885
 to 4.177 ns (run ``rebuild-2.1``), since its ``clk`` tree came out deeper
 after the placement and repair that follow the spares. The base of release
 3.1, with its gated registers kept together, gave 3.621 to 3.865 ns with
-0.243 ns of skew (run ``base-3.1``). The base of release 3.2, built again from
-the repaired RTL, gives 3.540 to 3.853 ns with 0.314 ns of skew (run
-``base-3.2``), and the bound of 3.333 ns stays missed. Its three earliest sinks
-are unused spare flops at the west edge, and the functional sinks span
-0.271 ns.
+0.243 ns of skew (run ``base-3.1``). The base of release 3.3 gives 3.576 to
+3.853 ns with 0.278 ns of skew (run ``signoff-3.3``), and the bound of
+3.333 ns stays missed.
+
+A leaf buffer that drives only one or two spare flops is lightly loaded, so
+once routed it switches before the loaded leaves, where the tree builder's
+estimate had it level with them. The stage ``flow/clock_balance.tcl``
+(``12_clock_balance``, after fill) therefore extracts the routed and filled
+base as sign-off does, with the kit's cut resistance, and reads the arrival
+of ``clk`` at every sink at ss. Each leaf of spare flops alone that switches
+before every functional sink is given another clock buffer in its place, or
+a delay buffer after it, whichever leaves the least skew over all sinks. A
+buffer in place changes the load on the leaf's parent, and so moves its
+neighbouring leaves too, which the choice sees because every candidate is
+timed on the extracted wires. The stage takes out the filler cells and the
+metal fill, places the changed buffers with every other cell locked, routes
+their nets again and fills again. On the release 3.3 base it gave
+``clkbuf_leaf_123_clk``, which clocks ``spare_x00y04_flop_0`` alone, a
+``clkdlybuf4s15_1`` in place of its ``clkbuf_4``, and skew at ss went from
+0.314 to 0.278 ns (``runs/base-3.3.rst``).
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -250,8 +265,8 @@ Scan
 
 Every flop except the two of the reset synchronizer is a scan flop, in eight
 chains that never mix the two domains. The split follows the flop counts:
-chain 0 holds the ``hclk`` domain (322 flops, 4 of them spares) and chains 1
-to 7 the ``clk`` domain (606 or 607 flops each, 60 spares among them). Flops are
+chain 0 holds the ``hclk`` domain (328 flops, 4 of them spares) and chains 1
+to 7 the ``clk`` domain (607 flops each, 606 in chain 4, 60 spares among them). Flops are
 swapped to their scan twins after the floorplan and stitched by location after
 a first global placement. Each ``clk`` chain starts and ends at the
 ungated flops nearest its own ``scan_in`` and ``scan_out`` pins (18 to 64 um
@@ -480,7 +495,7 @@ and moved counts twice, as in sign-off's frozen figures. The spare cells are
 not counted either, because they serve no function until a metal-only change
 uses them, and the ECO may not use them: it stops if a spare is added,
 removed, resized or moved, and it holds the spare flops out of its repairs by
-name. The base of release 3.2 holds 45,922 standard cells, which gives a
+name. The base of release 3.3 holds 45,922 standard cells, which gives a
 budget of 1,377. The stage prints the count as ``base_cells`` in ``eco.rpt``, and the
 goal in ``signoff/rsse_eco.toml`` must be set from it again whenever the base
 changes.

@@ -72,11 +72,11 @@ revision that the chip is built for.
      - ``build/rsse/handoff/eco/``; ``signoff/rsse_eco.toml`` (level
        ``rsse_eco``)
 
-The flight database differs from the base only by 68 added cells, 34
-resized cells and 1 moved cell, 103 changes against a budget of 1,377
-(``build/rsse/eco/reports/eco.rpt``, run ``base-3.2``). Ports, pins,
+The flight database differs from the base only by 68 added cells, 33
+resized cells and 1 moved cell, 102 changes against a budget of 1,377
+(``build/rsse/eco/reports/eco.rpt``, run ``base-3.3``). Ports, pins,
 outline, clock tree and logic are the same, which sign-off's frozen check
-confirms with 0 changes in each (run ``base-3.2-record``, ``rsse_eco``). The pin positions and
+confirms with 0 changes in each (run ``signoff-3.3``, ``rsse_eco``). The pin positions and
 the abstract are therefore the same for both, and a chip floorplan made with
 one fits the other.
 
@@ -120,12 +120,13 @@ and ``eco/rsse_r2_f85.json`` and the grade's limits in
 read the GDS that both grades share and run in the 75 MHz configuration of the
 same database.
 
-Both commercial databases of release 3.2 are signed off at the 85 MHz grade
-with the release bars (run ``release-3.2``). Setup at ss leaves +0.310 ns at
-11.764 ns on the base and +0.309 ns on revision 2, and every port budget is
-met. The project's own ``clk`` insertion bound of 2.941 ns and skew bound of
-0.294 ns are missed (``signoff/pending``). The README gives
-the status of each database at each grade.
+Both commercial databases of release 3.3 give ``SIGNOFF PASS`` at the 85 MHz
+grade with the release bars (run ``signoff-3.3``). Setup at ss leaves
++0.310 ns at 11.764 ns on the base and +0.309 ns on revision 2, and every port
+budget is met. The ``clk`` skew at ss, 0.278 ns on the base and 0.279 ns on
+revision 2, meets the project's bound of 0.294 ns, and the insertion misses
+its bound of 2.941 ns (``signoff/pending``). The README gives the status of
+each database at each grade.
 
 Clock insertion
 ---------------
@@ -133,9 +134,8 @@ Clock insertion
 Insertion delay from the clock port to the register clock pins, without the
 on-chip-variation derates, and the spread between the earliest and latest
 pin (skew), from the targets check with the parasitics of each database's
-sign-off record run (run ``base-3.2-record``; the layouts are those of run
-``release-3.2``, reports in ``build/rsse/checks/targets*/`` of a build).
-Figures in ns.
+sign-off run (run ``signoff-3.3``, reports in ``build/rsse/checks/targets*/``
+of a build). Figures in ns.
 
 .. list-table::
    :header-rows: 1
@@ -148,14 +148,14 @@ Figures in ns.
      - ff (-40 C, 1.95 V)
    * - Base
      - ``clk``
-     - 3.540 to 3.853, skew 0.314
-     - 1.933 to 2.102, skew 0.169
-     - 1.278 to 1.378, skew 0.100
+     - 3.576 to 3.853, skew 0.278
+     - 1.956 to 2.102, skew 0.145
+     - 1.294 to 1.378, skew 0.084
    * - Revision 2 commercial
      - ``clk``
-     - 3.541 to 3.856, skew 0.315
-     - 1.933 to 2.103, skew 0.170
-     - 1.278 to 1.378, skew 0.100
+     - 3.577 to 3.856, skew 0.279
+     - 1.957 to 2.103, skew 0.146
+     - 1.294 to 1.378, skew 0.084
    * - Base, revision 2 commercial
      - ``hclk``
      - 1.439 to 1.530, skew 0.091
@@ -163,23 +163,22 @@ Figures in ns.
      - 0.520 to 0.552, skew 0.032
    * - Flight
      - ``clk``
-     - 3.544 to 3.858, skew 0.313
-     - 1.935 to 2.104, skew 0.169
-     - 1.280 to 1.380, skew 0.101
+     - 3.580 to 3.858, skew 0.278
+     - 1.959 to 2.104, skew 0.145
+     - 1.296 to 1.381, skew 0.085
    * - Revision 2 flight
      - ``clk``
-     - 3.550 to 3.863, skew 0.313
-     - 1.939 to 2.108, skew 0.169
-     - 1.282 to 1.382, skew 0.101
+     - 3.586 to 3.863, skew 0.278
+     - 1.962 to 2.108, skew 0.145
+     - 1.298 to 1.383, skew 0.085
 
 The project bounds the ``clk`` insertion at ss to 25% of the period and the
 skew to 2.5% of it, which gives 3.333 ns and 0.333 ns at 75 MHz and 2.941 ns
 and 0.294 ns at 85 MHz. The insertion at ss exceeds both bounds on all four
-databases, which stays open. The skew meets the 75 MHz bound and misses the
-grade's on both commercial databases, because three unused spare flops at the
-west edge switch early on leaf buffers of their own; the functional sinks span
-0.271 ns. Release 3.1's base read 3.621 to 3.865 ns with 0.243 ns of skew and
-a tree of 11 levels; the release 3.2 base has 12.
+databases, which stays open. The skew meets both bounds on every database.
+The tree is 12 levels deep. Its earliest sinks are two unused spare flops at
+the west edge, 3.577 ns at ss on the base, and the latest the decision banks'
+``clk0`` pins.
 
 The chip's tree must balance the block's ``clk`` against the prefilter and
 the decoder at each corner. The latest arrival moves by 2.475 ns between ss
@@ -193,8 +192,8 @@ Port paths
 Worst slack of each interface's paths at ss in the functional mode at 75 MHz,
 against the port budgets of each stepping's constraints
 (``constraints/func.sdc`` or ``constraints/eco_func.sdc``), from ``make
-port-slack`` with the parasitics of each database's sign-off record run (run
-``base-3.2-record``, whose layouts the release run rebuilt byte for byte).
+port-slack`` with the parasitics of each database's sign-off run (run
+``signoff-3.3``).
 Figures in ns, setup then hold. The scan ports have no setup check in the
 functional mode.
 
@@ -209,7 +208,7 @@ functional mode.
      - Revision 2, flight
    * - ``sym_*`` in
      - +5.026, +0.465
-     - +5.027, +0.444
+     - +5.027, +0.445
      - +5.025, +0.466
      - +5.025, +0.445
    * - AHB in
@@ -300,16 +299,35 @@ Reset lengths are counted on running clocks: ``rst_n`` enters a two-stage
 synchronizer, so keep ``clk`` running while it is low, and ``hresetn`` is
 sampled by ``hclk``. The project's reset check (``scripts/xcheck.py``)
 asserts both resets at time 0, releases ``rst_n`` after 3 ``clk`` edges and
-``hresetn`` after 2 ``hclk`` edges, and found no unknown control output on
-any of the four routed netlists (run ``release-2.0``).
+``hresetn`` after 4 ``hclk`` edges, their minimum lengths, and found no
+unknown control output on any of the four routed netlists of release 3.3
+(run ``signoff-3.3``).
 
 In scan shift, hold ``scan_mode`` and ``scan_en`` at 1 and drive both clocks
 at 25 MHz, at either grade. Chain 0 shifts on ``hclk`` and chains 1 to 7 on
-``clk``. Chain 0 holds 322 flops and the others 606 or 607 each, spare flops
-included, in all four databases. In run ``release-2.0`` the project's scan
-check shifted a pattern through every chain of the four routed netlists, with
-the resets released and asserted, and found each chain in the order of its
-database's description. The order of the flops in each chain is in the
+``clk``. The chain lengths are the same in all four databases, spare flops
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``hclk``
+     - 328
+   * - 1, 2, 3, 5, 6, 7
+     - ``clk``
+     - 607 each
+   * - 4
+     - ``clk``
+     - 606
+
+In run ``signoff-3.3`` the project's scan check shifted a pattern through
+every chain of the four routed netlists of release 3.3, with the resets
+released and asserted, and found each chain in the order of its database's
+description. The order of the flops in each chain is in the
 hand-off's ``rsse_scan.stil``.
 
 Bringing the block up

@@ -16,71 +16,39 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 3.2 is commit `49043be` (run `release-3.2`, record
-`runs/release-3.2.rst`), and it is **not signed off**: Magic's full rules did
-not finish within sign-off's time-out on the 75 MHz runs. It repairs two
-faults of the crossings between the clock domains, found in release 3.1's RTL
-(`runs/repair-3.2.rst`):
+Release 3.3 is commit `fc2cd75` (runs `base-3.3` and `signoff-3.3`,
+records `runs/base-3.3.rst` and `runs/magic-3.3.rst`). It carries the RTL of
+release 3.2, with its two repairs of the crossings between the clock domains
+(the first sample after `ENABLE` with `APPLY`, and the status copy through
+`rst_n`, `runs/repair-3.2.rst`), on a base whose `clk` tree is balanced
+after routing. Every earlier release carries both crossing faults.
 
-- `ENABLE` and `APPLY` in one `CTRL` write after a stop, or `APPLY` one
-  transfer before `ENABLE`, could start the stream before the set was taken,
-  so its first samples used the old taps. `ENABLE` now reaches the `clk` side
-  only once such a request has been up for three `hclk` cycles, and the first
-  sample uses the new set.
-- `rst_n` alone reloaded the status copy while the `hclk` side could still
-  take it over, so a read of `SYMBOL_COUNT` or `FRAME_COUNT` could return a
-  mix of old counts and zeros. `rst_n` now keeps the copy in hand until its
-  handshake has run out.
+The block is **not signed off**. Sign-off's Magic run had read 73% of the
+flat GDS after three hours on this machine, and no rule runs before the read
+ends, so none of the four 75 MHz sign-offs can end within a working session,
+and their `drc` check stands in `signoff/pending` with a `tool:` reason. The project's own check
+runs Magic's full rules in tiles instead, and it found no marker on any of
+the four GDS. The `clk` insertion at ss misses the project's bound at both
+grades.
 
-The four databases are built again from the repaired RTL by their scripts
-(run `base-3.2`), and all six sign-off configurations were run with the
-release bars in one clean-checkout `make signoff`. Both commercial databases
-give SIGNOFF PASS at the 85 MHz grade. The four 75 MHz runs passed every
-check but drc, whose Magic part had not finished after 300 minutes
-(`patience = 5`) and so failed; the KLayout deck and the density deck left no
-marker on any of the four GDS. Magic took about 220 minutes per GDS in
-release 3.1, on another machine. The project's own `clk` insertion target is
-missed at both grades, and its `clk` skew target at the 85 MHz grade. Release
-3.1's databases carry both faults, so these databases replace them, but the
-block is not signed off until Magic's full rules have run to the end on all
-four GDS. The run was stopped at 06:16, after the last Magic time-out and
-before its own project checks.
-
-| Database | 75 MHz (`release-3.2`) | 85 MHz (`release-3.2`) |
+| Database | 75 MHz (`signoff-3.3`) | 85 MHz (`signoff-3.3`) |
 |---|---|---|
-| Revision 1, commercial | `SIGNOFF FAIL rsse: 31 passed; failed: drc`, where Magic had not finished after 300 min; faults 9 of 9 | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
-| Revision 1, flight | `SIGNOFF FAIL rsse_eco: 30 passed; failed: drc`, Magic as above | not sold |
-| Revision 2, commercial | `SIGNOFF FAIL rsse_r2: 30 passed; failed: drc`, Magic as above | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
-| Revision 2, flight | `SIGNOFF FAIL rsse_eco_r2: 30 passed; failed: drc`, Magic as above | not sold |
+| Revision 1, commercial | `SIGNOFF PARTIAL rsse`: every check but drc passed (30, with 7 of 7 planted faults caught; the 3 planted only at a release did not run); drc's KLayout and density decks: no marker; Magic's rules in tiles: no marker | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
+| Revision 1, flight | `SIGNOFF PARTIAL rsse_eco`: every check but drc passed (29); decks and tiles as for the base | not sold |
+| Revision 2, commercial | `SIGNOFF PARTIAL rsse_r2`: every check but drc passed (29); decks and tiles as for the base | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
+| Revision 2, flight | `SIGNOFF PARTIAL rsse_eco_r2`: every check but drc passed (29); decks and tiles as for the base | not sold |
 
+Run `signoff-3.3` is not one `make signoff`. The two 85 MHz sign-offs ran
+whole with the release bars. The four 75 MHz sign-offs ran every check but
+`drc` (`--only`, so they end `SIGNOFF PARTIAL`), and their `drc` check ran
+apart until its KLayout and density decks had written their reports, which
+hold no marker, and was then stopped in Magic's read. The project's checks,
+Magic's tiles and the read-back of the hand-off views ran on the same build.
 
-What changed from release 3.1:
-
-- The RTL changes are the two repairs above, in `rsse_regbank` and
-  `rsse_stream_control`, and revision 2's patches are ported to them. The
-  interface page gives the first sample of a stream after the repair, and
-  `hresetn`'s minimum length is now 4 `hclk` cycles: after 2, an old
-  acknowledge could cancel an `APPLY` written right after the release (review
-  row C3).
-- The bench gained `apply_enable` (six starts with an apply, bit for bit from
-  the stated first sample) and `reset_copy` (24 `rst_n` pulses in mid-stream).
-  `make probes`, part of `make ci`, runs both under a top that watches the
-  copy and the request inside the design, with the request's synchronizer
-  resolving one edge late, and first sees each repair taken back fail.
-- The revision-2 script takes the `LLR_SM` copy's spare flop before its mux,
-  since the mux nearest the take came from the register bank's corner, whose
-  spare flops are on `hclk`.
-- The rebuilt base's tree is 12 levels deep (11 in release 3.1), with 3.540
-  to 3.853 ns of insertion at ss and 0.314 ns of skew. Three unused spare
-  flops at the west edge are its earliest sinks; the functional sinks span
-  0.271 ns. The skew is under 0.333 ns at 75 MHz and over the grade's
-  0.294 ns.
-
-Release 3.1 stands at commit `45c7763` (run `release-3.1`,
-`runs/release-3.1.rst`), release 3.0 at `c5afc94` (run `release-3.0`),
-release 2.1 at `02cc6b6` (run `release-2.1b`), release 2.0 at `ffee985`,
-release 1.1 at `40db04e` and release 1.0 at `79be97c`, each with its record
-in `runs/`. Every one of them carries both faults.
+Release 3.2 stands at commit `49043be` (run `release-3.2`), release 3.1 at
+`45c7763` (run `release-3.1`), release 3.0 at `c5afc94`, release 2.1 at
+`02cc6b6` (run `release-2.1b`), release 2.0 at `ffee985`, release 1.1 at
+`40db04e` and release 1.0 at `79be97c`, each with its record in `runs/`.
 
 ## Steppings and revisions
 
@@ -105,7 +73,7 @@ resets, scan, the masks that revision 2 changes and what was not checked.
 | Area | 4,880 um2, 1.2% of the standard cell area |
 | Share of the standard cells | 580 against 45,922 others (1.26%) |
 | Utilization of the free rows, routed base | 54.4% with the spares, 53.8% without |
-| Used by revision 2 | 29 on the release 3.2 base, two spare diodes among them, and 28 on its flight database, one diode among them (`runs/repair-3.2.rst`) |
+| Used by revision 2 | 29 on the release 3.3 base, two spare diodes among them, and 28 on its flight database, one diode among them (run `base-3.3`) |
 
 The synthesized count (39,330 cells) is the function's alone. Spares count
 neither among the base's standard cells nor in the flight ECO's 3% budget, and
@@ -113,28 +81,24 @@ the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Figures at 75 MHz and 85 MHz come from run `release-3.2` (`make signoff` of a
-clean clone of commit `49043be`, `runs/release-3.2.rst`), whose layouts are
-byte for byte those of run `base-3.2` (`runs/repair-3.2.rst`). The timing of
-the four 75 MHz databases comes from the record runs of `base-3.2` on the same
-layouts (`runs/signoff.csv`), which the release runs' `record` check matched,
-and the targets, reset, scan and reach figures from the project's checks run
-in the main checkout on those layouts, since the release run was stopped
-before its own project checks (`runs/release-3.2.rst`).
-The grade is judged by its own limits (`signoff/rsse_f85.limits.toml`) and the
-project's targets with the grade's SDC. Runs are listed in `runs/runs.csv`,
-with a record of each that decided something.
+Every figure comes from run `signoff-3.3` on the four databases of run
+`base-3.3` (`runs/signoff-3.3.rst`): sign-off's figures from its six
+configurations, and the targets, reset, scan, reach and tile figures from the
+project's checks on the same build. The grade is judged by its own limits
+(`signoff/rsse_f85.limits.toml`) and the project's targets with the grade's
+SDC. Runs are listed in `runs/runs.csv`, with a record of each that decided
+something.
 
 | Target | Limit | Rev. 1 commercial | Rev. 1 flight | Rev. 2 commercial | Rev. 2 flight | Rev. 1 commercial, 85 MHz | Rev. 2 commercial, 85 MHz | Source |
 |---|---|---|---|---|---|---|---|---|
-| Setup, func, ss / tt / ff | 13.333 ns (11.764 ns), slack at least 0 | +1.879 / +5.003 / +5.299 ns | +1.865 / +5.004 / +5.300 ns | +1.878 / +5.003 / +5.299 ns | +1.864 / +5.005 / +5.300 ns | +0.310 / +4.219 / +4.515 ns | +0.309 / +4.219 / +4.515 ns | sign-off |
+| Setup, func, ss / tt / ff | 13.333 ns (11.764 ns), slack at least 0 | +1.879 / +5.003 / +5.299 ns | +1.866 / +5.005 / +5.300 ns | +1.878 / +5.003 / +5.299 ns | +1.865 / +5.005 / +5.300 ns | +0.310 / +4.219 / +4.515 ns | +0.309 / +4.219 / +4.515 ns | sign-off |
 | Setup, shift, ss / tt / ff | 40 ns | +11.120 / +12.224 / +12.683 ns | +11.120 / +12.224 / +12.683 ns | +10.580 / +12.065 / +12.593 ns | +10.629 / +12.089 / +12.608 ns | +9.551 / +10.655 / +11.114 ns | +9.011 / +10.496 / +11.024 ns | sign-off |
-| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.295 / +0.109 / +0.046 ns | +0.275 / +0.089 / +0.026 ns | +0.296 / +0.109 / +0.046 ns | +0.277 / +0.089 / +0.026 ns | +0.295 / +0.109 / +0.046 ns | +0.296 / +0.109 / +0.046 ns | sign-off |
+| Hold, both modes, ss / tt / ff | at least 0 with 40 ps (commercial), 60 ps (flight) | +0.295 / +0.124 / +0.054 ns | +0.275 / +0.104 / +0.034 ns | +0.296 / +0.124 / +0.054 ns | +0.277 / +0.104 / +0.034 ns | +0.295 / +0.124 / +0.054 ns | +0.296 / +0.124 / +0.054 ns | sign-off |
 | Worst transition (ss) | 1.5 ns commercial, 1.0 ns flight; clocks 1.0 ns | 0.923 ns (SRAM address pin) | 0.881 ns (SRAM address pin) | 0.923 ns | 0.881 ns | 0.923 ns | 0.923 ns | sign-off electrical |
-| Clock transition (tt) | 150 ps | 113.7 ps | 113.7 ps | 113.8 ps | under 150 ps (clocks passed) | 113.7 ps | 113.8 ps | sign-off clocks |
-| ECO changes | at most 3% of 45,922 base cells, spares left out (1,377) | | 68 added, 34 resized, 1 moved: 103 | | none: metal only | | | ECO report, sign-off goal and frozen |
+| Clock transition (tt) | 150 ps | 113.7 ps | 113.7 ps | 113.8 ps | 113.8 ps | 113.7 ps | 113.8 ps | sign-off clocks |
+| ECO changes | at most 3% of 45,922 base cells, spares left out (1,377) | | 68 added, 33 resized, 1 moved: 102 | | none: metal only | | | ECO report, sign-off goal and frozen |
 | Spares used | | | | 29 of 580 | 28 of 580 | | | revision-2 patch log |
-| Frozen against the start | | | ports, pins, pin order, outline, clock tree, logic: 0 changes | base layers, clock tree, ports, pins, pin order: 0 changes | the same | | the same | sign-off frozen |
+| Frozen against the start | | | ports, pins, pin order, outline, clock tree, logic: 0 changes | base layers, clock tree, ports, pins, pin order, met4, via3, met5: 0 changes | the same | | the same | sign-off frozen |
 | Equivalence | | netlist equal to synthesis (4,514 registers) | the same | equal to the patched synthesis (4,516 registers) | the same | as at 75 MHz | as at 75 MHz | sign-off equiv and rtl |
 | Hold buffers | under 8% of cell area | 4, 33 um2, 0.01% | 4, 0.01% | 4, 0.01% | 4, 0.01% | as at 75 MHz | as at 75 MHz | targets check |
 | ECO forecast at the base freeze | under 900 cells | 35 cells (0 hold endpoints, 35 slow nets) | | | | | | targets check |
@@ -145,12 +109,12 @@ with a record of each that decided something.
 | Cells | about 37,000 (sign-off bound 55,500, 1.5 times the plan) | 39,330 synthesized; 45,922 placed standard cells and 580 spares | placed as the base with 68 added | 39,662 synthesized (patched copy); placed as revision 1 | placed as revision 1 flight | as at 75 MHz | as at 75 MHz | sign-off, targets check |
 | Outline | at most 2,310,000 um2, about 1.6:1 | die 1,915.0 x 1,205.0 um (2,307,473 um2), 1.589 | same | same | same | same | same | sign-off goal, targets check |
 | Utilization | 45% at start | 44.52% at start, 54.37% placed | 54.41% | 54.37% | 54.41% | as at 75 MHz | as at 75 MHz | targets check |
-| `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.540 to 3.853 ns: **missed**; skew 0.314 ns | 3.544 to 3.858 ns: **missed**; 0.313 ns | 3.541 to 3.856 ns: **missed**; 0.315 ns | 3.550 to 3.863 ns: **missed**; 0.313 ns | 3.540 to 3.853 ns: **missed**; skew 0.314 ns: **missed** | 3.541 to 3.856 ns: **missed**; skew 0.315 ns: **missed** | targets check |
-| IR drop | 3% per rail | 0.367% (6.61 mV) at 107.3 mW | 0.367% | 0.367% | 0.368% | 0.415% at 121.5 mW (6.8 mW per SRAM) | 0.416% at 121.5 mW | sign-off |
-| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off (the 75 MHz deck counts read from its marker files) |
-| DRC, Magic's full rules | clean | not finished in 300 min: **failed** | not finished in 300 min: **failed** | not finished in 300 min: **failed** | not finished in 300 min: **failed** | the same GDS as at 75 MHz | the same GDS as at 75 MHz | sign-off |
+| `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.576 to 3.853 ns: **missed**; skew 0.278 ns | 3.580 to 3.858 ns: **missed**; 0.278 ns | 3.577 to 3.856 ns: **missed**; 0.279 ns | 3.586 to 3.863 ns: **missed**; 0.278 ns | 3.576 to 3.853 ns: **missed**; skew 0.278 ns | 3.577 to 3.856 ns: **missed**; skew 0.279 ns | targets check |
+| IR drop | 3% per rail | 0.367% (6.61 mV) at 107.3 mW | 0.368% | 0.367% | 0.368% | 0.416% at 121.5 mW (6.8 mW per SRAM) | 0.416% at 121.5 mW | sign-off |
+| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off (the 75 MHz deck counts read from the drc check's reports) |
+| DRC, Magic's full rules | clean | sign-off's flat run cannot end here (`tool:` row); in tiles: 0 markers | the same | the same | the same | the same GDS as at 75 MHz | the same GDS as at 75 MHz | `make magic-tiles` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 19 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
-| Hand-off views | built, read back and within tolerance of sign-off | built; not read back in `release-3.2` | built; not read back | built; not read back | built; not read back | | | `make handoff` |
+| Hand-off views | built, read back and within tolerance of sign-off | pass at both grades | pass | pass at both grades | pass | | | `make handoff` |
 
 The synthesized count is 6% over the planned 37,000, because the base is
 synthesized at the grade's period, and sign-off's size check accepts up to 1.5
@@ -186,7 +150,7 @@ content of its inputs changes.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model checks, `signoff validate` of the six configurations (both grades), sign-off's function checks (bench, coverage, mutants) on the RTL and on revision 2's patched copy, the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
-| `make signoff` | rebuilds the four databases to GDS and their hand-off views, and runs six whole sign-offs: the four at 75 MHz with Magic (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`), two pairs side by side, then the two commercial databases at the 85 MHz grade without Magic (`rsse_f85.toml`, `rsse_r2_f85.toml`), one at a time beside the four drc runs (the order and its memory are given above the target in the Makefile; `SIGNOFF_FLAGS=--release` makes all six release runs, as in `release-3.1`). Then it runs the reset check, the scan check, the scan input reach and the targets on each database, the clock targets of both commercial databases at the grade as well, and reads back the hand-off views of all four, the commercial ones at both grades, comparing them with the matching sign-off run |
+| `make signoff` | rebuilds the four databases to GDS and their hand-off views, and runs six whole sign-offs: the four at 75 MHz with Magic (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`), two pairs side by side, then the two commercial databases at the 85 MHz grade without Magic (`rsse_f85.toml`, `rsse_r2_f85.toml`), one at a time beside the four drc runs (the order and its memory are given above the target in the Makefile; `SIGNOFF_FLAGS=--release` makes all six release runs, as in `release-3.1`). On this machine the four Magic runs cannot end within their time-out (see Open work). Then it runs the reset check, the scan check, the scan input reach and the targets on each database, the clock targets of both commercial databases at the grade as well, Magic's full rules in tiles on each GDS, and reads back the hand-off views of all four, the commercial ones at both grades, comparing them with the matching sign-off run |
 | `make route`, `make gds` | the revision-1 base through detailed routing, and its GDS |
 | `make eco`, `make eco-image` | the flight database, an ECO on the routed base, and the picture of its changed cells (see `doc/implementation.rst`) |
 | `make r2-source`, `make r2-synth` | revision 2's sources (the RTL and bench with the patches of `eco/` applied, in `build/rsse/r2/source/`) and their synthesis with the base's settings |
@@ -194,16 +158,19 @@ content of its inputs changes.
 | `make bench-r2` | sign-off's function checks on revision 2's patched copy |
 | `make handoff` | the hand-off views of the four databases (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, scan chain description), read back in the chip-level timer, with each port interface's slack compared with the database's sign-off run. The commercial views also carry the SDC of each mode at the 85 MHz grade (`rsse_func_f85.sdc`, `rsse_shift_f85.sdc`) and are read back at that grade against `build/rsse/signoff_f85` and `build/rsse/signoff_r2_f85`; the flight views are at 75 MHz only. `make handoff-base`, `handoff-eco`, `handoff-r2` and `handoff-eco_r2` make one set (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make xcheck`, `make scan-check`, `make scan-reach`, `make targets` | the project's own checks (see `doc/checks.rst`) |
+| `make xcheck`, `make scan-check`, `make scan-reach`, `make targets`, `make magic-tiles` | the project's own checks (see `doc/checks.rst`); `make magic-tiles` runs Magic's full rules on each of the four GDS in tiles, in place of sign-off's flat Magic run |
+| `make handoff-views` | the hand-off views of the four databases, without the read-back |
 | `make clock-entry`, `make port-slack` | reports: the longest way from each candidate `clk` entry to its sinks, and the worst slack of each port interface at ss (see `doc/implementation.rst`, `doc/integration.rst`) |
-| `make check-reset`, `check-scan`, `check-floorplan-built`, `check-targets-PART`, `check-handoff-base` | one of the project's own checks on the files already built, with nothing rebuilt; sign-off's `faults` check plants a mistake for each (see `doc/checks.rst`). `TARGETS_SDC_SUFFIX=_f85` judges the targets with the 85 MHz grade's constraints and design file, and `CHECK_GRADE=_f85` reads the base's hand-off views back at that grade; `CHECK_PARASITICS` and `CHECK_SIGNOFF` then name the grade's sign-off run |
+| `make check-reset`, `check-scan`, `check-floorplan-built`, `check-targets-PART`, `check-handoff-base`, `check-magic-tiles` | one of the project's own checks on the files already built, with nothing rebuilt; sign-off's `faults` check plants a mistake for each (see `doc/checks.rst`). `TARGETS_SDC_SUFFIX=_f85` judges the targets with the 85 MHz grade's constraints and design file, and `CHECK_GRADE=_f85` reads the base's hand-off views back at that grade; `CHECK_PARASITICS` and `CHECK_SIGNOFF` then name the grade's sign-off run |
 
 ## Base freeze
 
-The revision-1 base, with its spare cells, was built again for release 3.2
-from the repaired RTL (run `base-3.2`). Revision 2 of each stepping is made
-from that base and from its flight ECO. A change to the base after this point
-needs new base masks for both revisions.
+The revision-1 base, with its spare cells, was built for release 3.3 from
+the repaired RTL of release 3.2, with the clock balance stage after fill (run
+`base-3.3`). Up to the fill it is release 3.2's base byte for byte, and the
+balance changed one leaf buffer and two nets of its tree. Revision 2 of each
+stepping is made from that base and from its flight ECO. A change to the base
+after this point needs new base masks for both revisions.
 
 ## RTL freeze
 
@@ -218,17 +185,20 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
 
 ## Open work
 
+- Sign-off's Magic run cannot end on this machine within a session: its flat
+  read alone would take about six hours at the measured rate, because Magic's GDS reader walks every label of the cell
+  for each of about 830,000 pin shapes (`runs/magic-3.3.rst`). The four
+  `NAME:drc:run` rows of `signoff/pending` say so with a `tool:` reason, and
+  Magic's full rules in tiles (`make magic-tiles`) stand in. The tiles hold
+  the same shapes as the flat layout, but the SRAM macros keep only their
+  upper metals there, and no tile sees more than 10 um of its neighbours.
+  No `make signoff` of release 3.3 has run whole (see Status).
 - The `clk` tree's insertion delay at ss misses the project's bound of
-  3.333 ns, and 2.941 ns at the grade: 3.540 to 3.853 ns on the release 3.2
-  base (run `base-3.2`), 12 levels deep. The latest sinks are the decision
+  3.333 ns, and 2.941 ns at the grade: 3.576 to 3.853 ns on the release 3.3
+  base (run `signoff-3.3`), 12 levels deep. The latest sinks are the decision
   banks' `clk0` pins and the flag delay line at the east end, about 2,400 um
   from the pin, and each gated branch adds its gate and a local tree. Because
   of it `make signoff` ends with an error.
-- The `clk` skew at ss, 0.314 ns, misses the 85 MHz grade's bound of
-  0.294 ns (release 3.1: 0.243 ns). Its three earliest sinks are unused spare
-  flops of the clusters at the west edge; the functional sinks span 0.271 ns
-  (a scratch reading, `runs/repair-3.2.rst`). The tree builder's 0.15 ns
-  target does not bind them closer.
 - The stale acknowledge after a short `hresetn` (review row C3) and the
   three-cycle hold on `ENABLE` rest on the crossing bound. They were checked
   by reasoning and by scratch simulations with crossing delays, not by a
@@ -266,13 +236,5 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
   readers, not by an outside STIL tool.
 - The spare grid is 160 um, not the 250 um first planned, because 250 um left
   rows up to 177 um from a cluster (`runs/spares.rst`).
-- Magic's full rules did not finish within sign-off's time-out of 300 minutes
-  (`patience = 5`) on the GDS of release 3.2 (run `release-3.2`), where they
-  took about 220 minutes per GDS on release 3.1's layouts and another
-  machine, so those sign-offs fail their drc check and the block is not
-  signed off. A longer time-out makes
-  `make signoff` longer than about six hours, which it already nearly was
-  (4 h 45 min in `release-3.1`); the drc check cannot be run apart from a
-  whole run with the release bars.
 - SRAM timing is typical-only; flat chip timing and back-annotated
   simulation were not run (`doc/integration.rst`).
