@@ -266,7 +266,9 @@ Scan
 Every flop except the two of the reset synchronizer is a scan flop, in eight
 chains that never mix the two domains. The split follows the flop counts:
 chain 0 holds the ``hclk`` domain (328 flops, 4 of them spares) and chains 1
-to 7 the ``clk`` domain (607 flops each, 606 in chain 4, 60 spares among them). Flops are
+to 7 the ``clk`` domain (607 flops each, 606 in chain 4, 60 spares among them),
+as the scan check found them on all four databases of release 3.3 (run
+``signoff-3.3``). Flops are
 swapped to their scan twins after the floorplan and stitched by location after
 a first global placement. Each ``clk`` chain starts and ends at the
 ungated flops nearest its own ``scan_in`` and ``scan_out`` pins (18 to 64 um
