@@ -229,7 +229,8 @@ before the rules start (``runs/magic-3.3.rst``). ``scripts/magic_tiles.py`` (``m
 runs the same rules, style ``drc(full)`` with Euclidean distances, on 160 um
 tiles of the flattened GDS, each with a 10 um halo of its neighbours' shapes.
 A marker counts only when its centre lies in its own tile, and a tile on the
-die's edge also owns the markers beyond the edge. Shapes cut at a halo's edge
+die's edge also owns the markers beyond the edge. A marker centred on the edge
+between two tiles counts in both. Shapes cut at a halo's edge
 give markers there, about 10 um from the tile, and these are dropped. The widest spacing rule
 on this layout's layers, 1.6 um on met5, lies far inside the halo.
 

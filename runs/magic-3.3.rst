@@ -150,6 +150,12 @@ because it holds about one ninety-sixth of the pin shapes.
      - a copy of the base's GDS with the sliver, one tile
      - caught by sign-off's ``faults`` check
 
+   * - ``magic-tiles-gap``
+     - the base's GDS with two met1 shapes 0.10 um apart across the tile
+       edge at x = 480 um, the two tiles beside it
+     - fails: ``2 markers: Metal1 spacing < 0.14um (met1.2)``, one in each
+       tile, since the marker's centre lies on their shared edge
+
 What was not checked
 --------------------
 
@@ -158,5 +164,5 @@ What was not checked
   markers. The tiles keep only the upper metals of the SRAM macros, and a
   rule that needs more than 10 um of context would not be seen across a
   tile's edge.
-- The tile check was seen to find a width error only. No planted spacing or
-  enclosure error across a tile's edge was tried.
+- The tile check was seen to find a width error and a spacing error across a
+  tile's edge. No other kind of planted error was tried.

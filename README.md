@@ -186,13 +186,15 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
 ## Open work
 
 - Sign-off's Magic run cannot end on this machine within a session: its flat
-  read alone would take about six hours at the measured rate, because Magic's GDS reader walks every label of the cell
-  for each of about 830,000 pin shapes (`runs/magic-3.3.rst`). The four
+  read alone would take about six hours at the measured rate, because Magic's
+  GDS reader walks every label of the cell for each of about 830,000 pin
+  shapes (`runs/magic-3.3.rst`). The four
   `NAME:drc:run` rows of `signoff/pending` say so with a `tool:` reason, and
   Magic's full rules in tiles (`make magic-tiles`) stand in. The tiles hold
   the same shapes as the flat layout, but the SRAM macros keep only their
   upper metals there, and no tile sees more than 10 um of its neighbours.
-  No `make signoff` of release 3.3 has run whole (see Status).
+  No `make signoff` of release 3.3 has run whole, and no 75 MHz
+  configuration ran with the release bars (see Status).
 - The `clk` tree's insertion delay at ss misses the project's bound of
   3.333 ns, and 2.941 ns at the grade: 3.576 to 3.853 ns on the release 3.3
   base (run `signoff-3.3`), 12 levels deep. The latest sinks are the decision
