@@ -73,6 +73,8 @@ while y < bbox.top:
 if arguments.area:
     area = db.DBox(*[float(value) for value in arguments.area.split(",")])
     tiles = [core for core in tiles if core.touches(area)]
+if not tiles:
+    fail(f"no tile of {arguments.gds} to check")
 print(f"magic tiles: {len(tiles)} tiles of {arguments.tile:.0f} um with {arguments.halo:.0f} um halos", flush=True)
 
 # Write each tile as one flat cell. A tile on the die's edge also owns the markers beyond it, since a marker
