@@ -522,7 +522,8 @@ must lie within the largest late or early difference between its reference
 registers and sign-off's, plus 1 ps for rounding. The reading with the
 project's constraints is held to the same rule with its own references.
 
-In run ``handoff-1`` all four sets passed. On the base the hand-off SDC's
+In run ``signoff-3.3`` all four sets passed, the commercial ones at both
+grades. In run ``handoff-1`` all four sets passed too. On the base the hand-off SDC's
 references lay 0.7 ps from sign-off's at ss, 2.6 ps at tt and 3.4 ps at ff,
 and its largest slack difference was exactly that separation at each corner
 (tolerances of 1.7, 3.6 and 4.4 ps). The reading with the project's constraints
@@ -545,9 +546,11 @@ What was not checked
   period to reach its capture register, 6.667 ns at 75 MHz and 5.882 ns at
   85 MHz.
 - Inside the SRAMs, LVS treats the kit's macros as black boxes.
-- DRC with Magic's full rules and the density deck passed on all four
-  databases in a drc-only run (``decks-1``), on GDS files that still held the
-  placement blockages on layer 14/0; no whole sign-off has run with them.
+- Sign-off's Magic run cannot end on this machine within a working session
+  (``runs/magic-3.3.rst``). Magic's full rules ran in tiles instead and found
+  no marker on the four GDS of release 3.3, and the KLayout deck and the
+  density deck of sign-off's drc check found none either (run
+  ``signoff-3.3``). No 75 MHz sign-off of release 3.3 ran whole.
 - Timing with the block inside a chip: no flat timing of a top was run. The
   views were read back under a one-instance top only.
 - Netlist simulation is zero-delay (sign-off's gate-level runs); no run with
