@@ -239,8 +239,8 @@ its met3, met4 and met5 shapes, its via3 and via4 cuts and its pins on those
 layers, where the block's wires and straps meet it, and loses the rest. Its
 bit cells break the standard rules by design, and sign-off also judges a
 kit's macro as a black box. The check fails when a tile's Magic run stops
-early, misses its 30-minute time-out or prints no rule style, and when any
-marker counts. ``MAGIC_TILES_AREA=x0,y0,x1,y1`` checks only the tiles that
+early, misses its 30-minute time-out or prints no rule style, when no tile is
+left to check, and when any marker counts. ``MAGIC_TILES_AREA=x0,y0,x1,y1`` checks only the tiles that
 touch a box. Sign-off's fault ``magic_tiles_narrow_metal`` plants a met1
 sliver 0.10 um wide over the first decision bank, which the check must find.
 
