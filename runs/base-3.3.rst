@@ -28,8 +28,8 @@ routed layout unless a row says otherwise.
    * - ``detach``
      - spare flops off the clock nets while the tree is built, then hung on
        the nearest leaf with a register
-     - the builder made another tree: 4.408 to 5.249 ns at placement, against
-       3.126 to 3.742 ns on release 3.2's base; a spare flop 281 um from its
+     - the builder made another tree: 4.408 to 5.249 ns at placement with the
+       derates, against 3.126 to 3.742 ns on release 3.2's base; a spare flop 281 um from its
        leaf's nearest register. Stopped at the tree stage.
    * - ``merge``
      - after the tree, each leaf of spare flops alone with a register within
