@@ -127,3 +127,4 @@ magic-tiles-first,2026-12-26,63ebac2,make magic-tiles on the four GDS,,,,,,,,"fa
 ci-3.3,2026-12-26,fc2cd75,.ci/run on a clean clone with an empty HOME,,,,,,,,"7 passed, 0 failed"
 signoff-3.3,2026-12-26,fc2cd75,six sign-offs (85 MHz with --release; 75 MHz --record --only every check but drc; drc alone until its decks reported) and the project's checks on the base-3.3 build,0.310,,0.034,,0,428679,39330,"SIGNOFF PASS rsse_f85 and rsse_r2_f85 (31 passed each); rsse 30 passed, rsse_eco, rsse_r2, rsse_eco_r2 29 each, not run: drc; KLayout and density decks no marker on four GDS; Magic tiles no marker; reset, scan, reach, hand-off read-back pass; clk insertion at ss missed (3.576 to 3.853); skew 0.278/0.279 ns"
 magic-tiles-gap,2026-12-26,ce3fc88,scripts/magic_tiles.py on the base's GDS with a met1 gap of 0.10 um planted across a tile edge,,,,,,,,"failed as it must: 2 markers (met1.2), one in each of the two tiles"
+rebuild-3.3,2026-12-26,471f96b,make gds eco r2 eco-r2 THREADS=8 from a clean clone with an empty build folder and HOME,,,,,,,,"netlist and the four final DEFs byte for byte those of base-3.3; GDS equal but for the 380 time stamp records of each; 17 minutes"

@@ -137,4 +137,9 @@ What was not checked
 - Magic's full rules ran only in tiles (``runs/magic-3.3.rst``).
 - The sign-offs ran in the main checkout, not in a clean clone. Every stage
   was built in this session from the committed files, and the routed DEF
-  before the fill came out byte for byte as in run ``base-3.2``.
+  before the fill came out byte for byte as in run ``base-3.2``. In run
+  ``rebuild-3.3`` a clean clone of commit ``471f96b`` with an empty build
+  folder and an empty HOME rebuilt the synthesized netlist and the four
+  final DEFs byte for byte, and the four GDS files record for record but for
+  their time stamps (``make gds eco r2 eco-r2 THREADS=8``, 17 minutes). No
+  sign-off ran on that clone.
