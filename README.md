@@ -44,6 +44,8 @@ whole with the release bars. The four 75 MHz sign-offs ran every check but
 apart until its KLayout and density decks had written their reports, which
 hold no marker, and was then stopped in Magic's read. The project's checks,
 Magic's tiles and the read-back of the hand-off views ran on the same build.
+A clean clone with an empty build folder rebuilt the netlist and the four
+DEFs byte for byte (run `rebuild-3.3`).
 
 Release 3.2 stands at commit `49043be` (run `release-3.2`), release 3.1 at
 `45c7763` (run `release-3.1`), release 3.0 at `c5afc94`, release 2.1 at
