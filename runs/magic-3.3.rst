@@ -105,14 +105,21 @@ the other layers in the file, from byte 348,948,774 on.
    * - 10:22
      - 403.5 MB
      - the cell name labels, 170 kB a minute
+   * - 10:27
+     - 407.2 MB
+     - pwell pins, after 3 MB of cell outlines
+   * - 11:15
+     - 413.4 MB
+     - pwell pins, 131 kB a minute, 3.8 hours after the start
 
-Each step of the label walk took about 40 ns, so the reader makes 23 to 28
-million steps a second. By 10:22 it had read 563,000 pin shapes and most of
-the 138,312 labels. The 267,360 pwell and nwell pin shapes that remain each
-walk about 700,000 to 970,000 labels, about 30 ms apiece, so the read would
-end after about another 2.7 hours, some six hours after the start, and only
-then would the rules run. The run was still reading when this release landed,
-so the time of the rules on the flat layout is not known.
+Each step of the label walk took about 40 ns, so the reader makes 23 to 29
+million steps a second. By 11:15 it had read 563,000 pin shapes of met1 and
+li1, the 138,312 labels and about 95,000 pwell pins. The 172,000 pwell and
+nwell pin shapes that remain each walk about 800,000 to 970,000 labels,
+about 30 ms apiece, so the read would end about 1.5 hours later, some five
+and a half hours after the start, and only then would the rules run. The run
+was still reading when this release landed, with 832 MB in use, so the time
+of the rules on the flat layout is not known.
 
 Consequence
 -----------
