@@ -114,7 +114,7 @@ the other layers in the file, from byte 348,948,774 on.
 
 Each step of the label walk took about 40 ns, so the reader makes 23 to 29
 million steps a second. By 11:15 it had read 563,000 pin shapes of met1 and
-li1, the 138,312 labels and about 95,000 pwell pins. The 172,000 pwell and
+li1, the 138,312 labels and about 100,000 pwell pins. The 165,000 pwell and
 nwell pin shapes that remain each walk about 800,000 to 970,000 labels,
 about 30 ms apiece, so the read would end about 1.5 hours later, some five
 and a half hours after the start, and only then would the rules run. The run
