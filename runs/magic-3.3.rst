@@ -111,15 +111,18 @@ the other layers in the file, from byte 348,948,774 on.
    * - 11:15
      - 413.4 MB
      - pwell pins, 131 kB a minute, 3.8 hours after the start
+   * - 12:44
+     - 423.9 MB
+     - end of the nwell pins, 5.3 hours after the start
+   * - 12:45
+     - 552.6 MB, the end of the file
+     - the rest in a minute; Magic then builds its layers from the read
+       shapes, 1.6 GB in use, and had printed no rule style at 12:48
 
 Each step of the label walk took about 40 ns, so the reader makes 23 to 29
-million steps a second. By 11:15 it had read 563,000 pin shapes of met1 and
-li1, the 138,312 labels and about 100,000 pwell pins. The 165,000 pwell and
-nwell pin shapes that remain each walk about 800,000 to 970,000 labels,
-about 30 ms apiece, so the read would end about 1.5 hours later, some five
-and a half hours after the start, and only then would the rules run. The run
-was still reading when this release landed, with 832 MB in use, so the time
-of the rules on the flat layout is not known.
+million steps a second. The file was read to its end 5 hours 20 minutes after
+the start, which matches the rate. The rules had not started when this
+release landed, so their time on the flat layout is not known.
 
 Consequence
 -----------

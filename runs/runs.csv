@@ -118,7 +118,7 @@ mutants-3,2026-12-25,5e8bd38,signoff run --only design bench coverage mutants on
 base-3.2,2026-12-25,49043be,make gds eco r2 eco-r2 THREADS=8 of the mended RTL,1.879,,0.046,,,,39330,"die 1,914.98 x 1,204.96 um (2,307,473 um2); clk tree 12 levels, 3.540 to 3.853 ns at ss, skew 0.314 (three unused spare flops early; functional sinks 0.271); flight ECO 103 of 1,377; hold buffers 4; revision 2 first failed (no clk spare flop within 150 um of the copy mux, then a diode on a renamed net) and was mended in its script; release 3.1's commit built here gave 39,620 cells against 39,614"
 base-3.2-record,2026-12-25,49043be,signoff run --record of all six configurations (bench size placement routing power ir slack sdc constrained exceptions frozen rebuilt; goals for rsse_eco),1.879,,0.046,,,428676,39330,"runs/signoff.csv written; setup at ss +1.879/+1.865/+1.878/+1.864 at 75 MHz (base/flight/r2/flight r2), +0.310/+0.309 at 85 MHz; hold at ff +0.046, flight +0.026 with 60 ps"
 release-3.2,2026-12-26,49043be,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone (release 3.2),0.310,,0.026,,,428676,39330,"SIGNOFF PASS with the release bars for rsse_f85 and rsse_r2_f85 (31 passed each); rsse (31 passed, faults 9 of 9), rsse_eco, rsse_r2 and rsse_eco_r2 (30 passed each) SIGNOFF FAIL on drc alone, where Magic had not finished after 300 minutes on any GDS (KLayout and density decks: no marker); stopped at 06:16 before its project checks; DEFs and netlist byte for byte those of base-3.2; available memory down to 6.8 GB"
-magic-flat-3.2,2026-12-26,42c28fb,Magic's full rules on release 3.2's flat base GDS with no time-out and clips of it (read only),,,,,,,,"99.4% of a profile in calmaElementBoundary (label walk per pin shape); clips of 150 and 300 um read in 27 and 282 s; the whole GDS still reading after 3 h (403.5 of 552 MB at 10:22 from 07:25); runs/magic-3.3.rst"
+magic-flat-3.2,2026-12-26,42c28fb,Magic's full rules on release 3.2's flat base GDS with no time-out and clips of it (read only),,,,,,,,"99.4% of a profile in calmaElementBoundary (label walk per pin shape); clips of 150 and 300 um read in 27 and 282 s; the whole GDS read to its end after 5 h 20 min (07:25 to 12:45), the rules not started at 12:48; runs/magic-3.3.rst"
 detach,2026-12-26,42c28fb,clock tree stage with spare flops off the clock nets while the tree is built,-0.752,-22.684,,,,,,"another tree: 4.408 to 5.249 ns at placement against 3.126 to 3.742; stopped at the tree"
 merge,2026-12-26,42c28fb,make gds eco r2 eco-r2 with leaves of spare flops alone merged into a leaf with a register within 100 um,0.399,,0.053,,,,,"85 MHz setup at ss (--only slack); clk skew at ss 0.335 ns: spare_x00y04_flop_0 moved to 3.476 ns"
 pair,2026-12-26,42c28fb,merge and the two flops of each cluster on one leaf (nine leaves removed),0.311,,0.057,,,,,"85 MHz setup at ss; clk skew 0.413 ns (reloading flops at 3.397 ns); revision 2 found a spare repeater unreachable and needed a second round"
