@@ -1,9 +1,9 @@
 # Kinabalu-RSSE base (commercial) database
 include = ["signoff/rsse.limits.toml", "signoff/rsse.power.toml"]
 design = "design.json"
-# Magic's full rules took 174 to 189 minutes on the flat layout against a time-out of 60 minutes times the
-# patience, and stopped at 180 on a machine under more load, so the time-outs are five times the tool's own
-patience = 5
+# Magic's full rules take about 220 minutes on the flat layout when run alone, and longer with the other
+# three beside them in make signoff, against a time-out of 60 minutes times the patience
+patience = 8
 
 [files]
 synth = "build/rsse/synth/rsse.v"
@@ -189,14 +189,6 @@ says = "FAIL  rsse_tt_025C_1v80.lib: 0 bytes"
 needs = ["build/rsse/handoff/base/rsse.gds", "build/rsse/handoff/base/rsse.v", "build/rsse/handoff/base/*.spef"]
 release = true
 
-# A met1 sliver under the minimum width, planted over the first decision bank, where the macro keeps only
-# its upper metals in the tiles
-[[fault]]
-name = "magic_tiles_narrow_metal"
-build = "python3 tests/faults/damage_gds.py build/rsse/final.gds 556 976"
-command = "make check-magic-tiles MAGIC_TILES_AREA=555,975,557,979"
-says = "magic tiles: FAIL: 1 markers"
-needs = ["build/rsse/final.gds"]
 
 # Density rules after fill, and Magic's full rule set beside the KLayout deck
 [decks]

@@ -1,9 +1,9 @@
 # Kinabalu-RSSE flight database, an ECO on the routed base
 include = ["signoff/rsse_eco.limits.toml", "signoff/rsse.limits.toml", "signoff/rsse.power.toml"]
 design = "design.json"
-# Magic's full rules took 174 to 189 minutes on the flat layout against a time-out of 60 minutes times the
-# patience, and stopped at 180 on a machine under more load, so the time-outs are five times the tool's own
-patience = 5
+# Magic's full rules take about 220 minutes on the flat layout when run alone, and longer with the other
+# three beside them in make signoff, against a time-out of 60 minutes times the patience
+patience = 8
 
 [files]
 synth = "build/rsse/synth/rsse.v"

@@ -1,9 +1,9 @@
 # Kinabalu-RSSE revision 2, commercial database
 include = ["signoff/rsse.limits.toml", "signoff/rsse.power.toml"]
 design = "eco/rsse_r2.json"
-# Magic's full rules took 174 to 189 minutes on the flat layout against a time-out of 60 minutes times the
-# patience, and stopped at 180 on a machine under more load, so the time-outs are five times the tool's own
-patience = 5
+# Magic's full rules take about 220 minutes on the flat layout when run alone, and longer with the other
+# three beside them in make signoff, against a time-out of 60 minutes times the patience
+patience = 8
 
 [files]
 synth = "build/rsse/r2/synth/rsse.v"

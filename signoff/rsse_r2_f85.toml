@@ -1,9 +1,9 @@
 # Kinabalu-RSSE revision 2, commercial database, at the 85 MHz grade
 include = ["signoff/rsse_f85.limits.toml", "signoff/rsse.power.toml"]
 design = "eco/rsse_r2_f85.json"
-# Magic's full rules took 174 to 189 minutes on the flat layout against a time-out of 60 minutes times the
-# patience, and stopped at 180 on a machine under more load, so the time-outs are five times the tool's own
-patience = 5
+# The grade's drc leaves out Magic, and its longest step is under an hour, but the time-outs follow the
+# 75 MHz configurations' so that a loaded machine stops neither
+patience = 8
 
 [files]
 synth = "build/rsse/r2/synth/rsse.v"
