@@ -467,12 +467,13 @@ check-handoff-base:
 
 # Sign-off from a clean build: six sign-offs of four jobs each. Revision 1 and revision 2 of both steppings
 # are signed off at 75 MHz with Magic's full rules, and the two commercial databases again at the 85 MHz grade
-# without them, since the GDS is the same. Magic sets the length of the run: it reads the layout flattened into
-# one cell for about 160 minutes and checks it for about an hour, on one core, so its four runs start first and
-# run side by side. No more than two sign-offs may be in their checks before drc at once, because four started
-# together ran out of the machine's 47 GB in the routing check (run signoff-four-2). Revision 2's pair therefore
+# without them, since the GDS is the same. Magic sets the length of the run: with four side by side it read the
+# layout flattened into one cell for about 190 minutes and checked it for about 50, on one core each (run
+# release-3.3), so its four runs start first and run side by side. No more than two sign-offs may be in their
+# checks before drc at once, because four started together ran out of the machine's 47 GB in the routing check
+# (run signoff-four-2). Revision 2's pair therefore
 # starts once revision 1's pair has ended its mutation check, the last check before drc, and only drc is left
-# in it. The grade runs take 30 to 45 minutes each. They start once revision 2's pair has only drc left, one
+# in it. The grade runs take about 20 minutes each. They start once revision 2's pair has only drc left, one
 # after the other, so that only one grade run stands beside the four Magic runs, and each waits while less than
 # 12 GB is free. Then the project's own checks run on each routed database. The clock targets, the only ones
 # that follow the period, run on both commercial databases at the grade too, with the grade run's parasitics.
@@ -481,7 +482,7 @@ check-handoff-base:
 # handoff_missing_view reads the base's views.
 # Magic's GDS reader walks a list of every label so far for each pin shape that it reads, so most of its time
 # goes to misses in the address translation. Allocating the tools' heaps on huge pages cut the read of a
-# 200 um clip by 15 to 20%, so the sign-offs run with that allocator setting; it changes no result.
+# 200 um clip by 12 to 19%, so the sign-offs run with that allocator setting; it changes no result.
 SIGNOFF_FLAGS ?=
 signoff_grade = $(SIGNOFF) run signoff/$(2).toml --out $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(1).log 2>&1
 signoff_until_drc = for run in $(1); do \

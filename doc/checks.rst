@@ -1,13 +1,11 @@
 Project checks
 ==============
 
-Sign-off judges timing, layout, the testbench and equivalence. Seven short
+Sign-off judges timing, layout, the testbench and equivalence. Six short
 checks of the project's own cover what it does not: outputs that stay unknown
 after reset, the scan chains in shift, the reach of the scan inputs, the
 targets of the specification that sign-off does not measure, the mutants of
-the RTL that no port shows, two crossings watched inside the design, and
-Magic's full rules in tiles, which stand in for sign-off's own Magic run
-while that cannot finish on this machine. Each
+the RTL that no port shows, and two crossings watched inside the design. Each
 prints its progress, ends with a verdict line and exits non-zero on a miss or
 when it cannot run. The make include in ``tools/`` gives the simulator's
 command to the four simulations through ``SIMULATE``, a command template in
@@ -217,32 +215,6 @@ their split between the clocks. It also checks that every spare cell is fixed
 in place and that every spare flop on ``hclk`` lies within 20 um of the
 register bank's flops. CI runs it on the stitched layout
 (``make check-floorplan``).
-
-Magic's full rules in tiles
----------------------------
-
-Sign-off runs Magic's full rules on the GDS read flat into one cell. Magic's
-GDS reader walks the cell's whole label list for every shape on a pin layer,
-so the read grows with the square of the pin shapes, about 830,000 in this
-layout, and would take about six hours on this machine at the measured rate
-before the rules start (``runs/magic-3.3.rst``). ``scripts/magic_tiles.py`` (``make magic-tiles``)
-runs the same rules, style ``drc(full)`` with Euclidean distances, on 160 um
-tiles of the flattened GDS, each with a 10 um halo of its neighbours' shapes.
-A marker counts only when its centre lies in its own tile, and a tile on the
-die's edge also owns the markers beyond the edge. A marker centred on the edge
-between two tiles counts in both. Shapes cut at a halo's edge
-give markers there, about 10 um from the tile, and these are dropped. The widest spacing rule
-on this layout's layers, 1.6 um on met5, lies far inside the halo.
-
-Labels are dropped, since the rules do not read them. Each SRAM macro keeps
-its met3, met4 and met5 shapes, its via3 and via4 cuts and its pins on those
-layers, where the block's wires and straps meet it, and loses the rest. Its
-bit cells break the standard rules by design, and sign-off also judges a
-kit's macro as a black box. The check fails when a tile's Magic run stops
-early, misses its 30-minute time-out or prints no rule style, when no tile is
-left to check, and when any marker counts. ``MAGIC_TILES_AREA=x0,y0,x1,y1`` checks only the tiles that
-touch a box. Sign-off's fault ``magic_tiles_narrow_metal`` plants a met1
-sliver 0.10 um wide over the first decision bank, which the check must find.
 
 Hand-off read-back
 ------------------
@@ -484,10 +456,6 @@ file are in ``tests/faults/``.
    * - ``handoff_missing_view``
      - the typical Liberty view deleted from ``handoff/base``
      - hand-off read-back
-   * - ``magic_tiles_narrow_metal``
-     - a met1 sliver 0.10 um wide added to ``final.gds`` over the first
-       decision bank
-     - Magic's full rules in tiles, on the tile that holds it: ``1 markers``
 
 The clock fault is judged on ``hclk`` alone, because the ``clk`` tree misses
 its insertion bound at ss on the clean build (an open item in
@@ -500,9 +468,9 @@ take about a minute or more each and are planted only at a release
 Latest figures
 --------------
 
-These come from run ``signoff-3.3`` on the four databases of run
-``base-3.3``, with the parasitics of each database's sign-off run for the
-clock and forecast parts (``runs/signoff-3.3.rst``). Timing through the SRAMs
+These come from run ``release-3.3``, one ``make signoff`` with the release
+bars, with the parasitics of each database's sign-off run for the clock and
+forecast parts (``runs/release-3.3.rst``). Timing through the SRAMs
 rests on their typical view, so the timing figures are estimates.
 
 .. list-table::
@@ -514,10 +482,8 @@ rests on their typical view, so the timing figures are estimates.
      - Result
    * - Sign-off
      - the six configurations
-     - ``SIGNOFF PASS`` for ``rsse_f85`` and ``rsse_r2_f85`` with the
-       release bars, 31 passed each; the four 75 MHz runs passed every check
-       but drc, which ran apart and was stopped in Magic's read (README,
-       Status)
+     - ``SIGNOFF PASS`` for all six with the release bars, Magic's full rules
+       included in the four at 75 MHz
    * - Reset check
      - ``final.v``, ``eco/final.v``, ``r2/final.v``, ``eco_r2/final.v``
      - pass on each: no control output unknown from the first edge in reset
@@ -551,16 +517,11 @@ rests on their typical view, so the timing figures are estimates.
        nets over 0.88 ns at ss)
    * - Probe runs
      - the RTL
-     - pass in CI on commit ``fc2cd75``: four copies with a repair taken back
+     - pass in CI on commit ``86b4afb``: four copies with a repair taken back
        fail, three runs pass
-   * - Magic's full rules in tiles
-     - the four GDS
-     - pass: no marker in 96 tiles of each
    * - Hand-off read-back
      - all four sets of views
      - pass, the commercial sets at both grades
    * - Planted faults
      - copies of the project
-     - the seven that are not kept for a release caught in ``rsse``,
-       ``magic_tiles_narrow_metal`` among them; the three kept for a release
-       did not run, since no 75 MHz run had the release bars
+     - all nine caught in ``rsse``, the three kept for a release among them

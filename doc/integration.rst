@@ -546,11 +546,6 @@ What was not checked
   period to reach its capture register, 6.667 ns at 75 MHz and 5.882 ns at
   85 MHz.
 - Inside the SRAMs, LVS treats the kit's macros as black boxes.
-- Sign-off's Magic run cannot end on this machine within a working session
-  (``runs/magic-3.3.rst``). Magic's full rules ran in tiles instead and found
-  no marker on the four GDS of release 3.3, and the KLayout deck and the
-  density deck of sign-off's drc check found none either (run
-  ``signoff-3.3``). No 75 MHz sign-off of release 3.3 ran whole.
 - Timing with the block inside a chip: no flat timing of a top was run. The
   views were read back under a one-instance top only.
 - Netlist simulation is zero-delay (sign-off's gate-level runs); no run with

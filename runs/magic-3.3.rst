@@ -176,3 +176,15 @@ What was not checked
   tile's edge.
 - The tile check was seen to find a width error and a spacing error across a
   tile's edge. No other kind of planted error was tried.
+
+Later run
+---------
+
+In run ``release-3.3`` sign-off's own Magic run read each of the four flat
+GDS files in 3 hours 12 to 3 hours 30 minutes and finished its rules 46 to 50
+minutes later, with the four runs side by side and no other long job beside
+them after their first 80 minutes (``runs/release-3.3.rst``). The read rates
+of run ``magic-flat-3.2`` above were measured while layout trials,
+sign-offs and CI shared the machine, and were about half of these, so the
+six-hour estimate and the ``tool:`` rows that rested on it did not describe
+the command. The rows and the tile check were removed.

@@ -16,36 +16,32 @@ hierarchy and no flat-timing step.
 
 ## Status
 
-Release 3.3 is commit `fc2cd75` (runs `base-3.3` and `signoff-3.3`,
-records `runs/base-3.3.rst` and `runs/magic-3.3.rst`). It carries the RTL of
-release 3.2, with its two repairs of the crossings between the clock domains
-(the first sample after `ENABLE` with `APPLY`, and the status copy through
-`rst_n`, `runs/repair-3.2.rst`), on a base whose `clk` tree is balanced
-after routing. Every earlier release carries both crossing faults.
+Release 3.3 is commit `86b4afb`, signed off in run `release-3.3` (records
+`runs/base-3.3.rst` and `runs/release-3.3.rst`). Its layout is that of run
+`base-3.3`, which the flow rebuilt from an empty build folder for the run.
+It carries the RTL of release 3.2, with its two repairs of the crossings between the clock domains (the first sample after
+`ENABLE` with `APPLY`, and the status copy through `rst_n`,
+`runs/repair-3.2.rst`), on a base whose `clk` tree is balanced after
+routing. Every earlier release carries both crossing faults.
 
-The block is **not signed off**. Sign-off's Magic run had read 73% of the
-flat GDS after three hours on this machine, and no rule runs before the read
-ends, so none of the four 75 MHz sign-offs can end within a working session,
-and their `drc` check stands in `signoff/pending` with a `tool:` reason. The project's own check
-runs Magic's full rules in tiles instead, and it found no marker on any of
-the four GDS. The `clk` insertion at ss misses the project's bound at both
-grades.
+All six databases are signed off by the sign-off command with the release
+bars, in one `make signoff THREADS=8 SIGNOFF_FLAGS=--release`. The project's own checks pass, but for the `clk` insertion at
+ss, which misses the project's bound at both grades (see Open work), so
+`make signoff` ends with an error.
 
-| Database | 75 MHz (`signoff-3.3`) | 85 MHz (`signoff-3.3`) |
+| Database | 75 MHz (`release-3.3`) | 85 MHz (`release-3.3`) |
 |---|---|---|
-| Revision 1, commercial | `SIGNOFF PARTIAL rsse`: every check but drc passed (30, with 7 of 7 planted faults caught; the 3 planted only at a release did not run); drc's KLayout and density decks: no marker; Magic's rules in tiles: no marker | `SIGNOFF PASS rsse_f85` with the release bars, 31 passed |
-| Revision 1, flight | `SIGNOFF PARTIAL rsse_eco`: every check but drc passed (29); decks and tiles as for the base | not sold |
-| Revision 2, commercial | `SIGNOFF PARTIAL rsse_r2`: every check but drc passed (29); decks and tiles as for the base | `SIGNOFF PASS rsse_r2_f85` with the release bars, 31 passed |
-| Revision 2, flight | `SIGNOFF PARTIAL rsse_eco_r2`: every check but drc passed (29); decks and tiles as for the base | not sold |
+| Revision 1, commercial | `SIGNOFF PASS rsse`, 32 passed, 9 of 9 planted faults caught | `SIGNOFF PASS rsse_f85`, 31 passed |
+| Revision 1, flight | `SIGNOFF PASS rsse_eco`, 31 passed | not sold |
+| Revision 2, commercial | `SIGNOFF PASS rsse_r2`, 31 passed | `SIGNOFF PASS rsse_r2_f85`, 31 passed |
+| Revision 2, flight | `SIGNOFF PASS rsse_eco_r2`, 31 passed | not sold |
 
-Run `signoff-3.3` is not one `make signoff`. The two 85 MHz sign-offs ran
-whole with the release bars. The four 75 MHz sign-offs ran every check but
-`drc` (`--only`, so they end `SIGNOFF PARTIAL`), and their `drc` check ran
-apart until its KLayout and density decks had written their reports, which
-hold no marker, and was then stopped in Magic's read. The project's checks,
-Magic's tiles and the read-back of the hand-off views ran on the same build.
-A clean clone with an empty build folder rebuilt the netlist and the four
-DEFs byte for byte (run `rebuild-3.3`).
+The run took 5 hours 6 minutes on this machine, most of it in sign-off's
+Magic run, which reads the layout flattened into one cell for about three
+hours and then checks it. Its four runs went side by side and took 242 to
+256 minutes each. The hand-off views took 7 minutes, the two grade runs
+about 20 minutes each, and the project's checks and the read-back of the
+hand-off views 13 minutes. The build before it took 12 minutes.
 
 Release 3.2 stands at commit `49043be` (run `release-3.2`), release 3.1 at
 `45c7763` (run `release-3.1`), release 3.0 at `c5afc94`, release 2.1 at
@@ -83,10 +79,10 @@ the ECO stops if it would add, remove, resize or move one.
 
 ## Targets and results
 
-Every figure comes from run `signoff-3.3` on the four databases of run
-`base-3.3` (`runs/signoff-3.3.rst`): sign-off's figures from its six
-configurations, and the targets, reset, scan, reach and tile figures from the
-project's checks on the same build. The grade is judged by its own limits
+Every figure comes from run `release-3.3` on the four databases that it
+built (`runs/release-3.3.rst`): sign-off's figures from its six
+configurations, and the targets, reset, scan and reach figures from the
+project's checks in the same run. The grade is judged by its own limits
 (`signoff/rsse_f85.limits.toml`) and the project's targets with the grade's
 SDC. Runs are listed in `runs/runs.csv`, with a record of each that decided
 something.
@@ -113,8 +109,8 @@ something.
 | Utilization | 45% at start | 44.52% at start, 54.37% placed | 54.41% | 54.37% | 54.41% | as at 75 MHz | as at 75 MHz | targets check |
 | `clk` insertion at ss | under 3.333 ns (2.941 ns), skew under 0.333 ns (0.294 ns) | 3.576 to 3.853 ns: **missed**; skew 0.278 ns | 3.580 to 3.858 ns: **missed**; 0.278 ns | 3.577 to 3.856 ns: **missed**; 0.279 ns | 3.586 to 3.863 ns: **missed**; 0.278 ns | 3.576 to 3.853 ns: **missed**; skew 0.278 ns | 3.577 to 3.856 ns: **missed**; skew 0.279 ns | targets check |
 | IR drop | 3% per rail | 0.367% (6.61 mV) at 107.3 mW | 0.368% | 0.367% | 0.368% | 0.416% at 121.5 mW (6.8 mW per SRAM) | 0.416% at 121.5 mW | sign-off |
-| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off (the 75 MHz deck counts read from the drc check's reports) |
-| DRC, Magic's full rules | clean | sign-off's flat run cannot end here (`tool:` row); in tiles: 0 markers | the same | the same | the same | the same GDS as at 75 MHz | the same GDS as at 75 MHz | `make magic-tiles` |
+| DRC (KLayout deck, density deck), LVS, antennas | clean | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | 0, 0, clean, 0 | sign-off |
+| DRC, Magic's full rules | clean | 0 | 0 | 0 | 0 | the same GDS as at 75 MHz | the same GDS as at 75 MHz | sign-off drc |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | same | 100%, 100% (patched RTL); 30 of 30, 19 of 20 | same | as at 75 MHz | as at 75 MHz | sign-off |
 | Hand-off views | built, read back and within tolerance of sign-off | pass at both grades | pass | pass at both grades | pass | | | `make handoff` |
 
@@ -152,7 +148,7 @@ content of its inputs changes.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model checks, `signoff validate` of the six configurations (both grades), sign-off's function checks (bench, coverage, mutants) on the RTL and on revision 2's patched copy, the flow through scan stitching with equivalence, early sign-off and the floorplan check, and the scan shift check |
-| `make signoff` | rebuilds the four databases to GDS and their hand-off views, and runs six whole sign-offs: the four at 75 MHz with Magic (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`), two pairs side by side, then the two commercial databases at the 85 MHz grade without Magic (`rsse_f85.toml`, `rsse_r2_f85.toml`), one at a time beside the four drc runs (the order and its memory are given above the target in the Makefile; `SIGNOFF_FLAGS=--release` makes all six release runs, as in `release-3.1`). On this machine the four Magic runs cannot end within their time-out (see Open work). Then it runs the reset check, the scan check, the scan input reach and the targets on each database, the clock targets of both commercial databases at the grade as well, Magic's full rules in tiles on each GDS, and reads back the hand-off views of all four, the commercial ones at both grades, comparing them with the matching sign-off run |
+| `make signoff` | rebuilds the four databases to GDS and their hand-off views, and runs six whole sign-offs: the four at 75 MHz with Magic's full rules (`signoff/rsse.toml`, `rsse_eco.toml`, `rsse_r2.toml`, `rsse_eco_r2.toml`), two pairs side by side, then the two commercial databases at the 85 MHz grade without them (`rsse_f85.toml`, `rsse_r2_f85.toml`), one at a time beside the four Magic runs (the order and its memory are given above the target in the Makefile; `SIGNOFF_FLAGS=--release` makes all six release runs, as in `release-3.3`). It takes about 5 hours on this machine, most of it in Magic. Then it runs the reset check, the scan check, the scan input reach and the targets on each database, the clock targets of both commercial databases at the grade as well, and reads back the hand-off views of all four, the commercial ones at both grades, comparing them with the matching sign-off run |
 | `make route`, `make gds` | the revision-1 base through detailed routing, and its GDS |
 | `make eco`, `make eco-image` | the flight database, an ECO on the routed base, and the picture of its changed cells (see `doc/implementation.rst`) |
 | `make r2-source`, `make r2-synth` | revision 2's sources (the RTL and bench with the patches of `eco/` applied, in `build/rsse/r2/source/`) and their synthesis with the base's settings |
@@ -160,10 +156,10 @@ content of its inputs changes.
 | `make bench-r2` | sign-off's function checks on revision 2's patched copy |
 | `make handoff` | the hand-off views of the four databases (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC of each mode, scan chain description), read back in the chip-level timer, with each port interface's slack compared with the database's sign-off run. The commercial views also carry the SDC of each mode at the 85 MHz grade (`rsse_func_f85.sdc`, `rsse_shift_f85.sdc`) and are read back at that grade against `build/rsse/signoff_f85` and `build/rsse/signoff_r2_f85`; the flight views are at 75 MHz only. `make handoff-base`, `handoff-eco`, `handoff-r2` and `handoff-eco_r2` make one set (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make xcheck`, `make scan-check`, `make scan-reach`, `make targets`, `make magic-tiles` | the project's own checks (see `doc/checks.rst`); `make magic-tiles` runs Magic's full rules on each of the four GDS in tiles, in place of sign-off's flat Magic run |
+| `make xcheck`, `make scan-check`, `make scan-reach`, `make targets` | the project's own checks (see `doc/checks.rst`) |
 | `make handoff-views` | the hand-off views of the four databases, without the read-back |
 | `make clock-entry`, `make port-slack` | reports: the longest way from each candidate `clk` entry to its sinks, and the worst slack of each port interface at ss (see `doc/implementation.rst`, `doc/integration.rst`) |
-| `make check-reset`, `check-scan`, `check-floorplan-built`, `check-targets-PART`, `check-handoff-base`, `check-magic-tiles` | one of the project's own checks on the files already built, with nothing rebuilt; sign-off's `faults` check plants a mistake for each (see `doc/checks.rst`). `TARGETS_SDC_SUFFIX=_f85` judges the targets with the 85 MHz grade's constraints and design file, and `CHECK_GRADE=_f85` reads the base's hand-off views back at that grade; `CHECK_PARASITICS` and `CHECK_SIGNOFF` then name the grade's sign-off run |
+| `make check-reset`, `check-scan`, `check-floorplan-built`, `check-targets-PART`, `check-handoff-base` | one of the project's own checks on the files already built, with nothing rebuilt; sign-off's `faults` check plants a mistake for each (see `doc/checks.rst`). `TARGETS_SDC_SUFFIX=_f85` judges the targets with the 85 MHz grade's constraints and design file, and `CHECK_GRADE=_f85` reads the base's hand-off views back at that grade; `CHECK_PARASITICS` and `CHECK_SIGNOFF` then name the grade's sign-off run |
 
 ## Base freeze
 
@@ -187,19 +183,9 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy.
 
 ## Open work
 
-- Sign-off's Magic run cannot end on this machine within a session: its flat
-  read alone would take about six hours at the measured rate, because Magic's
-  GDS reader walks every label of the cell for each of about 830,000 pin
-  shapes (`runs/magic-3.3.rst`). The four
-  `NAME:drc:run` rows of `signoff/pending` say so with a `tool:` reason, and
-  Magic's full rules in tiles (`make magic-tiles`) stand in. The tiles hold
-  the same shapes as the flat layout, but the SRAM macros keep only their
-  upper metals there, and no tile sees more than 10 um of its neighbours.
-  No `make signoff` of release 3.3 has run whole, and no 75 MHz
-  configuration ran with the release bars (see Status).
 - The `clk` tree's insertion delay at ss misses the project's bound of
   3.333 ns, and 2.941 ns at the grade: 3.576 to 3.853 ns on the release 3.3
-  base (run `signoff-3.3`), 12 levels deep. The latest sinks are the decision
+  base (run `release-3.3`), 12 levels deep. The latest sinks are the decision
   banks' `clk0` pins and the flag delay line at the east end, about 2,400 um
   from the pin, and each gated branch adds its gate and a local tree. Because
   of it `make signoff` ends with an error.
