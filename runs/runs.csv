@@ -131,3 +131,4 @@ rebuild-3.3,2026-12-26,471f96b,make gds eco r2 eco-r2 THREADS=8 from a clean clo
 magic-clip-huge,2026-12-26,f4f23cf,Magic's GDS read of a 200 um clip of the flat base GDS with and without huge pages for the allocator,,,,,,,,"62.8 and 63.6 s without, 51.5 and 55.2 s with GLIBC_TUNABLES=glibc.malloc.hugetlb=1; four copies side by side with it 56 to 68 s; make signoff now sets it"
 ci-release-3.3,2026-12-26,86b4afb,.ci/run on a clean clone with an empty HOME,,,,,,,,"7 passed, 0 failed, 9 minutes"
 release-3.3,2026-12-26,86b4afb,make signoff THREADS=8 SIGNOFF_FLAGS=--release from an empty build folder,0.310,,0.034,,0,428679,39330,"SIGNOFF PASS for all six (rsse 32 passed with faults 9 of 9; rsse_eco, rsse_r2, rsse_eco_r2, rsse_f85, rsse_r2_f85 31 each); Magic's full rules no error on four GDS in 242 to 256 min side by side; project checks pass but clk insertion at ss (3.576 to 3.853 ns); runs/release-3.3.rst"
+ci-release-3.3b,2026-12-27,c8981c4,.ci/run on a clean clone with an empty HOME,,,,,,,,"7 passed, 0 failed, 9 minutes"
